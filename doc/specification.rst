@@ -1,0 +1,385 @@
+Tourcoing-RXB specification
+===========================
+
+Tourcoing-RXB is the receive buffer of a pooled-memory CXL 2.0 switch. It takes
+eight x8 CXL host links at 32 GT/s, checks their 68-byte flits, and queues the
+CXL.io and CXL.mem messages they carry for four 256-bit memory-side streams.
+The switch carries two of these blocks for sixteen host ports. The block is
+built in ASAP7 at 1.125 GHz.
+
+Each host port is one hardened partition (``rxb_port``), placed eight times in
+a row along the south edge. The top level (``rxb_top``) holds the 32 queue
+SRAMs, the queue controllers, the scheduler and the crossbar, and drives the
+streams on the north edge, so data flows from south to north. The ports,
+formats and registers are given in the Tourcoing-RXB interface document. This
+document explains how the block works and derives its sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC name
+     - Source
+     - Period
+     - Drives
+   * - ``lane_rx0`` to ``lane_rx7`` (partition), ``lane_rx<P>_<L>`` (top)
+     - ``lane_clk[L]``, index ``8P+L`` at the top
+     - 999.7 ps (1.0 GHz, +300 ppm)
+     - write side of one lane's elastic buffer
+   * - ``core_clk``
+     - ``core_clk``
+     - 888.8 ps
+     - everything else
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 10 ns
+     - every register in shift mode
+
+There are two modes, ``func`` and ``shift``, each with its own SDC. In
+``shift`` the static input ``scan_mode`` is 1, and a clock mux at every clock
+root (the top's core root and each partition's eight lane roots) selects
+``scan_clk``, so every flip-flop shifts on one clock.
+
+The lane clocks are asynchronous to each other and to ``core_clk``. Because
+``core_clk`` is faster than any lane clock, an elastic buffer whose reader
+runs never fills.
+
+Resets
+------
+
+``core_rst_n`` and ``lane_rst_n[P]`` are asynchronous and active low. Every
+clock domain has its own reset synchronizer, and those synchronizer flops are
+the only ones with an asynchronous reset, because no ASAP7 scan flop has one.
+All other logic resets synchronously, and every clock gate is forced open
+while its domain is in reset.
+
+* ``core_rst_n`` resets the whole block. Its synchronizers assert
+  asynchronously and release on the clock.
+* ``lane_rst_n[P]`` resets only port ``P``'s link. Each lane's write side
+  takes it, together with ``core_rst_n``, through a reset synchronizer on its
+  own lane clock. The core-clocked link logic takes it through a plain
+  two-flop synchronizer, so both its assertion and its release are on
+  ``core_clk``. An asynchronous assertion into synchronous resets could
+  otherwise capture ``q_valid`` and ``q_last`` while some class or address
+  bits were already cleared, and commit a corrupted message or register
+  write.
+* A lane's read side takes its reset from its write side's reset state,
+  synchronized on ``core_clk``. A lane whose clock has not started keeps its
+  read side, and the flit path behind it, in reset, so pointers never start
+  from a value that no lane edge has cleared.
+* While port ``P`` is in reset, and afterwards until host ``P``'s queue is
+  empty, the partition holds ``q_flush``. The top drops host ``P``'s
+  uncommitted entries, and committed messages drain normally. When the queue
+  is empty the port applies its pending class limits, returns every limit as
+  credits and accepts flits from the next SDS.
+* The configuration registers are reset by ``core_rst_n`` only.
+
+Partition data path
+-------------------
+
+The partition turns eight lane streams into queue entries. The stages and the
+latency budget, from the last lane word of a flit at the partition pins to the
+last entry of its message written in the queue, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Core cycles
+   * - input register and buffer write (lane clock, two edges)
+     - ``rxb_lane_eb``
+     - 2.3
+   * - write pointer through a two-flop synchronizer, read
+     - ``rxb_lane_eb``
+     - 3
+   * - deskew FIFO write and aligned read
+     - ``rxb_deskew``
+     - 2
+   * - flit assembly, 256-bit words to a 544-bit flit
+     - ``rxb_flit_rx``
+     - 1
+   * - CRC check, acknowledgement or retry
+     - ``rxb_flit_rx``
+     - 2
+   * - unit split, class, HDM range match and hit select
+     - ``rxb_unpack``, ``rxb_hdm_decode``
+     - 1
+   * - device address and output register at the north pins
+     - ``rxb_hdm_decode``
+     - 1
+   * - queue write at the top
+     - ``rxb_queue``
+     - 1
+   * - total
+     -
+     - 13.3, against a bound of 18
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Each lane has an elastic buffer of ``EB_DEPTH`` entries (8 planned, 6 to 10
+allowed). An entry holds the 32 data bits, a marker bit and an SDS bit. The
+write side drops every ordered-set block whatever its length, marks the first
+data word after one, and also flags that word as following an SDS when the
+block began with ``8'hE1``. A single marker could not tell an SDS from a SKP,
+and the flit check needs to know which one it was.
+
+The pointers count over a Gray cycle of ``2 x EB_DEPTH`` codes, taken from the
+middle of a reflected Gray code so that one bit changes per step at any depth.
+For ``EB_DEPTH`` = 6 the cycle is codes 2 to 13 of the 4-bit Gray code, and
+code 13 (``4'b1011``) returns to code 2 (``4'b0011``) by one bit. Both pointer
+buses cross through two-flop synchronizers: the write pointer into
+``core_clk``, and the read pointer back into the lane clock, where a full
+buffer drops the word. The entries themselves are read by the core through a
+mux, which is safe because an entry is only read after its pointer has been
+synchronized.
+
+Every Gray pointer bus, both directions, must arrive within 700 ps with a
+spread of at most 80 ps between its bits. The write and read sides of each
+buffer therefore sit together in their lane column.
+
+Deskew
+~~~~~~
+
+The deskew FIFO has eight entries a lane in the core domain. Lanes are aligned
+on the marker across up to 4 ns. The depth follows from the worst case: a lane
+that lags by 4.0 ns (four lane words, 4.5 core cycles) has its pointer sampled
+up to one core cycle later, and tree and Gray-path differences between two
+lanes add up to 0.8 ns, so the leading lane must hold seven words. Six
+entries would just hold the 4 ns alone.
+
+Data before the first alignment is discarded. A marker that the other lanes do
+not match within the window is a deskew error, which pulses ``link_error`` and
+loses framing until the next SDS.
+
+Flit check
+~~~~~~~~~~
+
+Aligned 256-bit words hold 32 consecutive link bytes, so a 68-byte flit spans
+three words and each flit starts 4 bytes later in its word than the one before
+it. Eight flits fill exactly 17 words. The assembly stage shifts each flit into
+a 544-bit register. The CRC-16 over bytes 0 to 65 is computed in two cycles,
+and the flit's units are released only after it passes.
+
+The sequence, acknowledgement and replay rules are in the interface document.
+Two of them came out of the second review: a replay-start flit names its first
+flit so that a second replay delivers nothing twice, and every SDS restart
+after the first since reset enters the retry state, because a retrain without
+a lane reset can lose a flit that nothing else would detect.
+
+Unpack, decode and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each unit is a header or data of the current message. The header gives the
+class (encoded 0 to 4) and the number of data units. Credits are checked at
+the header against the whole message, so a message is either queued whole or
+dropped whole. A CXL.mem header's host physical address is matched against
+host ``P``'s four HDM ranges in one cycle, and the device address and target
+stream follow in the next cycle, into the output register that drives the
+queue write bus.
+
+``rxb_credit`` keeps a pending count per class and returns at most one credit
+a cycle. It merges dequeue notices with the credits of every message that the
+partition consumes or drops, so no credit is lost when several fall in one
+cycle.
+
+Configuration writes arrive as vendor-defined messages on port 0. The
+partition hands them to the top, which broadcasts them to every partition and
+queue. HDM and I/O-stream registers live in the partitions and class limits in
+both the partitions and the queues. The order between a configuration write
+and the same host's traffic is free within the window that the interface
+document gives.
+
+Top data path
+-------------
+
+Queues
+~~~~~~
+
+Each host has four ``fakeregfile_128x64`` macros side by side, forming 128
+entries of 256 bits with one write and one read a cycle. The five classes have
+programmable limits (defaults 24, 16, 24, 32 and 32, summing to 128) and a
+circular region each. The write comes straight from the partition's output
+register. A message's entries are written beyond a shadow tail, and the tail
+and the scheduler's view of the message are committed on ``q_last``.
+
+Each entry is read from the SRAM exactly once, also when a class holds a
+backlog. The second review showed that refilling descriptors from the header
+entry would cost a second read per message and hold a host at about 60% of
+its line rate after one stall.
+
+Ordering
+~~~~~~~~
+
+Nothing passes an earlier posted CXL.io write of the same host, and each class
+reaches the memory side in order. The ordering point is acceptance at the
+stream output, not the SRAM read, because a stalled stream would otherwise let
+a later message out on another stream first.
+
+A message can be granted once every earlier message of its class and every
+earlier posted write of its host has been granted. A message on the same
+stream as the one it follows needs nothing more, since each stream path keeps
+order. One on another stream is granted at once but held at the head of its
+output buffer until the earlier message's last beat is accepted. Each
+``rxb_stream_out`` reports accepted last beats to the queues. The second
+review showed that waiting for acceptance before the grant would give a host
+that alternates streams one beat in six cycles.
+
+Scheduler and crossbar
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four streams has a round-robin arbiter over the eight hosts'
+eligible class heads for that stream. Each host serves one stream a cycle, and
+a granted message holds its stream until its last beat. The read data is
+registered beside its SRAMs and crosses to the stream through a distributed
+AND-OR crossbar with one pipeline register, then into a six-entry output
+buffer per stream that takes the late ``mem<S>_ready`` directly.
+
+The arbiter counts output-buffer space from grant to acceptance, so no beat is
+ever lost. The loop has five stages (grant, SRAM read, read register, crossbar
+register, output buffer), so a stream that takes a beat every cycle needs five
+entries in flight plus one for the registered space count, which is six.
+
+Throughput
+~~~~~~~~~~
+
+A lane delivers 4 bytes a nanosecond, so a port delivers a flit every 2.125
+lane-clock nanoseconds, which is one flit every 2.4 core cycles. The partition
+accepts a flit every 2.125 core cycles. A flit carries at most two units, so
+a port at line rate writes at most 0.84 entries a cycle, and eight ports write
+6.7 entries a cycle against four stream beats, which oversubscribes the
+streams about 1.6 to 1. With every stream ready, the streams must carry at
+least 90% of four beats a cycle.
+
+Power
+-----
+
+Each partition gates its core clock at its root once its port is in L1 and no
+unit is in flight. The credit logic, the configuration registers and their
+input registers are clocked ahead of the root gate, each behind its own enable
+gate, so a dequeue notice or a configuration write is never lost in L1. The
+top gates each host's queue logic and the stream stages when they are idle.
+
+With all ports in L1 and ``core_clk`` running, standard-cell power must be at
+most 15% of the sustained full-load run, leakage included. SLVT cells are
+therefore kept to the critical paths, at most 28% of cells.
+
+The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition
+and 2.5% in the top grid, because current concentrates at the top (each
+host's four SRAMs draw 8 mW in about 50 x 34 um at 2.0 mW a macro), while a
+partition's own drop from its M6 pins is small. Bumps are assumed on a 50 um
+pitch and modelled as feed points on the top straps, with one over each
+host's SRAM group.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Cells (estimate)
+   * - ``rxb_port``
+     - 8 x ``rxb_lane_eb``
+     - 8,000
+   * - ``rxb_port``
+     - ``rxb_deskew``
+     - 5,000
+   * - ``rxb_port``
+     - ``rxb_flit_rx``
+     - 8,000
+   * - ``rxb_port``
+     - ``rxb_unpack``, ``rxb_hdm_decode``, ``rxb_credit``, ``rxb_port_pm``
+     - 7,000
+   * - ``rxb_top``
+     - 8 x ``rxb_queue``
+     - 6,500
+   * - ``rxb_top``
+     - ``rxb_xbar``, 4 x ``rxb_stream_out``
+     - 13,500
+   * - ``rxb_top``
+     - ``rxb_sched``, ``rxb_cfg``
+     - 1,000
+   * - ``rxb_top``
+     - hold delay cells at the SRAM inputs
+     - 3,000
+
+The statement of work plans 27,000 cells a partition and 17,000 of the top's
+own, 233,000 placed in all. ``EB_DEPTH`` moves the size most, by about 600
+cells a partition per entry, and is set after the first synthesis to bring the
+placed total nearest 233,000. The measured counts and the chosen depth are in
+the README.
+
+Floorplan
+---------
+
+The outline follows from the utilization targets: 58% in a partition and 52%
+at the top, with an aspect ratio of 4:1 and the partitions in a row on the
+south edge. The first estimate, which the measured areas replace, is a
+partition of 4,300 um2 of cells at 58%, 7,400 um2 or about 86 x 86 um, and a
+top of 8 partitions (59,500 um2), 32 SRAMs (9,000 um2, each 8.36 x 33.6 um)
+and about 3,000 um2 of its own cells, 71,500 um2 at 52%, which is a core of
+137,500 um2 or about 742 x 186 um.
+
+* Partitions are placed R0 in a row along the south edge, port 0 to the west,
+  6 um apart. Each partition's lane pins sit directly above the matching
+  top-level pins.
+* Inside a partition, eight lane columns along the south edge each hold one
+  lane's input registers, buffer and synchronizers under its pins. Deskew and
+  flit check fill the middle band, and unpack, decode and the output register
+  sit at the north edge with the core clock pin and the root clock gate at its
+  centre.
+* Above each partition come its queue controller (a 12 um band), its four
+  SRAMs as two face-to-face pairs (MY beside R0, pins facing an 8 um channel
+  that holds the write and read registers), the crossbar band (about 45 um)
+  and the stream output buffers at the north edge. Stream pins are grouped at
+  the centre of the north edge, so no crossbar path is longer than half the
+  die.
+* Partitions route on M1 to M6 with their supply pins on M6. The top routes up
+  to M7 and adds M7 straps over the partitions and an M8 and M9 mesh.
+
+Clock trees
+-----------
+
+The core tree runs from the ``core_clk`` pin at the centre of the north edge.
+Skew must stay within 100 ps from the top root to the partitions' flops, and
+insertion within 600 ps. Outputs limit the insertion further. A stream output
+register launched 600 ps after the pin, with 450 ps of output delay and 27 ps
+of uncertainty, would need 1,077 ps against a period of 888.8 ps. The budget
+from the ``core_clk`` pin is therefore about 300 ps for the stream output
+registers and at most 400 ps for every other core flop, the ``link_*`` output
+registers included (400 + 350 + 27 leaves 112 ps for clock-to-output and
+wire).
+
+The SRAM views ask 50 ps of hold on every input. The SRAM clock pins are taken
+off the tree ahead of the registers that feed them, which the write side's
+setup can afford, and delay cells meet the rest.
+
+Each lane tree stays within its column, with at most 350 ps of insertion from
+the partition pin and 80 ps of skew.
+
+Test
+----
+
+Mux-D scan covers every flip-flop but the reset synchronizers. Chains are
+stitched by location within each clock tree, with lockup latches where a chain
+crosses between trees, and no chain ends on a synchronizer's first stage. Each
+partition has four chains and the top eight of its own. The shift mode is held
+by case analysis (``scan_mode`` = 1, ``scan_en`` = 1).
+
+Verification
+------------
+
+The reference model and the self-checking testbench (tb/) were written from
+the interface document alone, apart from the RTL. Ordering and
+link replay were model-checked in Murphi (model/) before the scheduler and
+flit-check RTL. Sign-off is the installed ``signoff`` command, run on each
+level's configuration in signoff/, with the specification's limits copied
+unchanged. The project's own scripts measure what that command does not: flat
+timing across the hierarchy, Gray-bus path and spread, core and lane insertion
+and skew, idle power, SLVT share, utilization, channel widths, latency, shift
+simulation through every chain and a four-state reset simulation.
