@@ -179,7 +179,9 @@ Partition ports
        for one cycle to drop a message that the partition abandons.
    * - ``q_empty``
      - in
-     - This host's queue holds no entry.
+     - This host's queue holds no entry, and every ``deq_valid`` for its
+       entries has already been given, so a notice can never arrive after
+       the port reopens.
    * - ``deq_valid``, ``deq_class[2:0]``
      - in
      - One entry of this host's queue was read and freed.

@@ -371,6 +371,58 @@ crosses between trees, and no chain ends on a synchronizer's first stage. Each
 partition has four chains and the top eight of its own. The shift mode is held
 by case analysis (``scan_mode`` = 1, ``scan_en`` = 1).
 
+Protocol models
+---------------
+
+The replay, credit and ordering rules above were model-checked in Murphi before the flit check and scheduler RTL. The message model (``model/rxb_link.m``) holds one host link with CRC errors, retrains, a lossy retry request, the retry timer and limit, credits for two classes, queue commit, a lane reset and L1. The pipeline model (``model/rxb_sched.m``) runs the scheduler cycle by cycle with two hosts, two streams, the five-cycle loop, 6-entry output buffers and free ready stalls. ``make model`` runs both (outside CI), and the README of the protocol models gives their sizes, run times and what they leave out.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+The port may reopen after a lane reset only when host P's queue is empty and no dequeue notice for host P is still on its way to the partition. The model found a run in which an entry is dequeued, the lane reset comes before the notice arrives, and the port reopens with the full class limits. The late notice then returns one credit more than the queue holds. The queue-empty condition must therefore reach the partition no earlier than the last dequeue notice, so that this notice is ignored while the port is still closed.
+
+A retry request raised again by the retry timer can reach the host after the replay it asked for has already started. The host then sends a second replay start outside the retry state, with R below E. The receiver must discard replayed flits below E in this case too, or the message is queued twice.
+
+Credits are not returned on the link while the port is in L1, but dequeue notices keep arriving. The pending count of a class must therefore hold the whole class limit, up to the largest limit that can be programmed, not only the few credits that are normally waiting.
+
+A dropped overrun header must also drop the data units that follow it in later flits. The drop state is kept across flits until the message's last unit and is cleared by a lane reset.
+
+In the scheduler, a follower on another stream records at its grant how many last-beat acceptances it still needs on that stream, counting up to its last predecessor there. An acceptance on that stream in the grant cycle itself must be counted. A count that is one too long holds the follower's valid for ever once the other stream goes idle (a deadlock). Because every granted message holds at least one entry of its stream's space count, at most 6 messages are outstanding on a stream, so each wait counter is 0 to 6. With four streams a follower keeps one such counter for each of the three other streams.
+
+Class order needs the same wait as posted-write order. Two posted writes of one host to streams 0 and 1 with stream 0 stalled would otherwise reach the memory side in the wrong order.
+
+What was decided in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only CXL.io and CXL.mem flits are counted. A receiver that also counted NULL flits disagreed with the host's numbering after the first NULL flit.
+- A replay start received outside the retry state is handled as one inside it.
+- After the retry limit, ``link_error`` is raised and the timer keeps raising ``link_retry``.
+- A host is modelled as replaying from the oldest flit it still holds when a retry request is older than its last ack, and it keeps acknowledged flits until a replay in progress has sent them.
+- An overrun is detected only against the credits that the partition believes the host holds. A host that overruns by less than the credits still on their way cannot be told from a legal host.
+- Dequeue notices that arrive while the port is closed are ignored, because the full limits are advertised at reopen.
+- L1 is entered only with every flit acknowledged and the receiver out of the retry state. The credit logic and configuration registers keep their clock in L1.
+- A message that holds its stream reads its next beat ahead of any new grant to its host on another stream.
+- The scheduler model checks deadlock locally. With every stream ready and nothing arriving, something must move in every cycle, and every move brings the system closer to empty. Rumur's own liveness proof did not finish on this model within 5 minutes.
+
+Testbench cases from the counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample, and each case that the models must reach, is a testbench case:
+
+- A retrain destroys flit 1 and the retry timer raises ``link_retry`` a second time. The second request reaches the host after the replay has started, the host replays again from R below E, and every message is queued exactly once.
+- An entry of host P is dequeued and ``lane_rst_n[P]`` falls before its dequeue notice reaches the partition. After reopen the host holds exactly the class limits in credits.
+- A configuration write consumed on port 0 is broadcast while port 0 is in L1 with its root clock gated. The register holds the new value after wake-up.
+- An entry of host P is dequeued while port P is in L1. The credit is returned after wake-up.
+- After a CRC error a retrain destroys the replay-start flit. The retry timer raises ``link_retry`` again and the link recovers without a lane reset.
+- A NULL flit between two protocol flits does not advance the sequence count. The next protocol flit is acknowledged with the next sequence number.
+- A lane reset falls between the two flits of one message. The uncommitted entry is dropped, a complete message queued before it drains, and the port reopens with full credits.
+- A two-unit message of a class beyond its credits is dropped whole with ``link_error``, including its data unit in the next flit, and no credit is returned for it.
+- One host sends two posted writes, the first to stream 0 and the second to stream 1, with ``mem0_ready`` low. The second write is not accepted before the first.
+- A posted write to stream 1 is followed by a read to stream 0 with ``mem1_ready`` low. The read is held at the head of stream 0 until the write's last beat is accepted.
+- One host sends one-beat CXL.mem requests alternating between streams 0 and 1, with every stream ready. Each request is granted in the cycle after the previous one.
+- A posted write to stream 0 is followed by a posted write to stream 1, and stream 0 is stalled for a few cycles. The second write's valid rises in the cycle after the first write's last beat is accepted, and both queues drain.
+- Two hosts send two-beat writes to stream 1 with ``mem1_ready`` low. At most 6 beats are granted to stream 1 before the first acceptance, and no beat is lost.
+
 Verification
 ------------
 
