@@ -1,0 +1,63 @@
+# Tool commands of the flow, which the Makefile reaches only through the variables below
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE   ?= /usr/local/bin/laypnr
+EQUIV_EXE ?= eqcheck
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH_EFFORT ?= medium
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Cells barred from synthesis
+# The platform's own bars (x1p and xp sizes) come first. DFFHQx4, the falling-edge flops and the
+# latches have no scan twin, and SDF and ICG are kept out so that every register maps to DFFHQN
+# for the swap to SDFH after the floorplan. The RTL's instantiated clock gates stay all the same.
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
+
+# synth_level LEVEL,FILE_LIST,SDC,PARAMETERS,BUILD,LIBERTY
+# Writes BUILD/synth/LEVEL.v, the cell report and the stages that guide the equivalence check.
+define synth_level
+$(5)/synth/$(1).v: $(5)/synth/inputs.sha256 | $(6)
+	@mkdir -p $(5)/synth
+	rm -rf $(5)/synth/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(5)/synth SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_LIBS='$(6)' SYNTH_FILELIST=$(2) \
+	SYNTH_PARAMETERS='$(4)' SYNTH_SDC=$(3) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(5)/synth/synth.log 2>&1 \
+	  || { tail -20 $(5)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-9]|PROOF-001' $(5)/synth/synth.log || true
+endef
+
+# The reference for equivalence: the RTL as word-level cells, nothing optimised
+# equiv_reference LEVEL,FILE_LIST,PARAMETERS,FOLDER,LIBERTY
+define equiv_reference
+	@mkdir -p $(4)/in
+	$(SYNTH_EXE) ref --top $(1) --threads $(THREADS) $(foreach lib,$(5),--lib $(lib)) \
+	  $(foreach setting,$(3),-G $(setting)) -o $(4)/in/reference.v --findings $(4)/in/reference.found \
+	  -f $(2) > $(4)/reference.log 2>&1 || { tail -20 $(4)/reference.log; exit 1; }
+endef
+
+# equiv_run LEVEL,NETLIST,STAGES,FOLDER,CLOCKS,CONSTANTS,LIBERTY
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below. Only exit 0 is a pass.
+define equiv_run
+	cp $(2) $(4)/in/netlist.v
+	rm -rf $(4)/in/stages && cp -r $(3) $(4)/in/stages
+	sed -e 's|@TOP@|$(1)|g' -e "s|@CLOCKS@|$(foreach clock,$(5),'$(clock)',)|" -e 's|@CONSTANTS@|$(6)|g' \
+	    -e "s|@LIBS@|$(foreach lib,$(7),'$(abspath $(lib))',)|" -e 's|,\]|]|g' \
+	    -e 's|@THREADS@|$(THREADS)|g' tools/eqcheck_job.yaml > $(4)/job.yaml
+	cd "$$(realpath $(4))" && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  grep -E 'Verdict' equiv.log; exit $$status
+endef
+
+# Layout: the stock flow with the layout tool in place of OpenROAD
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# A layout script run on its own
+PNR = $(PNR_EXE) -threads $(THREADS) -no_splash -exit
+
+# Messages that the flow check counts as a constraint naming nothing
+SYNTH_UNMATCHED_PATTERN := SDC-002.*(nothing is named|names nothing)
+PNR_UNMATCHED_PATTERN := WARNING STA-[0-9]+\].*(not found|does nothing)
