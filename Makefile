@@ -1,0 +1,153 @@
+# Tourcoing-RXB build: synthesis, layout and checks of each level
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: FORCE
+FORCE:
+
+# Content stamps
+# A stage depends on a file that holds the hashes of its inputs. The file is rewritten only when a
+# hash changes, so editing a file back, touching it or a fresh checkout reruns nothing.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Slow-corner Liberty, unpacked at run time
+# Synthesis reads RVT and LVT only. SLVT is not offered, which keeps it far below its ceiling
+# of 28% of cells.
+SYNTH_VT ?= RVT LVT
+KIT_LIB_GROUPS := INVBUF_%_SS_nldm_220122 SIMPLE_%_SS_nldm_211120 AO_%_SS_nldm_211120 OA_%_SS_nldm_211120 SEQ_%_SS_nldm_220123
+
+include tools/tools.mk
+
+# ---------------------------------------------------------------------------------------------
+# Port partition
+
+PORT := rxb_port
+PORT_BUILD := build/$(PORT)
+PORT_FILELIST := rtl/$(PORT).f
+PORT_SDC := constraints/$(PORT)_func.sdc
+PORT_PARAMETERS ?=
+PORT_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(KIT_LIB_GROUPS),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+PORT_RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' -e '/^-/d' $(PORT_FILELIST) 2>/dev/null)
+PORT_CONFIG := flow/$(PORT)/config.mk
+PORT_RESULTS := $(abspath $(PORT_BUILD))/results/asap7/$(PORT)/base
+
+# Cells barred from the layout steps
+# The platform's list is overwritten here, so it is repeated (x1p and xp sizes, ICG). The flops
+# without a scan twin are added, and SDF is left free so that repair can size the scan flops.
+PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+PORT_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_BUILD)) \
+	DONT_USE_CELLS='$(PORT_DONT_USE)' PROJECT_ROOT=$(CURDIR)
+
+$(PORT_BUILD)/lib/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(dir $@)
+	gunzip -c $< > $@
+
+$(PORT_BUILD)/lib/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Synthesis
+$(PORT_BUILD)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$(PORT_FILELIST) $(PORT_RTL) $(PORT_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(PORT_PARAMETERS) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
+
+$(eval $(call synth_level,$(PORT),$(PORT_FILELIST),$(PORT_SDC),$(PORT_PARAMETERS),$(PORT_BUILD),$(PORT_LIBS)))
+
+.PHONY: synth-port
+synth-port: $(PORT_BUILD)/synth/$(PORT).v
+	@grep -E '^ +[0-9]+ +[0-9.]+ cells|area' $(PORT_BUILD)/synth/cells.rpt | head -3
+
+# Floorplan: die, pins, scan flops, taps and supply grid
+$(PORT_BUILD)/floorplan.sha256: $(PORT_BUILD)/synth/$(PORT).v FORCE
+	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl scan_swap.tcl lane_regions.tcl pdn.tcl),$(PORT_DONT_USE))
+
+$(PORT_BUILD)/floorplan.done: $(PORT_BUILD)/floorplan.sha256
+	@mkdir -p $(PORT_RESULTS)
+	cp $(PORT_BUILD)/synth/$(PORT).v $(PORT_RESULTS)/1_2_yosys.v
+	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	$(PORT_ORFS) do-1_synth do-floorplan
+	DATABASE=$(PORT_RESULTS)/2_floorplan.odb DEF=$(PORT_BUILD)/$(PORT)_floorplan.def $(PNR) flow/$(PORT)/write_def.tcl
+	touch $@
+
+# Global placement (pins are fixed at the floorplan, so the pin step only copies)
+$(PORT_BUILD)/global_place.done: $(PORT_BUILD)/floorplan.done
+	$(PORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	DATABASE=$(PORT_RESULTS)/3_3_place_gp.odb DEF=$(PORT_BUILD)/$(PORT)_global_place.def $(PNR) flow/$(PORT)/write_def.tcl
+	touch $@
+
+# Repair and detailed placement
+$(PORT_BUILD)/place.done: $(PORT_BUILD)/global_place.done
+	$(PORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	DATABASE=$(PORT_RESULTS)/3_place.odb DEF=$(PORT_BUILD)/$(PORT)_place.def $(PNR) flow/$(PORT)/write_def.tcl
+	touch $@
+
+.PHONY: floorplan-port global-place-port place-port
+floorplan-port: $(PORT_BUILD)/floorplan.done
+global-place-port: $(PORT_BUILD)/global_place.done
+place-port: $(PORT_BUILD)/place.done
+
+# Timing and settings of the placed partition
+.PHONY: report-place-port
+report-place-port: $(PORT_BUILD)/place.done
+	@mkdir -p $(PORT_BUILD)/reports
+	DATABASE=$(PORT_RESULTS)/3_place.odb SDC=$(PORT_SDC) REPORTS=$(PORT_BUILD)/reports/place LIBERTY_DIR=$(PORT_BUILD)/lib \
+	  $(PNR) flow/$(PORT)/report_timing.tcl | tee $(PORT_BUILD)/reports/place.log
+
+# Equivalence of the synthesis netlist with the RTL
+PORT_EQUIV := $(PORT_BUILD)/equiv
+PORT_CLOCKS := core_clk scan_clk $(foreach lane,0 1 2 3 4 5 6 7,lane_clk[$(lane)])
+
+$(PORT_EQUIV)/in/reference.v: $(PORT_BUILD)/synth/inputs.sha256
+	$(call equiv_reference,$(PORT),$(PORT_FILELIST),$(PORT_PARAMETERS),$(PORT_EQUIV),$(PORT_LIBS))
+
+.PHONY: equiv-port
+equiv-port: $(PORT_BUILD)/synth/$(PORT).v $(PORT_EQUIV)/in/reference.v
+	$(call equiv_run,$(PORT),$(PORT_BUILD)/synth/$(PORT).v,$(PORT_BUILD)/synth/stages,$(PORT_EQUIV),$(PORT_CLOCKS),,$(PORT_LIBS))
+
+# CI flow check: synthesis and global placement, then constraints, macros, supplies and the
+# placed netlist against the RTL
+PORT_CHECK := $(PORT_BUILD)/check
+
+.PHONY: check-flow-port
+check-flow-port: $(PORT_BUILD)/global_place.done $(PORT_EQUIV)/in/reference.v
+	@mkdir -p $(PORT_CHECK)
+	DATABASE=$(PORT_RESULTS)/3_3_place_gp.odb SDC=$(PORT_SDC) LIBERTY='$(PORT_LIBS)' OUT=$(PORT_CHECK) \
+	  NETLIST=$(PORT_CHECK)/$(PORT)_global_place.v \
+	  $(PNR) -log $(PORT_CHECK)/check_flow.log scripts/check_flow.tcl > /dev/null
+	@! grep -E '$(PNR_UNMATCHED_PATTERN)' $(PORT_CHECK)/check_flow.log $(PORT_BUILD)/logs/asap7/$(PORT)/base/1_*.log \
+	  || { echo "check-flow-port: a constraint names nothing"; exit 1; }
+	@! grep -E '$(SYNTH_UNMATCHED_PATTERN)' $(PORT_BUILD)/synth/synth.log \
+	  || { echo "check-flow-port: a constraint names nothing in synthesis"; exit 1; }
+	@grep -E '^(check_flow|FAIL)' $(PORT_CHECK)/check_flow.log
+	@grep -q '^check_flow: PASS' $(PORT_CHECK)/check_flow.log
+	$(call equiv_run,$(PORT),$(PORT_CHECK)/$(PORT)_global_place.v,$(PORT_BUILD)/synth/stages,$(PORT_EQUIV),$(PORT_CLOCKS),scan_en: 0,$(PORT_LIBS))
+
+# Floorplan and scan targets of the placed partition
+.PHONY: check-floorplan-port
+check-floorplan-port: $(PORT_BUILD)/place.done
+	python3 scripts/check_floorplan.py --level port --def $(PORT_BUILD)/$(PORT)_place.def --config $(PORT_CONFIG)
+
+# Early sign-off on the placed partition
+.PHONY: early-port
+early-port: $(PORT_BUILD)/place.done
+	signoff run -j $(THREADS) signoff/$(PORT).toml --early $(PORT_BUILD)/$(PORT)_place.def --out build/signoff_early_port
+
+# Layout picture
+runs/$(PORT)_place.png: $(PORT_BUILD)/place.done
+	DEF=$(PORT_BUILD)/$(PORT)_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/$(PORT)/save_image.tcl > $(PORT_BUILD)/picture.log 2>&1
+
+.PHONY: picture-port
+picture-port: runs/$(PORT)_place.png
+
+# Targets of other levels and steps
+-include $(wildcard flow/*.mk)

@@ -1,0 +1,49 @@
+# Port partition (rxb_port) layout settings
+
+export DESIGN_NAME = rxb_port
+export DESIGN_NICKNAME = rxb_port
+export PLATFORM = asap7
+
+# The netlist comes from our own synthesis run and is copied in as 1_2_yosys.v
+export VERILOG_FILES =
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rxb_port_func.sdc
+export PORT_SDC_FILE = $(SDC_FILE)
+
+# Corners and flavours
+# Synthesis maps to RVT and LVT at the slow corner, so the layout reads the same two flavours.
+# The slow corner is judged for setup and the fast one for hold.
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+#
+# Placement holds 5,414 um2 of cells: 4,560 from synthesis (EB_DEPTH 8), 600 from the swap to
+# scan flops (0.073 um2 more on each of 8,236 flops) and 254 of taps, port buffers and repair.
+# At 58% that asks for a core of 9,330 um2. We take 1,784 sites of 0.054 um by 357 rows of
+# 0.27 um (96.34 x 96.39 um, 9,286 um2), which places at 58.3%, and a margin of 1.08 um on every
+# side for the pins and end caps.
+export DIE_AREA = 0 0 98.496 98.55
+export CORE_AREA = 1.08 1.08 97.416 97.47
+
+# Pins are placed by query at the floorplan, which also tells the pin step to leave them alone
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+
+# Scan flops, then the lane columns
+# A lane holds about 346 instances, 125 um2 of them scan flops. Its column is 11.7 um wide, so a
+# region 24 um tall (281 um2) keeps them at 45% and leaves room for the read mux and its buffers.
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export LANE_REGION_HEIGHT = 24
+
+# Supply grid and routing layers: nothing above M6 in a partition
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.64
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

@@ -1,0 +1,33 @@
+# Lane columns: each lane's elastic buffer and reset synchronizer stay under its pins
+
+# The lane logic would otherwise follow the deskew and land far from its own pins, which
+# stretches the lane clock trees and the Gray pointer paths. A region of the column's width and
+# LANE_REGION_HEIGHT from the core's south edge holds the lane's instances, and other cells may
+# still use the space they leave.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set height [expr {round($::env(LANE_REGION_HEIGHT) * $dbu)}]
+
+set lane 0
+foreach column $::lane_columns {
+    lassign $column x_begin x_end
+    set region [odb::dbRegion_create $block lane_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {max(round($x_begin * $dbu), [$core xMin])}] [$core yMin] \
+        [expr {min(round($x_end * $dbu), [$core xMax])}] [expr {[$core yMin] + $height}]
+    set group [odb::dbGroup_create $region lane_$lane]
+    set members 0
+    foreach inst [$block getInsts] {
+        # Names keep the escapes of the netlist (g_lane\[3\].u_eb...)
+        set name [string map {\\ ""} [$inst getName]]
+        foreach prefix [list "g_lane\[$lane\]." "g_lane_reset\[$lane\]."] {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+    }
+    puts "lane_regions: lane $lane, $members instances in x [format %.1f $x_begin] to [format %.1f $x_end] um"
+    incr lane
+}
