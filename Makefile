@@ -149,5 +149,25 @@ runs/$(PORT)_place.png: $(PORT_BUILD)/place.done
 .PHONY: picture-port
 picture-port: runs/$(PORT)_place.png
 
+# Testbench on the RTL, every run
+.PHONY: bench
+bench:
+	bash tb/run.sh
+
+# Elastic buffer alone at depths 6, 8 and 10
+.PHONY: eb-unit
+eb-unit:
+	bash tests/eb/run.sh
+
+# Protocol models (outside CI, a few minutes)
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
 # Targets of other levels and steps
 -include $(wildcard flow/*.mk)

@@ -365,7 +365,7 @@ once. A stream whose ``mem<S>_ready`` stays 1 takes a beat every cycle when
 enough messages wait, and the four streams together carry at least 90% of
 four beats a cycle with all eight ports at line rate. An uncontended message
 (an empty stream, a ready memory side) has its first beat valid at the stream
-``QUEUE_TO_STREAM`` = 6 core cycles after its last entry is written to the
+``QUEUE_TO_STREAM`` = 5 core cycles after its last entry is written to the
 queue.
 
 Credits and dequeue

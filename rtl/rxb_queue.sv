@@ -1,0 +1,835 @@
+// Queue of one host: four SRAM slices, message descriptors and read side
+//
+// Entries are written straight from the partition's output register beyond a shadow
+// tail of their class and counted on the message's last entry, and a header keeps its
+// target stream in its class bits, which the region gives back on the way out. Each
+// class keeps descriptors for up to three committed messages, and later ones of a busy
+// class are held in the SRAM alone. When such a message heads its class, its header is
+// read into the SRAM output latch and offered from there, and the read register takes
+// it once granted, so every entry is read once and a backlog drains a message a cycle.
+module rxb_queue #(
+  parameter logic [2:0] HOST = 3'd0
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  // Partition
+  input  logic                 q_valid,
+  input  logic [2:0]           q_class,
+  input  logic                 q_first,
+  input  logic                 q_last,
+  input  logic [1:0]           q_target,
+  input  logic [255:0]         q_data,
+  input  logic                 q_flush,
+  output logic                 q_empty,
+  output logic                 deq_valid,
+  output logic [2:0]           deq_class,
+
+  input  logic                 cfg_valid,
+  input  logic [8:0]           cfg_addr,
+  input  logic [31:0]          cfg_data,
+
+  // Scheduler
+  input  logic                 grant,
+  input  logic [3:0]           space,
+  input  logic [3:0]           read_before,
+  input  logic [3:0]           stream_idle,
+  input  logic [3:0][3:0]      grant_number,
+  input  logic [3:0]           done_valid,
+  input  logic [3:0][3:0]      done_number,
+
+  output logic                 offer_valid,
+  output logic                 offer_parked,
+  output logic                 offer_blocked,
+  output logic [1:0]           offer_stream,
+  output logic [1:0]           offer_length,
+  output logic [1:0]           offer_wait_valid,
+  output logic [1:0][1:0]      offer_wait_stream,
+  output logic [1:0][3:0]      offer_wait_number,
+
+  // Read register
+  output logic                 read_valid,
+  output logic [1:0]           read_stream,
+  output logic                 read_first,
+  output logic                 read_last,
+  output logic [2:0]           read_class,
+  output logic [255:0]         read_data
+);
+
+  localparam logic [4:0][7:0] LIMIT_RESET = {8'd32, 8'd32, 8'd24, 8'd16, 8'd24};
+  localparam logic [4:0][6:0] BASE_RESET  = {7'd96, 7'd64, 7'd40, 7'd24, 7'd0};
+  localparam logic [4:0][6:0] LAST_RESET  = {7'd127, 7'd95, 7'd63, 7'd39, 7'd23};
+
+  // Clock gate, open while anything is queued, in flight or arriving
+  logic busy;
+  logic active;
+  logic cfg_hit;
+  logic clk_queue;
+
+  assign cfg_hit = cfg_valid && cfg_addr[8:6] == HOST;
+  assign active  = reset || busy || q_valid || q_flush || cfg_hit;
+
+  rxb_clock_gate u_queue_gate (
+    .clk_in      (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .clk_out     (clk_queue)
+  );
+
+  // Class limits
+  logic [4:0][7:0] limit_pending;
+  logic [4:0][6:0] pending_base;
+  logic [4:0][6:0] pending_last;
+  logic            pending_fits;
+  logic [4:0][6:0] next_base;
+  logic [4:0][6:0] next_last;
+  logic [10:0]     limit_sum;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      limit_pending <= LIMIT_RESET;
+    end else if (cfg_hit && cfg_addr[5:0] == 6'h10) begin
+      limit_pending[3:0] <= cfg_data;
+    end else if (cfg_hit && cfg_addr[5:0] == 6'h11) begin
+      limit_pending[4] <= cfg_data[7:0];
+    end
+  end
+
+  always_comb begin
+    limit_sum = '0;
+    for (int c = 0; c < 5; c++) begin
+      next_base[c] = limit_sum[6:0];
+      limit_sum    = limit_sum + 11'(limit_pending[c]);
+      next_last[c] = limit_sum[6:0] - 7'd1;
+    end
+  end
+
+  // Registered once more, so these settle in the same cycle as the partition's copy
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      pending_base <= BASE_RESET;
+      pending_last <= LAST_RESET;
+      pending_fits <= 1'b1;
+    end else begin
+      pending_base <= next_base;
+      pending_last <= next_last;
+      pending_fits <= limit_sum <= 11'd128;
+    end
+  end
+
+  // Regions in use, replaced only while the port is closed and the queue is empty
+  logic [4:0][6:0] base;
+  logic [4:0][6:0] last;
+  logic [7:0]      count;
+  logic            apply;
+
+  assign q_empty = count == 8'd0;
+  assign apply   = q_flush && q_empty && pending_fits;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      base <= BASE_RESET;
+      last <= LAST_RESET;
+    end else if (apply) begin
+      base <= pending_base;
+      last <= pending_last;
+    end
+  end
+
+  // Write side
+  logic            write;
+  logic            commit;
+  logic [4:0]      write_class;
+  logic [6:0]      write_address;
+  logic [255:0]    write_data;
+  logic            open;
+  logic [2:0]      open_class;
+  logic [6:0]      open_start;
+  logic [1:0]      open_count;
+  logic [1:0]      open_target;
+  logic [1:0]      commit_target;
+  logic [1:0]      commit_length;
+  logic [4:0][6:0] write_tail;
+
+  assign write  = q_valid && !q_flush && !reset;
+  assign commit = write && q_last;
+
+  always_comb begin
+    write_address = '0;
+    for (int c = 0; c < 5; c++) begin
+      write_class[c] = q_class == 3'(c);
+      write_address  = write_address | ({7{write_class[c]}} & write_tail[c]);
+    end
+  end
+
+  // The class field of a header is known from its region, so it carries the target stream instead
+  assign write_data    = q_first ? {q_data[255:3], 1'b0, q_target} : q_data;
+  assign commit_target = q_first ? q_target : open_target;
+  assign commit_length = q_first ? 2'd0 : open_count;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset || q_flush) begin
+      open       <= 1'b0;
+      open_count <= '0;
+    end else if (write) begin
+      open       <= !q_last;
+      open_count <= q_last ? 2'd0 : open_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (write && q_first) begin
+      open_class  <= q_class;
+      open_start  <= write_address;
+      open_target <= q_target;
+    end
+  end
+
+  // Dropping an open message rewinds its shadow tail
+  for (genvar c = 0; c < 5; c++) begin : g_tail
+    always_ff @(posedge clk_queue) begin
+      if (reset) begin
+        write_tail[c] <= BASE_RESET[c];
+      end else if (apply) begin
+        write_tail[c] <= pending_base[c];
+      end else if (q_flush && open && open_class == 3'(c)) begin
+        write_tail[c] <= open_start;
+      end else if (write && write_class[c]) begin
+        write_tail[c] <= write_tail[c] == last[c] ? base[c] : write_tail[c] + 7'd1;
+      end
+    end
+  end
+
+  // SRAM slices
+  logic         read_enable;
+  logic [6:0]   read_address;
+  logic [255:0] sram_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_ram
+    rxb_queue_ram u_ram (
+      .clk           (clk),
+      .write_enable  (write),
+      .write_address (write_address),
+      .write_data    (write_data[64*k +: 64]),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .read_data     (sram_data[64*k +: 64])
+    );
+  end
+
+  // Offer register and the parked header
+  typedef struct packed {
+    logic            blocked;
+    logic            valid;
+    logic [2:0]      class_id;
+    logic [1:0]      stream;
+    logic [1:0]      length;
+    logic [1:0]      wait_valid;
+    logic [1:0][1:0] wait_stream;
+    logic [1:0][3:0] wait_number;
+  } offer_t;
+
+  offer_t     offer;
+  logic       parked;
+  logic [2:0] parked_class;
+  logic [1:0] parked_stream;
+  logic [1:0] parked_length;
+  logic [2:0] granted_class;
+  logic [1:0] granted_stream;
+  logic [4:0] pop;
+  logic [4:0] granted;
+
+  logic [4:0] parked_one;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      parked_one[c] = parked_class == 3'(c);
+    end
+  end
+
+  assign parked_stream  = sram_data[1:0];
+  assign parked_length  = sram_data[4:3];
+  assign granted_class  = parked ? parked_class : offer.class_id;
+  assign granted_stream = parked ? parked_stream : offer.stream;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      granted[c] = grant && granted_class == 3'(c);
+      pop[c]     = granted[c] && !parked;
+    end
+  end
+
+  // Posted writes: committed and granted counts, and for each other class the count that
+  // its latest message behind a posted write waits for
+  logic [7:0]      posted_committed;
+  logic [7:0]      posted_granted;
+  logic [7:0]      posted_granted_next;
+  logic [4:1]      posted_since;
+  logic [4:1][7:0] barrier;
+  logic [4:1]      barrier_done;
+  logic [4:0]      posted_clear;
+  logic            barrier_bit;
+
+  assign posted_clear = {barrier_done, 1'b1};
+
+  assign posted_granted_next = posted_granted + 8'(granted[0]);
+
+  always_comb begin
+    barrier_bit = 1'b0;
+    for (int c = 1; c < 5; c++) begin
+      barrier_bit = barrier_bit | (write_class[c] & posted_since[c]);
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      posted_committed <= '0;
+      posted_granted   <= '0;
+      posted_since     <= '0;
+      barrier          <= '0;
+      barrier_done     <= '1;
+    end else begin
+      posted_committed <= posted_committed + 8'(commit && write_class[0]);
+      posted_granted   <= posted_granted_next;
+      for (int c = 1; c < 5; c++) begin
+        if (commit && write_class[0]) begin
+          posted_since[c] <= 1'b1;
+        end else if (commit && write_class[c]) begin
+          posted_since[c] <= 1'b0;
+        end
+        if (commit && write_class[c] && posted_since[c]) begin
+          barrier[c]      <= posted_committed;
+          barrier_done[c] <= posted_granted_next == posted_committed;
+        end else if (posted_granted_next == barrier[c]) begin
+          barrier_done[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Descriptor prefetch, oldest first, and the count of messages held in the SRAM alone
+  logic [4:0][2:0][1:0] head_target;
+  logic [4:0][2:0][1:0] head_length;
+  logic [4:0][2:0]      head_barrier;
+  logic [4:0][1:0]      prefetched;
+  logic [4:0][7:0]      stored;
+  logic [4:0]           bypass;
+  logic [4:0]           park;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      bypass[c] = commit && write_class[c] && stored[c] == 8'd0 && prefetched[c] != 2'd3;
+    end
+  end
+
+  for (genvar c = 0; c < 5; c++) begin : g_prefetch
+    logic [2:0][1:0] next_target;
+    logic [2:0][1:0] next_length;
+    logic [2:0]      next_barrier;
+    logic [1:0]      next_count;
+    logic [7:0]      stored_more;
+    logic [7:0]      stored_less;
+
+    // Both counts are ready before a late grant picks one
+    assign stored_more = stored[c] + 8'(commit && write_class[c] && !bypass[c]);
+    assign stored_less = stored_more - 8'd1;
+
+    always_comb begin
+      next_target  = head_target[c];
+      next_length  = head_length[c];
+      next_barrier = head_barrier[c];
+      next_count   = prefetched[c];
+      if (pop[c]) begin
+        next_target  = {2'd0, head_target[c][2:1]};
+        next_length  = {2'd0, head_length[c][2:1]};
+        next_barrier = {1'b0, head_barrier[c][2:1]};
+        next_count   = next_count - 2'd1;
+      end
+      if (bypass[c]) begin
+        next_target[next_count]  = commit_target;
+        next_length[next_count]  = commit_length;
+        next_barrier[next_count] = barrier_bit;
+        next_count               = next_count + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk_queue) begin
+      if (reset) begin
+        prefetched[c] <= '0;
+        stored[c]     <= '0;
+      end else begin
+        prefetched[c] <= next_count;
+        stored[c]     <= park[c] ? stored_less : stored_more;
+      end
+    end
+
+    always_ff @(posedge clk_queue) begin
+      head_target[c]  <= next_target;
+      head_length[c]  <= next_length;
+      head_barrier[c] <= next_barrier;
+    end
+  end
+
+  // Last granted message of each class, until its last beat is taken
+  logic [4:0]      record_pending;
+  logic [4:0][1:0] record_stream;
+  logic [4:0][3:0] record_number;
+  logic [4:0]      record_live;
+  logic [4:0]      record_read;
+  logic [4:0]      read_done;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      record_live[c] = record_pending[c]
+                    && !(done_valid[record_stream[c]] && done_number[record_stream[c]] == record_number[c]);
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      record_pending <= '0;
+      record_read    <= '0;
+    end else begin
+      record_pending <= record_live | granted;
+      for (int c = 0; c < 5; c++) begin
+        if (granted[c]) begin
+          record_read[c] <= parked && parked_length == 2'd0;
+        end else if (read_done[c]) begin
+          record_read[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    for (int c = 0; c < 5; c++) begin
+      if (granted[c]) begin
+        record_stream[c] <= granted_stream;
+        record_number[c] <= grant_number[granted_stream];
+      end
+    end
+  end
+
+  // Offer candidates, as things stand and as they will be if the offer is granted
+  logic [4:0]      fresh_valid;
+  logic [4:0][1:0] fresh_target;
+  logic [4:0][1:0] fresh_length;
+  logic [4:0]      after_valid;
+  logic [4:0][1:0] after_target;
+  logic [4:0][1:0] after_length;
+  logic [4:0]      after_record;
+  logic [4:0]      after_read;
+  logic [4:0][1:0] after_stream;
+  logic [4:0][3:0] after_number;
+  logic [4:0]      head_ready;
+  logic [4:0]      next_ready;
+
+  // A head behind a posted write goes once the posted writes before its class's latest
+  // such message have been granted, which can only hold it longer than needed
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      head_ready[c] = !head_barrier[c][0] || posted_clear[c];
+      next_ready[c] = !head_barrier[c][1] || posted_clear[c];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      fresh_target[c] = head_target[c][0];
+      fresh_length[c] = head_length[c][0];
+      fresh_valid[c]  = prefetched[c] != 2'd0 && head_ready[c] && !(parked && parked_one[c]);
+      if (offer.class_id == 3'(c)) begin
+        after_target[c] = head_target[c][1];
+        after_length[c] = head_length[c][1];
+        after_valid[c]  = prefetched[c][1] && next_ready[c];
+        after_record[c] = 1'b1;
+        after_read[c]   = 1'b0;
+        after_stream[c] = offer.stream;
+        after_number[c] = grant_number[offer.stream];
+      end else begin
+        after_target[c] = head_target[c][0];
+        after_length[c] = head_length[c][0];
+        after_valid[c]  = fresh_valid[c];
+        after_record[c] = record_pending[c];
+        after_read[c]   = record_read[c];
+        after_stream[c] = record_stream[c];
+        after_number[c] = record_number[c];
+      end
+    end
+  end
+
+  // A message that waits for an unread message of another stream holds its own stream's
+  // output while it waits, so the choice is round robin, first among messages that wait
+  // for nothing and whose stream is about to be free, then among those that wait for nothing
+  logic [4:0] later;
+  logic [4:0] later_after;
+  logic [4:0] fresh_clean;
+  logic [4:0] fresh_idle;
+  logic [4:0] after_clean;
+  logic [4:0] fresh_pick;
+  logic [4:0] after_pick;
+
+  function automatic logic [4:0] choose(input logic [4:0] valid, input logic [4:0] clean,
+                                        input logic [4:0] idle, input logic [4:0] order);
+    logic [4:0] candidates;
+    logic [4:0] first_later;
+    logic [4:0] first_any;
+    candidates  = (clean & idle) != '0 ? clean & idle : clean != '0 ? clean : valid;
+    first_later = (candidates & order) & ~((candidates & order) - 5'd1);
+    first_any   = candidates & ~(candidates - 5'd1);
+    return (candidates & order) != '0 ? first_later : first_any;
+  endfunction
+
+  function automatic logic blocking(input int c, input logic [1:0] target, input logic [4:0] record,
+                                    input logic [4:0] read, input logic [4:0][1:0] stream);
+    return (record[c] && !read[c] && stream[c] != target)
+        || (c != 0 && record[0] && !read[0] && stream[0] != target);
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      fresh_idle[c]  = stream_idle[fresh_target[c]];
+      fresh_clean[c] = fresh_valid[c] && !blocking(c, fresh_target[c], record_pending, record_read, record_stream);
+      after_clean[c] = after_valid[c] && !blocking(c, after_target[c], after_record, after_read, after_stream);
+      later_after[c] = 3'(c) > offer.class_id;
+    end
+  end
+
+  assign fresh_pick = choose(fresh_valid, fresh_clean, fresh_idle, later);
+  // The choice after a grant skips the stream state, which would lengthen the path
+  // from the offer register through the late grant select
+  assign after_pick = choose(after_valid, after_clean, '1, later_after);
+
+  function automatic logic [4:0] class_bit(input logic [2:0] class_id);
+    return 5'(1) << class_id;
+  endfunction
+
+  // The records are read as registered, which keeps the accepted messages off the path
+  // to the offer register, and a wait that has ended since is dropped at the output
+  function automatic offer_t describe(input logic [4:0] pick, input logic [4:0] clean,
+                                      input logic [4:0][1:0] target, input logic [4:0][1:0] length,
+                                      input logic [4:0] record, input logic [4:0][1:0] stream,
+                                      input logic [4:0][3:0] number);
+    offer_t result;
+    result = '0;
+    for (int c = 0; c < 5; c++) begin
+      if (pick[c]) begin
+        result.blocked        = !clean[c];
+        result.valid          = 1'b1;
+        result.class_id       = 3'(c);
+        result.stream         = target[c];
+        result.length         = length[c];
+        result.wait_valid[0]  = record[c] && stream[c] != target[c];
+        result.wait_stream[0] = stream[c];
+        result.wait_number[0] = number[c];
+        result.wait_valid[1]  = c != 0 && record[0] && stream[0] != target[c];
+        result.wait_stream[1] = stream[0];
+        result.wait_number[1] = number[0];
+      end
+    end
+    return result;
+  endfunction
+
+  offer_t fresh_offer;
+  offer_t after_offer;
+
+  assign fresh_offer = describe(fresh_pick, fresh_clean, fresh_target, fresh_length, record_pending, record_stream,
+                                record_number);
+  assign after_offer = describe(after_pick, after_clean, after_target, after_length, after_record, after_stream,
+                                after_number);
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      offer <= '0;
+      later <= '0;
+    end else begin
+      // While a header is parked its class is left out, since a later message of that
+      // class would need a wait on it, and so the offer can stand at the parked grant.
+      // A parked posted write is the exception, because every other class's waits name
+      // the last posted write, which that grant replaces.
+      if (grant && parked) begin
+        offer <= parked_one[0] ? '0 : fresh_offer;
+      end else begin
+        offer <= grant ? after_offer : fresh_offer;
+      end
+      if (grant && !parked) begin
+        later <= later_after;
+      end
+    end
+  end
+
+  // Read side of a granted message
+  logic       reading;
+  logic [2:0] reading_class;
+  logic [1:0] reading_stream;
+  logic [1:0] reading_left;
+  logic       reading_first;
+  logic       issue;
+  logic       host_free;
+  logic [4:0][6:0] read_head;
+
+  assign issue     = reading && space[reading_stream];
+  assign host_free = !reading || (reading_left == 2'd1 && space[reading_stream]);
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      read_done[c] = issue && reading_left == 2'd1 && reading_class == 3'(c);
+    end
+  end
+
+  // A parked header is already read, so its grant reads on from the first data entry
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      reading        <= 1'b0;
+      reading_class  <= '0;
+      reading_stream <= '0;
+      reading_left   <= '0;
+      reading_first  <= 1'b0;
+    end else if (grant && parked) begin
+      reading        <= parked_length != 2'd0;
+      reading_class  <= parked_class;
+      reading_stream <= parked_stream;
+      reading_left   <= parked_length;
+      reading_first  <= 1'b0;
+    end else if (grant) begin
+      reading        <= 1'b1;
+      reading_class  <= offer.class_id;
+      reading_stream <= offer.stream;
+      reading_left   <= offer.length + 2'd1;
+      reading_first  <= 1'b1;
+    end else if (issue) begin
+      reading       <= reading_left != 2'd1;
+      reading_left  <= reading_left - 2'd1;
+      reading_first <= 1'b0;
+    end
+  end
+
+  // A parked header goes to the read register at its grant, or a cycle later when it has
+  // data to follow or its stream read a beat in the cycle before
+  logic take_parked;
+  logic late;
+  logic take_now;
+  logic parked_late;
+
+  assign take_parked = parked && grant;
+  assign late        = read_before[parked_stream] || parked_length != 2'd0;
+  assign take_now    = take_parked && !late;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      parked_late <= 1'b0;
+    end else begin
+      parked_late <= take_parked && late;
+    end
+  end
+
+  // Parking: a class whose head is in the SRAM alone, taken when nothing else is offered.
+  // Behind a posted write it waits for its class's latest barrier, since its own is unknown.
+  logic [4:0] park_need;
+  logic [4:0] park_first;
+  logic       park_start;
+  logic       park_again;
+  logic       park_read;
+  logic [2:0] park_class;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      park_need[c] = stored[c] != 8'd0 && prefetched[c] == 2'd0 && posted_clear[c];
+    end
+  end
+
+  assign park_first = park_need & ~(park_need - 5'd1);
+  assign park_start = !parked && !reading && !offer.valid && park_need != '0;
+
+  // A granted header-only message is followed at once by the next header of its class,
+  // unless the header has to stay in the SRAM output latch for another cycle
+  assign park_again = take_now && (park_need & parked_one) != '0 && !offer.valid;
+  assign park_read  = park_start || park_again;
+
+  always_comb begin
+    park_class = parked_class;
+    if (!parked) begin
+      park_class = '0;
+      for (int c = 0; c < 5; c++) begin
+        park_class = park_class | ({3{park_first[c]}} & 3'(c));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      park[c] = park_read && park_class == 3'(c);
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      parked       <= 1'b0;
+      parked_class <= '0;
+    end else if (park_read) begin
+      parked       <= 1'b1;
+      parked_class <= park_class;
+    end else if (grant) begin
+      parked <= 1'b0;
+    end
+  end
+
+  // Read address
+  logic [2:0] address_class;
+
+  assign read_enable   = issue || park_read;
+  assign address_class = issue ? reading_class : park_class;
+
+  always_comb begin
+    read_address = '0;
+    for (int c = 0; c < 5; c++) begin
+      read_address = read_address | ({7{address_class == 3'(c)}} & read_head[c]);
+    end
+  end
+
+  for (genvar c = 0; c < 5; c++) begin : g_head
+    always_ff @(posedge clk_queue) begin
+      if (reset) begin
+        read_head[c] <= BASE_RESET[c];
+      end else if (apply) begin
+        read_head[c] <= pending_base[c];
+      end else if (read_enable && address_class == 3'(c)) begin
+        read_head[c] <= read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
+      end
+    end
+  end
+
+  // Entries held, freed as they are read
+  logic [7:0] count_kept;
+
+  assign count_kept = count + 8'(write) - (q_flush && open ? 8'(open_count) : 8'd0);
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      count <= '0;
+    end else begin
+      count <= read_enable ? count_kept - 8'd1 : count_kept;
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      deq_valid <= 1'b0;
+      deq_class <= '0;
+    end else begin
+      deq_valid <= read_enable;
+      deq_class <= address_class;
+    end
+  end
+
+  // Beat tag beside the SRAM read, then the read register
+  logic       tag_valid;
+  logic [1:0] tag_stream;
+  logic       tag_first;
+  logic       tag_last;
+  logic [2:0] tag_class;
+  logic       clk_read;
+  logic [255:0] read_word;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      tag_valid  <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      tag_valid  <= issue;
+      read_valid <= tag_valid || take_now || parked_late;
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (issue) begin
+      tag_stream <= reading_stream;
+      tag_first  <= reading_first;
+      tag_last   <= reading_left == 2'd1;
+      tag_class  <= reading_class;
+    end
+    if (take_now || parked_late) begin
+      read_stream <= parked_stream;
+      read_first  <= 1'b1;
+      read_last   <= parked_length == 2'd0;
+      read_class  <= parked_class;
+    end else if (tag_valid) begin
+      read_stream <= tag_stream;
+      read_first  <= tag_first;
+      read_last   <= tag_last;
+      read_class  <= tag_class;
+    end
+  end
+
+  // Open all the time a header is parked, to keep the grant off the gate's enable
+  rxb_clock_gate u_read_gate (
+    .clk_in      (clk),
+    .enable      (tag_valid || parked || parked_late),
+    .test_enable (scan_en),
+    .clk_out     (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    read_word <= sram_data;
+  end
+
+  // The header leaves with its class field back in place
+  assign read_data = read_first ? {read_word[255:3], read_class} : read_word;
+
+  // Offer as the scheduler sees it
+  offer_t parked_offer;
+
+  always_comb begin
+    parked_offer          = describe(5'(1) << parked_class, '1, {5{parked_stream}}, {5{parked_length}},
+                                     record_pending, record_stream, record_number);
+    parked_offer.blocked  = 1'b0;
+  end
+
+  offer_t shown;
+
+  assign shown             = parked ? parked_offer : offer;
+  assign offer_valid       = shown.valid && (parked || host_free);
+  assign offer_parked      = parked;
+  assign offer_blocked     = shown.blocked;
+  assign offer_stream      = shown.stream;
+  assign offer_length      = shown.length;
+  assign offer_wait_stream = shown.wait_stream;
+  assign offer_wait_number = shown.wait_number;
+
+  // A wait is dropped once its record has cleared, which covers an accepted last beat
+  // in any cycle since the offer was taken
+  logic [2:0] shown_class;
+
+  assign shown_class = shown.class_id;
+
+  always_comb begin
+    offer_wait_valid[0] = shown.wait_valid[0] && (record_pending & class_bit(shown_class)) != '0;
+    offer_wait_valid[1] = shown.wait_valid[1] && record_pending[0];
+    for (int j = 0; j < 2; j++) begin
+      offer_wait_valid[j] = offer_wait_valid[j]
+                         && !(done_valid[shown.wait_stream[j]] && done_number[shown.wait_stream[j]] == shown.wait_number[j]);
+    end
+  end
+
+  // Clock gate enable for the next cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= q_valid || q_flush || cfg_hit || open || count != 8'd0 || reading || tag_valid || read_valid
+           || deq_valid || offer.valid || parked || parked_late || record_pending != '0 || prefetched != '0;
+    end
+  end
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(grant && !offer_valid));
+      assert (!(read_enable && count == 8'd0));
+      assert (!(issue && park_read));
+      assert (!((take_now || parked_late) && tag_valid));
+    end
+  end
+
+endmodule
