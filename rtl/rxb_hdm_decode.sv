@@ -87,7 +87,8 @@ module rxb_hdm_decode (
   logic [2:0]   decode_class;
   logic         decode_mem;
   logic         decode_hit;
-  logic [1:0]   decode_range;
+  logic [1:0]   decode_target;
+  logic [23:0]  decode_delta;
   logic [255:0] decode_data;
 
   always_ff @(posedge clk) begin
@@ -105,15 +106,18 @@ module rxb_hdm_decode (
     decode_class <= unit_class;
     decode_mem   <= unit_valid && unit_mem;
     decode_hit   <= hit_any;
-    decode_range <= hit_range;
+    decode_target <= hdm_target[hit_range];
+    decode_delta  <= hdm_delta[hit_range];
     decode_data  <= unit_valid ? unit_data : '0;
   end
 
   // Device address: A + (DEV_BASE - BASE), modulo 2^24
+  // The hit range's target and offset are taken in the match cycle, so a configuration write
+  // between the two cycles cannot pair the old match with the new target.
   logic [23:0]  device_address;
   logic [255:0] header;
 
-  assign device_address = decode_data[ADDRESS_LOW +: 24] + hdm_delta[decode_range];
+  assign device_address = decode_data[ADDRESS_LOW +: 24] + decode_delta;
 
   always_comb begin
     header = decode_data;
@@ -141,7 +145,7 @@ module rxb_hdm_decode (
         if (!decode_mem) begin
           q_target <= io_stream;
         end else if (decode_hit) begin
-          q_target <= hdm_target[decode_range];
+          q_target <= decode_target;
         end else begin
           q_target <= 2'd0;
         end

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Builds the rxb_top testbench with Verilator and runs every run
+set -u
+
+cd "$(dirname "$0")/.."
+
+build=build/tb
+period_ns=0.8888
+cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+runs=(
+  "+test=workload +seed=1"
+  "+test=latency +seed=2"
+  "+test=l1 +seed=3"
+  "+test=core_reset +seed=4"
+  "+test=lane_reset +seed=5"
+  "+test=retry +seed=6"
+  "+test=config +seed=7"
+  "+test=ordering +seed=8"
+  "+test=skew +seed=9"
+  "+test=backlog +seed=10"
+  "+test=random +seed=11"
+  "+test=random +seed=12"
+)
+
+for input in rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models"; do
+  if [ ! -f "$input" ]; then
+    echo "missing $input"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+done
+
+mkdir -p "$build"
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+    --top-module rxb_tb -Mdir "$build/obj" \
+    -f rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models" \
+    tb/rxb_tb_pkg.sv tb/rxb_tb.sv > "$build/build.log" 2>&1; then
+  grep -E '%Error' "$build/build.log" | head -20
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/obj/Vrxb_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+      && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    result=pass
+  else
+    failed=$((failed + 1))
+    result=FAIL
+  fi
+  printf '%-28s %s  %5.1f s  %s\n' "$name" "$result" "$seconds" "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

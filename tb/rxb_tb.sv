@@ -1,0 +1,1130 @@
+// Self-checking testbench of rxb_top
+`timescale 1ns/1ps
+
+module rxb_tb;
+  import rxb_tb_pkg::*;
+
+  // Pins
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [63:0] lane_clk = '0;
+  logic [7:0] lane_rst_n = '1;
+  wire [2047:0] rx_data;
+  wire [63:0] rx_valid;
+  wire [63:0] rx_start;
+  wire [127:0] rx_sync;
+  logic [7:0] pm_l1 = '0;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [3:0] mem_ready = '0;
+
+  wire [7:0] link_ack;
+  wire [63:0] link_ack_seq;
+  wire [7:0] link_retry;
+  wire [7:0] link_credit;
+  wire [23:0] link_credit_class;
+  wire [7:0] link_error;
+  wire [39:0] scan_out;
+  wire mem0_valid, mem1_valid, mem2_valid, mem3_valid;
+  wire [255:0] mem0_data, mem1_data, mem2_data, mem3_data;
+  wire mem0_first, mem1_first, mem2_first, mem3_first;
+  wire mem0_last, mem1_last, mem2_last, mem3_last;
+  wire [2:0] mem0_host, mem1_host, mem2_host, mem3_host;
+  wire [2:0] mem0_class, mem1_class, mem2_class, mem3_class;
+
+  rxb_top dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .lane_clk          (lane_clk),
+    .lane_rst_n        (lane_rst_n),
+    .rx_data           (rx_data),
+    .rx_valid          (rx_valid),
+    .rx_start          (rx_start),
+    .rx_sync           (rx_sync),
+    .pm_l1             (pm_l1),
+    .link_ack          (link_ack),
+    .link_ack_seq      (link_ack_seq),
+    .link_retry        (link_retry),
+    .link_credit       (link_credit),
+    .link_credit_class (link_credit_class),
+    .link_error        (link_error),
+    .mem0_valid        (mem0_valid),
+    .mem0_ready        (mem_ready[0]),
+    .mem0_data         (mem0_data),
+    .mem0_first        (mem0_first),
+    .mem0_last         (mem0_last),
+    .mem0_host         (mem0_host),
+    .mem0_class        (mem0_class),
+    .mem1_valid        (mem1_valid),
+    .mem1_ready        (mem_ready[1]),
+    .mem1_data         (mem1_data),
+    .mem1_first        (mem1_first),
+    .mem1_last         (mem1_last),
+    .mem1_host         (mem1_host),
+    .mem1_class        (mem1_class),
+    .mem2_valid        (mem2_valid),
+    .mem2_ready        (mem_ready[2]),
+    .mem2_data         (mem2_data),
+    .mem2_first        (mem2_first),
+    .mem2_last         (mem2_last),
+    .mem2_host         (mem2_host),
+    .mem2_class        (mem2_class),
+    .mem3_valid        (mem3_valid),
+    .mem3_ready        (mem_ready[3]),
+    .mem3_data         (mem3_data),
+    .mem3_first        (mem3_first),
+    .mem3_last         (mem3_last),
+    .mem3_host         (mem3_host),
+    .mem3_class        (mem3_class),
+    .scan_clk          (scan_clk),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  wire [3:0] stream_valid = {mem3_valid, mem2_valid, mem1_valid, mem0_valid};
+  wire [3:0] stream_first = {mem3_first, mem2_first, mem1_first, mem0_first};
+  wire [3:0] stream_last = {mem3_last, mem2_last, mem1_last, mem0_last};
+  wire [255:0] stream_data [4] = '{mem0_data, mem1_data, mem2_data, mem3_data};
+  wire [2:0] stream_host [4] = '{mem0_host, mem1_host, mem2_host, mem3_host};
+  wire [2:0] stream_class [4] = '{mem0_class, mem1_class, mem2_class, mem3_class};
+
+  // Settings
+
+  string test_name = "random";
+  int seed = 1;
+  rxb_board board;
+  rxb_host hosts [PORTS];
+  rxb_random random;
+  bit setup_done = 0;
+  real lane_phase [64];
+  int lane_skew [64];
+  bit [63:0] lane_run = '1;
+
+  // A plusarg +inject=NAME disturbs what the checkers see, to show that each check can fail
+  string inject = "";
+  int injected = 0;
+
+  initial begin
+    real period_ns;
+    period_ns = 0.8888;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("inject=%s", inject));
+    if ($value$plusargs("period_ns=%f", period_ns))
+      period = period_ns;
+    random = new(64'(seed) * 64'd977 + 64'd13);
+    board = new();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p] = new(p, board, 64'(seed) * 64'd7919 + 64'(test_name.len()));
+      hosts[p].trace = $test$plusargs("trace");
+    end
+    for (int i = 0; i < 64; i++) begin
+      lane_phase[i] = random.range(0, 3) * 0.25;
+      lane_skew[i] = random.range(0, 1);
+    end
+    if (test_name == "skew")
+      skew_lanes();
+    setup_done = 1;
+  end
+
+  // Clocks
+
+  initial begin
+    longint edges;
+    wait (setup_done);
+    edges = 0;
+    forever begin
+      edges++;
+      #(edges * period / 2.0 - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : lane
+    localparam int P = i / 8;
+    localparam int L = i % 8;
+    bit [31:0] noise;
+    logic [31:0] word_data = '0;
+    logic word_valid = 1'b0;
+    logic word_start = 1'b0;
+    logic [1:0] word_sync = '0;
+
+    assign rx_data[32*i +: 32] = word_data;
+    assign rx_valid[i] = word_valid;
+    assign rx_start[i] = word_start;
+    assign rx_sync[2*i +: 2] = word_sync;
+
+    initial begin
+      wait (setup_done);
+      noise = 32'(i * 2654435761 + 1);
+      #(lane_phase[i]);
+      forever begin
+        if (lane_run[i])
+          lane_clk[i] = 1'b1;
+        #0.5;
+        lane_clk[i] = 1'b0;
+        #0.5;
+      end
+    end
+
+    // A lane sends the column that its skew asks for at this edge, if the host made it.
+    // The word changes 100 ps after the edge, so gated lane clocks inside the design see the old one.
+    always @(posedge lane_clk[i]) begin
+      longint edge_index;
+      longint wanted;
+      lane_word_t word;
+      rxb_word_list list;
+      bit found;
+      edge_index = longint'($realtime - lane_phase[i]);
+      wanted = edge_index - lane_skew[i] - 1;
+      found = 0;
+      list = hosts[P].lanes[L];
+      while (list.items.size() > 0 && list.items[0].index < wanted)
+        void'(list.items.pop_front());
+      if (list.items.size() > 0 && list.items[0].index == wanted) begin
+        word = list.items.pop_front();
+        found = 1;
+        hosts[P].mark_sent(word.send_low);
+        hosts[P].mark_sent(word.send_high);
+      end
+      noise = noise ^ (noise << 13);
+      noise = noise ^ (noise >> 17);
+      noise = noise ^ (noise << 5);
+      word_valid <= #0.1 found;
+      word_data <= #0.1 found ? word.data : noise;
+      word_start <= #0.1 found ? word.start : noise[3] & noise[9];
+      word_sync <= #0.1 found ? word.sync : noise[5:4];
+    end
+  end
+
+  // Host columns, one per nanosecond
+  initial begin
+    wait (setup_done);
+    forever begin
+      #1.0;
+      for (int p = 0; p < PORTS; p++)
+        hosts[p].produce(longint'($realtime));
+    end
+  end
+
+  // Core-side monitor
+
+  localparam int PORT_LIVE = 0;
+  localparam int PORT_QUIET = 1;
+  localparam int PORT_IGNORED = 2;
+
+  bit judge = 0;
+  bit [7:0] lane_reset_pending = '0;
+  int port_mode [PORTS];
+  int ready_mode [STREAMS];
+  int ready_percent [STREAMS];
+  bit [3:0] ready_now = '0;
+  bit [3:0] hold_valid = '0;
+  logic [255:0] hold_data [STREAMS];
+  logic [7:0] hold_side [STREAMS];
+  rxb_message open_message [STREAMS];
+  bit open_unknown [STREAMS];
+  realtime valid_since [STREAMS];
+  longint beats = 0;
+  int credits_in_l1 [PORTS];
+  bit [7:0] in_l1 = '0;
+  realtime latency_worst = 0.0;
+  bit measure_latency = 0;
+
+  function automatic void check_link();
+    for (int p = 0; p < PORTS; p++) begin
+      if ($isunknown({link_ack[p], link_retry[p], link_credit[p], link_error[p]}))
+        fail($sformatf("port %0d: unknown link output", p));
+      if (port_mode[p] == PORT_IGNORED)
+        continue;
+      if (port_mode[p] == PORT_QUIET) begin
+        if (link_ack[p] || link_retry[p] || link_credit[p])
+          fail($sformatf("port %0d: link_ack, link_retry or link_credit while its link is in reset", p));
+        continue;
+      end
+      if (link_ack[p] && hosts[p].trace && in_l1[p])
+        $display("%0.3f ns  port %0d link_ack %0d", $realtime, p, link_ack_seq[8*p +: 8]);
+      if (link_ack[p] && inject == "sequence" && p == 2 && injected < 1) begin
+        injected++;
+        hosts[p].on_ack(int'(link_ack_seq[8*p +: 8]) + 1);
+      end
+      else if (link_ack[p])
+        hosts[p].on_ack(int'(link_ack_seq[8*p +: 8]));
+      if (link_retry[p])
+        hosts[p].on_retry(int'(link_ack_seq[8*p +: 8]));
+      if (link_credit[p]) begin
+        if (!hosts[p].open && board.outstanding(p, 1) > 40)
+          fail($sformatf("port %0d reopened with %0d beats of its host still queued", p, board.outstanding(p, 1)));
+        hosts[p].on_credit(int'(link_credit_class[3*p +: 3]));
+        if (inject == "credit" && p == 1 && injected < 1 && hosts[p].state == LINK_RUN) begin
+          injected++;
+          hosts[p].credits[0]--;
+        end
+        if (in_l1[p])
+          credits_in_l1[p]++;
+      end
+      if (link_error[p])
+        hosts[p].on_error();
+      if (hosts[p].open && !lane_reset_pending[p] && link_ack_seq[8*p +: 8] !== 8'(hosts[p].good_number))
+        fail($sformatf("port %0d: link_ack_seq %h, last good %0d", p, link_ack_seq[8*p +: 8],
+                       hosts[p].good_number & 255));
+    end
+  endfunction
+
+  function automatic void check_streams();
+    bit taken [STREAMS];
+    for (int s = 0; s < STREAMS; s++) begin
+      if ($isunknown(stream_valid[s]))
+        fail($sformatf("stream %0d: unknown valid", s));
+      taken[s] = stream_valid[s] && ready_now[s];
+      if (hold_valid[s]) begin
+        if (!stream_valid[s])
+          fail($sformatf("stream %0d: valid fell before the beat was taken", s));
+        else if (stream_data[s] !== hold_data[s]
+                 || {stream_first[s], stream_last[s], stream_host[s], stream_class[s]} !== hold_side[s][7:0])
+          fail($sformatf("stream %0d: outputs changed while valid waited for ready", s));
+      end
+      if (stream_valid[s] && !hold_valid[s] && valid_since[s] < 0)
+        valid_since[s] = $realtime;
+    end
+
+    // First beats, with the ordering rules taken on the cycle of acceptance
+    for (int s = 0; s < STREAMS; s++) begin
+      rxb_message message;
+      if (!taken[s] || !stream_first[s])
+        continue;
+      if (open_message[s] != null || open_unknown[s])
+        fail($sformatf("stream %0d: first beat inside a message", s));
+      for (int t = 0; t < STREAMS; t++) begin
+        rxb_message other;
+        if (t == s)
+          continue;
+        other = open_message[t];
+        if (other != null && other.host == int'(stream_host[s]) && other.class_id == int'(stream_class[s]))
+          fail($sformatf("stream %0d: a message of host %0d class %0d starts while stream %0d still carries %s", s,
+                         stream_host[s], stream_class[s], t, board.describe(other)));
+        if (taken[t] && stream_first[t] && stream_host[t] == stream_host[s] && stream_class[t] == stream_class[s]
+            && t < s)
+          fail($sformatf("streams %0d and %0d: two messages of host %0d class %0d accepted in one cycle (%h, %h)",
+                         t, s, stream_host[s], stream_class[s], stream_data[t][127:0], stream_data[s][127:0]));
+      end
+      if (inject == "stream" && injected < 1 && stream_class[s] >= 3) begin
+        injected++;
+        message = board.match_first(int'(stream_host[s]), int'(stream_class[s]), (s + 1) % STREAMS, stream_data[s]);
+      end
+      else
+        message = board.match_first(int'(stream_host[s]), int'(stream_class[s]), s, stream_data[s]);
+      open_unknown[s] = message == null;
+      open_message[s] = message;
+      if (message != null) begin
+        board.check_posted(message, s);
+        message.started = 1;
+        message.beat = 0;
+        message.first_valid = valid_since[s] - period;
+        if (measure_latency) begin
+          realtime first_end;
+          realtime last_end;
+          real latency;
+          flit_times(message.header_flit, first_end, last_end);
+          latency = (message.first_valid - last_end) / period - QUEUE_TO_STREAM;
+          $display("latency of host %0d flit: %0.2f cycles", message.host, latency);
+          if (latency > latency_worst)
+            latency_worst = latency;
+        end
+      end
+    end
+
+    // Every beat
+    for (int s = 0; s < STREAMS; s++) begin
+      rxb_message message;
+      if (!taken[s])
+        continue;
+      beats++;
+      valid_since[s] = -1.0;
+      message = open_message[s];
+      if (message == null) begin
+        if (!open_unknown[s])
+          fail($sformatf("stream %0d: beat outside a message", s));
+        if (stream_last[s])
+          open_unknown[s] = 0;
+        continue;
+      end
+      if (int'(stream_host[s]) != message.host || int'(stream_class[s]) != message.class_id)
+        fail($sformatf("stream %0d: host or class changed inside a message", s));
+      if (inject == "data" && !stream_first[s] && injected < 1) begin
+        injected++;
+        message.data[message.beat - 1][5] ^= 1'b1;
+      end
+      if (!stream_first[s] && stream_data[s] !== message.data[message.beat - 1])
+        fail($sformatf("stream %0d: data beat %0d of %s is %h", s, message.beat, board.describe(message),
+                       stream_data[s][127:0]));
+      if (stream_last[s] != (message.beat == message.length))
+        fail($sformatf("stream %0d: last is %0d on beat %0d of %s", s, stream_last[s], message.beat,
+                       board.describe(message)));
+      message.beat++;
+      if (stream_last[s] || message.beat > message.length) begin
+        board.complete(message);
+        open_message[s] = null;
+      end
+    end
+
+    for (int s = 0; s < STREAMS; s++) begin
+      hold_valid[s] = stream_valid[s] && !ready_now[s];
+      hold_data[s] = stream_data[s];
+      hold_side[s] = {stream_first[s], stream_last[s], stream_host[s], stream_class[s]};
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (judge) begin
+      check_link();
+      check_streams();
+      for (int p = 0; p < PORTS; p++)
+        hosts[p].tick();
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      case (ready_mode[s])
+        0: ready_now[s] = 1'b0;
+        1: ready_now[s] = 1'b1;
+        default: ready_now[s] = random.chance(ready_percent[s]);
+      endcase
+    end
+    // Inputs change 100 ps after the edge, because the design clocks its registers through gates
+    mem_ready <= #0.1 ready_now;
+  end
+
+  // Steps shared by the runs
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void ready_all(int mode, int percent);
+    for (int s = 0; s < STREAMS; s++) begin
+      ready_mode[s] = mode;
+      ready_percent[s] = percent;
+    end
+  endfunction
+
+  function automatic void clear_streams();
+    for (int s = 0; s < STREAMS; s++) begin
+      open_message[s] = null;
+      open_unknown[s] = 0;
+      valid_since[s] = -1.0;
+      hold_valid[s] = 0;
+    end
+  endfunction
+
+  // The first column goes out on the next tick, so that every lane starts with the same word
+  function automatic longint first_column();
+    return longint'($floor($realtime)) + 1;
+  endfunction
+
+  function automatic void start_links();
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].start_link(first_column());
+  endfunction
+
+  task automatic core_reset(int length);
+    judge = 0;
+    core_rst_n = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].link_reset();
+      hosts[p].open = 0;
+      port_mode[p] = PORT_LIVE;
+    end
+    board.reset();
+    clear_streams();
+    cycles(length);
+    #0.3;
+    core_rst_n = 1'b1;
+    start_links();
+    clear_streams();
+    judge = 1;
+  endtask
+
+  task automatic wait_open();
+    for (int p = 0; p < PORTS; p++) begin
+      int count;
+      count = 0;
+      while (!(hosts[p].state == LINK_RUN && hosts[p].open) && count < 800) begin
+        cycles(1);
+        count++;
+      end
+      if (count >= 800)
+        fail($sformatf("port %0d did not open", p));
+    end
+  endtask
+
+  function automatic void configure(int host, int offset, logic [31:0] data);
+    hosts[0].send(hosts[0].make_config(host, offset, data, 0));
+    if (offset < 16 || offset == 6'h12)
+      board.latest[host] = config_write(board.latest[host], 6'(offset), data);
+  endfunction
+
+  task automatic settle_config();
+    int count;
+    count = 0;
+    while (!hosts[0].config_done() && count < 2000) begin
+      cycles(1);
+      count++;
+    end
+    if (count >= 2000)
+      fail("configuration writes were not acknowledged");
+    cycles(30);
+  endtask
+
+  // Four ranges a host, each on its own stream
+  function automatic void program_ranges(int host);
+    for (int r = 0; r < 4; r++) begin
+      configure(host, 4*r + 0, 32'h000100 * (r + 1) + 32'(host) * 16);
+      configure(host, 4*r + 1, 8 + r);
+      configure(host, 4*r + 2, 32'h800000 + 32'h1000 * host + 32'(r) * 64);
+      configure(host, 4*r + 3, {29'b0, 2'((r + host) % 4), 1'b1});
+    end
+    configure(host, 6'h12, 32'(host % 4));
+  endfunction
+
+  function automatic void traffic(bit on);
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].generate_on = on;
+  endfunction
+
+  task automatic drain();
+    bit busy;
+    int count;
+    traffic(0);
+    ready_all(1, 100);
+    count = 0;
+    do begin
+      cycles(20);
+      count += 20;
+      busy = board.outstanding_all() > 0;
+      for (int p = 0; p < PORTS; p++)
+        if (hosts[p].state == LINK_RUN && !hosts[p].idle())
+          busy = 1;
+    end while (busy && count < 5000);
+    if (busy)
+      fail("the run did not drain");
+    cycles(200);
+  endtask
+
+  task automatic finish();
+    drain();
+    for (int s = 0; s < STREAMS; s++)
+      if (open_message[s] != null || open_unknown[s])
+        fail($sformatf("stream %0d: message without its last beat", s));
+    board.report_missing();
+    for (int p = 0; p < PORTS; p++) begin
+      if (hosts[p].state != LINK_RUN || port_mode[p] != PORT_LIVE)
+        continue;
+      if (!hosts[p].credits_full())
+        fail($sformatf("port %0d: credits %p at the end, limits %p", p, hosts[p].credits, hosts[p].limit));
+    end
+    summary();
+    verdict();
+  endtask
+
+  function automatic void summary();
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d acknowledgements, %0d retry requests, %0d link errors, %0d credits, %0d messages delivered",
+               p, hosts[p].acks_seen, hosts[p].retries_seen, hosts[p].errors_seen, hosts[p].credits_returned,
+               board.delivered[p]);
+  endfunction
+
+  function automatic void verdict();
+    $display("%0s: %0d beats on the streams, %0d errors", test_name, beats, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  initial begin
+    wait (setup_done);
+    #40000.0;
+    fail("watchdog expired");
+    verdict();
+  end
+
+  // Lane reset of one port, with or without its lane clocks
+
+  task automatic lane_reset(int p, int low_cycles, int clock_delay);
+    realtime start;
+    start = $realtime;
+    lane_rst_n[p] = 1'b0;
+    lane_reset_pending[p] = 1'b1;
+    hosts[p].running = 0;
+    if (clock_delay > 0)
+      lane_run[8*p +: 8] = '0;
+    cycles(6);
+    port_mode[p] = PORT_QUIET;
+    board.settle_reset(p, start);
+    hosts[p].link_reset();
+    cycles(low_cycles);
+    #0.2;
+    lane_rst_n[p] = 1'b1;
+    port_mode[p] = PORT_LIVE;
+    lane_reset_pending[p] = 1'b0;
+    if (clock_delay > 0) begin
+      cycles(clock_delay);
+      lane_run[8*p +: 8] = '1;
+    end
+    hosts[p].start_link(first_column());
+  endtask
+
+  // L1 entry and exit of a set of ports
+
+  task automatic enter_l1(bit [7:0] ports);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        hosts[p].stop_at_block = 1;
+    cycles(30);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && hosts[p].trace)
+        $display("%0.3f ns  port %0d enters L1, flits up to %0d sent, %0d acknowledged, %0d bytes waiting",
+                 $realtime, p, hosts[p].next_number - 1, hosts[p].good_number, hosts[p].stream_bytes.size());
+    pm_l1 = pm_l1 | ports;
+    in_l1 = in_l1 | ports;
+    cycles(12);
+    if (hosts[0].trace)
+      $display("%0.3f ns  lane clocks stop on %b", $realtime, ports);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        lane_run[8*p +: 8] = '0;
+  endtask
+
+  task automatic leave_l1(bit [7:0] ports);
+    if (hosts[0].trace)
+      $display("%0.3f ns  pm_l1 falls on %b", $realtime, ports);
+    pm_l1 = pm_l1 & ~ports;
+    cycles(10);
+    if (hosts[0].trace)
+      $display("%0.3f ns  lane clocks start on %b", $realtime, ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p])
+        continue;
+      lane_run[8*p +: 8] = '1;
+      hosts[p].stop_at_block = 0;
+      hosts[p].running = 1;
+      hosts[p].want_sds = 1;
+      hosts[p].block_words = 0;
+      hosts[p].retry_allowed_until = $realtime + cycles_to_ns(200);
+      hosts[p].next_index = first_column();
+    end
+    in_l1 = in_l1 & ~ports;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    longint beats_before;
+    int window;
+    real utilisation;
+    int io_percent;
+    int posted_percent;
+    io_percent = 15;
+    posted_percent = 20;
+    void'($value$plusargs("io_percent=%d", io_percent));
+    void'($value$plusargs("posted_percent=%d", posted_percent));
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].skp_gap_min = 40;
+      hosts[p].skp_gap_max = 60;
+      hosts[p].io_percent = io_percent;
+      hosts[p].posted_percent = posted_percent;
+    end
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(1);
+    cycles(400);
+    window = 1500;
+    beats_before = beats;
+    cycles(window);
+    utilisation = 100.0 * (beats - beats_before) / (4.0 * window);
+    $display("FIGURE stream_util_pct %0.1f", utilisation);
+    finish();
+  endtask
+
+  task automatic run_latency();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    measure_latency = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        rxb_message message;
+        int earlier;
+        message = hosts[p].make_header(3, 0, hosts[p].address_for((p + round) % 4, 0));
+        earlier = board.delivered[p];
+        hosts[p].send(message);
+        for (int count = 0; count < 200 && board.delivered[p] == earlier; count++)
+          cycles(1);
+        if (board.delivered[p] == earlier)
+          fail($sformatf("port %0d: latency message not delivered", p));
+        cycles(20 + round * 3 + p);
+      end
+    end
+    measure_latency = 0;
+    $display("FIGURE latency_cycles %0.2f", latency_worst);
+    finish();
+  endtask
+
+  task automatic run_core_reset();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(2, 6'h10, 32'h10101010);
+    settle_config();
+    ready_all(2, 70);
+    traffic(1);
+    cycles(300 + random.range(0, 40));
+    core_reset(12);
+    ready_all(1, 100);
+    traffic(1);
+    wait_open();
+    cycles(400);
+    finish();
+  endtask
+
+  task automatic run_lane_reset();
+    rxb_message message;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    hosts[0].generate_on = 0;
+    for (int p = 1; p < PORTS; p++)
+      hosts[p].generate_on = 1;
+    ready_all(0, 0);
+    cycles(150);
+
+    // A message cut between its flits, with the queue of its host held full
+    hosts[3].generate_on = 0;
+    message = hosts[3].make_header(4, 2, hosts[3].address_for(1, 0));
+    hosts[3].hold_last_unit = 1;
+    hosts[3].send(message);
+    for (int count = 0; count < 400 && !(message.header_flit != null && message.header_flit.accepted); count++)
+      cycles(1);
+    cycles(8);
+    lane_reset(3, 20, 0);
+    configure(3, 6'h10, 32'h1C140C14);
+    cycles(200);
+    ready_all(2, 80);
+    hosts[3].generate_on = 1;
+    cycles(300);
+
+    // Lane clocks that start only after the release
+    lane_reset(5, 20, 60);
+    cycles(400);
+    finish();
+  endtask
+
+  task automatic run_retry();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(2, 85);
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].io_percent = 10;
+    traffic(1);
+    cycles(200);
+    hosts[1].corrupt_next = 1;
+    hosts[2].ignore_requests = 1;
+    hosts[2].check_timer = 1;
+    hosts[2].corrupt_next = 1;
+    hosts[3].check_timer = 1;
+    hosts[3].late_reply_cycles = RETRY_TIMEOUT + 100;
+    hosts[3].corrupt_next = 1;
+    hosts[4].cut_flit = 1;
+    hosts[5].limit_mode = 1;
+    hosts[5].check_timer = 1;
+    hosts[5].ignore_requests = RETRY_LIMIT + 1;
+    hosts[5].error_free = 1;
+    hosts[5].errors_expected = 1;
+    hosts[5].error_deadline = $realtime + cycles_to_ns((RETRY_LIMIT + 1) * RETRY_TIMEOUT + 200);
+    hosts[5].corrupt_next = 1;
+    hosts[6].corrupt_next = 1;
+    hosts[6].late_reply_cycles = 200;
+    hosts[6].bogus_replay = 3;
+    hosts[6].bogus_time = $realtime + cycles_to_ns(150);
+    cycles(900);
+    hosts[7].corrupt_next = 2;
+    cycles((RETRY_LIMIT + 1) * RETRY_TIMEOUT - 600);
+    if (hosts[2].timer_checked == 0 || hosts[3].timer_checked == 0)
+      fail("the retry timer never repeated a request");
+    hosts[5].limit_mode = 0;
+    finish();
+    if (hosts[5].errors_seen == 0)
+      fail("port 5: no link_error at the retry limit");
+  endtask
+
+  task automatic run_l1();
+    int queued [PORTS];
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_mode[1] = 0;
+    ready_mode[2] = 0;
+    traffic(1);
+    hosts[0].generate_on = 0;
+    cycles(300);
+    traffic(0);
+    cycles(120);
+
+    // Ports 1 to 7 sleep while port 0 writes their ranges and the stalled streams drain
+    for (int p = 0; p < PORTS; p++)
+      queued[p] = board.outstanding(p, 1);
+    enter_l1(8'hFE);
+    for (int h = 1; h < PORTS; h++) begin
+      configure(h, 2, 32'h400000 + 32'(h));
+      configure(h, 6'h12, 32'((h + 1) % 4));
+    end
+    cycles(100);
+    ready_all(1, 100);
+    cycles(200);
+    settle_config();
+    for (int p = 1; p < PORTS; p++)
+      if (board.outstanding(p, 1) > 0)
+        fail($sformatf("port %0d: queue did not drain during L1", p));
+    enter_l1(8'h01);
+    cycles(500);
+    leave_l1(8'hFF);
+    for (int p = 1; p < PORTS; p++) begin
+      $display("port %0d: %0d beats queued at L1 entry, %0d credits returned during L1", p, queued[p],
+               credits_in_l1[p]);
+      if (credits_in_l1[p] < queued[p] - 40)
+        fail($sformatf("port %0d: %0d credits returned during L1 for %0d beats queued", p, credits_in_l1[p], queued[p]));
+    end
+    traffic(1);
+    cycles(400);
+    finish();
+  endtask
+
+  task automatic run_config();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(5, 6'h12, 2);
+    settle_config();
+    ready_all(2, 75);
+    traffic(1);
+    hosts[5].generate_on = 0;
+    hosts[0].posted_percent = 50;
+
+    // Writes mixed with the traffic of port 0
+    fork
+      for (int i = 0; i < 24; i++) begin
+        int host;
+        int range_index;
+        host = random.range(0, 7);
+        range_index = random.range(0, 3);
+        if (host == 5)
+          continue;
+        if (random.chance(70))
+          configure(host, 4 * range_index + 2, 32'(random.word()) & 32'hFFFFFF);
+        else
+          configure(host, 4 * range_index + 3, {29'b0, 2'(random.range(0, 3)), 1'(random.range(0, 1))});
+        cycles(random.range(5, 30));
+      end
+      begin
+        for (int i = 0; i < 30; i++)
+          hosts[3].send(hosts[3].make_config(random.range(0, 7), 6'h12, 32'(i), 1));
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          rxb_message message;
+          message = hosts[6].make_header(5 + i, 0, '0);
+          message.kind = KIND_MALFORMED;
+          hosts[6].send(message);
+          cycles(80);
+        end
+      end
+    join
+
+    // Range 1 of host 2 switched on and off under a stream of requests that hit it
+    hosts[2].fixed_class = 3;
+    hosts[2].fixed_range = 1;
+    hosts[2].generate_on = 1;
+    for (int i = 0; i < 60; i++) begin
+      configure(2, 7, i % 2 == 0 ? 32'h0 : 32'h7);
+      cycles(3 + i % 9);
+    end
+    hosts[2].fixed_class = -1;
+    hosts[2].fixed_range = -1;
+    settle_config();
+
+    // Class 1 of host 5 runs dry behind a stalled stream, then overruns
+    ready_mode[2] = 0;
+    for (int round = 0; round < 20 && hosts[5].credits[1] > 0; round++) begin
+      while (hosts[5].queue.size() < hosts[5].credits[1])
+        hosts[5].send(hosts[5].make_header(1, 0, '0));
+      cycles(40);
+    end
+    cycles(40);
+    if (hosts[5].credits[1] == 0) begin
+      rxb_message message;
+      message = hosts[5].make_header(1, 2, '0);
+      message.kind = KIND_OVERRUN;
+      hosts[5].send(message);
+      message = hosts[5].make_header(1, 0, '0);
+      message.kind = KIND_OVERRUN;
+      hosts[5].send(message);
+    end
+    else begin
+      fail("port 5: class 1 credits never ran out behind the stalled stream");
+    end
+    cycles(100);
+    ready_mode[2] = 2;
+    cycles(300);
+    finish();
+  endtask
+
+  task automatic run_ordering();
+    int start;
+    int delivered;
+    real rate;
+    real line_rate;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(3, 6'h12, 1);
+    configure(2, 6'h12, 1);
+    settle_config();
+    ready_all(1, 100);
+
+    // Posted write held on stream 1, reads behind it on stream 0
+    ready_mode[1] = 0;
+    hosts[3].send(hosts[3].make_header(0, 1, '0));
+    for (int i = 0; i < 4; i++)
+      hosts[3].send(hosts[3].make_header(3, 0, hosts[3].address_for(0, 0)));
+    hosts[3].send(hosts[3].make_header(4, 1, hosts[3].address_for(2, 0)));
+    cycles(60);
+    ready_mode[1] = 1;
+    cycles(40);
+
+    // One class split over two streams, the first one stalled
+    ready_mode[0] = 0;
+    for (int i = 0; i < 3; i++) begin
+      hosts[3].send(hosts[3].make_header(3, 0, hosts[3].address_for(0, 0)));
+      hosts[3].send(hosts[3].make_header(3, 0, hosts[3].address_for(2, 0)));
+    end
+    cycles(50);
+    ready_mode[0] = 1;
+
+    // Write then read with no later write
+    hosts[2].send(hosts[2].make_header(0, 0, '0));
+    hosts[2].send(hosts[2].make_header(3, 0, hosts[2].address_for(0, 0)));
+    cycles(150);
+    if (board.outstanding(2, 1) > 0)
+      fail("host 2: read behind a posted write is still held");
+
+    // One host alternating between two streams
+    hosts[1].alternate = 1;
+    hosts[1].generate_on = 1;
+    cycles(150);
+    start = board.delivered[1];
+    cycles(600);
+    delivered = board.delivered[1] - start;
+    hosts[1].generate_on = 0;
+    line_rate = 2.0 * 32.0 * period / 68.0;
+    rate = delivered / 600.0;
+    $display("host 1 alternating: %0.3f messages a cycle, line rate %0.3f", rate, line_rate);
+    if (rate < 0.40 * line_rate)
+      fail($sformatf("host 1 alternating between streams gets %0.0f%% of its line rate", 100.0 * rate / line_rate));
+    hosts[1].alternate = 0;
+
+    // Random stalls
+    ready_all(2, 60);
+    traffic(1);
+    cycles(600);
+    finish();
+  endtask
+
+  // Lane clocks take their phases at time 0, so the skew is set before they start
+  function automatic void skew_lanes();
+    for (int p = 0; p < PORTS; p++) begin
+      real low;
+      real high;
+      for (int l = 0; l < 8; l++) begin
+        case (p % 4)
+          0: begin
+            lane_skew[8*p+l] = l % 5;
+            lane_phase[8*p+l] = 0.0;
+          end
+          1: begin
+            lane_skew[8*p+l] = l == 7 ? 3 : 0;
+            lane_phase[8*p+l] = l * 0.14;
+          end
+          2: begin
+            lane_skew[8*p+l] = l == 0 ? 3 : 0;
+            lane_phase[8*p+l] = (7 - l) * 0.142;
+          end
+          default: begin
+            lane_skew[8*p+l] = random.range(0, 3);
+            lane_phase[8*p+l] = random.range(0, 999) / 1000.0;
+          end
+        endcase
+      end
+      low = 100.0;
+      high = 0.0;
+      for (int l = 0; l < 8; l++) begin
+        if (lane_skew[8*p+l] + lane_phase[8*p+l] < low)
+          low = lane_skew[8*p+l] + lane_phase[8*p+l];
+        if (lane_skew[8*p+l] + lane_phase[8*p+l] > high)
+          high = lane_skew[8*p+l] + lane_phase[8*p+l];
+      end
+      $display("port %0d: lane skew %0.3f ns", p, high - low);
+      hosts[p].skp_gap_min = 2;
+      hosts[p].skp_gap_max = 6;
+    end
+  endfunction
+
+  task automatic run_skew();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(2, 90);
+    traffic(1);
+    cycles(900);
+    finish();
+  endtask
+
+  task automatic run_backlog();
+    int start;
+    int sent;
+    int delivered;
+    int starved;
+    configure(4, 0, 32'h000300);
+    configure(4, 1, 32'h10);
+    configure(4, 2, 32'h000700);
+    configure(4, 3, {29'b0, 2'd2, 1'b1});
+    program_ranges(6);
+    settle_config();
+    ready_all(1, 100);
+
+    // The class fills behind a stalled stream, then must run at line rate
+    ready_mode[2] = 0;
+    hosts[4].fixed_class = 3;
+    hosts[4].generate_on = 1;
+    for (int count = 0; count < 1000 && !(hosts[4].credits[3] == 0 && board.outstanding(4, 1) >= 32); count++)
+      cycles(1);
+    if (!(hosts[4].credits[3] == 0 && board.outstanding(4, 1) >= 32))
+      fail("host 4: class 3 never filled");
+    cycles(20);
+    ready_mode[2] = 1;
+    cycles(150);
+    start = board.delivered[4];
+    sent = hosts[4].sent_messages;
+    starved = hosts[4].starved;
+    cycles(600);
+    delivered = board.delivered[4] - start;
+    sent = hosts[4].sent_messages - sent;
+    starved = hosts[4].starved - starved;
+    $display("host 4 after the backlog: %0d messages sent, %0d delivered, %0d flits short of credit in 600 cycles",
+             sent, delivered, starved);
+    if (starved > 0)
+      fail("host 4 ran out of credits after its backlog drained");
+    if (delivered < sent - 40)
+      fail("host 4 does not keep up with its line rate after the backlog");
+    hosts[4].generate_on = 0;
+
+    // One port at line rate over every stream
+    cycles(100);
+    hosts[6].generate_on = 1;
+    cycles(150);
+    starved = hosts[6].starved;
+    cycles(600);
+    starved = hosts[6].starved - starved;
+    $display("host 6 at line rate: %0d flits short of credit in 600 cycles", starved);
+    if (starved > 0)
+      fail("host 6 at line rate ran out of credits");
+    finish();
+  endtask
+
+  task automatic run_random();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].empty_flit_percent = 5;
+      hosts[p].odd_protocol_percent = 10;
+      hosts[p].unit_one_percent = 15;
+      hosts[p].skp_gap_min = 3;
+      hosts[p].skp_gap_max = 20;
+    end
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+
+    // Overlapping ranges, so the lowest must win, and a range whose end needs the 25th bit
+    configure(1, 4, 32'h000110);
+    configure(1, 5, 32'h40);
+    configure(3, 12, 32'hFFFFF0);
+    configure(3, 13, 32'h20);
+    configure(3, 15, 32'h3);
+    settle_config();
+    ready_all(2, 70);
+    traffic(1);
+    fork
+      for (int i = 0; i < 30; i++) begin
+        int offset;
+        offset = random.range(0, 19);
+        if (offset == 16)
+          offset = 6'h12;
+        else if (offset > 16)
+          offset = random.range(6'h13, 6'h3F);
+        configure(random.range(0, 7), offset, random.word() & 32'h00FFFFFF);
+        cycles(random.range(10, 60));
+      end
+      begin
+        cycles(300);
+        hosts[2].corrupt_next = 1;
+        cycles(500);
+        hosts[6].cut_flit = 1;
+      end
+      begin
+        cycles(400);
+        lane_reset(7, 10, 0);
+      end
+      begin
+        cycles(200);
+        hosts[5].generate_on = 0;
+        cycles(100);
+        enter_l1(8'h20);
+        cycles(150);
+        leave_l1(8'h20);
+        hosts[5].generate_on = 1;
+      end
+    join
+    cycles(300);
+    finish();
+  endtask
+
+  initial begin
+    wait (setup_done);
+    crc_self_test();
+    $display("run %0s, seed %0d, core_clk period %0.4f ns", test_name, seed, period);
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p++)
+      port_mode[p] = PORT_LIVE;
+    core_reset(24);
+    wait_open();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "l1": run_l1();
+      "core_reset": run_core_reset();
+      "lane_reset": run_lane_reset();
+      "retry": run_retry();
+      "config": run_config();
+      "ordering": run_ordering();
+      "skew": run_skew();
+      "backlog": run_backlog();
+      "random": run_random();
+      default: begin
+        fail($sformatf("no run named %0s", test_name));
+        verdict();
+      end
+    endcase
+  end
+
+endmodule
