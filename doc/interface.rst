@@ -275,12 +275,15 @@ the next expected sequence number.
   ``link_error`` and keeps the retry state.
 * A retry timer pulses ``link_retry`` again, with the same number, when no
   replay start arrives within ``RETRY_TIMEOUT`` core cycles (512) of the
-  previous request. After ``RETRY_LIMIT`` (4) requests without a replay start,
-  ``link_error`` pulses as well, and requests go on.
+  previous request. The fourth request without a replay start
+  (``RETRY_LIMIT``) and every later one also pulse ``link_error``, and requests
+  go on.
 * Flit framing restarts at every SDS. The partial flit is discarded. Every
-  restart after the first since the link left reset enters the retry state as
-  a CRC error does, unless the link is in it already, because flits may have
-  been lost in the retrain.
+  restart after the first since the port opened enters the retry state as a
+  CRC error does, unless the link is in it already, because flits may have
+  been lost in the retrain. An SDS that arrives while the port is closed is
+  ignored and does not count as the first. Leaving L1 is such a restart, so
+  the host replays from the flit after ``link_ack_seq``.
 * A deskew error (a lane marker that the other lanes do not match within
   4 ns) pulses ``link_error``. Framing is then lost until the next SDS.
 
@@ -318,8 +321,8 @@ Header fields (bytes of the unit):
 
 All other bytes are carried unchanged. A header whose class is 5 to 7, whose
 length is 3, or whose class does not belong to its flit's protocol (0 to 2 in
-a CXL.io flit, 3 or 4 in a CXL.mem flit) is malformed: it is dropped and
-``link_error`` pulses.
+a CXL.io flit, 3 or 4 in a CXL.mem flit) is malformed: it is dropped alone and
+``link_error`` pulses. The units after it are taken as new headers.
 
 Message handling in the partition:
 
@@ -329,8 +332,8 @@ Message handling in the partition:
   whole, no credit comes back for it, and ``link_error`` pulses.
 * A vendor-defined message on port 0 is a configuration write. It is consumed,
   its credit comes back at once, and the write leaves on ``cfgo_*``. On any
-  other port it is dropped and its credit comes back at once. Either way it
-  reaches no queue.
+  other port it is dropped and its credit comes back at once, without
+  ``link_error``. Either way it reaches no queue.
 * CXL.io messages (classes 0 to 2) go to the host's I/O stream (register
   ``IO_STREAM``) unchanged.
 * CXL.mem messages (classes 3 and 4) are decoded by the host's four HDM
@@ -423,12 +426,15 @@ ignored.
      - bits 1:0, stream of CXL.io messages
      - 0
 
-HDM and ``IO_STREAM`` writes take effect for every header that reaches the
-decoder 16 core cycles or more after the last lane word of the configuration
-flit. For headers in between, the old or the new value may be used. Class
+HDM and ``IO_STREAM`` writes take effect for every header whose flit ends
+at the lane pins 16 core cycles or more after the configuration flit, and
+never for one whose flit ends 16 core cycles or more before it. For headers
+in between, the old or the new value of each register may be used, but one
+header always sees one consistent set of registers. Class
 limits are held pending and applied the next time the host's port reopens,
-both in the partition and in the queue. A set of limits whose sum exceeds 128
-is not applied, and the previous limits stay. A class-limit write within 16
+both in the partition and in the queue. The sum is checked at the reopening:
+a set of limits whose sum exceeds 128 is not applied, and the previous limits
+stay. A class-limit write within 16
 cycles of a reopening may or may not apply at that one.
 
 Resets and L1
@@ -445,7 +451,10 @@ Resets and L1
 * A lane whose clock has not started keeps its read side, and the flit path
   behind it, in reset. The port opens only once every lane has left reset.
 * While a port is closed it accepts no flit, sends no acknowledgement, credit
-  or retry, and ignores ``deq_valid``. It reopens when its link is out of
+  or retry, and ignores ``deq_valid``. ``link_ack_seq`` shows 255 from the
+  start of a lane reset. In the first microsecond after a port opens, lanes
+  that left reset at different times can still give a deskew error
+  (``link_error``), after which the host starts the link again with an SDS. It reopens when its link is out of
   reset and ``q_empty`` is 1: pending class limits are applied, every class
   limit is returned as credits, and flits are accepted from the next SDS on.
 * ``pm_l1[P]`` = 1 lets the partition gate its receive path once no unit is in
@@ -457,9 +466,9 @@ Resets and L1
 Latency
 -------
 
-From the last lane word of a flit at the partition pins to the last entry of
-its message written in the queue takes at most 18 core cycles when nothing
-else competes. Measured at the top, this is the first beat's valid at the
+From the lane clock edge that launches the last lane word of a flit at the
+partition pins to the last entry of its message written in the queue takes at
+most 18 core cycles when nothing else competes. Measured at the top, this is the first beat's valid at the
 stream less ``QUEUE_TO_STREAM``.
 
 Scan
