@@ -3,3 +3,11 @@ port_place_1,2026-12-20,rxb_port,detailed placement,73.9,0,18.5,0.098,not routed
 port_place_2,2026-12-20,rxb_port,detailed placement,78.7,0,18.6,not kept,not routed,5373,not kept,uncommitted; core 96.3 um square for 58%
 port_place_3,2026-12-20,rxb_port,detailed placement,51.6,0,18.8,0.095,not routed,5398,not kept,uncommitted; lane regions tried, on a newer netlist than run 2
 port_place_4,2026-12-20,rxb_port,detailed placement,36.0,0,18.8,0.096,not routed,5414,29884,uncommitted; lane regions adopted; newer RTL (27428 cells in synthesis)
+top_place_0a,2026-12-20,rxb_top,detailed placement,-84.1,-1286,46.8,0.099,not routed,12790,not kept,uncommitted; stand-in partition views without arcs; design repair only
+top_place_0b,2026-12-20,rxb_top,detailed placement,14.9,0,46.1,0.099,not routed,not kept,not kept,uncommitted; stand-in partition views; timing repair added
+top_place_0c,2026-12-20,rxb_top,detailed placement,-1028.2,-677509,53.6,0.099,not routed,13488,not kept,uncommitted; stand-in partition views; queue band regions tried and dropped
+top_place_0d,2026-12-20,rxb_top,global placement (stopped),not reached,not reached,not reached,0.21,not routed,not kept,not kept,uncommitted; stand-in partition views; column regions tried and dropped
+top_place_0e,2026-12-20,rxb_top,detailed placement,-355.8,-557930,45.5,0.099,not routed,8895,63153 with ties,uncommitted; stand-in partition views; second RTL (52248 own cells in synthesis)
+top_place_0f,2026-12-20,rxb_top,detailed placement,-330.3,-448903,44.4,0.099,not routed,not kept,not kept,uncommitted; stand-in partition views; third RTL (45731 own cells in synthesis)
+top_place_0g,2026-12-20,rxb_top,detailed placement,-282.3,-445147,44.6,0.099,not routed,7658,not kept,uncommitted; stand-in partition views; third RTL; buffers on the test inputs
+port_place_5,2026-12-20,rxb_port,detailed placement,53.3,0,18.5,not kept,not routed,5065,27837 plus 1214 taps,EB_DEPTH 6; core 93.42 um square for 58.0%

@@ -20,13 +20,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
 #
-# Placement holds 5,414 um2 of cells: 4,560 from synthesis (EB_DEPTH 8), 600 from the swap to
-# scan flops (0.073 um2 more on each of 8,236 flops) and 254 of taps, port buffers and repair.
-# At 58% that asks for a core of 9,330 um2. We take 1,784 sites of 0.054 um by 357 rows of
-# 0.27 um (96.34 x 96.39 um, 9,286 um2), which places at 58.3%, and a margin of 1.08 um on every
-# side for the pins and end caps.
-export DIE_AREA = 0 0 98.496 98.55
-export CORE_AREA = 1.08 1.08 97.416 97.47
+# Placement holds 5,065 um2 of cells at EB_DEPTH 6: 4,282 from synthesis, about 560 from the
+# swap to scan flops and the rest taps, port buffers and repair. At 58% that asks for a core of
+# 8,733 um2. We take 1,730 sites of 0.054 um by 346 rows of 0.27 um (93.42 x 93.42 um,
+# 8,727 um2), and a margin of 1.08 um on every side for the pins and end caps.
+export DIE_AREA = 0 0 95.58 95.58
+export CORE_AREA = 1.08 1.08 94.50 94.50
 
 # Pins are placed by query at the floorplan, which also tells the pin step to leave them alone
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
