@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
@@ -140,6 +141,28 @@ check-floorplan-port: $(PORT_BUILD)/place.done
 .PHONY: early-port
 early-port: $(PORT_BUILD)/place.done
 	signoff run -j $(THREADS) signoff/$(PORT).toml --early $(PORT_BUILD)/$(PORT)_place.def --out build/signoff_early_port
+
+# Partition views for the top: abstract LEF and one Liberty per corner
+PORT_VIEWS := $(PORT_BUILD)/views
+PORT_LIB_GROUPS_FAST := INVBUF_%_FF_nldm_220122 SIMPLE_%_FF_nldm_211120 AO_%_FF_nldm_211120 OA_%_FF_nldm_211120 SEQ_%_FF_nldm_220123
+PORT_LIB_GROUPS_TYPICAL := INVBUF_%_TT_nldm_220122 SIMPLE_%_TT_nldm_211120 AO_%_TT_nldm_211120 OA_%_TT_nldm_211120 SEQ_%_TT_nldm_220123
+PORT_LIBS_slow := $(PORT_LIBS)
+PORT_LIBS_fast := $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_FAST),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+PORT_LIBS_typical := $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_TYPICAL),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+
+$(PORT_VIEWS)/$(PORT)_view.sdc: $(PORT_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_BUILD)/place.done $(PORT_VIEWS)/$(PORT)_view.sdc flow/$(PORT)/views.tcl $$(PORT_LIBS_$$*)
+	DATABASE=$(PORT_RESULTS)/3_place.odb LIBERTY='$(PORT_LIBS_$*)' VIEW_SDC=$(PORT_VIEWS)/$(PORT)_view.sdc \
+	  VIEW_CORNER=$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(PORT_VIEWS)/$(PORT).lef) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR) -log $(PORT_VIEWS)/$*.log flow/$(PORT)/views.tcl > /dev/null
+
+$(PORT_VIEWS)/$(PORT).lef: $(PORT_VIEWS)/$(PORT)_slow.lib
+
+.PHONY: views-port
+views-port: $(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_VIEWS)/$(PORT)_fast.lib $(PORT_VIEWS)/$(PORT)_typical.lib
 
 # Layout picture
 runs/$(PORT)_place.png: $(PORT_BUILD)/place.done

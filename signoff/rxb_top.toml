@@ -24,3 +24,16 @@ name = "rxb_port"
 lef = "build/rxb_port/views/rxb_port.lef"
 gds = "build/rxb_port/final.gds"
 lib = { slow = "build/rxb_port/views/rxb_port_slow.lib", fast = "build/rxb_port/views/rxb_port_fast.lib", typical = "build/rxb_port/views/rxb_port_typical.lib" }
+
+# Every port: the driver and load that the SDC sets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Shift: a fifth of the scan period on every timed port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,30 @@
+# Top level (rxb_top) layout settings
+
+# Platform and views
+# The standard cells are the flavours that synthesis maps to, at the slow corner. The SRAM has
+# a typical view only, which its derate in the constraints allows for.
+TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_TECH_LEF := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_SC_LEFS := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+TOP_SRAM_LEF := $(TOP_PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+TOP_SRAM_LIB := $(TOP_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TOP_SITE := asap7sc7p5t
+TOP_TAP_CELL := TAPCELL_ASAP7_75t_R
+TOP_MAKE_TRACKS := $(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Floorplan
+TOP_CORE_UTILIZATION := 0.52
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MIN_CLK_ROUTING_LAYER := M4
+TOP_MAX_ROUTING_LAYER := M7
+
+# Global placement
+# The top's own cells fill under a tenth of the free area, so the density only bounds how
+# tightly they gather where their nets pull them.
+TOP_PLACE_DENSITY := 0.60
+TOP_CELL_PAD_GLOBAL := 1
+
+# Port buffers, repair and detailed placement
+TOP_PORT_BUFFER := BUFx3_ASAP7_75t_R
+TOP_CELL_PAD_DETAIL := 0

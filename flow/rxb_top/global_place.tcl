@@ -1,0 +1,11 @@
+# rxb_top global placement
+
+source $::env(FLOW_DIR)/views.tcl
+read_stage $::env(RESULTS_DIR)/2_floorplan.odb
+
+# The partitions and SRAMs are fixed since the floorplan, so only the top's cells move
+global_placement -timing_driven -routability_driven \
+    -density $::env(PLACE_DENSITY) \
+    -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
+
+write_stage 3_1_global_place
