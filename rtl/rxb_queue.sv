@@ -1,12 +1,13 @@
 // Queue of one host: four SRAM slices, message descriptors and read side
 //
 // Entries are written straight from the partition's output register beyond a shadow
-// tail of their class and counted on the message's last entry, and a header keeps its
-// target stream in its class bits, which the region gives back on the way out. Each
-// class keeps descriptors for up to three committed messages, and later ones of a busy
-// class are held in the SRAM alone. When such a message heads its class, its header is
-// read into the SRAM output latch and offered from there, and the read register takes
-// it once granted, so every entry is read once and a backlog drains a message a cycle.
+// tail of their class and counted on the message's last entry. A header keeps its target
+// stream and its posted-write bit in its class bits, which the region gives back on the
+// way out. Each class keeps descriptors for up to three messages, filled at commit or, for
+// messages held in the SRAM alone, from their headers in cycles when the read port is
+// free. When a class has none and nothing else is offered, its next header is parked in
+// the SRAM output latch and offered from there, so a lone backlog reads each entry once
+// and drains a message a cycle.
 module rxb_queue #(
   parameter logic [2:0] HOST = 3'd0
 ) (
@@ -163,8 +164,11 @@ module rxb_queue #(
     end
   end
 
-  // The class field of a header is known from its region, so it carries the target stream instead
-  assign write_data    = q_first ? {q_data[255:3], 1'b0, q_target} : q_data;
+  logic            barrier_bit;
+
+  // The class field of a header is known from its region, so it carries the target stream
+  // and whether the message follows a posted write instead
+  assign write_data    = q_first ? {q_data[255:3], barrier_bit, q_target} : q_data;
   assign commit_target = q_first ? q_target : open_target;
   assign commit_length = q_first ? 2'd0 : open_count;
 
@@ -225,9 +229,6 @@ module rxb_queue #(
     logic [2:0]      class_id;
     logic [1:0]      stream;
     logic [1:0]      length;
-    logic [1:0]      wait_valid;
-    logic [1:0][1:0] wait_stream;
-    logic [1:0][3:0] wait_number;
   } offer_t;
 
   offer_t     offer;
@@ -269,7 +270,6 @@ module rxb_queue #(
   logic [4:1][7:0] barrier;
   logic [4:1]      barrier_done;
   logic [4:0]      posted_clear;
-  logic            barrier_bit;
 
   assign posted_clear = {barrier_done, 1'b1};
 
@@ -308,18 +308,50 @@ module rxb_queue #(
     end
   end
 
-  // Descriptor prefetch, oldest first, and the count of messages held in the SRAM alone
+  // Header read from the SRAM in the cycle before, parked or to fill a descriptor
+  logic       header_read;
+  logic       header_fill;
+  logic [2:0] header_class;
+  logic [6:0] header_address;
+  logic [6:0] header_base;
+  logic [6:0] header_last;
+  logic [7:0] header_end;
+  logic [6:0] header_next;
+  logic [4:0] fill;
+  logic [4:0] header_busy;
+
+  always_comb begin
+    header_base = '0;
+    header_last = '0;
+    for (int c = 0; c < 5; c++) begin
+      header_base    = header_base | ({7{header_class == 3'(c)}} & base[c]);
+      header_last    = header_last | ({7{header_class == 3'(c)}} & last[c]);
+      header_busy[c] = header_read && header_class == 3'(c);
+      fill[c]        = header_fill && header_class == 3'(c);
+    end
+  end
+
+  assign header_end  = 8'(header_address) + 8'd1 + 8'(sram_data[4:3]);
+  assign header_next = header_end > 8'(header_last) ? header_base + 7'(header_end - 8'(header_last) - 8'd1)
+                                                    : header_end[6:0];
+
+  // Descriptor prefetch, oldest first, and the count of messages held in the SRAM alone.
+  // A descriptor comes from the commit when nothing of its class waits in the SRAM, or from
+  // a header read in a cycle when the read port is free. Such a header is read again when
+  // the message is granted, and it is dequeued only then.
   logic [4:0][2:0][1:0] head_target;
   logic [4:0][2:0][1:0] head_length;
   logic [4:0][2:0]      head_barrier;
   logic [4:0][1:0]      prefetched;
   logic [4:0][7:0]      stored;
+  logic [4:0][6:0]      fetch_address;
   logic [4:0]           bypass;
   logic [4:0]           park;
+  logic [4:0]           peek;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      bypass[c] = commit && write_class[c] && stored[c] == 8'd0 && prefetched[c] != 2'd3;
+      bypass[c] = commit && write_class[c] && stored[c] == 8'd0 && prefetched[c] != 2'd3 && !header_busy[c];
     end
   end
 
@@ -351,6 +383,11 @@ module rxb_queue #(
         next_length[next_count]  = commit_length;
         next_barrier[next_count] = barrier_bit;
         next_count               = next_count + 2'd1;
+      end else if (fill[c]) begin
+        next_target[next_count]  = sram_data[1:0];
+        next_length[next_count]  = sram_data[4:3];
+        next_barrier[next_count] = sram_data[2];
+        next_count               = next_count + 2'd1;
       end
     end
 
@@ -360,7 +397,7 @@ module rxb_queue #(
         stored[c]     <= '0;
       end else begin
         prefetched[c] <= next_count;
-        stored[c]     <= park[c] ? stored_less : stored_more;
+        stored[c]     <= park[c] || peek[c] ? stored_less : stored_more;
       end
     end
 
@@ -368,6 +405,19 @@ module rxb_queue #(
       head_target[c]  <= next_target;
       head_length[c]  <= next_length;
       head_barrier[c] <= next_barrier;
+    end
+
+    // Header of the class's oldest message that has no descriptor and is not parked
+    always_ff @(posedge clk_queue) begin
+      if (reset) begin
+        fetch_address[c] <= BASE_RESET[c];
+      end else if (apply) begin
+        fetch_address[c] <= pending_base[c];
+      end else if (bypass[c]) begin
+        fetch_address[c] <= write_address == last[c] ? base[c] : write_address + 7'd1;
+      end else if (header_busy[c]) begin
+        fetch_address[c] <= header_next;
+      end
     end
   end
 
@@ -421,7 +471,6 @@ module rxb_queue #(
   logic [4:0]      after_record;
   logic [4:0]      after_read;
   logic [4:0][1:0] after_stream;
-  logic [4:0][3:0] after_number;
   logic [4:0]      head_ready;
   logic [4:0]      next_ready;
 
@@ -446,7 +495,6 @@ module rxb_queue #(
         after_record[c] = 1'b1;
         after_read[c]   = 1'b0;
         after_stream[c] = offer.stream;
-        after_number[c] = grant_number[offer.stream];
       end else begin
         after_target[c] = head_target[c][0];
         after_length[c] = head_length[c][0];
@@ -454,7 +502,6 @@ module rxb_queue #(
         after_record[c] = record_pending[c];
         after_read[c]   = record_read[c];
         after_stream[c] = record_stream[c];
-        after_number[c] = record_number[c];
       end
     end
   end
@@ -501,31 +548,17 @@ module rxb_queue #(
   // from the offer register through the late grant select
   assign after_pick = choose(after_valid, after_clean, '1, later_after);
 
-  function automatic logic [4:0] class_bit(input logic [2:0] class_id);
-    return 5'(1) << class_id;
-  endfunction
-
-  // The records are read as registered, which keeps the accepted messages off the path
-  // to the offer register, and a wait that has ended since is dropped at the output
   function automatic offer_t describe(input logic [4:0] pick, input logic [4:0] clean,
-                                      input logic [4:0][1:0] target, input logic [4:0][1:0] length,
-                                      input logic [4:0] record, input logic [4:0][1:0] stream,
-                                      input logic [4:0][3:0] number);
+                                      input logic [4:0][1:0] target, input logic [4:0][1:0] length);
     offer_t result;
     result = '0;
     for (int c = 0; c < 5; c++) begin
       if (pick[c]) begin
-        result.blocked        = !clean[c];
-        result.valid          = 1'b1;
-        result.class_id       = 3'(c);
-        result.stream         = target[c];
-        result.length         = length[c];
-        result.wait_valid[0]  = record[c] && stream[c] != target[c];
-        result.wait_stream[0] = stream[c];
-        result.wait_number[0] = number[c];
-        result.wait_valid[1]  = c != 0 && record[0] && stream[0] != target[c];
-        result.wait_stream[1] = stream[0];
-        result.wait_number[1] = number[0];
+        result.blocked  = !clean[c];
+        result.valid    = 1'b1;
+        result.class_id = 3'(c);
+        result.stream   = target[c];
+        result.length   = length[c];
       end
     end
     return result;
@@ -534,10 +567,8 @@ module rxb_queue #(
   offer_t fresh_offer;
   offer_t after_offer;
 
-  assign fresh_offer = describe(fresh_pick, fresh_clean, fresh_target, fresh_length, record_pending, record_stream,
-                                record_number);
-  assign after_offer = describe(after_pick, after_clean, after_target, after_length, after_record, after_stream,
-                                after_number);
+  assign fresh_offer = describe(fresh_pick, fresh_clean, fresh_target, fresh_length);
+  assign after_offer = describe(after_pick, after_clean, after_target, after_length);
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -546,8 +577,8 @@ module rxb_queue #(
     end else begin
       // While a header is parked its class is left out, since a later message of that
       // class would need a wait on it, and so the offer can stand at the parked grant.
-      // A parked posted write is the exception, because every other class's waits name
-      // the last posted write, which that grant replaces.
+      // A parked posted write is the exception, because the offer's blocked bit was
+      // judged against the posted write before it.
       if (grant && parked) begin
         offer <= parked_one[0] ? '0 : fresh_offer;
       end else begin
@@ -635,7 +666,7 @@ module rxb_queue #(
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      park_need[c] = stored[c] != 8'd0 && prefetched[c] == 2'd0 && posted_clear[c];
+      park_need[c] = stored[c] != 8'd0 && prefetched[c] == 2'd0 && posted_clear[c] && !fill[c];
     end
   end
 
@@ -675,16 +706,72 @@ module rxb_queue #(
     end
   end
 
-  // Read address
-  logic [2:0] address_class;
-
-  assign read_enable   = issue || park_read;
-  assign address_class = issue ? reading_class : park_class;
+  // Descriptor fill, in a cycle with no other read and no header in the SRAM output latch.
+  // Classes without a descriptor go first.
+  logic [4:0] peek_need;
+  logic [4:0] peek_empty;
+  logic [4:0] peek_pick;
+  logic       peek_read;
+  logic [2:0] peek_class;
 
   always_comb begin
-    read_address = '0;
     for (int c = 0; c < 5; c++) begin
-      read_address = read_address | ({7{address_class == 3'(c)}} & read_head[c]);
+      peek_need[c]  = stored[c] != 8'd0 && prefetched[c] != 2'd3 && !header_busy[c];
+      peek_empty[c] = peek_need[c] && prefetched[c] == 2'd0;
+    end
+  end
+
+  assign peek_pick = peek_empty != '0 ? peek_empty & ~(peek_empty - 5'd1) : peek_need & ~(peek_need - 5'd1);
+  assign peek_read = !issue && !parked && !park_start && peek_need != '0;
+
+  always_comb begin
+    peek_class = '0;
+    for (int c = 0; c < 5; c++) begin
+      peek_class = peek_class | ({3{peek_pick[c]}} & 3'(c));
+      peek[c]    = peek_read && peek_pick[c];
+    end
+  end
+
+  // Read address
+  logic       dequeue;
+  logic [2:0] address_class;
+
+  assign dequeue       = issue || park_read;
+  assign read_enable   = dequeue || peek_read;
+  assign address_class = issue ? reading_class : park_read ? park_class : peek_class;
+
+  // The next header of a parked class follows a late grant, so its address is picked last
+  logic [2:0] early_class;
+  logic [6:0] early_address;
+  logic [6:0] again_address;
+
+  assign early_class = issue ? reading_class : park_start ? park_class : peek_class;
+
+  always_comb begin
+    early_address = '0;
+    again_address = '0;
+    for (int c = 0; c < 5; c++) begin
+      early_address = early_address | ({7{early_class == 3'(c)}} & (issue || park_start ? read_head[c] : fetch_address[c]));
+      again_address = again_address | ({7{parked_class == 3'(c)}} & read_head[c]);
+    end
+  end
+
+  assign read_address = park_again ? again_address : early_address;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      header_read <= 1'b0;
+      header_fill <= 1'b0;
+    end else begin
+      header_read <= park_read || peek_read;
+      header_fill <= peek_read;
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (park_read || peek_read) begin
+      header_class   <= address_class;
+      header_address <= read_address;
     end
   end
 
@@ -694,7 +781,7 @@ module rxb_queue #(
         read_head[c] <= BASE_RESET[c];
       end else if (apply) begin
         read_head[c] <= pending_base[c];
-      end else if (read_enable && address_class == 3'(c)) begin
+      end else if (dequeue && address_class == 3'(c)) begin
         read_head[c] <= read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
       end
     end
@@ -709,7 +796,7 @@ module rxb_queue #(
     if (reset) begin
       count <= '0;
     end else begin
-      count <= read_enable ? count_kept - 8'd1 : count_kept;
+      count <= dequeue ? count_kept - 8'd1 : count_kept;
     end
   end
 
@@ -718,7 +805,7 @@ module rxb_queue #(
       deq_valid <= 1'b0;
       deq_class <= '0;
     end else begin
-      deq_valid <= read_enable;
+      deq_valid <= dequeue;
       deq_class <= address_class;
     end
   end
@@ -777,39 +864,36 @@ module rxb_queue #(
   // The header leaves with its class field back in place
   assign read_data = read_first ? {read_word[255:3], read_class} : read_word;
 
-  // Offer as the scheduler sees it
-  offer_t parked_offer;
-
-  always_comb begin
-    parked_offer          = describe(5'(1) << parked_class, '1, {5{parked_stream}}, {5{parked_length}},
-                                     record_pending, record_stream, record_number);
-    parked_offer.blocked  = 1'b0;
-  end
-
-  offer_t shown;
-
-  assign shown             = parked ? parked_offer : offer;
-  assign offer_valid       = shown.valid && (parked || host_free);
-  assign offer_parked      = parked;
-  assign offer_blocked     = shown.blocked;
-  assign offer_stream      = shown.stream;
-  assign offer_length      = shown.length;
-  assign offer_wait_stream = shown.wait_stream;
-  assign offer_wait_number = shown.wait_number;
-
-  // A wait is dropped once its record has cleared, which covers an accepted last beat
-  // in any cycle since the offer was taken
+  // Offer as the scheduler sees it. Its waits are the class's last granted message and
+  // the last granted posted write, read from the records, which drop a wait as soon as the
+  // message's last beat is accepted.
+  offer_t     shown;
   logic [2:0] shown_class;
 
+  assign shown       = parked ? '{blocked: 1'b0, valid: 1'b1, class_id: parked_class, stream: parked_stream,
+                                  length: parked_length} : offer;
   assign shown_class = shown.class_id;
 
+  assign offer_valid   = shown.valid && (parked || host_free);
+  assign offer_parked  = parked;
+  assign offer_blocked = shown.blocked;
+  assign offer_stream  = shown.stream;
+  assign offer_length  = shown.length;
+
   always_comb begin
-    offer_wait_valid[0] = shown.wait_valid[0] && (record_pending & class_bit(shown_class)) != '0;
-    offer_wait_valid[1] = shown.wait_valid[1] && record_pending[0];
-    for (int j = 0; j < 2; j++) begin
-      offer_wait_valid[j] = offer_wait_valid[j]
-                         && !(done_valid[shown.wait_stream[j]] && done_number[shown.wait_stream[j]] == shown.wait_number[j]);
+    offer_wait_valid[0]  = 1'b0;
+    offer_wait_stream[0] = '0;
+    offer_wait_number[0] = '0;
+    for (int c = 0; c < 5; c++) begin
+      if (shown_class == 3'(c)) begin
+        offer_wait_valid[0]  = record_live[c] && record_stream[c] != shown.stream;
+        offer_wait_stream[0] = record_stream[c];
+        offer_wait_number[0] = record_number[c];
+      end
     end
+    offer_wait_valid[1]  = shown_class != 3'd0 && record_live[0] && record_stream[0] != shown.stream;
+    offer_wait_stream[1] = record_stream[0];
+    offer_wait_number[1] = record_number[0];
   end
 
   // Clock gate enable for the next cycle
@@ -818,7 +902,7 @@ module rxb_queue #(
       busy <= 1'b1;
     end else begin
       busy <= q_valid || q_flush || cfg_hit || open || count != 8'd0 || reading || tag_valid || read_valid
-           || deq_valid || offer.valid || parked || parked_late || record_pending != '0 || prefetched != '0;
+           || deq_valid || offer.valid || parked || parked_late || header_read || record_pending != '0 || prefetched != '0;
     end
   end
 
@@ -828,6 +912,7 @@ module rxb_queue #(
       assert (!(grant && !offer_valid));
       assert (!(read_enable && count == 8'd0));
       assert (!(issue && park_read));
+      assert (!(peek_read && (issue || park_read || parked)));
       assert (!((take_now || parked_late) && tag_valid));
     end
   end

@@ -11,3 +11,4 @@ top_place_0e,2026-12-20,rxb_top,detailed placement,-355.8,-557930,45.5,0.099,not
 top_place_0f,2026-12-20,rxb_top,detailed placement,-330.3,-448903,44.4,0.099,not routed,not kept,not kept,uncommitted; stand-in partition views; third RTL (45731 own cells in synthesis)
 top_place_0g,2026-12-20,rxb_top,detailed placement,-282.3,-445147,44.6,0.099,not routed,7658,not kept,uncommitted; stand-in partition views; third RTL; buffers on the test inputs
 port_place_5,2026-12-20,rxb_port,detailed placement,53.3,0,18.5,not kept,not routed,5065,27837 plus 1214 taps,EB_DEPTH 6; core 93.42 um square for 58.0%
+top_place_1,2026-12-20,rxb_top,detailed placement,-674.7,-488497,45.8,not kept,not routed,91826,71961 plus 20876 taps,first run on the placed partition's views; queue read paths 300-380 ps short

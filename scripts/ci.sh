@@ -28,7 +28,7 @@ run_step() {
 }
 
 # Function: lock, design description and testbench on the RTL, with mutants
-run_step top-function signoff run signoff/rxb_top.toml --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_top_function"
+run_step top-function signoff run signoff/rxb_top.toml -j "${CI_THREADS:-12}" --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_top_function"
 run_step port-function signoff run signoff/rxb_port.toml --only lock,design --out "$out/signoff_port_function"
 
 # Elastic buffer at every allowed depth
@@ -40,7 +40,7 @@ run_step port-equiv make equiv-port
 
 # Constraints and taps, every level
 run_step port-early make early-port
-run_step top-early make early-top
+run_step top-early bash -c "make synth-top && signoff run signoff/rxb_top.toml -j ${CI_THREADS:-12} --early build/rxb_top/synth/rxb_top.v --out $out/signoff_early_top"
 
 # Floorplan and scan targets on the placed partition
 run_step port-floorplan make check-floorplan-port
