@@ -72,3 +72,38 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_rst_n"]
+to = ["u_link_reset_sync.stage_first"]
+reason = "port reset into the core: assertion and release both pass a plain two-flop synchronizer, so no half-cleared message or register write is captured"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n"]
+to = ["g_lane_clock[*].u_lane_reset_sync.stage_first", "g_lane_clock[*].u_lane_reset_sync.stage_second", "u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
+reason = "outside resets: asynchronous assertion, release synchronized on each lane clock and on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane_clock[*].u_lane_reset_sync.stage_second"]
+reason = "lane write-side reset state; the core side takes it through its own two-flop synchronizer, so a lane whose clock has not started keeps its read side in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_l1"]
+to = ["u_pm.u_l1_sync.stage_first"]
+reason = "L1 level from the PHY, asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_eb.rd_ptr_gray", "g_lane[*].u_eb.wr_ptr_gray"]
+reason = "elastic-buffer Gray pointers: one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_eb.entry"]
+to = ["u_deskew.g_lane[*].fifo"]
+reason = "elastic-buffer words, read only once the synchronized write pointer shows them"
