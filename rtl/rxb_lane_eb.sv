@@ -185,7 +185,20 @@ module rxb_lane_eb #(
     end
   end
 
-  assign {read_data, read_marker, read_sds} = entry[slot(rd_count)];
+  // Read mux over the real entries only. With a depth that is not a power of two, an index
+  // past the last entry would read as unknown, so those codes fall back to entry 0.
+  logic [33:0] read_word;
+
+  always_comb begin
+    read_word = entry[0];
+    for (int i = 1; i < EB_DEPTH; i++) begin
+      if (slot(rd_count) == slot_t'(i)) begin
+        read_word = entry[i];
+      end
+    end
+  end
+
+  assign {read_data, read_marker, read_sds} = read_word;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset && read) begin
