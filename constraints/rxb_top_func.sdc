@@ -94,5 +94,12 @@ set async_inputs [get_ports {core_rst_n lane_rst_n[*] pm_l1[*]}]
 set_max_delay 700 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
+# Every partition releases its core_rst_n pin through a reset synchronizer of its own, so
+# the top's synchronizer output into those pins is an asynchronous crossing as well. It is
+# bounded like the reset inputs above rather than timed as a one-cycle path.
+set partition_resets [get_pins -of_objects [get_cells -filter "ref_name == rxb_port" *] -filter "name == core_rst_n"]
+set_max_delay 700 -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets
+
 # Scan outputs carry no functional data, and the shift mode times them against scan_clk.
 set_false_path -to [get_ports {scan_out[*]}]

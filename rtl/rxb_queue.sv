@@ -12,7 +12,7 @@ module rxb_queue #(
   parameter logic [2:0] HOST = 3'd0
 ) (
   input  logic                 clk,
-  input  logic                 reset,
+  input  logic                 reset_in,
   input  logic                 scan_en,
 
   // Partition
@@ -61,6 +61,13 @@ module rxb_queue #(
   localparam logic [4:0][7:0] LIMIT_RESET = {8'd32, 8'd32, 8'd24, 8'd16, 8'd24};
   localparam logic [4:0][6:0] BASE_RESET  = {7'd96, 7'd64, 7'd40, 7'd24, 7'd0};
   localparam logic [4:0][6:0] LAST_RESET  = {7'd127, 7'd95, 7'd63, 7'd39, 7'd23};
+
+  // Local copy of the reset, so no reset net spans the die within one cycle
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= reset_in;
+  end
 
   // Clock gate, open while anything is queued, in flight or arriving
   logic busy;
@@ -265,7 +272,6 @@ module rxb_queue #(
   // its latest message behind a posted write waits for
   logic [7:0]      posted_committed;
   logic [7:0]      posted_granted;
-  logic [7:0]      posted_granted_next;
   logic [4:1]      posted_since;
   logic [4:1][7:0] barrier;
   logic [4:1]      barrier_done;
@@ -273,7 +279,23 @@ module rxb_queue #(
 
   assign posted_clear = {barrier_done, 1'b1};
 
-  assign posted_granted_next = posted_granted + 8'(granted[0]);
+  // Compares for both outcomes of this cycle's grant, which arrives late and only selects
+  logic [7:0]      posted_granted_more;
+  logic            committed_if_grant;
+  logic            committed_if_none;
+  logic [4:1]      barrier_if_grant;
+  logic [4:1]      barrier_if_none;
+
+  assign posted_granted_more = posted_granted + 8'd1;
+  assign committed_if_grant  = posted_granted_more == posted_committed;
+  assign committed_if_none   = posted_granted == posted_committed;
+
+  always_comb begin
+    for (int c = 1; c < 5; c++) begin
+      barrier_if_grant[c] = posted_granted_more == barrier[c];
+      barrier_if_none[c]  = posted_granted == barrier[c];
+    end
+  end
 
   always_comb begin
     barrier_bit = 1'b0;
@@ -291,7 +313,7 @@ module rxb_queue #(
       barrier_done     <= '1;
     end else begin
       posted_committed <= posted_committed + 8'(commit && write_class[0]);
-      posted_granted   <= posted_granted_next;
+      posted_granted   <= granted[0] ? posted_granted_more : posted_granted;
       for (int c = 1; c < 5; c++) begin
         if (commit && write_class[0]) begin
           posted_since[c] <= 1'b1;
@@ -300,8 +322,8 @@ module rxb_queue #(
         end
         if (commit && write_class[c] && posted_since[c]) begin
           barrier[c]      <= posted_committed;
-          barrier_done[c] <= posted_granted_next == posted_committed;
-        end else if (posted_granted_next == barrier[c]) begin
+          barrier_done[c] <= granted[0] ? committed_if_grant : committed_if_none;
+        end else if (granted[0] ? barrier_if_grant[c] : barrier_if_none[c]) begin
           barrier_done[c] <= 1'b1;
         end
       end

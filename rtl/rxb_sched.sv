@@ -57,15 +57,20 @@ module rxb_sched (
     logic [7:0] pick_any;
     logic [1:0] pick_length;
 
-    // Space in the output buffer
-    assign space[s] = free != 3'd0;
-    assign read     = busy && space[s];
+    // Space in the output buffer. The flag is kept in its own register, equal to
+    // free != 0, because it fans out to every queue's read logic across the die.
+    logic [2:0] free_next;
+
+    assign read      = busy && space[s];
+    assign free_next = free - 3'(read) - 3'(pick_parked) + 3'(beat_taken[s]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        free <= ENTRIES;
+        free     <= ENTRIES;
+        space[s] <= 1'b1;
       end else begin
-        free <= free - 3'(read) - 3'(pick_parked) + 3'(beat_taken[s]);
+        free     <= free_next;
+        space[s] <= free_next != 3'd0;
       end
     end
 
@@ -164,6 +169,7 @@ module rxb_sched (
     always_ff @(posedge clk) begin
       if (!reset) begin
         assert (free <= ENTRIES);
+        assert (space[s] == (free != 3'd0));
         assert (!(read && free == 3'd0));
         assert (!(pick_parked && (busy || free == 3'd0)));
       end

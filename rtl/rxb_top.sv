@@ -74,6 +74,19 @@ module rxb_top (
 
   assign reset = !reset_n;
 
+  // Every block below takes the reset through its own register, placed among its loads,
+  // to keep the synchronizer's net from crossing the die in one cycle. The queues keep
+  // theirs inside.
+  logic       reset_cfg;
+  logic       reset_sched;
+  logic [3:0] reset_stream;
+
+  always_ff @(posedge clk) begin
+    reset_cfg    <= reset;
+    reset_sched  <= reset;
+    reset_stream <= {4{reset}};
+  end
+
   // The top's own chains are stitched after synthesis
   assign scan_out[39:32] = '0;
 
@@ -87,7 +100,7 @@ module rxb_top (
 
   rxb_cfg u_cfg (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset_cfg),
     .cfgo_valid (cfgo_valid),
     .cfgo_addr  (cfgo_addr),
     .cfgo_data  (cfgo_data),
@@ -182,7 +195,7 @@ module rxb_top (
       .HOST (3'(p))
     ) u_queue (
       .clk               (clk),
-      .reset             (reset),
+      .reset_in          (reset),
       .scan_en           (scan_en),
       .q_valid           (q_valid),
       .q_class           (q_class),
@@ -234,7 +247,7 @@ module rxb_top (
 
   rxb_sched u_sched (
     .clk               (clk),
-    .reset             (reset),
+    .reset             (reset_sched),
     .offer_valid       (offer_valid),
     .offer_blocked     (offer_blocked),
     .offer_parked      (offer_parked),
@@ -292,7 +305,7 @@ module rxb_top (
   for (genvar s = 0; s < 4; s++) begin : g_stream
     rxb_stream_out u_stream (
       .clk             (clk),
-      .reset           (reset),
+      .reset           (reset_stream[s]),
       .scan_en         (scan_en),
       .beat_valid      (beat_valid[s]),
       .beat_first      (beat_first[s]),

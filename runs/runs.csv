@@ -12,3 +12,7 @@ top_place_0f,2026-12-20,rxb_top,detailed placement,-330.3,-448903,44.4,0.099,not
 top_place_0g,2026-12-20,rxb_top,detailed placement,-282.3,-445147,44.6,0.099,not routed,7658,not kept,uncommitted; stand-in partition views; third RTL; buffers on the test inputs
 port_place_5,2026-12-20,rxb_port,detailed placement,53.3,0,18.5,not kept,not routed,5065,27837 plus 1214 taps,EB_DEPTH 6; core 93.42 um square for 58.0%
 top_place_1,2026-12-20,rxb_top,detailed placement,-674.7,-488497,45.8,not kept,not routed,91826,71961 plus 20876 taps,first run on the placed partition's views; queue read paths 300-380 ps short
+top_place_2a,2026-12-20,rxb_top,detailed placement,-34.2,-654,46.0,not kept,not routed,92639,50528 in synthesis,uncommitted; parked header fields registered; backlog run fails so the RTL was not kept
+top_place_2b,2026-12-20,rxb_top,detailed placement,-349.3,-600810,46.5,not kept,not routed,92398,49973 in synthesis,uncommitted; registered resets and space; barrier released a cycle late (stream use 78.1%)
+top_place_2c,2026-12-20,rxb_top,detailed placement,-382.6,-611648,45.3,not kept,not routed,92540,50968 in synthesis,uncommitted; as top_place_2 with read addresses picked ahead
+top_place_2,2026-12-20,rxb_top,detailed placement,-326.5,-592752,46.1,not kept,not routed,92555,50899 in synthesis,uncommitted; registered resets and space; barrier compared ahead; parked SRAM header still in the grant path
