@@ -15,4 +15,5 @@ top_place_1,2026-12-20,rxb_top,detailed placement,-674.7,-488497,45.8,not kept,n
 top_place_2a,2026-12-20,rxb_top,detailed placement,-34.2,-654,46.0,not kept,not routed,92639,50528 in synthesis,uncommitted; parked header fields registered; backlog run fails so the RTL was not kept
 top_place_2b,2026-12-20,rxb_top,detailed placement,-349.3,-600810,46.5,not kept,not routed,92398,49973 in synthesis,uncommitted; registered resets and space; barrier released a cycle late (stream use 78.1%)
 top_place_2c,2026-12-20,rxb_top,detailed placement,-382.6,-611648,45.3,not kept,not routed,92540,50968 in synthesis,uncommitted; as top_place_2 with read addresses picked ahead
-top_place_2,2026-12-20,rxb_top,detailed placement,-326.5,-592752,46.1,not kept,not routed,92555,50899 in synthesis,uncommitted; registered resets and space; barrier compared ahead; parked SRAM header still in the grant path
+top_place_2,2026-12-20,rxb_top,detailed placement,-326.5,-592752,46.1,not kept,not routed,92555,50899 in synthesis,commit 2ac969c; registered resets and space; barrier compared ahead; parked SRAM header still in the grant path
+port_place_6,2026-12-20,rxb_port,detailed placement,128.7,0,7.6,not kept,not routed,5088,28262 plus 1214 taps,commit 897cd7e; elastic-buffer read mux over the real entries
