@@ -23,8 +23,9 @@ First review
        carries 2 beats in 5 cycles (40%), and a lone host at line rate backs
        up.
      - high
-     - Six entries per stream, and the arbiter counts space from grant to
-       acceptance.
+     - The arbiter counts space from grant to acceptance, and the buffer is
+       as deep as the loop. The crossbar register was later left out for the
+       cell ceiling, so the loop is four cycles and the buffer four entries.
      - ``workload`` (stream utilisation at least 90%), ``backlog``
        (single port at line rate never starves for credits)
    * - DR-2
@@ -174,5 +175,7 @@ entered into the design before the RTL was written.
        read per message, so a backlogged host drains at half a message a
        cycle and stays below its line rate.
      - medium
-     - Each entry is read from the SRAM exactly once, also with a backlog.
+     - A backlogged class offers its head from the SRAM's output latch, so
+       an uncontended host reads each entry once. Under overload, idle read
+       cycles refill descriptors.
      - ``backlog``

@@ -206,10 +206,19 @@ circular region each. The write comes straight from the partition's output
 register. A message's entries are written beyond a shadow tail, and the tail
 and the scheduler's view of the message are committed on ``q_last``.
 
-Each entry is read from the SRAM exactly once, also when a class holds a
-backlog. The second review showed that refilling descriptors from the header
-entry would cost a second read per message and hold a host at about 60% of
-its line rate after one stall.
+Each class keeps a descriptor prefetch of three messages in flops (target
+stream, length and whether a posted write precedes it), filled as messages
+are committed. Later messages of a busy class live only in the SRAM, with the
+target stream and the posted-write bit carried in the header's class field on
+the way in and the class put back on the way out. When such a message heads
+its class, its header is read into the macro's output latch and offered from
+there, so an uncontended host with a backlog reads each entry once and drains
+at its line rate. The second review showed that refilling descriptors by a
+second read per message would hold such a host at about 60% of its line rate.
+Under overload a host's read port has idle cycles, and the queue spends them
+refilling descriptors of classes that hold none, so that every class keeps a
+visible candidate. A header refilled that way is read twice, which costs
+nothing because the port would otherwise be idle.
 
 Ordering
 ~~~~~~~~
@@ -235,13 +244,16 @@ Each of the four streams has a round-robin arbiter over the eight hosts'
 eligible class heads for that stream. Each host serves one stream a cycle, and
 a granted message holds its stream until its last beat. The read data is
 registered beside its SRAMs and crosses to the stream through a distributed
-AND-OR crossbar with one pipeline register, then into a six-entry output
-buffer per stream that takes the late ``mem<S>_ready`` directly.
+AND-OR crossbar into a four-entry output buffer per stream that takes the late
+``mem<S>_ready`` directly.
 
 The arbiter counts output-buffer space from grant to acceptance, so no beat is
-ever lost. The loop has five stages (grant, SRAM read, read register, crossbar
-register, output buffer), so a stream that takes a beat every cycle needs five
-entries in flight plus one for the registered space count, which is six.
+ever lost. The plan had a pipeline register in the crossbar, a five-stage loop
+and six entries. The register was left out to stay within the top's cell
+ceiling, so the loop has four stages (grant, SRAM read, read register, output
+buffer) and four entries keep a stream busy every cycle, because the space
+count takes an accepted beat in the same cycle. An uncontended message is
+valid on its stream five cycles after its last entry is written.
 
 Throughput
 ~~~~~~~~~~
@@ -309,21 +321,49 @@ Size
      - 3,000
 
 The statement of work plans 27,000 cells a partition and 17,000 of the top's
-own, 233,000 placed in all. ``EB_DEPTH`` moves the size most, by about 600
-cells a partition per entry, and is set after the first synthesis to bring the
-placed total nearest 233,000. The measured counts and the chosen depth are in
-the README.
+own, 233,000 placed in all. ``EB_DEPTH`` moves the size most, by about 650
+cells a partition per entry. At the first synthesis a partition had 27,428
+cells at ``EB_DEPTH`` 8 and 25,911 at 6, and placed at 8 it held 29,884
+cells, so eight partitions alone would pass 233,000. ``EB_DEPTH`` is therefore
+6, the smallest allowed depth, and the planned sizes are corrected to the
+measured ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+   * - ``rxb_port`` (``EB_DEPTH`` 6)
+     - 27,000
+     - 26,175
+     - 28,262
+   * - ``rxb_top``, own logic
+     - 17,000
+     - 50,813
+     - not yet settled (timing repair)
+
+The top's own logic is about three times its first estimate. Most of it is
+the 256-bit datapath: the crossbar's AND-OR over eight hosts for four streams,
+the read registers and the output buffers. The placed total is therefore
+near 290,000 cells rather than 233,000.
 
 Floorplan
 ---------
 
 The outline follows from the utilization targets: 58% in a partition and 52%
 at the top, with an aspect ratio of 4:1 and the partitions in a row on the
-south edge. The first estimate, which the measured areas replace, is a
-partition of 4,300 um2 of cells at 58%, 7,400 um2 or about 86 x 86 um, and a
-top of 8 partitions (59,500 um2), 32 SRAMs (9,000 um2, each 8.36 x 33.6 um)
-and about 3,000 um2 of its own cells, 71,500 um2 at 52%, which is a core of
-137,500 um2 or about 742 x 186 um.
+south edge. The plan's first estimate was a partition of about 86 x 86 um and
+a top core of about 742 x 186 um. The measured areas replace it:
+
+* A partition places 5,065 um2 of cells (synthesis, scan flops, taps and
+  repair). At 58% that is a core of 8,733 um2, taken as 93.42 x 93.42 um, in a
+  die of 95.58 x 95.58 um.
+* The top holds eight partitions and 32 SRAMs (82,073 um2 of macros) and
+  7,377 um2 of its own cells. At 52% that is a core of 172,486 um2, taken as
+  830.7 x 207.6 um, in a die of 832.9 x 209.8 um (4:1).
+* The partitions stand 101.52 um apart, which leaves channels of 5.94 um.
 
 * Partitions are placed R0 in a row along the south edge, port 0 to the west,
   6 um apart. Each partition's lane pins sit directly above the matching

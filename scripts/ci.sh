@@ -1,53 +1,71 @@
 #!/usr/bin/env bash
-# Landing checks, each run in turn; prints one closing tally
+# Landing checks in two parallel groups; prints one closing tally
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failed_steps=()
+rm -f "$out"/*.result
 
+# run_step NAME COMMAND...: one check, its log in build/ci, its verdict in NAME.result
 run_step() {
   local name=$1
   shift
   local log="$out/$name.log"
   local start=$SECONDS
-  echo "== $name"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" > "$out/$name.result"
   else
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/   | /'
+    echo "FAIL $((SECONDS - start))" > "$out/$name.result"
   fi
-  grep -E '^(SIGNOFF|FIGURE)' "$log" | sed 's/^/   /' || true
 }
 
-# Function: lock, design description and testbench on the RTL, with mutants
-run_step top-function signoff run signoff/rxb_top.toml -j "${CI_THREADS:-12}" --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_top_function"
-run_step port-function signoff run signoff/rxb_port.toml --only lock,design --out "$out/signoff_port_function"
+# Function: lock, design description, testbench and mutants on the RTL
+function_checks() {
+  run_step top-function signoff run signoff/rxb_top.toml -j "${FUNCTION_THREADS:-8}" \
+    --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_top_function"
+  run_step port-function signoff run signoff/rxb_port.toml --only lock,design --out "$out/signoff_port_function"
+}
 
-# Elastic buffer at every allowed depth
-run_step eb-unit bash tests/eb/run.sh
+# Layout: elastic buffer alone, partition flow with its checks and proof, early sign-off of
+# both levels, floorplan and scan targets
+layout_checks() {
+  local threads=${LAYOUT_THREADS:-6}
+  run_step eb-unit bash tests/eb/run.sh
+  run_step port-flow make check-flow-port THREADS="$threads"
+  run_step port-equiv make equiv-port THREADS="$threads"
+  run_step port-early make early-port THREADS="$threads"
+  run_step top-early bash -c "make synth-top THREADS=$threads && signoff run signoff/rxb_top.toml -j $threads \
+    --early build/rxb_top/synth/rxb_top.v --out $out/signoff_early_top"
+  run_step port-floorplan make check-floorplan-port THREADS="$threads"
+}
 
-# Partition through global placement, its checks and the equivalence proof
-run_step port-flow make check-flow-port
-run_step port-equiv make equiv-port
+function_checks &
+function_group=$!
+layout_checks &
+layout_group=$!
+wait "$function_group" "$layout_group"
 
-# Constraints and taps, every level
-run_step port-early make early-port
-run_step top-early bash -c "make synth-top && signoff run signoff/rxb_top.toml -j ${CI_THREADS:-12} --early build/rxb_top/synth/rxb_top.v --out $out/signoff_early_top"
-
-# Floorplan and scan targets on the placed partition
-run_step port-floorplan make check-floorplan-port
+passed=0
+failed=0
+for step in top-function port-function eb-unit port-flow port-equiv port-early top-early port-floorplan; do
+  log="$out/$step.log"
+  if [ -f "$out/$step.result" ]; then
+    read -r verdict seconds < "$out/$step.result"
+  else
+    verdict=FAIL
+    seconds=0
+  fi
+  echo "== $step: $verdict ($seconds s)"
+  grep -E '^(SIGNOFF|FIGURE|figures:|check_flow|check_floorplan)' "$log" 2>/dev/null | sed 's/^/   /'
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    tail -n 25 "$log" 2>/dev/null | sed 's/^/   | /'
+  fi
+done
 
 echo
-if ((failed)); then
-  echo "failed: ${failed_steps[*]}"
-fi
 echo "$passed passed, $failed failed"
 ((failed == 0))
