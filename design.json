@@ -389,7 +389,7 @@
       "+test=skew +seed=9",
       "+test=backlog +seed=10",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=credits +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period_ns=0.8888
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -20,7 +20,7 @@ runs=(
   "+test=skew +seed=9"
   "+test=backlog +seed=10"
   "+test=random +seed=11"
-  "+test=random +seed=12"
+  "+test=credits +seed=12"
 )
 
 for input in rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models"; do

@@ -436,6 +436,7 @@ module rxb_tb;
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].link_reset();
       hosts[p].open = 0;
+      hosts[p].limit = '{24, 16, 24, 32, 32};
       port_mode[p] = PORT_LIVE;
     end
     board.reset();
@@ -689,6 +690,23 @@ module rxb_tb;
     traffic(1);
     wait_open();
     cycles(400);
+
+    // Reset with full queues
+    ready_all(0, 0);
+    for (int p = 0; p < PORTS; p++)
+      hosts[p].io_percent = 40;
+    cycles(250);
+    for (int p = 0; p < PORTS; p += 2)
+      hosts[p].hold_last_unit = 1;
+    cycles(60);
+    for (int p = 0; p < PORTS; p++)
+      if (board.outstanding(p, 0) < 30)
+        fail($sformatf("port %0d: only %0d beats queued before the reset", p, board.outstanding(p, 0)));
+    core_reset(12);
+    ready_all(2, 60);
+    traffic(1);
+    wait_open();
+    cycles(400);
     finish();
   endtask
 
@@ -721,7 +739,39 @@ module rxb_tb;
     // Lane clocks that start only after the release
     lane_reset(5, 20, 60);
     cycles(400);
+
+    // Cut messages under limits that cannot apply
+    for (int h = 0; h < PORTS; h++)
+      configure(h, 6'h10, 32'h28282828);
+    settle_config();
+    ready_all(2, 50);
+    fork
+      cut_and_reset(0);
+      cut_and_reset(1);
+      cut_and_reset(2);
+      cut_and_reset(3);
+      cut_and_reset(4);
+      cut_and_reset(5);
+      cut_and_reset(6);
+      cut_and_reset(7);
+    join
+    ready_all(2, 70);
+    cycles(500);
     finish();
+  endtask
+
+  task automatic cut_and_reset(int p);
+    rxb_message message;
+    hosts[p].generate_on = 0;
+    cycles(20 * p);
+    message = hosts[p].make_header(p % 2 == 0 ? 4 : 1, 2, hosts[p].address_for(-1, 0));
+    hosts[p].hold_last_unit = 1;
+    hosts[p].send(message);
+    for (int count = 0; count < 400 && !(message.header_flit != null && message.header_flit.accepted); count++)
+      cycles(1);
+    cycles(8);
+    lane_reset(p, 20, 0);
+    hosts[p].generate_on = 1;
   endtask
 
   task automatic run_retry();
@@ -880,7 +930,56 @@ module rxb_tb;
     cycles(100);
     ready_mode[2] = 2;
     cycles(300);
+
+    // Bases and sizes with every other bit clear, so that each bit of the bound's carry counts
+    range_edges(24'hFFFFFF);
+    range_edges(24'h555555);
+    range_edges(24'hAAAAAA);
     finish();
+  endtask
+
+  // Requests on and around the range ends
+  task automatic range_edges(logic [23:0] mask);
+    logic [23:0] base [PORTS][4];
+    logic [23:0] size [PORTS][4];
+    traffic(0);
+    ready_all(1, 100);
+    for (int h = 0; h < PORTS; h++) begin
+      for (int r = 0; r < 4; r++) begin
+        base[h][r] = 24'(random.word()) & mask;
+        size[h][r] = (24'(random.word() >> random.range(8, 31)) & mask) + 24'd1;
+        configure(h, 4*r + 0, 32'(base[h][r]));
+        configure(h, 4*r + 1, 32'(size[h][r]));
+        configure(h, 4*r + 2, random.word() & 32'hFFFFFF);
+        configure(h, 4*r + 3, {29'b0, 2'(random.range(0, 3)), 1'(random.range(0, 7) != 0)});
+      end
+    end
+    settle_config();
+    for (int h = 0; h < PORTS; h++) begin
+      for (int r = 0; r < 4; r++) begin
+        logic [23:0] top;
+        logic [23:0] edges [$];
+        top = base[h][r] + size[h][r];
+        edges = '{base[h][r] - 24'd1, base[h][r], top - 24'd1, top};
+        for (int k = 0; k < 24; k++) begin
+          if (k < 12 || k % 3 == 0)
+            edges.push_back(top + (24'd1 << k));
+          if (k % 3 == 0)
+            edges.push_back(top - 24'd1 - (24'd1 << k));
+          if (k % 6 == 0) begin
+            edges.push_back(base[h][r] + (24'd1 << k));
+            edges.push_back(base[h][r] - (24'd1 << k));
+          end
+        end
+        foreach (edges[i])
+          if (random.chance(80))
+            hosts[h].send(hosts[h].make_header(3, 0, {edges[i], 28'(random.word())}));
+          else
+            hosts[h].send(hosts[h].make_header(4, 1, {edges[i], 28'(random.word())}));
+      end
+    end
+    for (int count = 0; count < 5000 && board.outstanding_all() > 0; count += 10)
+      cycles(10);
   endtask
 
   task automatic run_ordering();
@@ -922,24 +1021,39 @@ module rxb_tb;
       fail("host 2: read behind a posted write is still held");
 
     // One host alternating between two streams
-    hosts[1].alternate = 1;
-    hosts[1].generate_on = 1;
-    cycles(150);
-    start = board.delivered[1];
-    cycles(600);
-    delivered = board.delivered[1] - start;
-    hosts[1].generate_on = 0;
     line_rate = 2.0 * 32.0 * period / 68.0;
-    rate = delivered / 600.0;
-    $display("host 1 alternating: %0.3f messages a cycle, line rate %0.3f", rate, line_rate);
-    if (rate < 0.40 * line_rate)
-      fail($sformatf("host 1 alternating between streams gets %0.0f%% of its line rate", 100.0 * rate / line_rate));
-    hosts[1].alternate = 0;
+    for (int pair = 0; pair < 2; pair++) begin
+      hosts[1].alternate = 1;
+      hosts[1].alternate_base = 2 * pair;
+      hosts[1].generate_on = 1;
+      cycles(150);
+      start = board.delivered[1];
+      cycles(600);
+      delivered = board.delivered[1] - start;
+      hosts[1].generate_on = 0;
+      rate = delivered / 600.0;
+      $display("host 1 alternating on streams %0d and %0d: %0.3f messages a cycle, line rate %0.3f", 2 * pair,
+               2 * pair + 1, rate, line_rate);
+      if (rate < 0.40 * line_rate)
+        fail($sformatf("host 1 alternating between streams gets %0.0f%% of its line rate", 100.0 * rate / line_rate));
+      hosts[1].alternate = 0;
+      cycles(50);
+    end
 
     // Random stalls
     ready_all(2, 60);
     traffic(1);
     cycles(600);
+
+    // Posted writes on slow streams
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].io_percent = 75;
+      hosts[p].posted_percent = 40;
+    end
+    ready_all(2, 35);
+    cycles(500);
+    ready_all(2, 15);
+    cycles(300);
     finish();
   endtask
 
@@ -1099,6 +1213,168 @@ module rxb_tb;
     finish();
   endtask
 
+  // Class limits and credit counts
+
+  // Reopen every port
+  task automatic reopen_all();
+    fork
+      lane_reset(0, 20, 0);
+      lane_reset(1, 23, 0);
+      lane_reset(2, 26, 0);
+      lane_reset(3, 29, 0);
+      lane_reset(4, 32, 0);
+      lane_reset(5, 35, 0);
+      lane_reset(6, 38, 0);
+      lane_reset(7, 41, 0);
+    join
+    wait_open();
+    cycles(160);
+    for (int p = 0; p < PORTS; p++)
+      if (!hosts[p].credits_full())
+        fail($sformatf("port %0d: credits %p after reopening, limits %p", p, hosts[p].credits, hosts[p].limit));
+  endtask
+
+  function automatic void write_limits(int host, int limits [CLASSES]);
+    configure(host, 6'h10, {8'(limits[3]), 8'(limits[2]), 8'(limits[1]), 8'(limits[0])});
+    configure(host, 6'h11, 32'(limits[4]));
+  endfunction
+
+  function automatic rxb_message credit_message(int p, int class_id, int length);
+    return hosts[p].make_header(class_id, length, class_id >= 3 ? hosts[p].address_for(-1, 0) : '0);
+  endfunction
+
+  // Every class is spent down to keep credits, then the lengths in tail follow, and those
+  // that need more than is left go as overruns
+  task automatic credit_pass(int keep, int tail [$]);
+    // Entries that move on to a stream return their credits while the stream is stalled, so the
+    // streams are filled first and the counts settle before the pass
+    ready_all(0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      int class_id;
+      if (!hosts[p].credits_full())
+        fail($sformatf("port %0d: credits %p before a pass, limits %p", p, hosts[p].credits, hosts[p].limit));
+      class_id = hosts[p].credits[3] >= hosts[p].credits[4] ? 3 : 4;
+      for (int s = 0; s < STREAMS && s < hosts[p].credits[class_id]; s++)
+        hosts[p].send(hosts[p].make_header(class_id, 0, hosts[p].address_for(s, 0)));
+    end
+    cycles(200);
+
+    for (int p = 0; p < PORTS; p++) begin
+      rxb_message_list lists [CLASSES];
+      rxb_message_list list;
+      int left;
+      if (!hosts[p].idle())
+        fail($sformatf("port %0d: still sending before a pass", p));
+      left = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        int held;
+        list = new();
+        lists[c] = list;
+        held = hosts[p].credits[c];
+        while (held > keep) begin
+          int length;
+          length = held - keep >= 3 ? random.range(0, 2) : held - keep - 1;
+          list.items.push_back(credit_message(p, c, length));
+          held -= 1 + length;
+        end
+        foreach (tail[i]) begin
+          rxb_message message;
+          message = credit_message(p, c, tail[i]);
+          if (held < 1 + tail[i])
+            message.kind = KIND_OVERRUN;
+          else
+            held -= 1 + tail[i];
+          list.items.push_back(message);
+        end
+        left += list.items.size();
+      end
+      while (left > 0) begin
+        list = lists[random.range(0, CLASSES - 1)];
+        if (list.items.size() == 0)
+          continue;
+        hosts[p].send(list.items.pop_front());
+        left--;
+      end
+    end
+  endtask
+
+  task automatic run_credits();
+    int sets [PORTS][CLASSES];
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(1, 100);
+
+    // Limit sets of 128, then 129
+    sets = '{'{20, 20, 24, 32, 32}, '{40, 40, 40, 7, 1}, '{3, 4, 8, 16, 97}, '{60, 4, 4, 4, 56},
+             '{16, 16, 16, 16, 64}, '{10, 20, 30, 40, 28}, '{4, 100, 4, 4, 16}, '{30, 30, 30, 30, 8}};
+    for (int round = 0; round < 3; round++) begin
+      for (int h = 0; h < PORTS; h++)
+        write_limits(h, sets[(h + 3 * round) % PORTS]);
+      settle_config();
+      reopen_all();
+    end
+    for (int h = 0; h < PORTS; h++) begin
+      int more [CLASSES];
+      more = sets[(h + 6) % PORTS];
+      more[h % CLASSES]++;
+      if (h % CLASSES == 4)
+        configure(h, 6'h11, 32'(more[4]));
+      else
+        configure(h, 6'h10, {8'(more[3]), 8'(more[2]), 8'(more[1]), 8'(more[0])});
+    end
+    settle_config();
+    reopen_all();
+
+    // Exact and short credits
+    credit_pass(3, '{2, 1});
+    cycles(300);
+
+    // New sets under load
+    ready_all(2, 40);
+    cycles(50);
+    for (int h = 0; h < PORTS; h++)
+      write_limits(h, sets[(h + 1) % PORTS]);
+    cycles(250);
+    drain();
+    settle_config();
+    reopen_all();
+
+    credit_pass(2, '{2, 1, 0});
+    cycles(300);
+    ready_mode[0] = 2;
+    ready_percent[0] = 50;
+    ready_mode[2] = 2;
+    ready_percent[2] = 30;
+    cycles(200);
+    ready_all(2, 70);
+    cycles(50);
+    for (int h = 0; h < PORTS; h++)
+      write_limits(h, sets[(h + 4) % PORTS]);
+    cycles(150);
+    drain();
+    settle_config();
+    reopen_all();
+
+    credit_pass(1, '{1, 0, 2});
+    cycles(300);
+    ready_mode[1] = 1;
+    ready_mode[3] = 2;
+    ready_percent[3] = 25;
+    cycles(200);
+    drain();
+
+    // Core reset of idle queues
+    core_reset(12);
+    wait_open();
+    cycles(160);
+    credit_pass(0, '{0});
+    cycles(200);
+    ready_all(2, 50);
+    cycles(200);
+    finish();
+  endtask
+
   initial begin
     wait (setup_done);
     crc_self_test();
@@ -1120,6 +1396,7 @@ module rxb_tb;
       "skew": run_skew();
       "backlog": run_backlog();
       "random": run_random();
+      "credits": run_credits();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

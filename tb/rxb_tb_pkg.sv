@@ -320,20 +320,12 @@ package rxb_tb_pkg;
         write_list = writes[host];
         write_list.items.push_back(event_record);
       end
-      else if (offset == 6'h10 || offset == 6'h11) begin
-        int limits [CLASSES];
-        int sum;
-        limits = pending_limit[host];
-        if (offset == 6'h10)
-          for (int c = 0; c < 4; c++)
-            limits[c] = int'(message.config_data[8*c +: 8]);
-        else
-          limits[4] = int'(message.config_data[7:0]);
-        sum = 0;
-        for (int c = 0; c < CLASSES; c++)
-          sum += limits[c];
-        if (sum <= 128)
-          pending_limit[host] = limits;
+      else if (offset == 6'h10) begin
+        for (int c = 0; c < 4; c++)
+          pending_limit[host][c] = int'(message.config_data[8*c +: 8]);
+      end
+      else if (offset == 6'h11) begin
+        pending_limit[host][4] = int'(message.config_data[7:0]);
       end
     endfunction
 
@@ -573,6 +565,7 @@ package rxb_tb_pkg;
     int max_length;
     int mem_data_percent;
     int alternate;
+    int alternate_base;
     int fixed_class;
     int fixed_range;
     int sent_messages;
@@ -894,6 +887,10 @@ package rxb_tb_pkg;
           if (message.kind == KIND_VENDOR && port != 0)
             errors_allowed++;
           if (message.kind == KIND_OVERRUN || message.kind == KIND_MALFORMED) begin
+            if (trace)
+              $display("%0.3f ns  port %0d flit %0d sends %s class %0d length %0d, %0d credits held", $realtime, port,
+                       next_number, message.kind == KIND_OVERRUN ? "an overrun" : "a malformed header",
+                       message.class_id, message.length, credits[message.class_id]);
             errors_expected++;
             error_deadline = $realtime + cycles_to_ns(150);
           end
@@ -991,7 +988,7 @@ package rxb_tb_pkg;
       int stream;
       if (alternate > 0) begin
         alternate++;
-        return make_header(3, 0, address_for(alternate % 2, 0));
+        return make_header(3, 0, address_for(alternate_base + alternate % 2, 0));
       end
       if (fixed_class >= 0 && fixed_range >= 0)
         return make_header(fixed_class, 0, {board.latest[port].base[fixed_range], 28'(random.word())});
@@ -1104,7 +1101,8 @@ package rxb_tb_pkg;
         if (trace)
           $display("%0.3f ns  port %0d opens with %0d beats of its host queued", $realtime, port,
                    board.outstanding(port, 1));
-        limit = board.pending_limit[port];
+        if (limit_sum(board.pending_limit[port]) <= 128)
+          limit = board.pending_limit[port];
       end
       credits[class_id]++;
       credits_returned++;
@@ -1161,6 +1159,13 @@ package rxb_tb_pkg;
         if (queue[i].kind == KIND_CONFIG)
           return 0;
       return last_config_flit == null || last_config_flit.accepted;
+    endfunction
+
+    function int limit_sum(int limits [CLASSES]);
+      int sum = 0;
+      for (int c = 0; c < CLASSES; c++)
+        sum += limits[c];
+      return sum;
     endfunction
 
     function bit credits_full();
