@@ -211,9 +211,14 @@ stream, length and whether a posted write precedes it), filled as messages
 are committed. Later messages of a busy class live only in the SRAM, with the
 target stream and the posted-write bit carried in the header's class field on
 the way in and the class put back on the way out. When such a message heads
-its class, its header is read into the macro's output latch and offered from
-there, so an uncontended host with a backlog reads each entry once and drains
-at its line rate. The second review showed that refilling descriptors by a
+its class, the first of the four slices reads its header a cycle ahead of the
+other three, and its stream, length and low 64 bits are registered and offered
+from there while the other slices read the rest of the entry. The first slice
+can then read the next header, so an uncontended host with a backlog reads
+each entry once and drains a message a cycle. The SRAM's late read data never
+reaches a scheduling decision in the cycle it is read, which is what closed
+the top's placed timing. An entry is freed only once all four slices have
+read it. The second review showed that refilling descriptors by a
 second read per message would hold such a host at about 60% of its line rate.
 Under overload a host's read port has idle cycles, and the queue spends them
 refilling descriptors of classes that hold none, so that every class keeps a
@@ -341,7 +346,7 @@ measured ones:
      - 28,262
    * - ``rxb_top``, own logic
      - 17,000
-     - 50,813
+     - 51,576
      - not yet settled (timing repair)
 
 The top's own logic is about three times its first estimate. Most of it is

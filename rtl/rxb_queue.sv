@@ -5,9 +5,9 @@
 // stream and its posted-write bit in its class bits, which the region gives back on the
 // way out. Each class keeps descriptors for up to three messages, filled at commit or, for
 // messages held in the SRAM alone, from their headers in cycles when the read port is
-// free. When a class has none and nothing else is offered, its next header is parked in
-// the SRAM output latch and offered from there, so a lone backlog reads each entry once
-// and drains a message a cycle.
+// free. When a class has none and nothing else is offered, its next header is parked and
+// offered from registered fields, so a lone backlog reads each entry once and drains a
+// message a cycle. To do that, slice 0 runs a header ahead of the other three slices.
 module rxb_queue #(
   parameter logic [2:0] HOST = 3'd0
 ) (
@@ -215,6 +215,8 @@ module rxb_queue #(
   // SRAM slices
   logic         read_enable;
   logic [6:0]   read_address;
+  logic         upper_enable;
+  logic [6:0]   upper_address;
   logic [255:0] sram_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_ram
@@ -223,8 +225,8 @@ module rxb_queue #(
       .write_enable  (write),
       .write_address (write_address),
       .write_data    (write_data[64*k +: 64]),
-      .read_enable   (read_enable),
-      .read_address  (read_address),
+      .read_enable   (k == 0 ? read_enable : upper_enable),
+      .read_address  (k == 0 ? read_address : upper_address),
       .read_data     (sram_data[64*k +: 64])
     );
   end
@@ -240,6 +242,9 @@ module rxb_queue #(
 
   offer_t     offer;
   logic       parked;
+  logic       landing;
+  logic       staged;
+  logic       latched;
   logic [2:0] parked_class;
   logic [1:0] parked_stream;
   logic [1:0] parked_length;
@@ -256,8 +261,6 @@ module rxb_queue #(
     end
   end
 
-  assign parked_stream  = sram_data[1:0];
-  assign parked_length  = sram_data[4:3];
   assign granted_class  = parked ? parked_class : offer.class_id;
   assign granted_stream = parked ? parked_stream : offer.stream;
 
@@ -279,23 +282,9 @@ module rxb_queue #(
 
   assign posted_clear = {barrier_done, 1'b1};
 
-  // Compares for both outcomes of this cycle's grant, which arrives late and only selects
-  logic [7:0]      posted_granted_more;
-  logic            committed_if_grant;
-  logic            committed_if_none;
-  logic [4:1]      barrier_if_grant;
-  logic [4:1]      barrier_if_none;
+  logic [7:0]      posted_granted_next;
 
-  assign posted_granted_more = posted_granted + 8'd1;
-  assign committed_if_grant  = posted_granted_more == posted_committed;
-  assign committed_if_none   = posted_granted == posted_committed;
-
-  always_comb begin
-    for (int c = 1; c < 5; c++) begin
-      barrier_if_grant[c] = posted_granted_more == barrier[c];
-      barrier_if_none[c]  = posted_granted == barrier[c];
-    end
-  end
+  assign posted_granted_next = posted_granted + 8'(granted[0]);
 
   always_comb begin
     barrier_bit = 1'b0;
@@ -313,7 +302,7 @@ module rxb_queue #(
       barrier_done     <= '1;
     end else begin
       posted_committed <= posted_committed + 8'(commit && write_class[0]);
-      posted_granted   <= granted[0] ? posted_granted_more : posted_granted;
+      posted_granted   <= posted_granted_next;
       for (int c = 1; c < 5; c++) begin
         if (commit && write_class[0]) begin
           posted_since[c] <= 1'b1;
@@ -322,8 +311,8 @@ module rxb_queue #(
         end
         if (commit && write_class[c] && posted_since[c]) begin
           barrier[c]      <= posted_committed;
-          barrier_done[c] <= granted[0] ? committed_if_grant : committed_if_none;
-        end else if (granted[0] ? barrier_if_grant[c] : barrier_if_none[c]) begin
+          barrier_done[c] <= posted_granted_next == posted_committed;
+        end else if (posted_granted_next == barrier[c]) begin
           barrier_done[c] <= 1'b1;
         end
       end
@@ -509,7 +498,7 @@ module rxb_queue #(
     for (int c = 0; c < 5; c++) begin
       fresh_target[c] = head_target[c][0];
       fresh_length[c] = head_length[c][0];
-      fresh_valid[c]  = prefetched[c] != 2'd0 && head_ready[c] && !(parked && parked_one[c]);
+      fresh_valid[c]  = prefetched[c] != 2'd0 && head_ready[c] && !((parked || latched) && parked_one[c]);
       if (offer.class_id == 3'(c)) begin
         after_target[c] = head_target[c][1];
         after_length[c] = head_length[c][1];
@@ -661,6 +650,8 @@ module rxb_queue #(
   // A parked header goes to the read register at its grant, or a cycle later when it has
   // data to follow or its stream read a beat in the cycle before
   logic take_parked;
+  logic vacate;
+  logic move;
   logic late;
   logic take_now;
   logic parked_late;
@@ -668,6 +659,12 @@ module rxb_queue #(
   assign take_parked = parked && grant;
   assign late        = read_before[parked_stream] || parked_length != 2'd0;
   assign take_now    = take_parked && !late;
+
+  // A header that has arrived in slice 0 moves up to the parked place once it is free.
+  // Slices 1 to 3 read it in that cycle, so its whole entry is there the cycle after.
+  assign latched = landing || staged;
+  assign vacate  = !parked || take_now;
+  assign move    = latched && vacate;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -693,16 +690,21 @@ module rxb_queue #(
   end
 
   assign park_first = park_need & ~(park_need - 5'd1);
-  assign park_start = !parked && !reading && !offer.valid && park_need != '0;
+  assign park_start = !parked && !latched && !reading && !offer.valid && park_need != '0;
 
-  // A granted header-only message is followed at once by the next header of its class,
-  // unless the header has to stay in the SRAM output latch for another cycle
-  assign park_again = take_now && (park_need & parked_one) != '0 && !offer.valid;
-  assign park_read  = park_start || park_again;
+  // Slice 0 reads the next header of the parked class while the newest header in flight
+  // is header-only and slice 0 is free at the end of the cycle. Its length is taken from
+  // the slice 0 output, which is late but stays inside the queue.
+  logic newest_bare;
+
+  assign newest_bare = latched ? sram_data[4:3] == 2'd0 : parked && parked_length == 2'd0;
+  assign park_again  = (latched ? vacate : parked) && newest_bare && (park_need & parked_one) != '0
+                    && !offer.valid && !reading;
+  assign park_read   = park_start || park_again;
 
   always_comb begin
     park_class = parked_class;
-    if (!parked) begin
+    if (!parked && !latched) begin
       park_class = '0;
       for (int c = 0; c < 5; c++) begin
         park_class = park_class | ({3{park_first[c]}} & 3'(c));
@@ -718,14 +720,39 @@ module rxb_queue #(
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
+      landing      <= 1'b0;
+      staged       <= 1'b0;
       parked       <= 1'b0;
       parked_class <= '0;
-    end else if (park_read) begin
-      parked       <= 1'b1;
-      parked_class <= park_class;
-    end else if (grant) begin
-      parked <= 1'b0;
+    end else begin
+      landing <= park_read;
+      staged  <= latched && !vacate;
+      if (park_read) begin
+        parked_class <= park_class;
+      end
+      if (move) begin
+        parked <= 1'b1;
+      end else if (grant) begin
+        parked <= 1'b0;
+      end
     end
+  end
+
+  // Fields and slice 0 of the parked header
+  logic [63:0] parked_low;
+  logic        clk_low;
+
+  rxb_clock_gate u_low_gate (
+    .clk_in      (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .clk_out     (clk_low)
+  );
+
+  always_ff @(posedge clk_low) begin
+    parked_low    <= sram_data[63:0];
+    parked_stream <= sram_data[1:0];
+    parked_length <= sram_data[4:3];
   end
 
   // Descriptor fill, in a cycle with no other read and no header in the SRAM output latch.
@@ -744,7 +771,7 @@ module rxb_queue #(
   end
 
   assign peek_pick = peek_empty != '0 ? peek_empty & ~(peek_empty - 5'd1) : peek_need & ~(peek_need - 5'd1);
-  assign peek_read = !issue && !parked && !park_start && peek_need != '0;
+  assign peek_read = !issue && !parked && !latched && !park_start && peek_need != '0;
 
   always_comb begin
     peek_class = '0;
@@ -754,15 +781,18 @@ module rxb_queue #(
     end
   end
 
-  // Read address
+  // Read address. An entry is freed when slices 1 to 3 have read it too.
   logic       dequeue;
+  logic       advance;
   logic [2:0] address_class;
 
-  assign dequeue       = issue || park_read;
-  assign read_enable   = dequeue || peek_read;
+  assign advance       = issue || park_read;
+  assign dequeue       = issue || move;
+  assign read_enable   = advance || peek_read;
   assign address_class = issue ? reading_class : park_read ? park_class : peek_class;
 
-  // The next header of a parked class follows a late grant, so its address is picked last
+  // While a header is parked or waits in slice 0, only the next header of its class can be
+  // read, so the late grant reaches the read enables alone
   logic [2:0] early_class;
   logic [6:0] early_address;
   logic [6:0] again_address;
@@ -778,7 +808,11 @@ module rxb_queue #(
     end
   end
 
-  assign read_address = park_again ? again_address : early_address;
+  assign read_address = parked || latched ? again_address : early_address;
+
+  // Nothing else reads while a header waits in slice 0, so the late move only gates the enable
+  assign upper_enable  = issue || peek_read || move;
+  assign upper_address = latched ? header_address : early_address;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -803,7 +837,7 @@ module rxb_queue #(
         read_head[c] <= BASE_RESET[c];
       end else if (apply) begin
         read_head[c] <= pending_base[c];
-      end else if (dequeue && address_class == 3'(c)) begin
+      end else if (advance && address_class == 3'(c)) begin
         read_head[c] <= read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
       end
     end
@@ -828,7 +862,7 @@ module rxb_queue #(
       deq_class <= '0;
     end else begin
       deq_valid <= dequeue;
-      deq_class <= address_class;
+      deq_class <= issue ? reading_class : parked_class;
     end
   end
 
@@ -880,7 +914,7 @@ module rxb_queue #(
   );
 
   always_ff @(posedge clk_read) begin
-    read_word <= sram_data;
+    read_word <= {sram_data[255:64], tag_valid ? sram_data[63:0] : parked_low};
   end
 
   // The header leaves with its class field back in place
@@ -896,7 +930,7 @@ module rxb_queue #(
                                   length: parked_length} : offer;
   assign shown_class = shown.class_id;
 
-  assign offer_valid   = shown.valid && (parked || host_free);
+  assign offer_valid   = parked || (shown.valid && host_free && !latched);
   assign offer_parked  = parked;
   assign offer_blocked = shown.blocked;
   assign offer_stream  = shown.stream;
@@ -924,7 +958,7 @@ module rxb_queue #(
       busy <= 1'b1;
     end else begin
       busy <= q_valid || q_flush || cfg_hit || open || count != 8'd0 || reading || tag_valid || read_valid
-           || deq_valid || offer.valid || parked || parked_late || header_read || record_pending != '0 || prefetched != '0;
+           || deq_valid || offer.valid || parked || latched || parked_late || header_read || record_pending != '0 || prefetched != '0;
     end
   end
 
@@ -934,7 +968,8 @@ module rxb_queue #(
       assert (!(grant && !offer_valid));
       assert (!(read_enable && count == 8'd0));
       assert (!(issue && park_read));
-      assert (!(peek_read && (issue || park_read || parked)));
+      assert (!(peek_read && (issue || park_read || parked || latched)));
+      assert (!(move && (issue || peek_read)));
       assert (!((take_now || parked_late) && tag_valid));
     end
   end
