@@ -69,7 +69,7 @@ synth-port: $(PORT_BUILD)/synth/$(PORT).v
 
 # Floorplan: die, pins, scan flops, taps and supply grid
 $(PORT_BUILD)/floorplan.sha256: $(PORT_BUILD)/synth/$(PORT).v FORCE
-	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl scan_swap.tcl lane_regions.tcl pdn.tcl),$(PORT_DONT_USE))
+	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl lane_regions.tcl pdn.tcl) flow/common/scan_swap.tcl,$(PORT_DONT_USE))
 
 $(PORT_BUILD)/floorplan.done: $(PORT_BUILD)/floorplan.sha256
 	@mkdir -p $(PORT_RESULTS)

@@ -21,3 +21,4 @@ top_place_3a,2026-12-20,rxb_top,detailed placement,-113.3,-16808,46.2,not kept,n
 top_place_3b,2026-12-20,rxb_top,detailed placement,10.7,0,46.3,not kept,not routed,92914,52867 in synthesis,uncommitted; as top_place_3a with the grant on the read enables only; over the cell limit and stream use 77.2%
 top_place_3c,2026-12-20,rxb_top,detailed placement,3.7,0,46.6,not kept,not routed,92940,51536 in synthesis,uncommitted; as top_place_3b with the barrier compared after the grant; 536 cells over the limit and stream use 77.2% so the RTL was not kept
 top_place_3,2026-12-20,rxb_top,detailed placement,13.0,0,46.5,not kept,not routed,92855,81210 plus 20931 taps,commit b52a149; RTL of top_place_3c; 51761 cells in synthesis (limit 51000); workload 77.2% at seed 1
+top_place_4,2026-12-20,rxb_top,detailed placement,2.5,0,40.4,not kept,not routed,not kept,82795 plus 20931 taps,scan flops swapped in at the top (12220 SDFH); RTL of b52a149

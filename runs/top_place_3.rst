@@ -193,3 +193,12 @@ slice 0 must keep its entry, so that part cannot be traded for speed.
 The two-deep prefetch was synthesized before the address change of
 ``top_place_3b`` and run on the bench after it. Clock trees, routing, the fast
 corner and equivalence checking were not run.
+
+Scan flops
+----------
+
+The top's own flops were still plain DFFHQN in these runs. The flop swap of
+the partition flow now serves both levels (it skips macros and hardened
+blocks, which also report as sequential), and run ``top_place_4`` swapped
+12,220 flops for SDFH. Setup slack fell from +13.0 to +2.5 ps, with TNS still
+0 and hold at +40.4 ps at the slow corner.

@@ -69,6 +69,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 source $::env(FLOW_DIR)/macros.tcl
 source $::env(FLOW_DIR)/pins.tcl
 
+# Scan flops
+set ::env(SCAN_SDC_FILE) $::env(SDC_FILE)
+source [file join [file dirname $::env(FLOW_DIR)] common scan_swap.tcl]
+
 # Taps, with rows kept 1 um clear of every macro
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
     -halo_width_x 1.0 -halo_width_y 1.0

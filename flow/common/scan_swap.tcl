@@ -36,7 +36,7 @@ puts "scan_swap: $swapped flops now SDFH"
 set left {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]]
+    if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]]
         && ![string match DFFASRHQN* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend left "[$inst getName] ([$master getName])"
     }
@@ -46,6 +46,6 @@ if {[llength $left]} {
 }
 
 # Constraints again
-# The rebuilt flops took the exceptions that named them along when they went, so the partition's
+# The rebuilt flops took the exceptions that named them along when they went, so the level's
 # constraints are read once more and bind to the new instances.
-read_sdc $::env(PORT_SDC_FILE)
+read_sdc $::env(SCAN_SDC_FILE)
