@@ -27,6 +27,7 @@ SYNTH_VT ?= RVT LVT
 KIT_LIB_GROUPS := INVBUF_%_SS_nldm_220122 SIMPLE_%_SS_nldm_211120 AO_%_SS_nldm_211120 OA_%_SS_nldm_211120 SEQ_%_SS_nldm_220123
 
 include tools/tools.mk
+include tools/sim.mk
 
 # ---------------------------------------------------------------------------------------------
 # Port partition
@@ -96,6 +97,38 @@ floorplan-port: $(PORT_BUILD)/floorplan.done
 global-place-port: $(PORT_BUILD)/global_place.done
 place-port: $(PORT_BUILD)/place.done
 
+# Clock trees, with setup and hold repair against the built trees
+$(PORT_BUILD)/cts.sha256: FORCE
+	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl,)
+
+$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256
+	$(PORT_ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global route with repair on its parasitics
+$(PORT_BUILD)/grt.done: $(PORT_BUILD)/cts.done
+	$(PORT_ORFS) do-5_1_grt
+	@grep -E 'GRT-0096' -A12 $(PORT_BUILD)/logs/asap7/$(PORT)/base/5_1_grt.log | grep -E '^Total'
+	touch $@
+
+# Detailed route, antenna repair and fill cells
+$(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done
+	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, final report and GDS
+$(PORT_BUILD)/final.done: $(PORT_BUILD)/route.done
+	$(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	DATABASE=$(PORT_RESULTS)/6_final.odb DEF=$(PORT_BUILD)/final.def $(PNR) flow/$(PORT)/write_def.tcl
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_BUILD)/final.gds
+	touch $@
+
+.PHONY: cts-port grt-port route-port final-port
+cts-port: $(PORT_BUILD)/cts.done
+grt-port: $(PORT_BUILD)/grt.done
+route-port: $(PORT_BUILD)/route.done
+final-port: $(PORT_BUILD)/final.done
+
 # Timing and settings of the placed partition
 .PHONY: report-place-port
 report-place-port: $(PORT_BUILD)/place.done
@@ -154,8 +187,19 @@ $(PORT_VIEWS)/$(PORT)_view.sdc: $(PORT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
-$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_BUILD)/place.done $(PORT_VIEWS)/$(PORT)_view.sdc flow/$(PORT)/views.tcl $$(PORT_LIBS_$$*)
-	DATABASE=$(PORT_RESULTS)/3_place.odb LIBERTY='$(PORT_LIBS_$*)' VIEW_SDC=$(PORT_VIEWS)/$(PORT)_view.sdc \
+# The views come from the routed partition. PORT_VIEW_STAGE=cts gives early views from the
+# clock tree stage, with estimated wires, so that the top can start before the partition is routed.
+PORT_VIEW_STAGE ?= route
+PORT_VIEW_DATABASE_place := 3_place
+PORT_VIEW_DATABASE_cts := 4_cts
+PORT_VIEW_DATABASE_route := 6_final
+PORT_VIEW_DONE_place := place
+PORT_VIEW_DONE_cts := cts
+PORT_VIEW_DONE_route := final
+
+$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_BUILD)/$(PORT_VIEW_DONE_$(PORT_VIEW_STAGE)).done $(PORT_VIEWS)/$(PORT)_view.sdc flow/$(PORT)/views.tcl $$(PORT_LIBS_$$*)
+	DATABASE=$(PORT_RESULTS)/$(PORT_VIEW_DATABASE_$(PORT_VIEW_STAGE)).odb VIEW_STAGE=$(PORT_VIEW_STAGE) \
+	  LIBERTY='$(PORT_LIBS_$*)' VIEW_SDC=$(PORT_VIEWS)/$(PORT)_view.sdc \
 	  VIEW_CORNER=$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(PORT_VIEWS)/$(PORT).lef) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR) -log $(PORT_VIEWS)/$*.log flow/$(PORT)/views.tcl > /dev/null
 
@@ -194,3 +238,4 @@ ci:
 
 # Targets of other levels and steps
 -include $(wildcard flow/*.mk)
+-include $(wildcard scripts/*.mk)

@@ -35,7 +35,7 @@ layout_checks() {
   run_step port-flow make check-flow-port THREADS="$threads"
   run_step port-equiv make equiv-port THREADS="$threads"
   run_step port-early make early-port THREADS="$threads"
-  run_step top-early bash -c "make views-port synth-top THREADS=$threads && signoff run signoff/rxb_top.toml -j $threads \
+  run_step top-early bash -c "make views-port synth-top PORT_VIEW_STAGE=place THREADS=$threads && signoff run signoff/rxb_top.toml -j $threads \
     --early build/rxb_top/synth/rxb_top.v --out $out/signoff_early_top"
   run_step port-floorplan make check-floorplan-port THREADS="$threads"
 }

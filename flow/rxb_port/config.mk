@@ -46,3 +46,7 @@ export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+
+# Clock tree, routing and GDS settings, kept apart so that their changes rerun those stages only
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -28,6 +28,54 @@ foreach column $::lane_columns {
             }
         }
     }
-    puts "lane_regions: lane $lane, $members instances in x [format %.1f $x_begin] to [format %.1f $x_end] um"
+
+    # Read mux
+    # Synthesis leaves the elastic buffer's read mux unnamed, so the placer would put it above
+    # the column, between the entries and the deskew, and draw every entry bit (six times the
+    # lane's width) across the column's top edge. Gates fed only by the lane's own cells join
+    # the lane, a level at a time, so only the mux outputs leave the column.
+    set absorbed 0
+    for {set level 0} {$level < 8} {incr level} {
+        set joined {}
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            set inputs 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver NULL
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver [$candidate getInst]
+                        break
+                    }
+                }
+                incr inputs
+                if {$driver eq "NULL" || [$driver getGroup] ne $group} {
+                    set inside 0
+                    break
+                }
+            }
+            if {$inside && $inputs > 0} {
+                lappend joined $inst
+            }
+        }
+        if {[llength $joined] == 0} {
+            break
+        }
+        foreach inst $joined {
+            $group addInst $inst
+        }
+        incr absorbed [llength $joined]
+    }
+    puts "lane_regions: lane $lane, $members instances in x [format %.1f $x_begin] to [format %.1f $x_end] um, $absorbed gates of its read side joined"
     incr lane
 }

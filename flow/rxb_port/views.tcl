@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed partition for one corner
+# Abstract and timing view of the partition for one corner
 # Each corner is written in a session of its own: with several corners loaded, the fast view
 # takes the slow clock-to-output and hides hold misses at the top.
 
@@ -10,7 +10,23 @@ read_db $::env(DATABASE)
 # The SDC copy has no set_driving_cell, which would add the port driver into every arc
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Behind a built tree the clocks are propagated, so the view carries the tree's latency as
+# its clock tree path. A routed partition is extracted, a placed one estimated.
+switch $::env(VIEW_STAGE) {
+  place {
+    estimate_parasitics -placement
+  }
+  cts {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+  route {
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
+}
 
 write_timing_model -library_name rxb_port_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 
