@@ -30,11 +30,13 @@ $(5)/synth/$(1).v: $(5)/synth/inputs.sha256 | $(6)
 	grep -E 'FLOW-04[0-9]|PROOF-001' $(5)/synth/synth.log || true
 endef
 
-# The reference for equivalence: the RTL as word-level cells, nothing optimised
-# equiv_reference LEVEL,FILE_LIST,PARAMETERS,FOLDER,LIBERTY
+# The reference for equivalence: the RTL as word-level cells, nothing optimised. Outputs named
+# in REMOVED_PORTS are left out, for netlists whose scan outputs are driven by the chains.
+# equiv_reference LEVEL,FILE_LIST,PARAMETERS,FOLDER,LIBERTY,REMOVED_PORTS
 define equiv_reference
 	@mkdir -p $(4)/in
 	$(SYNTH_EXE) ref --top $(1) --threads $(THREADS) $(foreach lib,$(5),--lib $(lib)) \
+	  $(foreach port,$(6),--remove-port $(port)) \
 	  $(foreach setting,$(3),-G $(setting)) -o $(4)/in/reference.v --findings $(4)/in/reference.found \
 	  -f $(2) > $(4)/reference.log 2>&1 || { tail -20 $(4)/reference.log; exit 1; }
 endef
