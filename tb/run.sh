@@ -6,6 +6,12 @@ cd "$(dirname "$0")/.."
 
 build=${TB_BUILD:-build/tb}
 period_ns=0.8888
+
+# TB_COVERAGE=1 builds with line and branch coverage and keeps one NAME.dat a run
+coverage_build=()
+if [ "${TB_COVERAGE:-0}" = 1 ]; then
+  coverage_build=(--coverage-line)
+fi
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 runs=(
@@ -21,6 +27,8 @@ runs=(
   "+test=backlog +seed=10"
   "+test=random +seed=11"
   "+test=credits +seed=12"
+  "+test=deskew +seed=13"
+  "+test=vendor +seed=14"
 )
 
 for input in rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models"; do
@@ -33,7 +41,7 @@ done
 
 mkdir -p "$build"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-    --top-module rxb_tb -Mdir "$build/obj" \
+    "${coverage_build[@]}" --top-module rxb_tb -Mdir "$build/obj" \
     -f rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models" \
     tb/rxb_tb_pkg.sv tb/rxb_tb.sv > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
@@ -46,10 +54,20 @@ failed=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
+  data="$build/$name.dat"
+  coverage_run=()
+  if [ ${#coverage_build[@]} -gt 0 ]; then
+    rm -f "$data"
+    coverage_run=("+verilator+coverage+file+$data")
+  fi
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/Vrxb_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  timeout 300 "$build/obj/Vrxb_tb" $plusargs +period_ns=$period_ns "${coverage_run[@]}" > "$log" 2>&1
   status=$?
+  if [ ${#coverage_build[@]} -gt 0 ] && [ ! -s "$data" ]; then
+    echo "no coverage data from $name" >> "$log"
+    status=1
+  fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \

@@ -268,7 +268,9 @@ module rxb_tb;
         if (in_l1[p])
           credits_in_l1[p]++;
       end
-      if (link_error[p])
+      if (link_error[p] && inject == "error" && p == 4 && injected < 1)
+        injected++;
+      else if (link_error[p])
         hosts[p].on_error();
       if (hosts[p].open && !lane_reset_pending[p] && link_ack_seq[8*p +: 8] !== 8'(hosts[p].good_number))
         fail($sformatf("port %0d: link_ack_seq %h, last good %0d", p, link_ack_seq[8*p +: 8],
@@ -808,9 +810,10 @@ module rxb_tb;
     if (hosts[2].timer_checked == 0 || hosts[3].timer_checked == 0)
       fail("the retry timer never repeated a request");
     hosts[5].limit_mode = 0;
-    finish();
+    drain();
     if (hosts[5].errors_seen == 0)
       fail("port 5: no link_error at the retry limit");
+    finish();
   endtask
 
   task automatic run_l1();
@@ -1375,6 +1378,105 @@ module rxb_tb;
     finish();
   endtask
 
+  // Lane faults
+
+  task automatic run_deskew();
+    int lost [PORTS];
+    int errors_before [PORTS];
+    int retries_before [PORTS];
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].skp_gap_min = 3;
+      hosts[p].skp_gap_max = 8;
+    end
+    ready_all(2, 80);
+    traffic(1);
+    cycles(200);
+
+    // One lane of ports 1, 4 and 6 drops a SKP ordered set, and port 4 does so twice
+    for (int p = 0; p < PORTS; p++) begin
+      errors_before[p] = hosts[p].errors_seen;
+      retries_before[p] = hosts[p].retries_seen;
+    end
+    lost = '{0, 1, 0, 0, 2, 0, 1, 0};
+    hosts[1].lose_set_lane = 0;
+    hosts[4].lose_set_lane = 5;
+    hosts[6].lose_set_lane = 7;
+    cycles(300);
+    hosts[4].lose_set_lane = 2;
+    cycles(300);
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      int errors_now;
+      int retries_now;
+      errors_now = hosts[p].errors_seen - errors_before[p];
+      retries_now = hosts[p].retries_seen - retries_before[p];
+      if (hosts[p].lose_set_lane >= 0)
+        fail($sformatf("port %0d: the lane fault was never sent", p));
+      if (errors_now != lost[p])
+        fail($sformatf("port %0d: %0d link errors for %0d lost ordered sets", p, errors_now, lost[p]));
+      if (retries_now < lost[p])
+        fail($sformatf("port %0d: %0d retry requests after %0d retrains", p, retries_now, lost[p]));
+    end
+    finish();
+  endtask
+
+  // Consumed messages
+
+  task automatic run_vendor();
+    int errors_before [PORTS];
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    for (int p = 0; p < PORTS; p++)
+      errors_before[p] = hosts[p].errors_seen;
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].io_percent = 100;
+      hosts[p].posted_percent = 100;
+    end
+    traffic(1);
+    fork
+      vendor_messages(0);
+      vendor_messages(1);
+      vendor_messages(2);
+      vendor_messages(3);
+      vendor_messages(4);
+      vendor_messages(5);
+      vendor_messages(6);
+      vendor_messages(7);
+    join
+    cycles(200);
+    drain();
+    for (int p = 0; p < PORTS; p++)
+      if (hosts[p].errors_seen != errors_before[p])
+        fail($sformatf("port %0d: %0d link errors with vendor-defined messages", p,
+                       hosts[p].errors_seen - errors_before[p]));
+    finish();
+  endtask
+
+  // Vendor-defined messages of 0 to 2 data units among the host's posted writes. Port 0 sends
+  // configuration writes to unused offsets, which change nothing.
+  task automatic vendor_messages(int p);
+    for (int i = 0; i < 40; i++) begin
+      rxb_message message;
+      int length;
+      length = random.range(0, 2);
+      message = hosts[p].make_config(random.range(0, 7), random.range(6'h13, 6'h3F), random.word(), p != 0);
+      if (inject == "vendor" && p == 5 && injected < 1) begin
+        injected++;
+        length = 0;
+        message.header[2:0] = 3'd5;
+      end
+      message.length = length;
+      message.header[4:3] = 2'(length);
+      hosts[p].send(message);
+      cycles(random.range(4, 16));
+    end
+  endtask
+
   initial begin
     wait (setup_done);
     crc_self_test();
@@ -1397,6 +1499,8 @@ module rxb_tb;
       "backlog": run_backlog();
       "random": run_random();
       "credits": run_credits();
+      "deskew": run_deskew();
+      "vendor": run_vendor();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

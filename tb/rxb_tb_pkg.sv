@@ -514,6 +514,9 @@ package rxb_tb_pkg;
     bit stop_at_block;
     bit hold_last_unit;
     bit limit_mode;
+    int lose_set_lane;
+    int lost_set_lane;
+    bit retrain_on_error;
 
     int state;
     realtime open_time;
@@ -537,7 +540,6 @@ package rxb_tb_pkg;
     bit expect_retry;
     realtime expect_retry_by;
     int errors_expected;
-    int errors_allowed;
     realtime error_deadline;
     bit error_free;
     int errors_seen;
@@ -613,6 +615,9 @@ package rxb_tb_pkg;
       hold_replies_until = 0.0;
       stop_at_block = 0;
       hold_last_unit = 0;
+      lose_set_lane = -1;
+      lost_set_lane = -1;
+      retrain_on_error = 0;
       ignore_requests = 0;
       bogus_replay = 0;
       retry_count = 0;
@@ -656,6 +661,9 @@ package rxb_tb_pkg;
       if (block_kind == BLOCK_NONE)
         return;
       for (int l = 0; l < 8; l++) begin
+        // A lane that loses an ordered set sends nothing valid in its place
+        if (block_kind == BLOCK_SKP && l == lost_set_lane)
+          continue;
         word.index = index;
         word.start = block_word == 0;
         word.sync = block_word != 0 ? 2'b00 : block_kind == BLOCK_DATA ? 2'b10 : 2'b01;
@@ -697,6 +705,7 @@ package rxb_tb_pkg;
 
     function void start_block();
       block_word = 0;
+      lost_set_lane = -1;
       if (want_sds || cut_flit) begin
         if (cut_flit) begin
           retry_allowed_until = $realtime + cycles_to_ns(200);
@@ -717,6 +726,15 @@ package rxb_tb_pkg;
         block_kind = BLOCK_SKP;
         block_words = random.range(skp_min / 4, skp_max / 4);
         skp_gap = random.range(skp_gap_min, skp_gap_max);
+        if (lose_set_lane >= 0) begin
+          lost_set_lane = lose_set_lane;
+          lose_set_lane = -1;
+          retrain_on_error = 1;
+          errors_expected++;
+          error_deadline = $realtime + cycles_to_ns(150);
+          if (trace)
+            $display("%0.3f ns  port %0d lane %0d loses a SKP ordered set", $realtime, port, lost_set_lane);
+        end
         return;
       end
       skp_gap--;
@@ -883,9 +901,6 @@ package rxb_tb_pkg;
           sent_messages++;
           if (message.kind != KIND_OVERRUN && message.kind != KIND_MALFORMED)
             credits[message.class_id] -= 1 + message.length;
-          // Whether a vendor-defined message on ports 1 to 7 also pulses link_error is left open
-          if (message.kind == KIND_VENDOR && port != 0)
-            errors_allowed++;
           if (message.kind == KIND_OVERRUN || message.kind == KIND_MALFORMED) begin
             if (trace)
               $display("%0.3f ns  port %0d flit %0d sends %s class %0d length %0d, %0d credits held", $realtime, port,
@@ -1121,10 +1136,13 @@ package rxb_tb_pkg;
         return;
       if (limit_mode && retry_count < RETRY_LIMIT)
         fail($sformatf("port %0d: link_error after %0d retry requests, limit %0d", port, retry_count, RETRY_LIMIT));
+      // A deskew error loses framing, so the host retrains with an SDS
+      if (retrain_on_error) begin
+        retrain_on_error = 0;
+        cut_flit = 1;
+      end
       if (errors_expected > 0)
         errors_expected--;
-      else if (errors_allowed > 0)
-        errors_allowed--;
       else if (!error_free)
         fail($sformatf("port %0d: unexpected link_error", port));
     endfunction

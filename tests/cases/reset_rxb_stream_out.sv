@@ -1,0 +1,267 @@
+// rxb_stream_out with head_tag left out of the reset, a bad input for the four-state reset simulation
+module rxb_stream_out (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  // From the crossbar
+  input  logic             beat_valid,
+  input  logic             beat_first,
+  input  logic             beat_last,
+  input  logic [2:0]       beat_host,
+  input  logic [2:0]       beat_class,
+  input  logic [255:0]     beat_data,
+
+  // Waits of a message granted on this stream
+  input  logic             wait_push,
+  input  logic [1:0]       wait_valid,
+  input  logic [1:0][1:0]  wait_stream,
+  input  logic [1:0][3:0]  wait_number,
+
+  // Accepted last beats of every stream
+  input  logic [3:0]       done_valid_all,
+  input  logic [3:0][3:0]  done_number_all,
+
+  output logic             done_valid,
+  output logic [3:0]       done_number,
+  output logic             take,
+
+  output logic             mem_valid,
+  output logic [255:0]     mem_data,
+  output logic             mem_first,
+  output logic             mem_last,
+  output logic [2:0]       mem_host,
+  output logic [2:0]       mem_class,
+  input  logic             mem_ready
+);
+
+  localparam int DEPTH = 3;
+
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [2:0] host;
+    logic [2:0] class_id;
+  } tag_t;
+
+  // Clock gate for the control registers
+  logic busy;
+  logic active;
+  logic clk_control;
+
+  rxb_clock_gate u_control_gate (
+    .clk_in      (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .clk_out     (clk_control)
+  );
+
+  // Buffer entries behind the head
+  tag_t                    entry_tag [DEPTH];
+  logic [DEPTH-1:0][255:0] entry_data;
+  logic [1:0]              write_slot;
+  logic [1:0]              read_slot;
+  logic [2:0]              count;
+  logic                    empty;
+  tag_t                    beat_tag;
+
+  assign beat_tag = '{first: beat_first, last: beat_last, host: beat_host, class_id: beat_class};
+  assign empty    = count == 3'd0;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic write;
+    logic clk_entry;
+
+    assign write = beat_valid && write_slot == 2'(e);
+
+    rxb_clock_gate u_gate (
+      .clk_in      (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .clk_out     (clk_entry)
+    );
+
+    logic [255:0] data;
+    tag_t         tag;
+
+    always_ff @(posedge clk_entry) begin
+      data <= beat_data;
+      tag  <= beat_tag;
+    end
+
+    assign entry_data[e] = data;
+    assign entry_tag[e]  = tag;
+  end
+
+  // Head register
+  logic head_full;
+  logic head_free;
+  logic from_buffer;
+  logic from_beat;
+  logic to_buffer;
+  tag_t head_tag;
+  tag_t next_tag;
+  logic clk_head;
+
+  assign take        = mem_valid && mem_ready;
+  assign head_free   = !head_full || take;
+  assign from_buffer = head_free && !empty;
+  assign from_beat   = head_free && empty && beat_valid;
+  assign to_buffer   = beat_valid && !(head_free && empty);
+
+  rxb_clock_gate u_head_gate (
+    .clk_in      (clk),
+    .enable      (from_buffer || from_beat),
+    .test_enable (scan_en),
+    .clk_out     (clk_head)
+  );
+
+  logic [255:0] oldest_data;
+  tag_t         oldest_tag;
+
+  always_comb begin
+    oldest_data = '0;
+    oldest_tag  = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      oldest_data = oldest_data | ({256{read_slot == 2'(e)}} & entry_data[e]);
+      oldest_tag  = oldest_tag | ({8{read_slot == 2'(e)}} & entry_tag[e]);
+    end
+  end
+
+  always_ff @(posedge clk_head) begin
+    mem_data <= empty ? beat_data : oldest_data;
+  end
+
+  assign next_tag = empty ? beat_tag : oldest_tag;
+
+  always_ff @(posedge clk_control) begin
+    if (from_buffer || from_beat) begin
+      head_tag <= next_tag;
+    end
+  end
+
+  assign mem_first = head_tag.first;
+  assign mem_last  = head_tag.last;
+  assign mem_host  = head_tag.host;
+  assign mem_class = head_tag.class_id;
+
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      head_full  <= 1'b0;
+      count      <= '0;
+      write_slot <= '0;
+      read_slot  <= '0;
+    end else begin
+      if (head_free) begin
+        head_full <= !empty || beat_valid;
+      end
+      count <= count + 3'(to_buffer) - 3'(from_buffer);
+      if (to_buffer) begin
+        write_slot <= write_slot == 2'(DEPTH - 1) ? '0 : write_slot + 2'd1;
+      end
+      if (from_buffer) begin
+        read_slot <= read_slot == 2'(DEPTH - 1) ? '0 : read_slot + 2'd1;
+      end
+    end
+  end
+
+  // Wait queue, one entry a message from grant until its first beat is taken
+  logic [7:0][1:0]      waiting;
+  logic [7:0][1:0][1:0] waiting_stream;
+  logic [7:0][1:0][3:0] waiting_number;
+  logic [7:0][1:0]      waiting_next;
+  logic [2:0]           wait_head;
+  logic [2:0]           wait_tail;
+  logic                 wait_pop;
+
+  assign wait_pop = take && head_tag.first;
+
+  // A wait ends when the stream it names reports the message number it waits for
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      for (int j = 0; j < 2; j++) begin
+        waiting_next[w][j] = waiting[w][j]
+                          && !(done_valid_all[waiting_stream[w][j]]
+                               && done_number_all[waiting_stream[w][j]] == waiting_number[w][j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      waiting   <= '0;
+      wait_head <= '0;
+      wait_tail <= '0;
+    end else begin
+      waiting <= waiting_next;
+      if (wait_push) begin
+        waiting[wait_tail] <= wait_valid;
+        wait_tail          <= wait_tail + 3'd1;
+      end
+      if (wait_pop) begin
+        wait_head <= wait_head + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    if (wait_push) begin
+      waiting_stream[wait_tail] <= wait_stream;
+      waiting_number[wait_tail] <= wait_number;
+    end
+  end
+
+  // Stream valid
+  logic released;
+  logic next_first;
+
+  assign next_first = head_free ? next_tag.first : head_tag.first;
+  assign released   = !next_first
+                   || (wait_pop ? waiting_next[wait_head + 3'd1] == 2'b00 : waiting_next[wait_head] == 2'b00);
+
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      mem_valid <= 1'b0;
+    end else begin
+      mem_valid <= (head_free ? (!empty || beat_valid) : 1'b1) && released;
+    end
+  end
+
+  // Accepted beats and messages
+  logic [3:0] accepted;
+
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      accepted    <= '0;
+      done_valid  <= 1'b0;
+      done_number <= '0;
+    end else begin
+      done_valid  <= take && head_tag.last;
+      done_number <= accepted;
+      if (take && head_tag.last) begin
+        accepted <= accepted + 4'd1;
+      end
+    end
+  end
+
+  // Control clock runs while anything is held or arrives
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= head_full || !empty || beat_valid || wait_push || waiting_next != '0 || wait_head != wait_tail
+           || done_valid || take;
+    end
+  end
+
+  assign active = busy || beat_valid || wait_push || reset;
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(to_buffer && count == 3'(DEPTH) && !from_buffer));
+      assert (!(wait_push && wait_tail + 3'd1 == wait_head));
+    end
+  end
+
+endmodule
