@@ -70,7 +70,7 @@ synth-port: $(PORT_BUILD)/synth/$(PORT).v
 
 # Floorplan: die, pins, scan flops, taps and supply grid
 $(PORT_BUILD)/floorplan.sha256: $(PORT_BUILD)/synth/$(PORT).v FORCE
-	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl lane_regions.tcl pdn.tcl) flow/common/scan_swap.tcl,$(PORT_DONT_USE))
+	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl lane_regions.tcl pdn.tcl) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl,$(PORT_DONT_USE))
 
 $(PORT_BUILD)/floorplan.done: $(PORT_BUILD)/floorplan.sha256
 	@mkdir -p $(PORT_RESULTS)
@@ -99,10 +99,16 @@ place-port: $(PORT_BUILD)/place.done
 
 # Clock trees, with setup and hold repair against the built trees
 $(PORT_BUILD)/cts.sha256: FORCE
-	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl,)
+	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl constraints/$(PORT)_shift.sdc,)
 
-$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256
-	$(PORT_ORFS) do-4_1_cts do-4_cts
+$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256 flow/$(PORT)/shift_hold.tcl $$(PORT_LIBS_fast)
+	$(PORT_ORFS) do-4_1_cts
+	DATABASE=$(PORT_RESULTS)/4_1_cts.odb OUTPUT=$(PORT_RESULTS)/4_cts.odb SLOW_LIBERTY='$(PORT_LIBS)' \
+	  FAST_LIBERTY='$(PORT_LIBS_fast)' SHIFT_SDC_FILE=constraints/$(PORT)_shift.sdc \
+	  SET_RC_TCL=flow/$(PORT)/setRC.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  DONT_USE_CELLS='$(PORT_DONT_USE)' HOLD_SLACK_MARGIN=15 \
+	  $(PNR) -log $(PORT_BUILD)/shift_hold.log flow/$(PORT)/shift_hold.tcl > /dev/null
+	@grep -E '^worst slack' $(PORT_BUILD)/shift_hold.log
 	touch $@
 
 # Global route with repair on its parasitics
@@ -151,8 +157,14 @@ equiv-port: $(PORT_BUILD)/synth/$(PORT).v $(PORT_EQUIV)/in/reference.v
 # placed netlist against the RTL
 PORT_CHECK := $(PORT_BUILD)/check
 
+# The stitched chains drive scan_out, so after global placement the comparison leaves it out
+PORT_EQUIV_SCAN := $(PORT_BUILD)/equiv_scan
+
+$(PORT_EQUIV_SCAN)/in/reference.v: $(PORT_BUILD)/synth/inputs.sha256
+	$(call equiv_reference,$(PORT),$(PORT_FILELIST),$(PORT_PARAMETERS),$(PORT_EQUIV_SCAN),$(PORT_LIBS),scan_out)
+
 .PHONY: check-flow-port
-check-flow-port: $(PORT_BUILD)/global_place.done $(PORT_EQUIV)/in/reference.v
+check-flow-port: $(PORT_BUILD)/global_place.done $(PORT_EQUIV_SCAN)/in/reference.v
 	@mkdir -p $(PORT_CHECK)
 	DATABASE=$(PORT_RESULTS)/3_3_place_gp.odb SDC=$(PORT_SDC) LIBERTY='$(PORT_LIBS)' OUT=$(PORT_CHECK) \
 	  NETLIST=$(PORT_CHECK)/$(PORT)_global_place.v \
@@ -163,7 +175,9 @@ check-flow-port: $(PORT_BUILD)/global_place.done $(PORT_EQUIV)/in/reference.v
 	  || { echo "check-flow-port: a constraint names nothing in synthesis"; exit 1; }
 	@grep -E '^(check_flow|FAIL)' $(PORT_CHECK)/check_flow.log
 	@grep -q '^check_flow: PASS' $(PORT_CHECK)/check_flow.log
-	$(call equiv_run,$(PORT),$(PORT_CHECK)/$(PORT)_global_place.v,$(PORT_BUILD)/synth/stages,$(PORT_EQUIV),$(PORT_CLOCKS),scan_en: 0,$(PORT_LIBS))
+	python3 scripts/remove_port.py --top $(PORT) --port scan_out $(PORT_CHECK)/$(PORT)_global_place.v \
+	  $(PORT_CHECK)/$(PORT)_global_place_functional.v
+	$(call equiv_run,$(PORT),$(PORT_CHECK)/$(PORT)_global_place_functional.v,$(PORT_BUILD)/synth/stages,$(PORT_EQUIV_SCAN),$(PORT_CLOCKS),scan_en: 0,$(PORT_LIBS))
 
 # Floorplan and scan targets of the placed partition
 .PHONY: check-floorplan-port
@@ -180,7 +194,7 @@ PORT_VIEWS := $(PORT_BUILD)/views
 PORT_LIB_GROUPS_FAST := INVBUF_%_FF_nldm_220122 SIMPLE_%_FF_nldm_211120 AO_%_FF_nldm_211120 OA_%_FF_nldm_211120 SEQ_%_FF_nldm_220123
 PORT_LIB_GROUPS_TYPICAL := INVBUF_%_TT_nldm_220122 SIMPLE_%_TT_nldm_211120 AO_%_TT_nldm_211120 OA_%_TT_nldm_211120 SEQ_%_TT_nldm_220123
 PORT_LIBS_slow := $(PORT_LIBS)
-PORT_LIBS_fast := $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_FAST),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+PORT_LIBS_fast = $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_FAST),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 PORT_LIBS_typical := $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_TYPICAL),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 
 $(PORT_VIEWS)/$(PORT)_view.sdc: $(PORT_SDC)
@@ -239,3 +253,8 @@ ci:
 # Targets of other levels and steps
 -include $(wildcard flow/*.mk)
 -include $(wildcard scripts/*.mk)
+
+# Value of a make variable, for scripts run by hand: make -s print-TOP_ENV
+print-%:
+	$(info $($*))
+	@true

@@ -22,6 +22,11 @@ set_case_analysis 1 [get_ports scan_en]
 # The lane clocks are stopped during shift, and the lane root muxes ignore them
 set_case_analysis 0 [get_ports lane_clk*]
 
+# The tester holds the lane data low during shift. Timed, rx_* would reach the lane input
+# registers (under the short lane trees) ahead of the core-tree mean and ask for about 1,400
+# hold buffers on D pins that the scan mux ignores in this mode.
+set_case_analysis 0 [get_ports rx_*]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3.0 [all_outputs]
@@ -33,7 +38,7 @@ source /opt/signoff/sdc.tcl
 # A fifth of the period outside on every port that shifts or follows a flop. lane_clk carries no
 # clock in this mode.
 set scan_outside [at_mean_arrival scan_clk]
-set shift_inputs [get_ports {scan_in* q_empty deq_valid deq_class* cfg_valid cfg_addr* cfg_data* port_id* rx_*}]
+set shift_inputs [get_ports {scan_in* q_empty deq_valid deq_class* cfg_valid cfg_addr* cfg_data* port_id*}]
 set_input_delay {*}$scan_outside -max 2000 $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2000 [all_outputs]

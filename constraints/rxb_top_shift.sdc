@@ -26,6 +26,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports core_clk]
 set_case_analysis 0 [get_ports {lane_clk[*]}]
 
+# The tester holds the lane data low during shift, as the partitions' shift constraints assume
+set_case_analysis 0 [get_ports {rx_data[*] rx_valid[*] rx_start[*] rx_sync[*]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3.0 [all_outputs]
@@ -41,7 +44,7 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
 # The functional ports still reach flops and partition pins during shift, so they are timed
 # on scan_clk with the same budget as the chains.
-set data_inputs [get_ports {rx_data[*] rx_valid[*] rx_start[*] rx_sync[*] mem*_ready}]
+set data_inputs [get_ports {mem*_ready}]
 set_input_delay {*}$scan_outside -max 2000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 set data_outputs [get_ports {link_* mem*_valid mem*_data[*] mem*_first mem*_last mem*_host[*] mem*_class[*]}]

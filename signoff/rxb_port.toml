@@ -107,3 +107,15 @@ scheme = "qualified"
 from = ["g_lane[*].u_eb.entry"]
 to = ["u_deskew.g_lane[*].fifo"]
 reason = "elastic-buffer words, read only once the synchronized write pointer shows them"
+
+# The testbench is the top's, with the SRAM model around the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Scan chains are stitched after global placement and drive scan_out
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and their lockup latches are stitched by location after global placement"

@@ -41,6 +41,10 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Scan chains, stitched by location once the cells have their places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/scan_chains.rpt
+
 # Placement
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
