@@ -40,6 +40,11 @@ source /opt/signoff/sdc.tcl
 # The top gives rx_* 400 ps against the lane clock at its own pins, which sit right under ours.
 # Between the two pins the data passes the top's port buffer and a wire of under 10 um, about
 # 30 ps more than lane_clk takes on its way, so the partition sees 430 ps.
+#
+# For hold the top has no lane registers of its own, so it times rx_* against lane_clk at its
+# pins, before our lane root mux and tree (about 90 ps at the fast corner). The data may
+# therefore change 120 ps before the mean arrival at our lane registers, and the hold delay
+# stays in here, once for all eight partitions.
 for {set lane 0} {$lane < 8} {incr lane} {
     set names [list "rx_valid\[$lane\]" "rx_start\[$lane\]" "rx_sync\[[expr {2 * $lane}]\]" "rx_sync\[[expr {2 * $lane + 1}]\]"]
     for {set bit 0} {$bit < 32} {incr bit} {
@@ -48,7 +53,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set lane_inputs [get_ports $names]
     set lane_outside [at_mean_arrival lane_rx$lane]
     set_input_delay {*}$lane_outside -max 430 $lane_inputs
-    set_input_delay {*}$lane_outside -min 0 $lane_inputs
+    set_input_delay {*}$lane_outside -min -120 $lane_inputs
 }
 
 # South edge link outputs
@@ -109,6 +114,15 @@ set lane_released [get_cells -hierarchical *u_lane_reset_sync.stage_second*]
 set lane_released_sync [get_cells -hierarchical u_lane_released_sync.stage_first*]
 set_max_delay 700 -ignore_clock_latency -from $lane_released -to $lane_released_sync
 set_false_path -hold -from $lane_released -to $lane_released_sync
+
+# Scan lockup latches
+# A chain that changes tree passes a lockup latch, clocked by the tree that it leaves. Its only
+# load is the scan input of a flop on the next tree, which ignores it while scan_en is low, so
+# in this mode the path between the two clocks is false. The latches exist after stitching only.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+    set_false_path -from $lockup_latches
+}
 
 # Asynchronous inputs
 # The resets and pm_l1 enter through synchronizers, so only their spread over the first stages

@@ -50,5 +50,7 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # the functional mode. The input delay only makes those stages count as timed.
 set async_inputs [get_ports {lane_rst_n pm_l1}]
 set_input_delay {*}$scan_outside 0 $async_inputs
+
+# Their spread to the synchronizers keeps the 700 ps bound, and no synchronizer needs hold
 set_max_delay 700 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
