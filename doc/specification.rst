@@ -410,11 +410,30 @@ the partition pin and 80 ps of skew.
 Test
 ----
 
-Mux-D scan covers every flip-flop but the reset synchronizers. Chains are
-stitched by location within each clock tree, with lockup latches where a chain
-crosses between trees, and no chain ends on a synchronizer's first stage. Each
-partition has four chains and the top eight of its own. The shift mode is held
-by case analysis (``scan_mode`` = 1, ``scan_en`` = 1).
+Mux-D scan covers every flip-flop but the reset synchronizers. The chains are
+stitched after global placement, by location within each clock tree. A
+partition has nine trees: ``core_clk`` with its gated branches, and the eight
+lane roots behind their clock muxes. The top's own flip-flops are all on its
+core tree. Where a chain passes from one tree to another it goes through a
+lockup latch (``DLLx1``, transparent while its clock is low), clocked from the
+launching flop's tree and placed beside it. Every synchronizer's first stage is
+followed in its chain by its own second stage, so no chain ends on a first
+stage. The ASAP7 scan flop has only ``QN``, so the data inverts at every flop.
+
+===========  ==============  ===============  ====================================
+Chains       ``scan_in``     Flops a chain    Lockup latches
+===========  ==============  ===============  ====================================
+Partition P  4P+3 to 4P      1,929            8 (seven as chain 0 crosses the eight
+                                              lane trees, one from lane 7 into the
+                                              core tree in chain 1)
+Top          39 to 32        1,527 or 1,528   none
+===========  ==============  ===============  ====================================
+
+A full load takes 1,929 ``scan_clk`` cycles, 19.3 us at 100 MHz. The shift
+mode is held by case analysis (``scan_mode`` = 1, ``scan_en`` = 1), and the
+tester holds the lane data (``rx_*``) low during shift. The shift simulation
+(``make scan-sim-port``, ``make scan-sim-top``) loads a pattern through every
+chain of the stitched netlists and checks every bit that comes out.
 
 Protocol models
 ---------------

@@ -15,6 +15,8 @@ TOP_PORT_LIB ?= $(PORT_BUILD)/views/$(PORT)_slow.lib
 
 # Slow-corner Liberty: standard cells first for the units, the SRAM last
 TOP_LIBS = $(PORT_LIBS) $(TOP_PORT_LIB) $(TOP_SRAM_LIB)
+TOP_PORT_LIB_FAST ?= $(PORT_BUILD)/views/$(PORT)_fast.lib
+TOP_LIBS_FAST = $(PORT_LIBS_fast) $(TOP_PORT_LIB_FAST) $(TOP_SRAM_LIB)
 
 # Synthesis
 # The partition and the SRAM come from their Liberty, so their RTL and model are left out of the
@@ -48,7 +50,10 @@ TOP_ENV = FLOW_DIR=$(TOP_FLOW) RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATF
 	CORE_UTILIZATION=$(TOP_CORE_UTILIZATION) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
 	MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	PLACE_DENSITY=$(TOP_PLACE_DENSITY) CELL_PAD_IN_SITES=$(TOP_CELL_PAD_GLOBAL) \
-	CELL_PAD_IN_SITES_DETAIL=$(TOP_CELL_PAD_DETAIL) PORT_BUFFER_CELL=$(TOP_PORT_BUFFER)
+	CELL_PAD_IN_SITES_DETAIL=$(TOP_CELL_PAD_DETAIL) PORT_BUFFER_CELL=$(TOP_PORT_BUFFER) \
+	FAST_LIB_FILES='$(TOP_LIBS_FAST)' FASTROUTE_TCL=$(TOP_PLATFORM_DIR)/fastroute.tcl \
+	RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS='$(TOP_FILL_CELLS)' \
+	SCAN_CHAIN_REPORT=$(TOP_BUILD)/reports/scan_chains.rpt SHIFT_SDC_FILE=constraints/$(TOP)_shift.sdc
 
 # top_step STEP,SCRIPT: run one layout script with its log in the build folder
 define top_step
@@ -68,7 +73,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.sha256 $(TOP_NETLIST)
 
 # Global placement
 $(TOP_BUILD)/global_place.sha256: FORCE
-	$(call content_stamp,$(TOP_FLOW)/global_place.tcl,$(TOP_PLACE_DENSITY) $(TOP_CELL_PAD_GLOBAL))
+	$(call content_stamp,$(TOP_FLOW)/global_place.tcl flow/common/scan_stitch.tcl,$(TOP_PLACE_DENSITY) $(TOP_CELL_PAD_GLOBAL))
 
 $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/global_place.sha256
 	$(call top_step,3_1_global_place,global_place.tcl)
@@ -99,3 +104,61 @@ picture-top: runs/$(TOP)_place.png
 .PHONY: early-top
 early-top: $(TOP_BUILD)/3_2_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/3_2_detail_place.def
+
+# Clock tree with setup and hold repair
+$(TOP_BUILD)/cts.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_PORT_LIB_FAST),)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_detail_place.odb $(TOP_BUILD)/cts.sha256
+	$(call top_step,4_cts,cts.tcl)
+	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/4_cts.log
+
+# Hold in shift mode
+$(TOP_BUILD)/shift_hold.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/shift_hold.tcl constraints/$(TOP)_shift.sdc,)
+
+$(TOP_BUILD)/4_1_shift_hold.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/shift_hold.sha256
+	$(call top_step,4_1_shift_hold,shift_hold.tcl)
+	@grep -E '^worst slack' $(TOP_BUILD)/logs/4_1_shift_hold.log
+
+# Global route
+$(TOP_BUILD)/global_route.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/global_route.tcl,)
+
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_1_shift_hold.odb $(TOP_BUILD)/global_route.sha256
+	$(call top_step,5_1_global_route,global_route.tcl)
+	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/5_1_global_route.log
+
+# Detailed route, antennas and fill cells
+$(TOP_BUILD)/detail_route.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/detail_route.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detail_route.sha256
+	$(call top_step,5_2_route,detail_route.tcl)
+
+# Extraction, final timing, netlist and DEF
+$(TOP_BUILD)/final.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/final.tcl,)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/final.sha256
+	$(call top_step,final,final.tcl)
+	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/final.log
+
+# GDS: the top's DEF with the cells', the partitions' and no SRAM layout
+# The SRAM model of the kit has an abstract only, so the merge is told to leave it empty.
+$(TOP_BUILD)/klayout.lyt: $(TOP_PORT_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TOP_TECH_LEF) $(TOP_SC_LEFS) $(abspath $(TOP_PORT_LEF)) $(TOP_SRAM_LEF) \
+	  --reference-dir $(abspath $(TOP_BUILD)) --map-files $(wildcard $(TOP_PLATFORM_DIR)/*map)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT_BUILD)/final.gds
+	GDS_ALLOW_EMPTY='fakeregfile.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(abspath $(TOP_BUILD))/final.def \
+	  -rd in_files="$(TOP_SC_GDS) $(abspath $(PORT_BUILD))/final.gds" -rd seal_file="" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(TOP_BUILD))/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: cts-top global-route-top route-top final-top
+cts-top: $(TOP_BUILD)/4_cts.odb
+global-route-top: $(TOP_BUILD)/5_1_global_route.odb
+route-top: $(TOP_BUILD)/5_2_route.odb
+final-top: $(TOP_BUILD)/final.gds

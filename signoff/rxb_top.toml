@@ -37,3 +37,16 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The top's own flops are stitched into scan_out[39:32] after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains of the top's own flops are stitched by location after global placement"
+
+# Bumps, modelled as feed points on the M9 straps: one VDD and one VSS point over the centre of
+# each host's SRAM group, on the straps nearest to it (the floorplan's M9 pitch is 25.2 um)
+[power]
+sources.VDD = [["M9", 60.08, 128.7], ["M9", 160.88, 128.7], ["M9", 261.68, 128.7], ["M9", 362.48, 128.7], ["M9", 463.28, 128.7], ["M9", 564.08, 128.7], ["M9", 664.88, 128.7], ["M9", 765.68, 128.7]]
+sources.VSS = [["M9", 57.48, 128.7], ["M9", 158.28, 128.7], ["M9", 259.08, 128.7], ["M9", 359.88, 128.7], ["M9", 460.68, 128.7], ["M9", 561.48, 128.7], ["M9", 662.28, 128.7], ["M9", 763.08, 128.7]]

@@ -21,10 +21,17 @@ TOP_MAX_ROUTING_LAYER := M7
 
 # Global placement
 # The top's own cells fill under a tenth of the free area, so the density only bounds how
-# tightly they gather where their nets pull them.
-TOP_PLACE_DENSITY := 0.60
+# tightly they gather where their nets pull them. At 0.60 the crossbar and the queues' read
+# side gathered at the centre of the SRAM band, and global route overflowed there on 3,538
+# gcell edges, mostly on M6 (the only free horizontal layer over the SRAMs) and M4.
+TOP_PLACE_DENSITY := 0.40
 TOP_CELL_PAD_GLOBAL := 1
 
 # Port buffers, repair and detailed placement
 TOP_PORT_BUFFER := BUFx3_ASAP7_75t_R
 TOP_CELL_PAD_DETAIL := 0
+
+# Fill cells and cell layouts for the GDS merge, in the flavours that synthesis maps to
+TOP_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+	DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+TOP_SC_GDS := $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds

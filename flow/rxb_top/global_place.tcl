@@ -8,4 +8,8 @@ global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
 
+# Scan chains of the top's own flops, by location; the partitions' chains pass through
+file mkdir [file dirname $::env(SCAN_CHAIN_REPORT)]
+source [file join [file dirname $::env(FLOW_DIR)] common scan_stitch.tcl]
+
 write_stage 3_1_global_place

@@ -1,0 +1,24 @@
+# rxb_top detailed route, antenna repair and fill cells
+
+source $::env(FLOW_DIR)/corners.tcl
+read_stage $::env(RESULTS_DIR)/5_1_global_route.odb
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+read_guides $::env(RESULTS_DIR)/route.guide
+
+set reports $::env(RESULTS_DIR)/reports
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Diodes where the long crossbar wires still break the antenna rule, then route them in
+if {[repair_antennas]} {
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+check_antennas -report_file $reports/antennas.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_stage 5_2_route
