@@ -117,9 +117,20 @@ $(PORT_BUILD)/grt.done: $(PORT_BUILD)/cts.done
 	@grep -E 'GRT-0096' -A12 $(PORT_BUILD)/logs/asap7/$(PORT)/base/5_1_grt.log | grep -E '^Total'
 	touch $@
 
-# Detailed route, antenna repair and fill cells
-$(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done
-	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed route, a timing ECO on the routed database in each mode, then fill cells
+# The ECO mends the few hold misses that global-route repair and extraction leave, in shift
+# mostly, without the margins that would cost thousands of buffers before routing.
+PORT_ECO = DATABASE=$(PORT_RESULTS)/5_2_route.odb OUTPUT=$(PORT_RESULTS)/5_2_route.odb \
+	SLOW_LIBERTY='$(PORT_LIBS)' FAST_LIBERTY='$(PORT_LIBS_fast)' SET_RC_TCL=flow/$(PORT)/setRC.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5
+
+$(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done tools/eco_routed.tcl
+	$(PORT_ORFS) do-5_2_route
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc $(PNR) -log $(PORT_BUILD)/eco_func.log tools/eco_routed.tcl > /dev/null
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_shift.sdc $(PNR) -log $(PORT_BUILD)/eco_shift.log tools/eco_routed.tcl > /dev/null
+	@grep -h -E '^(eco|worst slack)' $(PORT_BUILD)/eco_func.log $(PORT_BUILD)/eco_shift.log
+	$(PORT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # Metal fill, final report and GDS
@@ -224,11 +235,15 @@ views-port: $(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_VIEWS)/$(PORT)_fast.lib $(PORT
 
 # Layout picture
 runs/$(PORT)_place.png: $(PORT_BUILD)/place.done
-	DEF=$(PORT_BUILD)/$(PORT)_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	DEF=$(PORT_BUILD)/$(PORT)_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -exit flow/$(PORT)/save_image.tcl > $(PORT_BUILD)/picture.log 2>&1
+
+runs/$(PORT).png: $(PORT_BUILD)/final.done
+	DEF=$(PORT_BUILD)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -exit flow/$(PORT)/save_image.tcl > $(PORT_BUILD)/picture.log 2>&1
 
 .PHONY: picture-port
-picture-port: runs/$(PORT)_place.png
+picture-port: runs/$(PORT).png
 
 # Testbench on the RTL, every run
 .PHONY: bench

@@ -389,9 +389,7 @@
       "+test=skew +seed=9",
       "+test=backlog +seed=10",
       "+test=random +seed=11",
-      "+test=credits +seed=12",
-      "+test=deskew +seed=13",
-      "+test=vendor +seed=14"
+      "+test=credits +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

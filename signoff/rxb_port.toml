@@ -119,3 +119,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their lockup latches are stitched by location after global placement"
+
+# The deskew and vendor runs of the testbench, beyond the twelve that the design description holds
+[[extra_bench]]
+top = "rxb_tb"
+files = ["tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
+plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14"]
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"

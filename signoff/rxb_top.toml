@@ -50,3 +50,9 @@ reason = "the chains of the top's own flops are stitched by location after globa
 [power]
 sources.VDD = [["M9", 60.08, 128.7], ["M9", 160.88, 128.7], ["M9", 261.68, 128.7], ["M9", 362.48, 128.7], ["M9", 463.28, 128.7], ["M9", 564.08, 128.7], ["M9", 664.88, 128.7], ["M9", 765.68, 128.7]]
 sources.VSS = [["M9", 57.48, 128.7], ["M9", 158.28, 128.7], ["M9", 259.08, 128.7], ["M9", 359.88, 128.7], ["M9", 460.68, 128.7], ["M9", 561.48, 128.7], ["M9", 662.28, 128.7], ["M9", 763.08, 128.7]]
+
+# The deskew and vendor runs of the testbench, beyond the twelve that the design description holds
+[[extra_bench]]
+top = "rxb_tb"
+files = ["tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
+plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14"]

@@ -3,7 +3,9 @@
 # The lane trees are shorter than the core tree, so in shift the lane input registers see rx_*
 # a little before their own scan_clk edge, and some scan inputs cross between gated branches.
 # This runs in a session of its own because constraints of two modes can't be read one after
-# the other into one session. The next stage repairs setup in the functional mode again.
+# the other into one session. The next stage repairs setup in the functional mode again. That
+# repair and extraction take up to 27 ps from a few scan inputs, which the routed ECO mends: a
+# margin of 45 ps here cost 6,527 buffers against 129.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBERTY) {
     read_liberty -corner slow $lib

@@ -15,7 +15,11 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 
-proc read_stage {database} {
+# Behind a built tree the port budgets count from the mean clock arrival at the registers, which
+# the constraints find only with ::clock_tree_built set. Without it they count from the ideal
+# edge, 586 ps ahead of the registers, and repair chased phantom misses of 400 ps on the ports.
+proc read_stage {database {tree_built 1}} {
+    set ::clock_tree_built $tree_built
     read_db $database
     read_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)

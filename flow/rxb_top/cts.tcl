@@ -1,7 +1,7 @@
 # rxb_top clock tree: one tree from core_clk to the partitions, the SRAMs and the top's flops
 
 source $::env(FLOW_DIR)/corners.tcl
-read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb
+read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb 0
 
 # Clock wires are routed on M5 and above, where the platform's clock estimate is far too
 # resistive. The partitions carry their inner tree as max_clock_tree_path in their views, so the
@@ -11,6 +11,8 @@ read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb
 # take about 210 ps, must be reached within 600 ps of the root. With the builder's own cell
 # choice the tree went 15 levels deep and the partitions' flops sat near 800 ps.
 set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/sram_clocks.tcl
+sram_clocks_detach
 clock_tree_synthesis -max_skew 60 -apply_ndr root_only -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -distance_between_buffers 100
 report_clock_skew
@@ -19,6 +21,8 @@ report_clock_skew
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sram_clocks_attach
 estimate_parasitics -placement
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL) -right $::env(CELL_PAD_IN_SITES_DETAIL)

@@ -1,0 +1,118 @@
+# SRAM clock pins: taken off the tree ahead of the registers that feed them
+
+# The tree builder treats the SRAMs' clock pins as early sinks and clocked them 440 ps before
+# the registers around them, which the write side's setup can't afford. So their pins are
+# disconnected before the tree is built (sram_clocks_detach) and hung afterwards on the ungated
+# trunk buffer nearest each pair whose output leads the mean register arrival by 120 to 200 ps
+# (sram_clocks_attach), through a buffer of their own for each face-to-face pair.
+proc sram_clocks_detach {} {
+    set block [ord::get_db_block]
+    set ::sram_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+            continue
+        }
+        foreach name {wclk rclk} {
+            set iterm [$inst findITerm $name]
+            lappend ::sram_clock_pins [list $inst $name [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+    puts "sram_clocks: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+}
+
+# Upstream of a net, through clock buffers only, to the root net; 0 where a gate, an inverter
+# or any other cell stands on the way
+proc sram_clocks_ungated {net root} {
+    while {$net ne $root} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 1
+}
+
+proc sram_clocks_attach {} {
+    set block [ord::get_db_block]
+    set root [lindex [lindex $::sram_clock_pins 0] 2]
+
+    # Mean register arrival of the top's own flops
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+
+    # Ungated trunk buffers that lead the registers by 120 to 200 ps, ahead of the pair buffer and its wire
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        if {$arrival eq "" || $arrival < $mean - 200 || $arrival > $mean - 120} {
+            continue
+        }
+        if {[sram_clocks_ungated [[$inst findITerm A] getNet] $root]} {
+            lassign [$inst getLocation] x y
+            lappend taps [list $x $y [[$inst findITerm Y] getNet] $arrival]
+        }
+    }
+    if {[llength $taps] == 0} {
+        error "sram_clocks: no ungated trunk buffer leads the mean register arrival ([format %.0f $mean] ps) by 90 to 170 ps"
+    }
+
+    # One buffer for each face-to-face pair of SRAMs, between the two, on the nearest tap
+    set pairs {}
+    foreach entry $::sram_clock_pins {
+        set inst [lindex $entry 0]
+        regexp {g_host\\?\[([0-9]+)\\?\]\.u_queue\.g_ram\\?\[([0-9]+)\\?\]} [$inst getName] -> host ram
+        dict lappend pairs "${host}_[expr {$ram / 2}]" $entry
+    }
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    dict for {pair entries} $pairs {
+        set xs {}
+        set ys {}
+        foreach entry $entries {
+            set box [[lindex $entry 0] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+        set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        set best {}
+        set best_distance 1e18
+        foreach tap $taps {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $tap
+                set best_distance $distance
+            }
+        }
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$pair]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block sram_clock_$pair]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [lindex $best 2]
+        [$buffer findITerm Y] connect $net
+        foreach entry $entries {
+            [[lindex $entry 0] findITerm [lindex $entry 1]] connect $net
+        }
+    }
+    global_connect
+    puts [format "sram_clocks: %d pins on %d pair buffers, mean register arrival %.0f ps" \
+        [llength $::sram_clock_pins] [dict size $pairs] $mean]
+}
