@@ -12,11 +12,19 @@ LEF_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lef")
 
 # Targets by level
 TARGETS = {
-    "port": {"utilization": 58.0, "top_layer": "M6"},
-    "top": {"utilization": 52.0, "top_layer": "M7"},
+    "port": {"utilization": 58.0, "top_layer": "M6", "supply_layer": "M6", "layer_setting": "MAX_ROUTING_LAYER"},
+    "top": {"utilization": 52.0, "top_layer": "M7", "supply_layer": "M9", "layer_setting": "TOP_MAX_ROUTING_LAYER"},
 }
 UTILIZATION_TOLERANCE = 2.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+# Top outline and the row of partitions
+PARTITION = "rxb_port"
+PARTITION_COUNT = 8
+ASPECT = 4.0
+ASPECT_TOLERANCE = 0.03
+SOUTH_BAND = 5.0
+CHANNEL_MAX = 10.0
 
 # Pin sides of the partition, first matching pattern wins
 PORT_PIN_SIDES = [
@@ -29,16 +37,16 @@ PORT_PIN_SIDES = [
 def read_config(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
 
 
-def read_cell_sizes():
+def read_cell_sizes(extra_lefs):
     sizes = {}
     classes = {}
-    for path in glob.glob(os.path.join(LEF_DIR, "*.lef")):
+    for path in sorted(glob.glob(os.path.join(LEF_DIR, "*.lef"))) + extra_lefs:
         macro = None
         for line in open(path, errors="replace"):
             words = line.split()
@@ -102,23 +110,72 @@ def side_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def check_partition_row(design, sizes, units):
+    """Partitions placed N in one row at the south edge, port 0 to the west, with narrow channels."""
+    failures = []
+    partitions = []
+    for name, master, status, x, y, orient in design["components"]:
+        if master == PARTITION:
+            port = re.search(r"g_host\[(\d+)\]", name)
+            partitions.append((int(port.group(1)) if port else -1, name, x, y, orient))
+    if len(partitions) != PARTITION_COUNT:
+        return [f"{len(partitions)} partitions placed, {PARTITION_COUNT} expected"]
+    if PARTITION not in sizes:
+        return [f"no LEF size for {PARTITION}"]
+    width = sizes[PARTITION][0]
+    south = design["die"][1]
+    partitions.sort(key=lambda entry: entry[2])
+    if [entry[0] for entry in partitions] != list(range(PARTITION_COUNT)):
+        failures.append(f"partitions from west to east are ports {[entry[0] for entry in partitions]}")
+    rows = {entry[3] for entry in partitions}
+    if len(rows) != 1:
+        failures.append(f"partitions stand at {len(rows)} heights")
+    for port, name, x, y, orient in partitions:
+        if orient != "N":
+            failures.append(f"{name} is {orient}, the plan places partitions N")
+        if (y - south) / units > SOUTH_BAND:
+            failures.append(f"{name} is {(y - south) / units:.2f} um above the south edge, more than {SOUTH_BAND} um")
+    channels = [(partitions[index + 1][2] - partitions[index][2]) / units - width for index in range(len(partitions) - 1)]
+    print(f"partitions: {len(partitions)} in a row {(partitions[0][3] - south) / units:.2f} um above the south edge, "
+          f"channels {min(channels):.2f} to {max(channels):.2f} um")
+    for index, channel in enumerate(channels):
+        if channel <= 0 or channel > CHANNEL_MAX:
+            failures.append(f"channel between {partitions[index][1]} and {partitions[index + 1][1]} is "
+                            f"{channel:.2f} um, the plan allows 0 to {CHANNEL_MAX} um")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a block that the platform lacks")
     options = parser.parse_args()
 
     targets = TARGETS[options.level]
     settings = read_config(options.config)
-    sizes, classes = read_cell_sizes()
+    sizes, classes = read_cell_sizes(options.lef)
     design = read_def(options.def_file)
     units = design["units"]
     failures = []
 
-    # Utilization: cells, taps and macros over the core
+    # Core: the flow's setting where there is one, else the extent of the rows, which the top's
+    # floorplan script sets
     rows = design["rows"]
-    core_area = sum(count_x * step_x * 0.27 * units for _, _, count_x, _, step_x, _ in rows) / units**2
+    if not rows:
+        failures.append("the DEF has no rows")
+        rows = [(0, 0, 0, 0, 0, 0)]
+    row_height = 0.27 * units
+    row_box = (min(row[0] for row in rows), min(row[1] for row in rows),
+               max(row[0] + row[2] * row[4] for row in rows), max(row[1] + row_height for row in rows))
+    if "CORE_AREA" in settings:
+        core = [float(value) * units for value in settings["CORE_AREA"].split()]
+    else:
+        core = list(row_box)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units**2
+
+    # Utilization: cells, taps and macros over the core
     cell_area = 0.0
     unknown = set()
     for name, master, status, x, y, orient in design["components"]:
@@ -137,7 +194,6 @@ def main():
         failures.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {targets['utilization']}%")
 
     # Keep-outs: the margin between core and die holds no cell, and every cell is placed
-    core = [float(value) * units for value in settings["CORE_AREA"].split()]
     outside = []
     for name, master, status, x, y, orient in design["components"]:
         if status == "UNPLACED":
@@ -148,6 +204,17 @@ def main():
             outside.append(f"{name} ({master}) at ({x / units:.2f}, {y / units:.2f})")
     print(f"keep-outs: {len(outside)} cells outside the core")
     failures += [f"keep-out: {entry}" for entry in outside[:10]]
+
+    # Outline and the row of partitions along the south edge
+    if options.level == "top":
+        die = design["die"]
+        die_width = (die[2] - die[0]) / units
+        die_height = (die[3] - die[1]) / units
+        aspect = die_width / die_height
+        print(f"outline: {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.2f}:1")
+        if abs(aspect - ASPECT) > ASPECT_TOLERANCE * ASPECT:
+            failures.append(f"aspect {aspect:.2f}:1 is not within {ASPECT_TOLERANCE:.0%} of {ASPECT:.0f}:1")
+        failures += check_partition_row(design, sizes, units)
 
     # Pin sides, lane order and the core clock at the north edge centre
     pin_failures = []
@@ -182,7 +249,9 @@ def main():
         for name, pin in design["pins"].items():
             if pin["layer"] and pin["layer"] in LAYERS and LAYERS.index(pin["layer"]) > LAYERS.index(targets["top_layer"]):
                 pin_failures.append(f"{name} is on {pin['layer']}, above {targets['top_layer']}")
-    print(f"pins: {len(design['pins'])} checked, {len(pin_failures)} off their side or layer")
+        print(f"pins: {len(design['pins'])} checked, {len(pin_failures)} off their side or layer")
+    else:
+        print("pins: sides not checked at the top")
     failures += pin_failures
 
     # Macro orientation
@@ -202,12 +271,14 @@ def main():
 
     # Routing layers of the flow and of the supply grid
     top_layer = targets["top_layer"]
-    if settings.get("MAX_ROUTING_LAYER") != top_layer:
-        failures.append(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, the plan gives {top_layer}")
-    above = [layer for layer in design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(top_layer)]
+    layer_setting = targets["layer_setting"]
+    if settings.get(layer_setting) != top_layer:
+        failures.append(f"{layer_setting} is {settings.get(layer_setting)}, the plan gives {top_layer}")
+    supply_layer = targets["supply_layer"]
+    above = [layer for layer in design["special_layers"] if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(supply_layer)]
     if above:
-        failures.append(f"supply wires on {sorted(above)}, above {top_layer}")
-    print(f"layers: signals up to {settings.get('MAX_ROUTING_LAYER')}, supplies on {sorted(design['special_layers'])}")
+        failures.append(f"supply wires on {sorted(above)}, above {supply_layer}")
+    print(f"layers: signals up to {settings.get(layer_setting)}, supplies on {sorted(design['special_layers'])}")
 
     for failure in failures:
         print(f"FAIL {failure}")
