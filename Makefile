@@ -273,3 +273,9 @@ ci:
 print-%:
 	$(info $($*))
 	@true
+
+# Whole sign-off, outside CI: both levels to GDS, the sign-off command on each, then the
+# project's own checks on the routed results
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -117,12 +117,24 @@ set_false_path -hold -from $lane_released -to $lane_released_sync
 
 # Scan lockup latches
 # A chain that changes tree passes a lockup latch, clocked by the tree that it leaves. Its only
-# load is the scan input of a flop on the next tree, which ignores it while scan_en is low, so
-# in this mode the path between the two clocks is false. The latches exist after stitching only.
+# load is the scan input of a flop on the next tree, which ignores it while scan_en is low. The
+# path between the two clocks gets the crossings' bound and no hold check. The latches exist
+# after stitching only.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
-    set_false_path -from $lockup_latches
+    set_max_delay 700 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
 }
+
+# Scan ports outside shift
+# The top holds scan_in low outside shift, as its own constraints say.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# scan_out follows the last flop of a chain, on a lane or the core tree, and carries no
+# functional data. It gets the crossings' bound from whichever tree drives it, and no hold check.
+set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
+set_max_delay 700 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Asynchronous inputs
 # The resets and pm_l1 enter through synchronizers, so only their spread over the first stages

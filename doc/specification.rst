@@ -407,6 +407,25 @@ setup can afford, and delay cells meet the rest.
 Each lane tree stays within its column, with at most 350 ps of insertion from
 the partition pin and 80 ps of skew.
 
+As built, the partition's core tree reaches its 5,636 flops about 210 ps after
+the ``core_clk`` pin with about 10 ps of skew at the slow corner. Each lane
+tree starts at a buffer on its ``lane_clk`` pin, passes the lane's root mux
+and reaches its 260 flops within 50 to 230 ps. Because the top times ``rx_*``
+at its pins, ahead of that tree, the partition holds its lane input registers
+against data that changes 120 ps before their mean clock arrival, and the hold
+delay is built inside the partition.
+
+At the top a BUFx24 root and BUFx12f, BUFx8 and BUFx4 trunk buffers up to
+100 um apart carry the clock to the eight partition pins and to the clock
+gates of the top's own flops. The SRAM clock pins are taken off before the tree
+is built and hang afterwards on one BUFx12f for each face-to-face pair, fed
+from the nearest ungated trunk buffer that leads the mean register arrival by
+120 to 200 ps. The partitions' pins are reached at about 460 to 500 ps, so
+the partitions' flops sit near 690 ps, over the 600 ps budget, and the top's
+own flops spread from about 430 to 650 ps, because the builder balances gated
+branches against free ones only coarsely. Both figures stay open in the
+pending list with the runs that measured them.
+
 Test
 ----
 

@@ -1,10 +1,14 @@
 include = "signoff/rxb_port.limits.toml"
 design = "designs/rxb_port.json"
 
+# Folder of the layouts, so that a run can read another build: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxb_port/synth/rxb_port.v"
-def = "build/rxb_port/final.def"
-gds = "build/rxb_port/final.gds"
+synth = "$build/rxb_port/synth/rxb_port.v"
+def = "$build/rxb_port/final.def"
+gds = "$build/rxb_port/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@ include = "signoff/rxb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# Folder of the layouts, so that a run can read another build: -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rxb_top/synth/rxb_top.v"
-def = "build/rxb_top/final.def"
-gds = "build/rxb_top/final.gds"
+synth = "$build/rxb_top/synth/rxb_top.v"
+def = "$build/rxb_top/final.def"
+gds = "$build/rxb_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +25,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rxb_port"
-lef = "build/rxb_port/views/rxb_port.lef"
-gds = "build/rxb_port/final.gds"
-lib = { slow = "build/rxb_port/views/rxb_port_slow.lib", fast = "build/rxb_port/views/rxb_port_fast.lib", typical = "build/rxb_port/views/rxb_port_typical.lib" }
+lef = "$build/rxb_port/views/rxb_port.lef"
+gds = "$build/rxb_port/final.gds"
+lib = { slow = "$build/rxb_port/views/rxb_port_slow.lib", fast = "$build/rxb_port/views/rxb_port_fast.lib", typical = "$build/rxb_port/views/rxb_port_typical.lib" }
 
 # Every port: the driver and load that the SDC sets
 [[timing.port]]

@@ -20,12 +20,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
 #
-# Placement holds 5,065 um2 of cells at EB_DEPTH 6: 4,282 from synthesis, about 560 from the
-# swap to scan flops and the rest taps, port buffers and repair. At 58% that asks for a core of
-# 8,733 um2. We take 1,730 sites of 0.054 um by 346 rows of 0.27 um (93.42 x 93.42 um,
-# 8,727 um2), and a margin of 1.08 um on every side for the pins and end caps.
-export DIE_AREA = 0 0 95.58 95.58
-export CORE_AREA = 1.08 1.08 94.50 94.50
+# The routed partition holds 5,475 um2 of cells at EB_DEPTH 6 (route 4): 4,282 from synthesis,
+# the swap to scan flops, taps, the clock trees, port buffers, about 2,900 hold buffers on the
+# lane inputs and repair. At 58% that asks for a core of 9,440 um2. We take 1,800 sites of
+# 0.054 um by 360 rows of 0.27 um (97.2 x 97.2 um, 9,448 um2), and a margin of 1.08 um on every
+# side for the pins and end caps. The first outline (93.42 um square) was sized from the
+# placed area and ended at 62.7% once routed.
+export DIE_AREA = 0 0 99.36 99.36
+export CORE_AREA = 1.08 1.08 98.28 98.28
 
 # Pins are placed by query at the floorplan, which also tells the pin step to leave them alone
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl

@@ -13,8 +13,10 @@ define_pdn_grid -name partition -voltage_domains CORE -pins M6
 add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Straps, one VDD and VSS pair every 5.4 um (20 rows)
-add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# Straps: a VDD and VSS pair on M5 every 2.7 um (10 rows) and on M6 every 5.4 um
+# With M5 every 5.4 um the thin M1 and M2 rails between straps left 0.67% of static drop at
+# the lane clock buffers, against the partition's share of 0.5%.
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid partition -layers {M1 M2}

@@ -15,6 +15,11 @@ TOP_MAKE_TRACKS := $(TOP_PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Floorplan
 TOP_CORE_UTILIZATION := 0.52
+
+# The routed top's own cells took 14,224 um2 against 7,568 um2 from synthesis (top route 1), so
+# the outline is sized for 1.9 times the synthesized area. Sized from synthesis alone, the routed
+# top stood at 55.8%.
+TOP_CELL_GROWTH := 1.9
 TOP_MIN_ROUTING_LAYER := M2
 TOP_MIN_CLK_ROUTING_LAYER := M4
 TOP_MAX_ROUTING_LAYER := M7

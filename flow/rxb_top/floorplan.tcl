@@ -11,19 +11,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 #
 # The core holds the eight partitions, the 32 SRAMs and the top's own cells at 52%
 # utilization, with a 4:1 aspect ratio. The areas are measured below, from the partition
-# abstract and the synthesized netlist, and the outline follows from them. With the
-# partition at its planned 90.72 x 90.72 um and the top's third synthesis:
+# abstract and the synthesized netlist, and the outline follows from them. With the routed
+# partition's outline of 99.36 x 99.36 um and the top's cells grown as in its first route:
 #
-#   partitions     8 x 90.72 x 90.72 um                 65,841 um2
+#   partitions     8 x 99.36 x 99.36 um                 78,980 um2
 #   SRAMs         32 x 8.36 x 33.6 um                    8,989 um2
-#   top cells     45,731 cells                           6,865 um2
-#   core          81,695 um2 / 0.52                    157,106 um2
-#   height        sqrt(157,106 / 4) = 198.2, in rows   198.5 um
-#   width         4 x 198.5, on a 0.432 um grid        794.0 um
+#   top cells     7,568 um2 synthesized x 1.9           14,379 um2
+#   core          102,348 um2 / 0.52                   196,823 um2
+#   height        sqrt(196,823 / 4) = 221.8, in rows   221.9 um
+#   width         4 x 221.9, on a 0.432 um grid        887.8 um
 #
-# The row of partitions is 8 x 90.72 + 7 x 6 = 767.8 um wide, which leaves 13 um at each
+# The row of partitions is 8 x 99.36 + 7 x 6 = 836.9 um wide, which leaves 25 um at each
 # end. Upward from the core edge come a 3.24 um band for the port buffers of the south
-# pins, the partitions (90.72 um), the queue band (12 um), the SRAMs (33.6 um) and 59 um
+# pins, the partitions (99.36 um), the queue band (12 um), the SRAMs (33.6 um) and the rest
 # for the crossbar and the stream output buffers under the north pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# Synthesis gives the top's own cells only. Scan flops, port buffers, the clock tree, hold
+# buffers and repair take them to TOP_CELL_GROWTH times that area in the routed layout.
+set cell_area [expr {$cell_area * $::env(TOP_CELL_GROWTH)}]
 set core_area [expr {($macro_area + $cell_area) / $::env(CORE_UTILIZATION)}]
 set core_height [expr {ceil(sqrt($core_area / 4) / 0.27) * 0.27}]
 set core_width [expr {ceil(4 * $core_height / 0.432) * 0.432}]
