@@ -1,0 +1,54 @@
+// Top of the flat timing case: a register reaches partition 1 through a long buffer chain
+module timing_flat_top (core_clk, data_in, data_out);
+  input core_clk;
+  input data_in;
+  output data_out;
+  wire launch_n;
+  wire [40:1] chain;
+  wire between;
+
+  DFFHQNx1_ASAP7_75t_R launch (.CLK(core_clk), .D(data_in), .QN(launch_n));
+  BUFx2_ASAP7_75t_R chain_0 (.A(launch_n), .Y(chain[1]));
+  BUFx2_ASAP7_75t_R chain_1 (.A(chain[1]), .Y(chain[2]));
+  BUFx2_ASAP7_75t_R chain_2 (.A(chain[2]), .Y(chain[3]));
+  BUFx2_ASAP7_75t_R chain_3 (.A(chain[3]), .Y(chain[4]));
+  BUFx2_ASAP7_75t_R chain_4 (.A(chain[4]), .Y(chain[5]));
+  BUFx2_ASAP7_75t_R chain_5 (.A(chain[5]), .Y(chain[6]));
+  BUFx2_ASAP7_75t_R chain_6 (.A(chain[6]), .Y(chain[7]));
+  BUFx2_ASAP7_75t_R chain_7 (.A(chain[7]), .Y(chain[8]));
+  BUFx2_ASAP7_75t_R chain_8 (.A(chain[8]), .Y(chain[9]));
+  BUFx2_ASAP7_75t_R chain_9 (.A(chain[9]), .Y(chain[10]));
+  BUFx2_ASAP7_75t_R chain_10 (.A(chain[10]), .Y(chain[11]));
+  BUFx2_ASAP7_75t_R chain_11 (.A(chain[11]), .Y(chain[12]));
+  BUFx2_ASAP7_75t_R chain_12 (.A(chain[12]), .Y(chain[13]));
+  BUFx2_ASAP7_75t_R chain_13 (.A(chain[13]), .Y(chain[14]));
+  BUFx2_ASAP7_75t_R chain_14 (.A(chain[14]), .Y(chain[15]));
+  BUFx2_ASAP7_75t_R chain_15 (.A(chain[15]), .Y(chain[16]));
+  BUFx2_ASAP7_75t_R chain_16 (.A(chain[16]), .Y(chain[17]));
+  BUFx2_ASAP7_75t_R chain_17 (.A(chain[17]), .Y(chain[18]));
+  BUFx2_ASAP7_75t_R chain_18 (.A(chain[18]), .Y(chain[19]));
+  BUFx2_ASAP7_75t_R chain_19 (.A(chain[19]), .Y(chain[20]));
+  BUFx2_ASAP7_75t_R chain_20 (.A(chain[20]), .Y(chain[21]));
+  BUFx2_ASAP7_75t_R chain_21 (.A(chain[21]), .Y(chain[22]));
+  BUFx2_ASAP7_75t_R chain_22 (.A(chain[22]), .Y(chain[23]));
+  BUFx2_ASAP7_75t_R chain_23 (.A(chain[23]), .Y(chain[24]));
+  BUFx2_ASAP7_75t_R chain_24 (.A(chain[24]), .Y(chain[25]));
+  BUFx2_ASAP7_75t_R chain_25 (.A(chain[25]), .Y(chain[26]));
+  BUFx2_ASAP7_75t_R chain_26 (.A(chain[26]), .Y(chain[27]));
+  BUFx2_ASAP7_75t_R chain_27 (.A(chain[27]), .Y(chain[28]));
+  BUFx2_ASAP7_75t_R chain_28 (.A(chain[28]), .Y(chain[29]));
+  BUFx2_ASAP7_75t_R chain_29 (.A(chain[29]), .Y(chain[30]));
+  BUFx2_ASAP7_75t_R chain_30 (.A(chain[30]), .Y(chain[31]));
+  BUFx2_ASAP7_75t_R chain_31 (.A(chain[31]), .Y(chain[32]));
+  BUFx2_ASAP7_75t_R chain_32 (.A(chain[32]), .Y(chain[33]));
+  BUFx2_ASAP7_75t_R chain_33 (.A(chain[33]), .Y(chain[34]));
+  BUFx2_ASAP7_75t_R chain_34 (.A(chain[34]), .Y(chain[35]));
+  BUFx2_ASAP7_75t_R chain_35 (.A(chain[35]), .Y(chain[36]));
+  BUFx2_ASAP7_75t_R chain_36 (.A(chain[36]), .Y(chain[37]));
+  BUFx2_ASAP7_75t_R chain_37 (.A(chain[37]), .Y(chain[38]));
+  BUFx2_ASAP7_75t_R chain_38 (.A(chain[38]), .Y(chain[39]));
+  BUFx2_ASAP7_75t_R chain_39 (.A(chain[39]), .Y(chain[40]));
+
+  timing_flat_port \g_host[0].u_port  (.core_clk(core_clk), .data_in(data_in), .data_out(between));
+  timing_flat_port \g_host[1].u_port  (.core_clk(core_clk), .data_in(chain[40]), .data_out(data_out));
+endmodule
