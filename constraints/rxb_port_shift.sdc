@@ -44,6 +44,27 @@ set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
+# Crossings between the lane trees and the core tree
+# In shift the lane trees take scan_clk from its own pin and the core tree from core_clk, which
+# the top drives from its core tree, so their edges arrive apart (about 600 ps at the top). The
+# paths that cross between them in functional mode (the Gray pointers, the buffer entries and
+# the lane reset release) end on D pins. The scan flop selects SI while SE is 1, so no value on
+# these D pins is captured in shift, and they take no hold check here. Their setup keeps the
+# shift period. The shift simulation (tests/scan) loads every chain with these D pins left to
+# follow the functional logic.
+set write_pointers [get_cells -hierarchical *.u_eb.wr_ptr_gray*]
+set write_pointer_sync [get_cells -hierarchical *.u_eb.u_wr_ptr_sync.stage_first*]
+set_false_path -hold -from $write_pointers -to $write_pointer_sync
+set read_pointers [get_cells -hierarchical *.u_eb.rd_ptr_gray*]
+set read_pointer_sync [get_cells -hierarchical *.u_eb.u_rd_ptr_sync.stage_first*]
+set_false_path -hold -from $read_pointers -to $read_pointer_sync
+set buffer_entries [get_cells -hierarchical *.u_eb.entry*]
+set deskew_entries [get_cells -hierarchical u_deskew.g_lane*.fifo*]
+set_false_path -hold -from $buffer_entries -to $deskew_entries
+set lane_released [get_cells -hierarchical *u_lane_reset_sync.stage_second*]
+set lane_released_sync [get_cells -hierarchical u_lane_released_sync.stage_first*]
+set_false_path -hold -from $lane_released -to $lane_released_sync
+
 # Asynchronous inputs
 # scan_mode holds every reset synchronizer released, so core_rst_n reaches no register here.
 # lane_rst_n and pm_l1 still reach the first stages of their synchronizers and keep the bound of

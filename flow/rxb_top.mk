@@ -129,18 +129,37 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_1_shift_hold.odb $(TOP_BUILD)/
 	$(call top_step,5_1_global_route,global_route.tcl)
 	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/5_1_global_route.log
 
-# Detailed route, antennas and fill cells
+# Detailed route and antennas
 $(TOP_BUILD)/detail_route.sha256: FORCE
-	$(call content_stamp,$(TOP_FLOW)/detail_route.tcl,$(TOP_FILL_CELLS))
+	$(call content_stamp,$(TOP_FLOW)/detail_route.tcl,)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detail_route.sha256
 	$(call top_step,5_2_route,detail_route.tcl)
+
+# Timing ECO on the routed top, functional mode then shift
+TOP_ECO = SLOW_LIBERTY='$(TOP_LIBS)' FAST_LIBERTY='$(TOP_LIBS_FAST)' SET_RC_TCL=$(TOP_FLOW)/setRC.tcl \
+	PLATFORM_DIR=$(TOP_PLATFORM_DIR) RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules \
+	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb tools/eco_routed.tcl
+	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_2_route.odb OUTPUT=$(TOP_BUILD)/5_3_eco_func.odb ECO_SDC=$(TOP_SDC) \
+	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_func.log tools/eco_routed.tcl > /dev/null
+	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_func.odb OUTPUT=$@ ECO_SDC=constraints/$(TOP)_shift.sdc \
+	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_shift.log tools/eco_routed.tcl > /dev/null
+	@grep -h -E '^(eco|worst slack)' $(TOP_BUILD)/logs/5_3_eco_func.log $(TOP_BUILD)/logs/5_3_eco_shift.log
+
+# Fill cells
+$(TOP_BUILD)/fill.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/fill.tcl,$(TOP_FILL_CELLS))
+
+$(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/fill.sha256
+	$(call top_step,5_4_fill,fill.tcl)
 
 # Extraction, final timing, netlist and DEF
 $(TOP_BUILD)/final.sha256: FORCE
 	$(call content_stamp,$(TOP_FLOW)/final.tcl,)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/final.sha256
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/5_4_fill.odb $(TOP_BUILD)/final.sha256
 	$(call top_step,final,final.tcl)
 	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/final.log
 

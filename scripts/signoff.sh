@@ -47,7 +47,7 @@ step slvt-share make slvt-share
 step floorplan-port make check-floorplan-port
 step floorplan-top make check-floorplan-top
 step scan-sim make scan-sim-routed SCAN_ROUTED_PORT_DB=build/rxb_port/results/asap7/rxb_port/base/6_final.odb \
-  SCAN_ROUTED_TOP_DB=build/rxb_top/5_2_route.odb
+  SCAN_ROUTED_TOP_DB=build/rxb_top/5_4_fill.odb
 step reset-sim make reset-sim
 step coverage make coverage
 

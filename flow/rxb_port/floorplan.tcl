@@ -3,12 +3,15 @@ set ::env(SCAN_SDC_FILE) $::env(PORT_SDC_FILE)
 source [file join [file dirname $::env(DESIGN_DIR)] common scan_swap.tcl]
 source $::env(DESIGN_DIR)/lane_regions.tcl
 
-# Lane clock ports
-# Each lane_clk pin drives its lane's root mux straight away, so it gets a buffer of its own
-# that the placer keeps near the pin. The tree builder rebuilds every cell on a clock net from
-# the pin on, so the buffer is kept by dont_touch.
+# Clock ports
+# Each lane_clk pin drives its lane's root mux straight away, and scan_clk drives all eight,
+# so each gets a buffer of its own that the placer keeps near the pin. The tree builder
+# rebuilds every cell on a clock net from the pin on, so the buffers are kept by dont_touch.
 for {set lane 0} {$lane < 8} {incr lane} {
     set buffer [insert_buffer -net "lane_clk\[$lane\]" -buffer_cell BUFx4_ASAP7_75t_R \
         -buffer_name lane_clk_buffer_$lane -net_name lane_clk_buffered_$lane]
     set_dont_touch $buffer
 }
+set buffer [insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_clk_buffer \
+    -net_name scan_clk_buffered]
+set_dont_touch $buffer

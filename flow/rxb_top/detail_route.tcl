@@ -1,4 +1,4 @@
-# rxb_top detailed route, antenna repair and fill cells
+# rxb_top detailed route and antenna repair
 
 source $::env(FLOW_DIR)/corners.tcl
 read_stage $::env(RESULTS_DIR)/5_1_global_route.odb
@@ -17,8 +17,4 @@ if {[repair_antennas]} {
         -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 }
 check_antennas -report_file $reports/antennas.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 write_stage 5_2_route
