@@ -91,14 +91,14 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 global-place-top: $(TOP_BUILD)/3_1_global_place.odb
 place-top: $(TOP_BUILD)/3_2_detail_place.odb
 
-# Layout picture
-runs/$(TOP)_place.png: $(TOP_BUILD)/3_2_detail_place.odb
+# Layout picture of the routed top
+runs/$(TOP).png: $(TOP_BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TOP_TECH_LEF) SC_LEFS='$(TOP_SC_LEFS)' \
-	  MACRO_LEFS='$(TOP_PORT_LEF) $(TOP_SRAM_LEF)' PICTURE_DEF=$(TOP_BUILD)/3_2_detail_place.def PICTURE_FILE=$@ \
+	  MACRO_LEFS='$(TOP_PORT_LEF) $(TOP_SRAM_LEF)' PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$@ \
 	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
 .PHONY: picture-top
-picture-top: runs/$(TOP)_place.png
+picture-top: runs/$(TOP).png
 
 # Early sign-off on the placed top
 .PHONY: early-top

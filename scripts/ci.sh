@@ -20,11 +20,14 @@ run_step() {
   fi
 }
 
-# Function: lock, design description, testbench and mutants on the RTL
+# Function: lock, design description, testbench and mutants on the RTL, line and branch
+# coverage (from RTL freeze on) and the four-state reset simulation
 function_checks() {
   run_step top-function signoff run signoff/rxb_top.toml -j "${FUNCTION_THREADS:-8}" \
     --only "${TOP_FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/signoff_top_function"
   run_step port-function signoff run signoff/rxb_port.toml --only lock,design --out "$out/signoff_port_function"
+  run_step coverage make coverage
+  run_step reset-sim make reset-sim
 }
 
 # Layout: elastic buffer alone, partition flow with its checks and proof, early sign-off of
@@ -48,7 +51,7 @@ wait "$function_group" "$layout_group"
 
 passed=0
 failed=0
-for step in top-function port-function eb-unit port-flow port-equiv port-early top-early port-floorplan; do
+for step in top-function port-function coverage reset-sim eb-unit port-flow port-equiv port-early top-early port-floorplan; do
   log="$out/$step.log"
   if [ -f "$out/$step.result" ]; then
     read -r verdict seconds < "$out/$step.result"

@@ -127,7 +127,7 @@ reason = "scan chains and their lockup latches are stitched by location after gl
 # The deskew and vendor runs of the testbench, beyond the twelve that the design description holds
 [[extra_bench]]
 top = "rxb_tb"
-files = ["tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
+files = ["rtl/macros/fakeregfile_128x64.sv", "tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
 plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14"]
 
 # Lockup latches of the scan chains
@@ -135,3 +135,10 @@ plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+# Chain ends: scan_out follows the last flop of a chain, which may sit on a lane tree
+[[crossing]]
+scheme = "other"
+from = ["g_lane[*].*"]
+to = ["scan_out"]
+reason = "scan_out carries no functional data; it is read only in shift, where one clock drives every tree"
