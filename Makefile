@@ -190,10 +190,13 @@ check-flow-port: $(PORT_BUILD)/global_place.done $(PORT_EQUIV_SCAN)/in/reference
 	  $(PORT_CHECK)/$(PORT)_global_place_functional.v
 	$(call equiv_run,$(PORT),$(PORT_CHECK)/$(PORT)_global_place_functional.v,$(PORT_BUILD)/synth/stages,$(PORT_EQUIV_SCAN),$(PORT_CLOCKS),scan_en: 0,$(PORT_LIBS))
 
-# Floorplan and scan targets of the placed partition
-.PHONY: check-floorplan-port
+# Floorplan and scan targets of the partition: placed (CI, utilization not judged) and routed
+.PHONY: check-floorplan-port check-floorplan-port-routed
 check-floorplan-port: $(PORT_BUILD)/place.done
-	python3 scripts/check_floorplan.py --level port --def $(PORT_BUILD)/$(PORT)_place.def --config $(PORT_CONFIG)
+	python3 scripts/check_floorplan.py --level port --placed --def $(PORT_BUILD)/$(PORT)_place.def --config $(PORT_CONFIG)
+
+check-floorplan-port-routed: $(PORT_BUILD)/final.done
+	python3 scripts/check_floorplan.py --level port --def $(PORT_BUILD)/final.def --config $(PORT_CONFIG)
 
 # Early sign-off on the placed partition
 .PHONY: early-port

@@ -22,3 +22,12 @@ top_place_3b,2026-12-20,rxb_top,detailed placement,10.7,0,46.3,not kept,not rout
 top_place_3c,2026-12-20,rxb_top,detailed placement,3.7,0,46.6,not kept,not routed,92940,51536 in synthesis,uncommitted; as top_place_3b with the barrier compared after the grant; 536 cells over the limit and stream use 77.2% so the RTL was not kept
 top_place_3,2026-12-20,rxb_top,detailed placement,13.0,0,46.5,not kept,not routed,92855,81210 plus 20931 taps,commit b52a149; RTL of top_place_3c; 51761 cells in synthesis (limit 51000); workload 77.2% at seed 1
 top_place_4,2026-12-20,rxb_top,detailed placement,2.5,0,40.4,not kept,not routed,not kept,82795 plus 20931 taps,scan flops swapped in at the top (12220 SDFH); RTL of b52a149
+port_route_1,2026-12-20,rxb_port,GDS,41,0,15,164 gcell edges,0,5201,not kept,commit ef3fcd0; read mux joins its lane column (global route overflow 4994 before)
+port_route_2,2026-12-20,rxb_port,GDS,not kept,not kept,not kept,not kept,0,not kept,not kept,uncommitted; scan chains stitched; shift hold repaired without the built-tree budgets (3415 buffers)
+port_route_3,2026-12-20,rxb_port,GDS,406,0,-12.1 shift,not kept,0,not kept,not kept,commit c09a08a; rx_* held in shift; 125 shift hold buffers
+port_route_4,2026-12-20,rxb_port,GDS,58.5,0,0.4,not kept,0,5475,31457 plus 1214 taps,commit 1b7129c; lane inputs held 120 ps before the mean arrival (2929 hold buffers)
+top_route_1,2026-12-20,rxb_top,GDS,-149.4,-3986,1.3,4025 gcell edges,0,96296 with macros,107777 plus 20931 taps,commit 330abca; first routed top; SRAM clocks on pair buffers; 9056 hold buffers
+port_route_5,2026-12-20,rxb_port,GDS,32.7,0,14.1,not kept,0,not kept,not kept,commit 070a954; core 97.2 um square; M5 straps every 2.7 um; routed ECO in both modes
+top_route_2,2026-12-20,rxb_top,GDS,-194.0,not kept,6.5,not kept,0,not kept,not kept,commit 070a954; outline 888.2 x 221.9 um core; routed ECO in both modes
+port_route_6,2026-12-20,rxb_port,GDS,36.3,0,11.4,not kept,0,5518,32312 plus 3993 taps and fill,commit a7fb1b4; scan_clk port buffer; shift crossings without hold checks; utilization 58.4% routed (53.8% placed)
+top_route_3,2026-12-20,rxb_top,GDS,-190.7,not kept,5.1,not kept,0,103261 with macros,120879,commit a7fb1b4; utilization 52.4%; outline 890.35 x 224.10 um

@@ -151,6 +151,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block that the platform lacks")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed layout: utilization is printed, and judged on the routed one only")
     options = parser.parse_args()
 
     targets = TARGETS[options.level]
@@ -190,7 +192,9 @@ def main():
         failures.append(f"cells without a LEF size: {sorted(unknown)[:5]}")
     utilization = 100.0 * cell_area / core_area
     print(f"utilization: {utilization:.1f}% ({cell_area:.0f} um2 of cells in {core_area:.0f} um2 of core)")
-    if abs(utilization - targets["utilization"]) > UTILIZATION_TOLERANCE:
+    if options.placed:
+        print("utilization: not judged before routing, which adds the clock trees and hold buffers")
+    elif abs(utilization - targets["utilization"]) > UTILIZATION_TOLERANCE:
         failures.append(f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {targets['utilization']}%")
 
     # Keep-outs: the margin between core and die holds no cell, and every cell is placed

@@ -90,10 +90,10 @@ SLVT_TOP ?= $(if $(TOP_ROUTED),$(TOP_ROUTED),$(TOP_BUILD)/3_2_detail_place.def)
 slvt-share:
 	python3 scripts/slvt_share.py --port $(SLVT_PORT) --top $(SLVT_TOP)
 
-# Floorplan of the placed top, after place-top
+# Floorplan of the routed top, after final-top
 .PHONY: check-floorplan-top
 check-floorplan-top:
-	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/3_2_detail_place.def \
+	python3 scripts/check_floorplan.py --level top --def $(TOP_BUILD)/final.def \
 	  --config $(TOP_FLOW)/config.mk --lef $(POWER_PORT_LEF)
 
 # Bad inputs, each of which must fail its check with the expected verdict

@@ -44,7 +44,7 @@ step clock-report make clock-report
 step gray-report make gray-report
 step idle-power make idle-power
 step slvt-share make slvt-share
-step floorplan-port make check-floorplan-port
+step floorplan-port make check-floorplan-port-routed
 step floorplan-top make check-floorplan-top
 step scan-sim make scan-sim-routed SCAN_ROUTED_PORT_DB=build/rxb_port/results/asap7/rxb_port/base/6_final.odb \
   SCAN_ROUTED_TOP_DB=build/rxb_top/5_4_fill.odb

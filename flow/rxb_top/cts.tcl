@@ -13,6 +13,7 @@ read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb 0
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/sram_clocks.tcl
 sram_clocks_detach
+partition_clocks_detach
 clock_tree_synthesis -max_skew 60 -apply_ndr root_only -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -distance_between_buffers 100
 report_clock_skew
@@ -23,6 +24,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sram_clocks_attach
+# The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path)
+partition_clocks_attach 210
 estimate_parasitics -placement
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL) -right $::env(CELL_PAD_IN_SITES_DETAIL)

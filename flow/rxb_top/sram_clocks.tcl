@@ -116,3 +116,102 @@ proc sram_clocks_attach {} {
     puts [format "sram_clocks: %d pins on %d pair buffers, mean register arrival %.0f ps" \
         [llength $::sram_clock_pins] [dict size $pairs] $mean]
 }
+
+# Partition clock pins: the same, on repeater chains of their own
+# Left on the tree, the partitions' pins became leaves of the register tree at about 480 ps,
+# and with their own trees of about 210 ps their flops sat 100 to 190 ps after the top's. Each
+# pin now hangs on a chain of BUFx12f repeaters, at most 80 um apart, from an ungated trunk
+# buffer. The tap is the one whose arrival, plus about 35 ps a repeater, lands nearest the
+# mean register arrival less the partition's own insertion. A single buffer on a far tap left
+# the end partitions' pins at 550 ps behind an unbuffered wire.
+proc partition_clocks_detach {} {
+    set block [ord::get_db_block]
+    set ::partition_clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "rxb_port"} {
+            continue
+        }
+        set iterm [$inst findITerm core_clk]
+        lappend ::partition_clock_pins [list $inst [$iterm getNet]]
+        $iterm disconnect
+    }
+    puts "partition_clocks: [llength $::partition_clock_pins] partition clock pins taken off the tree"
+}
+
+proc partition_clocks_attach {insertion} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [lindex [lindex $::partition_clock_pins 0] 1]
+    set step [expr {80 * $dbu}]
+
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![string match *icg* [get_full_name $pin]]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+    set target [expr {$mean - $insertion}]
+
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        if {$arrival eq "" || $arrival > $target - 35} {
+            continue
+        }
+        if {[sram_clocks_ungated [[$inst findITerm A] getNet] $root]} {
+            lassign [$inst getLocation] x y
+            lappend taps [list $x $y [[$inst findITerm Y] getNet] $arrival]
+        }
+    }
+    if {[llength $taps] == 0} {
+        error [format "partition_clocks: no ungated trunk buffer ahead of %.0f ps" $target]
+    }
+
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set port 0
+    set predicted {}
+    foreach entry $::partition_clock_pins {
+        set inst [lindex $entry 0]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [$box yMax]
+        set best {}
+        set best_error 1e18
+        foreach tap $taps {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
+            set arrival [expr {[lindex $tap 3] + 35 * $repeaters}]
+            if {abs($arrival - $target) < $best_error} {
+                set best [concat $tap $repeaters]
+                set best_error [expr {abs($arrival - $target)}]
+                set best_arrival $arrival
+            }
+        }
+        lassign $best tap_x tap_y driver_net tap_arrival repeaters
+        set net $driver_net
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set buffer [odb::dbInst_create $block $master partition_clock_buffer_${port}_$index]
+            set fraction [expr {double($index - 1) / $repeaters}]
+            $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+                [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block partition_clock_${port}_$index]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+        }
+        [$inst findITerm core_clk] connect $net
+        lappend predicted [format %.0f $best_arrival]
+        incr port
+    }
+    global_connect
+    puts [format "partition_clocks: %d pins on repeater chains, aimed at %.0f ps (mean register arrival %.0f ps), predicted %s" \
+        $port $target $mean $predicted]
+}
