@@ -416,15 +416,23 @@ against data that changes 120 ps before their mean clock arrival, and the hold
 delay is built inside the partition.
 
 At the top a BUFx24 root and BUFx12f, BUFx8 and BUFx4 trunk buffers up to
-100 um apart carry the clock to the eight partition pins and to the clock
-gates of the top's own flops. The SRAM clock pins are taken off before the tree
-is built and hang afterwards on one BUFx12f for each face-to-face pair, fed
-from the nearest ungated trunk buffer that leads the mean register arrival by
-120 to 200 ps. The partitions' pins are reached at about 460 to 500 ps, so
-the partitions' flops sit near 690 ps, over the 600 ps budget, and the top's
-own flops spread from about 430 to 650 ps, because the builder balances gated
-branches against free ones only coarsely. Both figures stay open in the
-pending list with the runs that measured them.
+100 um apart carry the clock to the clock gates and flops of the top's own
+logic. The SRAMs' and the partitions' clock pins are taken off before the tree
+is built, so that the builder balances the top's registers alone. Afterwards
+each face-to-face pair of SRAMs hangs on a BUFx12f fed from the nearest ungated
+trunk buffer that leads the mean register arrival by 120 to 200 ps, and each
+partition pin on a chain of BUFx12f repeaters, at most 80 um apart, from the
+ungated trunk buffer that best meets the mean register arrival less the
+partition's own 210 ps. Left on the tree, the partitions' pins were leaves of
+the register tree at about 480 ps and their flops sat up to 190 ps after the
+top's.
+
+As built (top route 4, slow corner), the top's flops are clocked 459 to 535
+ps after the root pin and the partitions' flops 454 to 562 ps, so the core
+insertion meets its 600 ps and the skew reads 108 ps against 100. The end
+partitions are the latest: their pins lie about 400 um from the root, and no
+trunk buffer near them leads early enough. The fast and typical corners meet
+both limits.
 
 Test
 ----

@@ -31,3 +31,4 @@ port_route_5,2026-12-20,rxb_port,GDS,32.7,0,14.1,not kept,0,not kept,not kept,co
 top_route_2,2026-12-20,rxb_top,GDS,-194.0,not kept,6.5,not kept,0,not kept,not kept,commit 070a954; outline 888.2 x 221.9 um core; routed ECO in both modes
 port_route_6,2026-12-20,rxb_port,GDS,36.3,0,11.4,not kept,0,5518,32312 plus 3993 taps and fill,commit a7fb1b4; scan_clk port buffer; shift crossings without hold checks; utilization 58.4% routed (53.8% placed)
 top_route_3,2026-12-20,rxb_top,GDS,-190.7,not kept,5.1,not kept,0,103261 with macros,120879,commit a7fb1b4; utilization 52.4%; outline 890.35 x 224.10 um
+top_route_4,2026-12-20,rxb_top,GDS,-84.6,-2476,0.7,not kept,0,not kept,not kept,commit 11fcb42; partition clock pins on repeater chains; core insertion 562 ps and skew 108 ps at SS

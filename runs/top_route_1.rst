@@ -72,3 +72,36 @@ flops is about 690 ps against 600.
 The routed top is 55.8% utilized, because its own cells grew from 7,568 um2 in
 synthesis to 14,224 um2 routed. The outline is now sized for 1.9 times the
 synthesized area.
+
+Routes 2 to 4
+-------------
+
+Route 2 (commit 070a954) took the outline sized for the routed areas and the
+routed ECO in both modes. The ECO cleared 621 slew and load misses and the
+hold misses (-9.7 to +6.5 ps), while setup read -194 ps in the router's own
+extraction. Route 3 (commit a7fb1b4) is the same top on the partition with
+its scan_clk buffer and shift crossings without hold checks.
+
+Route 4 (commit 11fcb42) takes the partitions' clock pins off the tree and
+hangs them on repeater chains of their own. The builder then balances the
+top's registers alone, and the partitions follow:
+
+==========================  =================  =================
+Slow corner                 Route 3            Route 4
+==========================  =================  =================
+core_clk insertion          716.3 ps           562.1 ps
+core_clk skew               154.0 ps           108.0 ps
+Top's own flops             562 to 648 ps      459 to 535 ps
+Partitions' flops           up to 716 ps       454 to 562 ps
+Setup after the ECO         -101.7 ps          -84.6 ps
+Hold after the ECO          -0.1 ps            +0.7 ps
+==========================  =================  =================
+
+Clock figures are from ``make clock-report`` (route 4 on the flow's own
+extraction, route 3 on sign-off's), timing from the flow's last step. The
+fast and typical corners meet both clock limits in route 4 (348 and 425 ps
+insertion, 81 and 89 ps skew). The skew that remains comes from the end
+partitions, whose pins lie about 400 um from the root with no earlier trunk
+buffer near them. The worst setup paths are now a centre partition's queue
+write into its count (``g_host[4].u_port/q_valid``, -82.6 ps) and SRAM read
+addresses (-84.6 ps).

@@ -103,7 +103,7 @@ if {[setting MODE] eq "shift"} {
         set_false_path -hold -from $from_cells -to $to_cells
     }
     set entries [get_cells -quiet -hierarchical *.u_eb.entry*]
-    set readers [get_cells -quiet -hierarchical *.u_deskew.g_lane*.fifo*]
+    set readers [get_cells -quiet -hierarchical *u_deskew.g_lane*.fifo*]
     if {![llength $entries] || ![llength $readers]} { fail_run "no elastic buffer entries or deskew FIFOs" }
     set_false_path -hold -from $entries -to $readers
 }

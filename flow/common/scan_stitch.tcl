@@ -587,4 +587,7 @@ puts $report ""
 puts $report "total flops $flop_count chains $chains lockups $lockups shortest [tcl::mathfunc::min {*}$lengths] longest [tcl::mathfunc::max {*}$lengths]"
 close $report
 
+# Supplies of the lockup latches and scan_out buffers
+global_connect
+
 puts "scan_stitch: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"
