@@ -102,4 +102,8 @@ set_max_delay 700 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
 
 # Scan outputs carry no functional data, and the shift mode times them against scan_clk.
-set_false_path -to [get_ports {scan_out[*]}]
+# Outside shift they follow the last flop of a chain, in a partition on a lane or the core tree,
+# so they take the crossings' bound from whichever tree drives them, and no hold check.
+set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
+set_max_delay 700 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
