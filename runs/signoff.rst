@@ -55,3 +55,47 @@ pins without buffers, the lockup latches' paths between trees without a bound,
 the scan ports without port delays in functional mode, and static drop of
 0.67% and 0.78% against 0.5% (run records ``port_route_1`` and the commits of
 the same names).
+
+Top, route 4 (commit 11fcb42)
+-----------------------------
+
+``signoff run -j 6 signoff/rxb_top.toml --record``, on partition route 6::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  size         1 of 2 items passed
+          fail cells: 52522 cells (at most 51000), buffers and ties aside; 34000 planned
+    PASS  design       14 of 14 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  bench        80 of 80 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  gatesim      12 of 24 items passed
+          fail synth/test=workload,seed=1: fails from seed1, seed2, seed3: %Error: rxb_lane_eb.sv:162:
+          Assertion failed in rxb_tb.dut.u_g_host[0].u_port.g_lane[1].u_eb: 'assert' failed.
+    PASS  macros
+    PASS  power
+    FAIL  electrical   12 of 13 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: mem2_ready
+    PASS  parasitics   3 of 3 items passed
+    OPEN  slack        37 of 39 items passed
+          fail setup/func/SS: -0.34635 ns (at least 0), g_host[4].u_queue.stored[4]$_DFF_P_/QN to
+          g_host[4].u_queue.g_ram[3].u_ram.u_macro/raddr_in[3]; 2652 of 29685 endpoints miss
+          fail setup/func/TT: -0.000963 ns (at least 0)
+    PASS  corners
+    PASS  lvs
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 30.697 % (at most 2.5), 215 mV at g_host[4].u_port (497.664, 52.197)
+          fail drop/VSS: 22.676 % (at most 2.5), 159 mV at g_host[4].u_port (497.664, 51.813)
+          note: static, with ideal supplies: VDD at the 8 points of power.sources
+
+The drop was measured with one bump pair for each host, over its SRAMs, which
+is all the configuration then gave. The plan puts bumps on a 50 um pitch over
+the die, so the configuration now lists that array as feed points (34 of each
+rail and the eight pairs over the SRAMs), and the drop is measured again
+below. The functional setup misses are listed in ``signoff/pending`` with the
+gate-level runs, whose failing assertions call for an RTL change after
+freeze, and the port buffer that a repair step took off ``mem2_ready``.

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Bump feed points for the top's drop analysis: for each host, the VDD and VSS straps on M9
-nearest the centre of its four SRAMs, at the height of their centre. Prints the [power]
-sources lines of the top's sign-off configuration from a placed or routed DEF of the top."""
+"""Bump feed points for the top's drop analysis: bumps on a 50 um pitch over the die, VDD and
+VSS alternating, each on the nearest M9 strap of its net, and one of each over the centre of
+every host's four SRAMs. Prints the [power] sources lines of the top's sign-off configuration
+from a placed or routed DEF of the top."""
 import re
 import sys
 
@@ -34,6 +35,15 @@ for line in open(sys.argv[1]):
 if len(srams) != 8 or not straps["VDD"] or not straps["VSS"]:
     sys.exit("power_sources: no eight SRAM groups or no M9 straps in the DEF")
 
+die = None
+for line in open(sys.argv[1]):
+    found = re.match(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", line)
+    if found:
+        die = (int(found.group(1)) / 1000, int(found.group(2)) / 1000)
+        break
+if die is None:
+    sys.exit("power_sources: no DIEAREA in the DEF")
+
 sram_width = 8.36
 sram_height = 33.6
 points = {"VDD": [], "VSS": []}
@@ -44,6 +54,17 @@ for host in sorted(srams):
     for name in points:
         x = min(straps[name], key=lambda strap: abs(strap - centre_x))
         points[name].append(f'["M9", {x:.2f}, {centre_y:.2f}]')
+
+# Bump array, 50 um pitch, the rails alternating like a checkerboard
+pitch = 50.0
+columns = int(die[0] // pitch)
+rows = int(die[1] // pitch)
+for column in range(columns):
+    for row in range(rows):
+        name = "VDD" if (column + row) % 2 == 0 else "VSS"
+        x = min(straps[name], key=lambda strap: abs(strap - (column + 0.5) * pitch))
+        y = (row + 0.5) * pitch
+        points[name].append(f'["M9", {x:.2f}, {y:.2f}]')
 
 for name in points:
     print(f"sources.{name} = [" + ", ".join(points[name]) + "]")
