@@ -92,6 +92,11 @@ Top, route 4 (commit 11fcb42)
           fail drop/VSS: 22.676 % (at most 2.5), 159 mV at g_host[4].u_port (497.664, 51.813)
           note: static, with ideal supplies: VDD at the 8 points of power.sources
 
+At landing the run was still working through the rest of its checks: the
+timing audits of both modes at the slow corner (over an hour each), the DRC
+deck (126 of 414 windows done), routing and levels. Those checks have no
+verdict on record for the top, and its whole run is to be repeated.
+
 The drop was measured with one bump pair for each host, over its SRAMs, which
 is all the configuration then gave. The plan puts bumps on a 50 um pitch over
 the die, so the configuration now lists that array as feed points (34 of each
@@ -99,3 +104,17 @@ rail and the eight pairs over the SRAMs), and the drop is measured again
 below. The functional setup misses are listed in ``signoff/pending`` with the
 gate-level runs, whose failing assertions call for an RTL change after
 freeze, and the port buffer that a repair step took off ``mem2_ready``.
+
+``signoff run -j 4 signoff/rxb_top.toml --only ir --out build/signoff_ir_top``, the
+same layout with the bump array as feed points::
+
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 11.227 % (at most 2.5), 78.6 mV at hold55929 (575.559, 131.49)
+          fail drop/VSS: 8.7281 % (at most 2.5), 61.1 mV at g_host[3].u_queue.u_read_gate.u_icg (419.958, 132.3)
+          note: static, with ideal supplies: VDD at the 42 points of power.sources
+
+The worst cells lie in the SRAM band, where the SRAMs take the lower layers.
+The drop stays open (``rxb_top:ir``).
+
+The mutant check of the same whole run caught 25 of 30 (83.3% against 85%),
+one more than the last run on record; it stays open with its survivors.
