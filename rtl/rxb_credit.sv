@@ -184,11 +184,24 @@ module rxb_credit (
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert ((send & (send - 1'b1)) == '0);
       assert (closed == q_flush);
     end
   end
+`endif
 
 endmodule

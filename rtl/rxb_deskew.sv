@@ -75,13 +75,26 @@ module rxb_deskew (
     assign head_marker[lane] = fifo[flag_ptr][1];
     assign head_sds[lane]    = fifo[flag_ptr][0];
 
+`ifndef SYNTHESIS
+    // Simulation only: the invariants hold once the reset has acted. A gate-level run
+    // starts from random register states, which the registered reset clears a few
+    // cycles in.
+    bit reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && !reset) begin
         assert (4'(wr_ptr - rd_ptr) <= 4'(FIFO_DEPTH));
         assert (flag_ptr == rd_ptr[2:0]);
         assert (!pop[lane] || head_valid[lane]);
       end
     end
+`endif
   end
 
   // Alignment

@@ -261,10 +261,23 @@ module rxb_flit_rx (
   assign busy = flit_valid || check_valid || flit_restart || check_restart || retry_state
              || link_ack || link_retry || link_error;
 
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(complete && flit_valid));
     end
   end
+`endif
 
 endmodule

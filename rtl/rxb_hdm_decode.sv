@@ -159,10 +159,23 @@ module rxb_hdm_decode (
 
   assign busy = decode_valid || q_valid;
 
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && hit_any) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset && hit_any) begin
       assert (hit[hit_range]);
     end
   end
+`endif
 
 endmodule

@@ -157,11 +157,24 @@ module rxb_lane_eb #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit lane_reset_seen = 1'b0;
+
   always_ff @(posedge lane_clk) begin
-    if (!lane_reset && write) begin
+    if (lane_reset) begin
+      lane_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_reset_seen && !lane_reset && write) begin
       assert (one_step(wr_ptr_gray, to_gray(step(wr_count))));
     end
   end
+`endif
 
   // Read side
   pointer_t rd_count;
@@ -200,11 +213,24 @@ module rxb_lane_eb #(
 
   assign {read_data, read_marker, read_sds} = read_word;
 
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit core_reset_seen = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (!core_reset && read) begin
+    if (core_reset) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_seen && !core_reset && read) begin
       assert (!empty);
       assert (one_step(rd_ptr_gray, to_gray(step(rd_count))));
     end
   end
+`endif
 
 endmodule

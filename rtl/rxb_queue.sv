@@ -963,8 +963,20 @@ module rxb_queue #(
   end
 
   // Invariants
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(grant && !offer_valid));
       assert (!(read_enable && count == 8'd0));
       assert (!(issue && park_read));
@@ -973,5 +985,6 @@ module rxb_queue #(
       assert (!((take_now || parked_late) && tag_valid));
     end
   end
+`endif
 
 endmodule

@@ -166,14 +166,27 @@ module rxb_sched (
     assign wait_number[s] = pick_wait_number;
 
     // Invariants
+`ifndef SYNTHESIS
+    // Simulation only: the invariants hold once the reset has acted. A gate-level run
+    // starts from random register states, which the registered reset clears a few
+    // cycles in.
+    bit reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && !reset) begin
         assert (free <= ENTRIES);
         assert (space[s] == (free != 3'd0));
         assert (!(read && free == 3'd0));
         assert (!(pick_parked && (busy || free == 3'd0)));
       end
     end
+`endif
   end
 
   // A host offers one stream, so at most one stream grants it

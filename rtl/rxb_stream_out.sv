@@ -266,11 +266,24 @@ module rxb_stream_out (
   assign active = busy || beat_valid || wait_push || reset;
 
   // Invariants
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (!(to_buffer && count == 3'(DEPTH) && !from_buffer));
       assert (!(wait_push && wait_tail + 3'd1 == wait_head));
     end
   end
+`endif
 
 endmodule

@@ -90,14 +90,27 @@ module rxb_unpack (
   end
 
   // Flits complete at most every two cycles, so a new flit never meets a unit still waiting
+`ifndef SYNTHESIS
+  // Simulation only: the invariants hold once the reset has acted. A gate-level run
+  // starts from random register states, which the registered reset clears a few
+  // cycles in.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       assert (data_select == pending[0] && address_select == pending[0]);
       if (release_load) begin
         assert (pending_left == 2'b00);
       end
     end
   end
+`endif
 
   // Current unit and message
   logic [1:0] data_left;
