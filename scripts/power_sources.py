@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Bump feed points for the top's drop analysis: bumps on a 50 um pitch over the die, VDD and
-VSS alternating, each on the nearest M9 strap of its net, and one of each over the centre of
-every host's four SRAMs. Prints the [power] sources lines of the top's sign-off configuration
-from a placed or routed DEF of the top."""
+"""Bump feed points for the top's drop analysis: bumps on a 50 um pitch centred on the die, VDD
+and VSS alternating, and one of each over the centre of every host's four SRAMs. Each bump is a
+16 um square pad on the top straps: it feeds every M9 strap of its net that passes under it, at
+points 2 um apart along the strap. A bump with no strap of its net under it lands on the nearest
+one. Prints the [power] sources lines of the top's sign-off configuration from a placed or routed
+DEF of the top."""
 import re
 import sys
 
@@ -46,25 +48,38 @@ if die is None:
 
 sram_width = 8.36
 sram_height = 33.6
+pad = 16.0
+step = 2.0
+
+
+def pad_points(name, x, y):
+    """Feed points of one pad centred at (x, y): along each strap of the net under the pad."""
+    under = [strap for strap in sorted(straps[name]) if abs(strap - x) <= pad / 2]
+    if not under:
+        under = [min(straps[name], key=lambda strap: abs(strap - x))]
+    count = int(pad // step) + 1
+    bottom = max(0.0, min(die[1] - pad, y - pad / 2))
+    return [f'["M9", {strap:.2f}, {bottom + index * step:.2f}]' for strap in under for index in range(count)]
+
+
 points = {"VDD": [], "VSS": []}
 for host in sorted(srams):
     corners = srams[host]
     centre_x = (min(x for x, _ in corners) + max(x for x, _ in corners) + sram_width) / 2
     centre_y = corners[0][1] + sram_height / 2
     for name in points:
-        x = min(straps[name], key=lambda strap: abs(strap - centre_x))
-        points[name].append(f'["M9", {x:.2f}, {centre_y:.2f}]')
+        points[name] += pad_points(name, centre_x, centre_y)
 
-# Bump array, 50 um pitch, the rails alternating like a checkerboard
+# Bump array, 50 um pitch, centred on the die, the rails alternating like a checkerboard
 pitch = 50.0
 columns = int(die[0] // pitch)
 rows = int(die[1] // pitch)
+margin_x = (die[0] - columns * pitch) / 2
+margin_y = (die[1] - rows * pitch) / 2
 for column in range(columns):
     for row in range(rows):
         name = "VDD" if (column + row) % 2 == 0 else "VSS"
-        x = min(straps[name], key=lambda strap: abs(strap - (column + 0.5) * pitch))
-        y = (row + 0.5) * pitch
-        points[name].append(f'["M9", {x:.2f}, {y:.2f}]')
+        points[name] += pad_points(name, margin_x + (column + 0.5) * pitch, margin_y + (row + 0.5) * pitch)
 
 for name in points:
     print(f"sources.{name} = [" + ", ".join(points[name]) + "]")

@@ -26,6 +26,7 @@ estimate_parasitics -placement
 sram_clocks_attach
 # The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path)
 partition_clocks_attach 210
+scan_clock_chains
 estimate_parasitics -placement
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL) -right $::env(CELL_PAD_IN_SITES_DETAIL)

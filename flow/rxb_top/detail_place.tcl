@@ -15,6 +15,20 @@ foreach port [get_ports {scan_clk scan_mode scan_en scan_in[*]}] {
     }
 }
 
+# The port buffers stay on their ports. Left free, a later repair rebuilt the logic behind
+# mem2_ready and wired the port straight to a gate (top route 4). The clock ports are left out,
+# since the tree builder and the partitions' pins take their nets.
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name eq "core_clk" || [string match {lane_clk*} $name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} {
+        set_dont_touch $net
+    }
+}
+
 repair_design
 repair_timing -setup
 

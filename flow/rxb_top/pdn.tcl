@@ -12,8 +12,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 25.2 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 25.2 -offset 6.0
+# The M8 and M9 mesh carries the bumps' current sideways. At a pitch of 25.2 um the drop in
+# the mesh alone was about 30 mV next to the bumps (top route 4), so each rail has a strap every
+# 10.8 um on both layers, 1.6 um wide (the deck's widest M8 and M9 wire is 2 um).
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -34,6 +37,6 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# The bumps are not part of this grid. For the drop analysis they are modelled as feed
-# points on the M9 straps, one pair of VDD and VSS points over each host's SRAM group
-# (at the centre of its four macros).
+# The bumps are not part of this grid. For the drop analysis each is modelled as a 16 um
+# square pad on the M9 straps of its net, in an array of 50 um pitch with VDD and VSS
+# alternating, and one pair over each host's SRAM group (scripts/power_sources.py).

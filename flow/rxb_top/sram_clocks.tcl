@@ -215,3 +215,66 @@ proc partition_clocks_attach {insertion} {
     puts [format "partition_clocks: %d pins on repeater chains, aimed at %.0f ps (mean register arrival %.0f ps), predicted %s" \
         $port $target $mean $predicted]
 }
+
+# scan_clk: the shift clock reaches the root clock mux and the eight partitions' scan_clk pins.
+# Left on the port buffer alone, its net crossed 800 um: in shift the mux took 1.1 to 1.6 ns, and
+# the spread between its early and late delay cost 23,920 hold buffers (top route 4). Each pin
+# now hangs on a chain of BUFx12f repeaters from the port buffer, evenly spaced at most 80 um
+# apart. The chains are dont_touch, since the functional mode sees them as plain nets.
+proc scan_clock_chains {} {
+    set block [ord::get_db_block]
+    set step [expr {80 * [$block getDbUnitsPerMicron]}]
+    set port_net [[$block findBTerm scan_clk] getNet]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "scan_clock_chains: the scan_clk port has [llength $loads] loads, not its port buffer alone"
+    }
+    set port_buffer [[lindex $loads 0] getInst]
+    set root [[$port_buffer findITerm Y] getNet]
+    lassign [$port_buffer getLocation] start_x start_y
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set chain 0
+    set lengths {}
+    set kept {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        if {!$found} {
+            error "scan_clock_chains: no location for [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+        }
+        set distance [expr {abs($x - $start_x) + abs($y - $start_y)}]
+        set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
+        $sink disconnect
+        set net $root
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set buffer [odb::dbInst_create $block $master scan_clock_buffer_${chain}_$index]
+            set fraction [expr {double($index) / ($repeaters + 1)}]
+            $buffer setLocation [expr {round($start_x + ($x - $start_x) * $fraction)}] \
+                [expr {round($start_y + ($y - $start_y) * $fraction)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block scan_clock_${chain}_$index]
+            [$buffer findITerm Y] connect $net
+            lappend kept $buffer $net
+        }
+        $sink connect $net
+        lappend lengths $repeaters
+        incr chain
+    }
+    global_connect
+    foreach object [concat $kept $root] {
+        $object setDoNotTouch 1
+    }
+    puts "scan_clock_chains: $chain scan_clk pins on chains of $lengths repeaters"
+}
