@@ -102,8 +102,7 @@ set_max_delay 700 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
 
 # Scan outputs carry no functional data, and the shift mode times them against scan_clk.
-# Outside shift they follow the last flop of a chain, in a partition on a lane or the core tree,
-# so they take the crossings' bound from whichever tree drives them, and no hold check.
+# Outside scan mode an AND2 with scan_mode in front of each port holds it low (the scan stitch
+# adds them), so with scan_mode at 0 above no path reaches them. The delay keeps the ports
+# constrained all the same.
 set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
-set_max_delay 700 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]

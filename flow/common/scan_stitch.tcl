@@ -20,6 +20,13 @@ set check_only [expr {[info exists ::env(SCAN_CHECK_ONLY)] && $::env(SCAN_CHECK_
 
 set lockup_cell DLLx1
 set port_buffer_cell BUFx2
+
+# Scan outputs gated by scan_mode, where the caller sets ::scan_out_gate (the top): outside scan
+# mode each scan_out is held low by an AND2 with scan_mode in front of its port, so that no
+# functional path runs to it. The top's chains end across the die from the east-edge pins,
+# further than a functional path may reach within the crossings' bound.
+set scan_out_gate [expr {[info exists ::scan_out_gate] && $::scan_out_gate}]
+set gate_cell AND2x2_ASAP7_75t_R
 unset -nocomplain scan_x scan_y scan_tree first_stage second_stage paired visited
 
 # Cell kinds, told by their pins
@@ -91,7 +98,36 @@ proc scan_source_port {net} {
     return ""
 }
 
-# Loads reached from a net through buffers and inverters: {iterm inversions} and {bterm inversions}
+# The data input of a scan_out gate: an AND2 whose other input comes from scan_mode
+proc scan_out_gate_input {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^AND2x[0-9]+_ASAP7} [[$inst getMaster] getName]]} { return 0 }
+    foreach other [$inst getITerms] {
+        if {$other eq $iterm || [$other getIoType] ne "INPUT" || [[$other getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$other getNet] eq "NULL" || [scan_source_port [$other getNet]] ne "scan_mode"} { return 0 }
+    }
+    return 1
+}
+
+# An AND2 with scan_mode at (x, y), whose input is net; returns the gate
+proc scan_out_gate_new {name net x y} {
+    set master [$::db findMaster $::gate_cell]
+    if {$master eq "NULL"} { error "scan_stitch: no cell $::gate_cell" }
+    if {[$::block findInst $name] ne "NULL"} { error "scan_stitch: $name exists already, so the chains were stitched before" }
+    set mode [$::block findBTerm scan_mode]
+    if {$mode eq "NULL" || [$mode getNet] eq "NULL"} { error "scan_stitch: no scan_mode net for the scan_out gates" }
+    set gate [odb::dbInst_create $::block $master $name]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [$mode getNet]
+    return $gate
+}
+
+# Loads reached from a net through buffers, inverters and scan_out gates: {iterm inversions} and
+# {bterm inversions}
 proc scan_loads {net} {
     set loads {}
     set front [list [list $net 0]]
@@ -106,7 +142,7 @@ proc scan_loads {net} {
                 if {[$iterm getIoType] ne "INPUT"} { continue }
                 set inst [$iterm getInst]
                 set kind [scan_kind $inst]
-                if {$kind in {buffer inverter}} {
+                if {$kind in {buffer inverter} || [scan_out_gate_input $iterm]} {
                     set output [[scan_pin $inst OUTPUT] getNet]
                     if {$output ne "NULL"} {
                         lappend next [list $output [expr {$inversions + ($kind eq "inverter")}]]
@@ -327,12 +363,26 @@ proc scan_drive_port {bit net flop} {
         set port_net [odb::dbNet_create $::block [$bterm getName]]
         if {$port_net eq "NULL"} { error "scan_stitch: a net named [$bterm getName] is in the way" }
         $bterm connect $port_net
-        set buffer [scan_new_cell $::port_buffer_cell $flop "scan_out_buffer_$bit"]
-        [scan_pin $buffer INPUT] connect $net
-        [scan_pin $buffer OUTPUT] connect $port_net
+        if {$::scan_out_gate} {
+            lassign [$flop getLocation] x y
+            set gate [scan_out_gate_new "scan_out_gate_$bit" $net $x $y]
+            [$gate findITerm Y] connect $port_net
+        } else {
+            set buffer [scan_new_cell $::port_buffer_cell $flop "scan_out_buffer_$bit"]
+            [scan_pin $buffer INPUT] connect $net
+            [scan_pin $buffer OUTPUT] connect $port_net
+        }
     } else {
         $sink disconnect
-        $sink connect $net
+        if {$::scan_out_gate} {
+            lassign [$flop getLocation] x y
+            set gate [scan_out_gate_new "scan_out_gate_$bit" $net $x $y]
+            set gated [odb::dbNet_create $::block "scan_out_gated_$bit"]
+            [$gate findITerm Y] connect $gated
+            $sink connect $gated
+        } else {
+            $sink connect $net
+        }
     }
     if {[$current getBTermCount] == 0 && [$current getITermCount] == 1} {
         odb::dbNet_destroy $current
@@ -536,6 +586,25 @@ if {$passed != $flop_count} {
     error "scan_stitch: scan flops in no chain ([llength $missing]): [lrange $missing 0 9]"
 }
 
+# Chains through partitions: a gate in front of each of their scan_out ports, placed at the port
+if {!$check_only && $scan_out_gate} {
+    foreach entry $passing {
+        set bit [lindex $entry 0]
+        set bterm [$block findBTerm "scan_out\[$bit\]"]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} { error "scan_stitch: scan_out\[$bit\] has no net" }
+        $bterm disconnect
+        $net rename "scan_out_chain_$bit"
+        set port_net [odb::dbNet_create $block "scan_out\[$bit\]"]
+        $bterm connect $port_net
+        set box [$bterm getBBox]
+        set x [expr {min([$box xMin], [[$block getCoreArea] xMax] - 2 * $dbu)}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set gate [scan_out_gate_new "scan_out_gate_$bit" $net $x $y]
+        [$gate findITerm Y] connect $port_net
+    }
+}
+
 # Chains through partitions: the partition's scan_out pin of the same bit must reach the port
 set partition_rows {}
 foreach entry $passing {
@@ -587,7 +656,7 @@ puts $report ""
 puts $report "total flops $flop_count chains $chains lockups $lockups shortest [tcl::mathfunc::min {*}$lengths] longest [tcl::mathfunc::max {*}$lengths]"
 close $report
 
-# Supplies of the lockup latches and scan_out buffers
+# Supplies of the lockup latches, scan_out buffers and gates
 global_connect
 
 puts "scan_stitch: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $lockups lockup latches"

@@ -8,7 +8,10 @@ global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
 
-# Scan chains of the top's own flops, by location; the partitions' chains pass through
+# Scan chains of the top's own flops, by location; the partitions' chains pass through. Every
+# scan_out is gated by scan_mode, since the chains of the west partitions end about 850 um from
+# the east-edge pins, beyond the crossings' 700 ps bound in the functional mode.
+set ::scan_out_gate 1
 file mkdir [file dirname $::env(SCAN_CHAIN_REPORT)]
 source [file join [file dirname $::env(FLOW_DIR)] common scan_stitch.tcl]
 
