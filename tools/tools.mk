@@ -54,6 +54,9 @@ define equiv_run
 	  grep -E 'Verdict' equiv.log; exit $$status
 endef
 
+# Repair settings of the layout tool, sourced by the top's stages (empty: the tool's defaults)
+PNR_REPAIR_SETTINGS ?= tools/repair_settings.tcl
+
 # Layout: the stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
