@@ -53,7 +53,8 @@ TOP_ENV = FLOW_DIR=$(TOP_FLOW) RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATF
 	CELL_PAD_IN_SITES_DETAIL=$(TOP_CELL_PAD_DETAIL) PORT_BUFFER_CELL=$(TOP_PORT_BUFFER) \
 	FAST_LIB_FILES='$(TOP_LIBS_FAST)' FASTROUTE_TCL=$(TOP_PLATFORM_DIR)/fastroute.tcl \
 	RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS='$(TOP_FILL_CELLS)' \
-	SCAN_CHAIN_REPORT=$(TOP_BUILD)/reports/scan_chains.rpt SHIFT_SDC_FILE=constraints/$(TOP)_shift.sdc
+	SCAN_CHAIN_REPORT=$(TOP_BUILD)/reports/scan_chains.rpt SHIFT_SDC_FILE=constraints/$(TOP)_shift.sdc \
+	REPAIR_SETTINGS_TCL=$(PNR_REPAIR_SETTINGS)
 
 # top_step STEP,SCRIPT: run one layout script with its log in the build folder
 define top_step
@@ -80,7 +81,7 @@ $(TOP_BUILD)/3_1_global_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/glo
 
 # Port buffers, repair and detailed placement, with the timing reports
 $(TOP_BUILD)/detail_place.sha256: FORCE
-	$(call content_stamp,$(TOP_FLOW)/detail_place.tcl,$(TOP_CELL_PAD_DETAIL) $(TOP_PORT_BUFFER))
+	$(call content_stamp,$(TOP_FLOW)/detail_place.tcl $(PNR_REPAIR_SETTINGS),$(TOP_CELL_PAD_DETAIL) $(TOP_PORT_BUFFER))
 
 $(TOP_BUILD)/3_2_detail_place.odb: $(TOP_BUILD)/3_1_global_place.odb $(TOP_BUILD)/detail_place.sha256
 	$(call top_step,3_2_detail_place,detail_place.tcl)

@@ -24,6 +24,10 @@ proc read_stage {database {tree_built 1}} {
     read_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
     set_dont_use $::env(DONT_USE_CELLS)
+    # The repair settings of the tool layer, if it gives any
+    if {[info exists ::env(REPAIR_SETTINGS_TCL)] && $::env(REPAIR_SETTINGS_TCL) ne ""} {
+        source $::env(REPAIR_SETTINGS_TCL)
+    }
 }
 
 proc write_stage {name} {
