@@ -8,14 +8,26 @@ foreach lib $::env(FAST_LIBERTY) {
     read_liberty -corner fast $lib
 }
 read_db $::env(DATABASE)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 
+# The layout tool's extraction reaches the timer only through a SPEF, which both corners read.
+# The constraints come after it: their port budgets count from the register of mean clock
+# arrival, chosen when they are read, and chosen without parasitics that register read 22 ps
+# away from sign-off's on a partition's scan input.
+proc eco_parasitics {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OUTPUT).eco.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    file delete $spef
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 puts "eco before, $::env(ECO_SDC):"
 report_worst_slack -max
 report_worst_slack -min
@@ -24,7 +36,7 @@ report_worst_slack -min
 repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_parasitics
 puts "eco after, $::env(ECO_SDC):"
 report_worst_slack -max
 report_worst_slack -min
