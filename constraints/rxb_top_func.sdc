@@ -103,6 +103,6 @@ set_false_path -hold -to $partition_resets
 
 # Scan outputs carry no functional data, and the shift mode times them against scan_clk.
 # Outside scan mode an AND2 with scan_mode in front of each port holds it low (the scan stitch
-# adds them), so with scan_mode at 0 above no path reaches them. The delay keeps the ports
-# constrained all the same.
-set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
+# adds them), so with scan_mode at 0 above no path reaches them and they take no delay here.
+# Before the stitch (synthesis, global placement) they would otherwise carry the west
+# partitions' chains across the die as one-cycle paths that no layout can meet.
