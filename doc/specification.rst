@@ -288,8 +288,10 @@ The static IR-drop limit of 3% per rail is shared as 0.5% inside a partition
 and 2.5% in the top grid, because current concentrates at the top (each
 host's four SRAMs draw 8 mW in about 50 x 34 um at 2.0 mW a macro), while a
 partition's own drop from its M6 pins is small. Bumps are assumed on a 50 um
-pitch and modelled as feed points on the top straps, with one over each
-host's SRAM group.
+pitch, supply and ground alternating, with a pair over each host's SRAM
+group. Each is modelled as a 16 um square pad on the top straps, which feeds
+every M9 strap of its net that passes under it. The top's M8 and M9 mesh has
+a 1.6 um strap of each rail every 10.8 um on both layers.
 
 Size
 ----
@@ -455,6 +457,14 @@ Partition P  4P+3 to 4P      1,929            8 (seven as chain 0 crosses the ei
                                               core tree in chain 1)
 Top          39 to 32        1,527 or 1,528   none
 ===========  ==============  ===============  ====================================
+
+At the top, every ``scan_out`` port is driven through an AND2 with
+``scan_mode``, which the stitch adds. Outside scan mode the ports are held
+low: they carry no functional data, and the chains of the west partitions end
+about 850 um from the east-edge pins, further than a functional path may reach
+within the crossings' 700 ps bound. ``scan_clk`` reaches the top's root clock
+mux and the eight partitions' ``scan_clk`` pins over chains of ``BUFx12f``
+repeaters at most 80 um apart, one chain for each pin.
 
 A full load takes 1,929 ``scan_clk`` cycles, 19.3 us at 100 MHz. The shift
 mode is held by case analysis (``scan_mode`` = 1, ``scan_en`` = 1), and the
