@@ -17,15 +17,16 @@ foreach port [get_ports {scan_clk scan_mode scan_en scan_in[*]}] {
 
 # The port buffers stay on their ports. Left free, a later repair rebuilt the logic behind
 # mem2_ready and wired the port straight to a gate (top route 4). The clock ports are left out,
-# since the tree builder and the partitions' pins take their nets.
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name eq "core_clk" || [string match {lane_clk*} $name]} {
+# since the tree builder and the partitions' pins take their nets, and so are the supplies,
+# which global connection would then skip for every cell added later.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name eq "core_clk" || [string match {lane_clk*} $name]} {
         continue
     }
-    set net [get_nets -quiet -of_objects $port]
-    if {$net ne ""} {
-        set_dont_touch $net
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
     }
 }
 
