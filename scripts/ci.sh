@@ -38,8 +38,10 @@ layout_checks() {
   run_step port-flow make check-flow-port THREADS="$threads"
   run_step port-equiv make equiv-port THREADS="$threads"
   run_step port-early make early-port THREADS="$threads"
-  run_step top-early bash -c "make views-port synth-top PORT_VIEW_STAGE=place THREADS=$threads && signoff run signoff/rxb_top.toml -j $threads \
-    --early build/rxb_top/synth/rxb_top.v --out $out/signoff_early_top"
+  # The top is judged after global placement, where the scan stitch has gated its scan outputs:
+  # in the synthesized netlist they still carry the partitions' chains without a delay.
+  run_step top-early bash -c "make views-port global-place-top PORT_VIEW_STAGE=place THREADS=$threads && signoff run signoff/rxb_top.toml -j $threads \
+    --early build/rxb_top/3_1_global_place.def --out $out/signoff_early_top"
   run_step port-floorplan make check-floorplan-port THREADS="$threads"
 }
 
