@@ -676,7 +676,70 @@ module rxb_tb;
     end
     measure_latency = 0;
     $display("FIGURE latency_cycles %0.2f", latency_worst);
+    for (int half = 0; half < 2; half++)
+      beside_held(half);
     finish();
+  endtask
+
+  // Each host of one half sends a message to a stalled stream, then one of another class to an
+  // empty stream. The second must come out within the latency bound while the first waits.
+  task automatic beside_held(int half);
+    rxb_message watched [PORTS];
+    int count;
+    for (int p = 0; p < PORTS; p++)
+      watched[p] = null;
+    for (int s = 0; s < STREAMS; s++)
+      ready_mode[s] = s / 2 == half ? 0 : 1;
+
+    // One message of each host reaches the stalled stream's buffer first
+    for (int p = 0; p < PORTS; p++)
+      if (p % 4 / 2 == half)
+        hosts[p].send(hosts[p].make_header(3, 0, hosts[p].address_for(p % 4, 0)));
+    cycles(50);
+
+    // A host of the other half fills the buffer and holds the stream
+    for (int s = 0; s < STREAMS; s++) begin
+      int filler;
+      filler = (s + 2) % 4;
+      if (s / 2 == half)
+        for (int i = 0; i < 3; i++)
+          hosts[filler].send(hosts[filler].make_header(3, 0, hosts[filler].address_for(s, 0)));
+    end
+    cycles(50);
+
+    // A second message for the stalled stream, then one of class 4 for an empty stream
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 / 2 != half)
+        continue;
+      hosts[p].send(hosts[p].make_header(3, 0, hosts[p].address_for(p % 4, 0)));
+      watched[p] = hosts[p].make_header(4, 0, hosts[p].address_for((p + 2) % 4, 0));
+      hosts[p].send(watched[p]);
+    end
+    count = 0;
+    for (int p = 0; p < PORTS; p++)
+      while (watched[p] != null && !watched[p].started && count < 200) begin
+        cycles(1);
+        count++;
+      end
+    for (int p = 0; p < PORTS; p++) begin
+      realtime first_end;
+      realtime last_end;
+      if (watched[p] == null)
+        continue;
+      flit_times(watched[p].header_flit, first_end, last_end);
+      if (!watched[p].started)
+        fail($sformatf("host %0d: message for an empty stream held behind one for a stalled stream", p));
+      else if ((watched[p].first_valid - last_end) / period - QUEUE_TO_STREAM > LATENCY_BOUND)
+        fail($sformatf("host %0d: message for an empty stream took %0.2f cycles beside one for a stalled stream", p,
+                       (watched[p].first_valid - last_end) / period - QUEUE_TO_STREAM));
+    end
+
+    ready_all(1, 100);
+    count = 0;
+    while (board.outstanding_all() > 0 && count < 400) begin
+      cycles(10);
+      count += 10;
+    end
   endtask
 
   task automatic run_core_reset();
@@ -995,6 +1058,8 @@ module rxb_tb;
     configure(3, 6'h12, 1);
     configure(2, 6'h12, 1);
     settle_config();
+    for (int c = 1; c < CLASSES; c++)
+      posted_among(c);
     ready_all(1, 100);
 
     // Posted write held on stream 1, reads behind it on stream 0
@@ -1058,6 +1123,58 @@ module rxb_tb;
     ready_all(2, 15);
     cycles(300);
     finish();
+  endtask
+
+  // Every host queues two messages of one class, four posted writes and a third message of the
+  // class on its CXL.io stream while all streams stall, so the third one commits while the first
+  // two still wait. It must not pass the writes when the streams run again.
+  task automatic posted_among(int class_id);
+    int count;
+
+    // A message of the class after the last posted write, so the first two follow no write
+    for (int h = 0; h < PORTS; h++)
+      hosts[h].send(hosts[h].make_header(class_id, 0,
+                                         class_id >= 3 ? hosts[h].address_for(board.latest[h].io_stream, 0) : '0));
+    count = 0;
+    do begin
+      cycles(10);
+      count += 10;
+    end while ((count < 40 || board.outstanding_all() > 0) && count < 400);
+
+    // Five beats fill each output buffer, so the stream holds whatever comes next
+    ready_all(0, 0);
+    for (int s = 0; s < STREAMS; s++)
+      for (int i = 0; i < 5; i++)
+        hosts[s].send(hosts[s].make_header(3, 0, hosts[s].address_for(s, 0)));
+    cycles(60);
+
+    // Two of the class, four posted writes, one of the class
+    for (int h = 0; h < PORTS; h++) begin
+      int stream;
+      stream = board.latest[h].io_stream;
+      for (int i = 0; i < 7; i++) begin
+        int message_class;
+        message_class = i >= 2 && i < 6 ? 0 : class_id;
+        hosts[h].send(hosts[h].make_header(message_class, 0,
+                                           message_class >= 3 ? hosts[h].address_for(stream, 0) : '0));
+      end
+    end
+    count = 0;
+    for (int h = 0; h < PORTS; h++)
+      while (!hosts[h].idle() && count < 400) begin
+        cycles(1);
+        count++;
+      end
+    cycles(40);
+
+    ready_all(1, 100);
+    count = 0;
+    while (board.outstanding_all() > 0 && count < 400) begin
+      cycles(10);
+      count += 10;
+    end
+    if (count >= 400)
+      fail($sformatf("class %0d behind posted writes did not drain", class_id));
   endtask
 
   // Lane clocks take their phases at time 0, so the skew is set before they start

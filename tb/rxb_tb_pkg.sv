@@ -9,6 +9,7 @@ package rxb_tb_pkg;
   localparam int RETRY_TIMEOUT = 512;
   localparam int RETRY_LIMIT = 4;
   localparam int QUEUE_TO_STREAM = 5;
+  localparam int LATENCY_BOUND = 18;
   localparam int CONFIG_SETTLE = 16;
   localparam int REPLAY_WINDOW = 64;
 
