@@ -9,8 +9,9 @@ formats and registers are in the Tourcoing-RXB interface document.
 Outline and pins
 ----------------
 
-The block measures 832.9 x 209.8 um. Signals route up to M7, and the block's
-own supply straps reach M7 with an M8 and M9 mesh on top.
+The block measures 890.35 x 224.10 um. Signals route up to M7. The block's
+own supply straps reach M7, and an M8 and M9 mesh of 1.6 um straps, one of
+each rail every 10.8 um on both layers, lies on top for the bumps.
 
 .. list-table::
    :header-rows: 1
@@ -58,24 +59,30 @@ Port timing
      - 450 ps input delay
      - ``core_clk``
 
-The budgets hold from the ``core_clk`` pin, with the block's own clock
-insertion counted inside them. The clock trees are not built yet, so this is a
-target of the design, not a measured figure.
+The budgets count from the mean clock arrival at the block's registers, as
+the sign-off constraints do. The core tree takes about 560 ps from the
+``core_clk`` pin to the registers at the slow corner, so the chip's clock
+should reach the pin that much ahead of the registers that face these ports.
 
 Power
 -----
 
 Static IR drop must stay within 3% of the supply, of which 2.5% is the top
-grid's share and 0.5% a partition's. Each host's four SRAMs draw about 8 mW
-in about 50 x 34 um, so the chip's bumps should include a supply and a ground
-bump above the centre of each host's four SRAMs, which is how the drop
-analysis will feed the grid. With all ports in L1 and ``core_clk`` running,
-standard-cell power is meant to stay under 15% of the full-load figure.
+grid's share and 0.5% a partition's. The drop analysis assumes flip-chip
+bumps on a 50 um pitch, supply and ground alternating, each landing on a
+16 um pad over the M9 straps of its rail. Each host's four SRAMs draw about
+8 mW in about 50 x 34 um, so the bumps should include a supply and a ground
+bump above the centre of each host's four SRAMs. With all ports in L1 and
+``core_clk`` running, standard-cell power stays near 1% of the full-load
+figure, against a limit of 15%.
 
 Test
 ----
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and every register shifts on
 ``scan_clk`` at up to 100 MHz. There are 40 chains: four per partition
-(``scan_in[4P+3:4P]``) and eight for the top's own registers. The chains are
-not stitched yet, and ``scan_out`` is held at 0 until they are.
+(``scan_in[4P+3:4P]``) and eight for the top's own registers, of 1,527 to
+1,929 flops, so a full load takes 1,929 cycles. The ASAP7 scan flop has only
+an inverting output, so a chain with an odd number of flops inverts its data.
+Outside scan mode every ``scan_out`` is held at 0. The tester must hold the
+lane data (``rx_*``) low during shift.
