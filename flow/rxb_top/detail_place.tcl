@@ -15,6 +15,16 @@ foreach port [get_ports {scan_clk scan_mode scan_en scan_in[*]}] {
     }
 }
 
+# The scan outputs are left out too, since their scan_mode gates hold them constant in the
+# functional mode. Those that the stitch wired straight from a gate get a buffer of their own.
+foreach port [get_ports {scan_out[*]}] {
+    set net [get_nets -of_objects $port]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne "" && ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        insert_buffer -net [get_full_name $net] -buffer_cell $::env(PORT_BUFFER_CELL)
+    }
+}
+
 # The port buffers stay on their ports. Left free, a later repair rebuilt the logic behind
 # mem2_ready and wired the port straight to a gate (top route 4). The clock ports are left out,
 # since the tree builder and the partitions' pins take their nets, and so are the supplies,

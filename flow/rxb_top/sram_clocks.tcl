@@ -101,12 +101,28 @@ proc sram_clocks_attach {} {
                 set best_distance $distance
             }
         }
+        # A tap further than 80 um gets repeaters on the way: on a bare wire the end host's
+        # pair buffers saw 348 ps of slew against the limit of 320 (top route 7).
+        set driver [lindex $best 2]
+        lassign $best tap_x tap_y
+        set repeaters [expr {max(0, int(ceil(double($best_distance) / (80 * [$block getDbUnitsPerMicron]))) - 1)}]
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set repeater [odb::dbInst_create $block $master sram_clock_repeater_${pair}_$index]
+            set fraction [expr {double($index) / ($repeaters + 1)}]
+            $repeater setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+                [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $driver
+            set driver [odb::dbNet_create $block sram_clock_${pair}_$index]
+            $driver setSigType CLOCK
+            [$repeater findITerm Y] connect $driver
+        }
         set buffer [odb::dbInst_create $block $master sram_clock_buffer_$pair]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block sram_clock_$pair]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect [lindex $best 2]
+        [$buffer findITerm A] connect $driver
         [$buffer findITerm Y] connect $net
         foreach entry $entries {
             [[lindex $entry 0] findITerm [lindex $entry 1]] connect $net
