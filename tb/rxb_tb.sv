@@ -685,27 +685,16 @@ module rxb_tb;
   // empty stream. The second must come out within the latency bound while the first waits.
   task automatic beside_held(int half);
     rxb_message watched [PORTS];
-    int count;
     for (int p = 0; p < PORTS; p++)
       watched[p] = null;
-    for (int s = 0; s < STREAMS; s++)
-      ready_mode[s] = s / 2 == half ? 0 : 1;
+    stall_half(half);
 
     // One message of each host reaches the stalled stream's buffer first
     for (int p = 0; p < PORTS; p++)
       if (p % 4 / 2 == half)
         hosts[p].send(hosts[p].make_header(3, 0, hosts[p].address_for(p % 4, 0)));
     cycles(50);
-
-    // A host of the other half fills the buffer and holds the stream
-    for (int s = 0; s < STREAMS; s++) begin
-      int filler;
-      filler = (s + 2) % 4;
-      if (s / 2 == half)
-        for (int i = 0; i < 3; i++)
-          hosts[filler].send(hosts[filler].make_header(3, 0, hosts[filler].address_for(s, 0)));
-    end
-    cycles(50);
+    fill_stalled(half);
 
     // A second message for the stalled stream, then one of class 4 for an empty stream
     for (int p = 0; p < PORTS; p++) begin
@@ -715,6 +704,79 @@ module rxb_tb;
       watched[p] = hosts[p].make_header(4, 0, hosts[p].address_for((p + 2) % 4, 0));
       hosts[p].send(watched[p]);
     end
+    judge_beside(watched);
+  endtask
+
+  // The same case when the host's last grant was of another class. The held message is of
+  // class 1, whose IO_STREAM (host % 4) is the stalled stream, and the watched one of class 3.
+  task automatic beside_held_cross_class(int half);
+    rxb_message watched [PORTS];
+    rxb_message granted [PORTS];
+    int count;
+    for (int p = 0; p < PORTS; p++) begin
+      watched[p] = null;
+      granted[p] = null;
+    end
+    stall_half(half);
+
+    // A class 1 message of each host reaches the stalled stream's buffer first. It is not of
+    // class 3, because a class 3 message waiting there would rightly hold the watched one.
+    for (int p = 0; p < PORTS; p++)
+      if (p % 4 / 2 == half)
+        hosts[p].send(hosts[p].make_header(1, 0, '0));
+    cycles(50);
+    fill_stalled(half);
+
+    // Last grant of class 4, to an empty stream
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 / 2 != half)
+        continue;
+      granted[p] = hosts[p].make_header(4, 0, hosts[p].address_for((p + 2) % 4, 0));
+      hosts[p].send(granted[p]);
+    end
+    count = 0;
+    for (int p = 0; p < PORTS; p++)
+      while (granted[p] != null && !granted[p].done && count < 200) begin
+        cycles(1);
+        count++;
+      end
+    for (int p = 0; p < PORTS; p++)
+      if (granted[p] != null && !granted[p].done)
+        fail($sformatf("host %0d: class 4 message for an empty stream not delivered", p));
+    cycles(10);
+
+    // A class 1 message held for the stalled stream, then one of class 3 for an empty stream
+    for (int p = 0; p < PORTS; p++) begin
+      if (p % 4 / 2 != half)
+        continue;
+      hosts[p].send(hosts[p].make_header(1, 0, '0));
+      watched[p] = hosts[p].make_header(3, 0, hosts[p].address_for((p + 2) % 4, 0));
+      hosts[p].send(watched[p]);
+    end
+    judge_beside(watched);
+  endtask
+
+  // Streams of one half stall, the others take every beat
+  function automatic void stall_half(int half);
+    for (int s = 0; s < STREAMS; s++)
+      ready_mode[s] = s / 2 == half ? 0 : 1;
+  endfunction
+
+  // A host of the other half fills the buffer and holds the stream
+  task automatic fill_stalled(int half);
+    for (int s = 0; s < STREAMS; s++) begin
+      int filler;
+      filler = (s + 2) % 4;
+      if (s / 2 == half)
+        for (int i = 0; i < 3; i++)
+          hosts[filler].send(hosts[filler].make_header(3, 0, hosts[filler].address_for(s, 0)));
+    end
+    cycles(50);
+  endtask
+
+  // Latency of each watched message against the bound, then the stalled streams drain
+  task automatic judge_beside(rxb_message watched [PORTS]);
+    int count;
     count = 0;
     for (int p = 0; p < PORTS; p++)
       while (watched[p] != null && !watched[p].started && count < 200) begin
@@ -740,6 +802,15 @@ module rxb_tb;
       cycles(10);
       count += 10;
     end
+  endtask
+
+  task automatic run_latency_cross_class();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    for (int half = 0; half < 2; half++)
+      beside_held_cross_class(half);
+    finish();
   endtask
 
   task automatic run_core_reset();
@@ -1606,6 +1677,7 @@ module rxb_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "latency_cross_class": run_latency_cross_class();
       "l1": run_l1();
       "core_reset": run_core_reset();
       "lane_reset": run_lane_reset();
