@@ -429,12 +429,12 @@ partition's own 210 ps. Left on the tree, the partitions' pins were leaves of
 the register tree at about 480 ps and their flops sat up to 190 ps after the
 top's.
 
-As built (top route 4, slow corner), the top's flops are clocked 459 to 535
-ps after the root pin and the partitions' flops 454 to 562 ps, so the core
-insertion meets its 600 ps and the skew reads 108 ps against 100. The end
-partitions are the latest: their pins lie about 400 um from the root, and no
-trunk buffer near them leads early enough. The fast and typical corners meet
-both limits.
+As built (top route 7, slow corner), the top's flops are clocked 478 to 583
+ps after the root pin and the partitions' flops 462 to 575 ps, so the core
+insertion meets its 600 ps and the skew reads 121 ps against 100. The end
+partitions are the latest, about 90 ps after the centre ones: their pins lie
+about 400 um from the root, and no trunk buffer near them leads early enough.
+The fast corner meets both limits (361 ps, 88 ps).
 
 Test
 ----

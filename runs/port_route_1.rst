@@ -81,3 +81,33 @@ with 250.8 mm of wire and no routing violation. The shift hold misses are
 scan inputs that the repair after the tree left at +15 ps and that global
 route repair and extraction moved. These figures are the project's own
 estimate; the sign-off runs are recorded in ``runs/signoff.csv``.
+
+Routes 7 and 8
+--------------
+
+Route 7 is the partition rebuilt after the RTL's invariant assertions were
+made to wait for their resets (commit 5441720). Synthesis ignores those
+blocks, and its netlist is byte for byte the one of route 6. Sign-off's
+gate-level runs now pass, but its shift-mode hold at the fast corner read
+-0.3 ps from ``scan_in[2]`` to the first flop of a chain, where the routed ECO
+had read +14 ps.
+
+The difference was the ECO's own timing. The layout tool's extraction
+reaches the timer only through a SPEF, and the port budgets count from the
+register of mean clock arrival, which is chosen when the constraints are
+read. The ECO read its constraints before any parasitics, so it measured the
+scan inputs from another register than sign-off does. Route 8 (commit
+ba8d6b9) reads the SPEF into both corners first. Shift hold at the fast
+corner on the route 7 database:
+
+==============================================  ==========  ===============
+Timing                                          Worst end   ``scan_in[2]``
+==============================================  ==========  ===============
+Constraints read before the parasitics (old)    +14.4 ps    +22.1 ps
+Constraints read after them (route 8's ECO)     -4.5 ps     not kept
+Sign-off                                        -0.3 ps     -0.3 ps
+==============================================  ==========  ===============
+
+Route 8's ECO then found shift hold at -29.1 ps before its repair and +12.7 ps
+after it. Route 8 has 32,025 cells at 58.2% utilization and passes every
+sign-off check (``runs/signoff.rst``).

@@ -32,3 +32,9 @@ top_route_2,2026-12-20,rxb_top,GDS,-194.0,not kept,6.5,not kept,0,not kept,not k
 port_route_6,2026-12-20,rxb_port,GDS,36.3,0,11.4,not kept,0,5518,32312 plus 3993 taps and fill,commit a7fb1b4; scan_clk port buffer; shift crossings without hold checks; utilization 58.4% routed (53.8% placed)
 top_route_3,2026-12-20,rxb_top,GDS,-190.7,not kept,5.1,not kept,0,103261 with macros,120879,commit a7fb1b4; utilization 52.4%; outline 890.35 x 224.10 um
 top_route_4,2026-12-20,rxb_top,GDS,-84.6,-2476,0.7,not kept,0,not kept,not kept,commit 11fcb42; partition clock pins on repeater chains; core insertion 562 ps and skew 108 ps at SS
+port_route_7,2026-12-20,rxb_port,GDS,36.9,0,10.9,not kept,0,not kept,not kept,commit 5441720 (RTL assertions wait for reset; netlist unchanged) and 1bbdb47; sign-off 14 checks passed before it was stopped; shift hold -0.3 ps at scan_in[2]
+port_route_8,2026-12-20,rxb_port,GDS,39.0,0,12.0,not kept,0,5460,32025 plus taps and fill,commit ba8d6b9; routed ECO reads its parasitics before the constraints; SIGNOFF PASS (+42.3 ps setup and +12.4 ps hold)
+top_route_5,2026-12-20,rxb_top,GDS,-556.8,-12554,-38.1,not kept,0,not kept,not kept,commit 47d3436; scan_clk chains (shift hold buffers 23920 -> 4370); scan_out bound of 700 ps unmeetable from the west partitions; supplies marked dont_touch
+top_route_6,2026-12-20,rxb_top,global route (stopped),-256.6,-91861,24.1,not kept,not routed,not kept,not kept,commit cf58b21; repair settings of the tool layer; synthesis relaxed the clock (FLOW-042) on the scan_out delay
+top_route_7,2026-12-20,rxb_top,GDS,-161.5,-81939,16.1,not kept,0,104392,130695,commit cbe41db; scan outputs gated by scan_mode; no scan_out delay; 28190 hold buffers (44724 in route 4); final report with the SPEF in both corners
+top_route_8,2026-12-20,rxb_top,GDS,-345.6,-88776,29.6,not kept,0,not kept,not kept,commit 274389f; scan_out port buffers and SRAM clock repeaters (sign-off electrical passes); hold buffers on mem*_ready inputs (sign-off setup -330 ps at SS)

@@ -105,3 +105,53 @@ partitions, whose pins lie about 400 um from the root with no earlier trunk
 buffer near them. The worst setup paths are now a centre partition's queue
 write into its count (``g_host[4].u_port/q_valid``, -82.6 ps) and SRAM read
 addresses (-84.6 ps).
+
+Routes 5 to 7
+-------------
+
+Route 5 (commit 47d3436) hangs the top's ``scan_clk`` pins on repeater chains.
+Until then the port buffer drove the root clock mux and the eight partitions'
+``scan_clk`` pins over about 800 um, the mux took 1.1 ns early and 1.6 ns late,
+and shift-mode hold repair answered the spread with 23,920 buffers. With the
+chains it needed 4,370. The same route kept the port nets from repair, and a
+loop over the ports marked the supplies too, so the buffers added after
+placement were left without supply pins (fixed in commit cbe41db). It also
+met the functional bound of 700 ps on ``scan_out`` for the first time: the west
+partitions' chains end about 850 um from the east-edge pins, missed by 540 ps
+at placement, and the repair then judged the whole clock out of reach.
+
+Route 6 (commit cf58b21) added the tool layer's repair settings and was
+stopped at global route, because its synthesis had seen the same paths and
+relaxed the clock (FLOW-042). Route 7 (commit cbe41db) gates every top-level
+``scan_out`` with ``scan_mode`` at the stitch, so the functional mode has no
+path to them and gives them no delay.
+
+The final report of route 4 had read -84.6 ps. It read the router's own
+extraction into one corner only. With the SPEF read into both corners, the
+same layout reads -364.8 ps, which is what sign-off read; the final stage now
+does this (commit b333e16).
+
+=========================  ==============  ==============
+Slow corner, final report  Route 4         Route 7
+=========================  ==============  ==============
+Setup WNS                  -364.8 ps       -161.5 ps
+Setup TNS                  not kept        -81.9 ns
+Failing endpoints          2,906           2,151
+Hold buffers               44,724          28,190
+Top's own cells            142,706         130,695
+=========================  ==============  ==============
+
+The worst route 7 paths are the crossbar's read data into the stream
+buffers at the north centre (``mem_data``, -161.5 ps, and the entries, -132.9
+ps), the queues' read words from the SRAMs (-126.3 ps) and their read heads
+(-108.4 ps). The SRAM read addresses, worst in route 4, are at -78.7 ps.
+
+Route 8 (commit 274389f) mends the two electrical misses of route 7: a port
+buffer behind each scan output's gate, and repeaters every 80 um between a
+far tap and an SRAM pair buffer. Sign-off's electrical check passes on it
+(``signoff run --only electrical,slack``). Its setup, though, reads -330.4 ps
+at the slow corner and -92.8 ps at the typical one, on the memory side's
+ready inputs: hold repair strung up to twelve buffers on each of them
+(``mem2_ready`` to ``g_stream[2].u_stream.count[2]``). Why hold repair found
+those inputs short in route 8 and not in route 7 is not yet known, so the
+figures on record stay those of route 7.
