@@ -5,6 +5,126 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Partition, route 8 (layout of commit ba8d6b9)
+---------------------------------------------
+
+``signoff run -j 4 --record -D build=build/r7 signoff/rxb_port.toml``, started
+at commit 1b29705, 47 minutes::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  crossings    9 of 9 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  power        11 of 11 items passed
+    PASS  bench        24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       34 of 34 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          31 of 31 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: ... setup_slack_ns=0.042275 hold_slack_ns=0.012362 power_mw=22.495 ...
+    SIGNOFF PASS rxb_port: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+The testbench was being extended while this run read it, so its function
+checks were run again on commit db669a9 (``--only bench,coverage,gatesim,mutants``),
+and all four pass. The DRC deck ran on 36 of the die's 100 windows, as the
+command draws them, and 23,957 markers in 13 rules that stock blocks break
+too were not judged.
+
+An earlier run on route 7 (the same RTL, the routed ECO before it read its
+parasitics first) passed the 14 checks that had reported when it was stopped,
+and missed shift hold at the fast corner by 0.3 ps from ``scan_in[2]``
+(``runs/port_route_1.rst``).
+
+Top, route 7 (layout of commit cbe41db)
+---------------------------------------
+
+``signoff run -j 6 --record -D build=build/r7 signoff/rxb_top.toml``, started at
+commit fb13d31 with the partition of route 8. It was stopped after 2 hours
+with 114 of its 414 DRC windows done, since at about 6.5 minutes a window the
+deck alone would have taken about 7 more hours on six cores (the command
+checks a fifth of the die's 10 um windows). The checks that had reported::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    OPEN  size         1 of 2 items passed
+          fail cells: 52185 cells (at most 51000), buffers and ties aside; 34000 planned
+    PASS  structure    6 of 6 items passed
+    PASS  bench        80 of 80 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        67 of 67 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst sram_clock_buffer_7_1/A 0.3482 ns (at most 0.32)
+          fail port_buffers: 32 ports meet logic with no buffer or pad between: scan_out[0], ...
+    OPEN  slack        38 of 39 items passed
+          fail setup/func/SS: -0.14335 ns (at least 0), g_host[5].u_queue.read_valid$_DFF_P_/QN
+          to g_stream[3].u_stream.mem_data[103]$_DFF_P_/D; 1900 of 29685 endpoints miss, by 68.68 ns in all
+    PASS  corners      11 of 11 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.0217 % (at most 2.5), 21.2 mV at hold262488 (419.715, 133.11)
+          fail drop/VSS: 3.9601 % (at most 2.5), 27.7 mV at sram_clock_buffer_3_1 (419.58, 132.84)
+
+DRC, mutants, routing, clocks, constrained, exceptions, sdc and levels had
+not reported. The run read the testbench while it was being extended, so
+the function checks were run again on commit db669a9, and the checks that had
+not reported, DRC aside, in a run of their own on the same layout:
+
+``signoff run -j 4 --only bench,coverage,gatesim,mutants -D build=build/r7``,
+26 minutes::
+
+    PASS  bench        80 of 80 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  mutants      2 of 3 items passed
+          fail pending/*: nothing fails under the pending row rxb_top:mutants: remove the row
+          note: all: 86.7% by the design's own bench alone
+          note: control: 100.0% by the design's own bench alone
+
+The row is removed: 26 of 30 mutants are caught, and the four survivors (a
+power-only clock-gate enable, an offer mask that only moves a grant by a
+cycle, a lane reset synchronizer that releases one lane edge early, and the
+L1 busy flag) show at no port in any run (testbench README, Not covered).
+
+``signoff run -j 6 --only routing,clocks,constrained,exceptions,sdc,levels,goals -D build=build/r7``::
+
+    PASS  routing      5 of 5 items passed
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+This run was stopped after 1 hour 45 minutes, when the session's time ran
+out, with the timing audits of both modes at the slow corner still running.
+Clocks, constrained, exceptions, sdc, levels and goals therefore have no
+verdict on top route 7. The early run of CI passes constrained, exceptions
+and sdc on the top's globally placed layout with these constraints.
+
+The top's DRC has no verdict on record. Compared with top route 4, setup at
+the slow corner went from -346 ps to -143 ps, static drop from 11.2% to 3.0%
+on VDD, and the gate-level runs and crossings now pass.
+
 Partition, route 6 (commit a7fb1b4)
 -----------------------------------
 
