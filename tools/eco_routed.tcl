@@ -32,8 +32,16 @@ puts "eco before, $::env(ECO_SDC):"
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on extracted wires, route the changes and extract again; bad rounds are undone
-repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) \
+# Repair on extracted wires, route the changes and extract again; bad rounds are undone.
+# ECO_ARGS and ECO_OPT_CONFIG come from tools.mk for each level; the partition takes neither.
+if {[info exists ::env(ECO_OPT_CONFIG)] && $::env(ECO_OPT_CONFIG) ne ""} {
+    set_opt_config {*}$::env(ECO_OPT_CONFIG)
+}
+set eco_args {}
+if {[info exists ::env(ECO_ARGS)]} {
+    set eco_args $::env(ECO_ARGS)
+}
+repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$eco_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 eco_parasitics

@@ -57,6 +57,16 @@ endef
 # Repair settings of the layout tool, sourced by the top's stages (empty: the tool's defaults)
 PNR_REPAIR_SETTINGS ?= tools/repair_settings.tcl
 
+# The top's routed ECO
+# Hold repair pads only the ends that miss its margin. Padding the ends that met hold took 3,213
+# buffers in the functional mode and 7,907 in shift, up to twelve behind a ready input (top
+# route 8). The settings stored in the database close only the ends within reach, and there
+# they left alone a path that the ECO's own slew repair had just made 130 ps later (-123 to
+# -252 ps, from top route 8's routed database), so the ECO takes on the worst ends again and
+# keeps a round for any gain.
+TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains
+TOP_ECO_OPT_CONFIG ?= -close_reachable 0
+
 # Layout: the stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
