@@ -140,9 +140,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detai
 # Timing ECO on the routed top, functional mode then shift
 TOP_ECO = SLOW_LIBERTY='$(TOP_LIBS)' FAST_LIBERTY='$(TOP_LIBS_FAST)' SET_RC_TCL=$(TOP_FLOW)/setRC.tcl \
 	PLATFORM_DIR=$(TOP_PLATFORM_DIR) RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules \
-	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5
+	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
+	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)'
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb tools/eco_routed.tcl
+$(TOP_BUILD)/eco.sha256: FORCE
+	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_OPT_CONFIG))
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256
 	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_2_route.odb OUTPUT=$(TOP_BUILD)/5_3_eco_func.odb ECO_SDC=$(TOP_SDC) \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_func.log tools/eco_routed.tcl > /dev/null
 	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_func.odb OUTPUT=$@ ECO_SDC=constraints/$(TOP)_shift.sdc \
