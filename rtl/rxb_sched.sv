@@ -141,7 +141,10 @@ module rxb_sched (
       end
     end
 
-    assign stream_idle[s] = !busy || beats != 2'd3;
+    // A stream with no free output entry is not about to be free either. The queues then
+    // offer heads for other streams first, so a head held for a stalled stream does not
+    // keep a head of another class from an idle stream.
+    assign stream_idle[s] = (!busy || beats != 2'd3) && space[s];
 
     // Waits of the new message
     logic [1:0]      pick_wait_valid;
