@@ -225,6 +225,19 @@ refilling descriptors of classes that hold none, so that every class keeps a
 visible candidate. A header refilled that way is read twice, which costs
 nothing because the port would otherwise be idle.
 
+A host offers the scheduler one class head a cycle. The queue goes round the
+classes from the one after the class granted last, and it prefers a head that
+waits for no unread message on another stream and whose stream is about to be
+free. A stream is about to be free when it has a free output entry and holds
+no message with three beats still to read. A head held for a stalled stream,
+whose output buffer is full, therefore does not stand in front of a head of
+another class for an idle stream. For example, when a class 1 message waits
+for a stalled ``IO_STREAM`` and a class 3 message arrives for an empty stream,
+the class 3 head is offered at once, whichever class was granted last. A
+parked header is the exception. It is offered alone until its grant, so a
+message of another class that arrives behind it waits for the parked header's
+stream to move.
+
 Ordering
 ~~~~~~~~
 
