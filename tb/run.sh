@@ -29,11 +29,11 @@ runs=(
   "+test=credits +seed=12"
   "+test=deskew +seed=13"
   "+test=vendor +seed=14"
+  "+test=latency_cross_class +seed=15"
 )
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
-  "+test=latency_cross_class +seed=15"
 )
 
 if [ $# -gt 0 ]; then
