@@ -30,6 +30,7 @@ runs=(
   "+test=deskew +seed=13"
   "+test=vendor +seed=14"
   "+test=latency_cross_class +seed=15"
+  "+test=class_turns +seed=16"
 )
 
 # Listed misses, which fail on the current design and run only when named

@@ -236,6 +236,18 @@ module rxb_tb;
   realtime latency_worst = 0.0;
   bit measure_latency = 0;
 
+  // Class turns, judged on first beats. A queue goes round from the class after its last grant,
+  // so of two classes waiting for one free stream neither is granted twice in a row. One more
+  // grant is allowed for a parked header, which is offered alone and leaves the round where it was.
+  localparam int TURN_BOUND = 2;
+  bit watch_turns = 0;
+  int turn_pair [PORTS][2];
+  int turn_class [PORTS];
+  int turn_streak [PORTS];
+  int turn_longest [PORTS];
+  int turn_judged [PORTS];
+  longint turn_beats [STREAMS];
+
   function automatic void check_link();
     for (int p = 0; p < PORTS; p++) begin
       if ($isunknown({link_ack[p], link_retry[p], link_credit[p], link_error[p]}))
@@ -323,6 +335,8 @@ module rxb_tb;
         message = board.match_first(int'(stream_host[s]), int'(stream_class[s]), s, stream_data[s]);
       open_unknown[s] = message == null;
       open_message[s] = message;
+      if (message != null && watch_turns)
+        check_turn(message, s);
       if (message != null) begin
         board.check_posted(message, s);
         message.started = 1;
@@ -347,6 +361,7 @@ module rxb_tb;
       if (!taken[s])
         continue;
       beats++;
+      turn_beats[s]++;
       valid_since[s] = -1.0;
       message = open_message[s];
       if (message == null) begin
@@ -380,6 +395,39 @@ module rxb_tb;
       hold_data[s] = stream_data[s];
       hold_side[s] = {stream_first[s], stream_last[s], stream_host[s], stream_class[s]};
     end
+  endfunction
+
+  // The pair of a host shares one stream, which keeps order, so its first beats show the
+  // order of its grants. Up to four beats sit in the output buffer and three more in the read of
+  // one message, so the first seven beats after the release may have been granted before it.
+  function automatic void check_turn(rxb_message message, int stream);
+    int host;
+    int other;
+    bit waiting;
+    host = message.host;
+    if (message.class_id != turn_pair[host][0] && message.class_id != turn_pair[host][1])
+      return;
+    if (turn_beats[stream] < 7) begin
+      turn_class[host] = -1;
+      return;
+    end
+    other = message.class_id == turn_pair[host][0] ? turn_pair[host][1] : turn_pair[host][0];
+    waiting = 0;
+    foreach (board.expected[host*CLASSES + other].items[i])
+      if (!board.expected[host*CLASSES + other].items[i].started)
+        waiting = 1;
+    if (waiting && turn_class[host] >= 0)
+      turn_judged[host]++;
+    if (message.class_id == turn_class[host] && waiting)
+      turn_streak[host]++;
+    else
+      turn_streak[host] = 1;
+    turn_class[host] = message.class_id;
+    if (turn_streak[host] > turn_longest[host])
+      turn_longest[host] = turn_streak[host];
+    if (turn_streak[host] == TURN_BOUND + 1)
+      fail($sformatf("host %0d: class %0d granted %0d times in a row on stream %0d while class %0d waited at the head",
+                     host, message.class_id, turn_streak[host], stream, other));
   endfunction
 
   always @(posedge core_clk) begin
@@ -810,6 +858,70 @@ module rxb_tb;
     settle_config();
     for (int half = 0; half < 2; half++)
       beside_held_cross_class(half);
+    finish();
+  endtask
+
+  // Every host queues two classes for one stream behind stalled streams, then all streams
+  // take every beat. Hosts 0 to 3 use classes 1 and 2 on their IO_STREAM (host % 4), and
+  // hosts 4 to 7 classes 3 and 4 on a range of the same stream, so two hosts share each stream
+  // and a host is not granted in every cycle. With one stream and no posted write, no head
+  // waits for another message.
+  task automatic run_class_turns();
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      turn_pair[h] = h < 4 ? '{1, 2} : '{3, 4};
+      turn_longest[h] = 0;
+      turn_judged[h] = 0;
+    end
+    settle_config();
+
+    for (int round = 0; round < 4; round++) begin
+      int count;
+
+      // Backlog within the class limits, so every message commits before the release
+      ready_all(0, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 16; i++) begin
+          int class_id;
+          int length;
+          class_id = turn_pair[p][(i + round + p) % 2];
+          length = round == 3 ? 0 : random.range(0, class_id == 1 ? 1 : 2);
+          hosts[p].send(hosts[p].make_header(class_id, length,
+                                             class_id >= 3 ? hosts[p].address_for(p % 4, 0) : '0));
+        end
+      end
+      count = 0;
+      for (int p = 0; p < PORTS; p++)
+        while (!hosts[p].idle() && count < 600) begin
+          cycles(1);
+          count++;
+        end
+      if (count >= 600)
+        fail("class_turns: backlog not acknowledged");
+      cycles(30);
+
+      for (int p = 0; p < PORTS; p++)
+        turn_class[p] = -1;
+      for (int s = 0; s < STREAMS; s++)
+        turn_beats[s] = 0;
+      watch_turns = 1;
+      ready_all(1, 100);
+      count = 0;
+      while (board.outstanding_all() > 0 && count < 1000) begin
+        cycles(10);
+        count += 10;
+      end
+      watch_turns = 0;
+      if (count >= 1000)
+        fail("class_turns: backlog did not drain");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("host %0d: %0d grants judged, longest run of class %0d or %0d with the other waiting %0d", p,
+               turn_judged[p], turn_pair[p][0], turn_pair[p][1], turn_longest[p]);
+      if (turn_judged[p] < 20)
+        fail($sformatf("host %0d: only %0d grants with classes %0d and %0d both waiting", p, turn_judged[p],
+                       turn_pair[p][0], turn_pair[p][1]));
+    end
     finish();
   endtask
 
@@ -1678,6 +1790,7 @@ module rxb_tb;
       "workload": run_workload();
       "latency": run_latency();
       "latency_cross_class": run_latency_cross_class();
+      "class_turns": run_class_turns();
       "l1": run_l1();
       "core_reset": run_core_reset();
       "lane_reset": run_lane_reset();
