@@ -236,7 +236,8 @@ for a stalled ``IO_STREAM`` and a class 3 message arrives for an empty stream,
 the class 3 head is offered at once, whichever class was granted last. A
 parked header is the exception. It is offered alone until its grant, so a
 message of another class that arrives behind it waits for the parked header's
-stream to move.
+stream to move. The grant of a parked header does not move the round, so the
+class after it is still the one after the class granted last before it.
 
 Ordering
 ~~~~~~~~
