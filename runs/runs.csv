@@ -38,3 +38,6 @@ top_route_5,2026-12-20,rxb_top,GDS,-556.8,-12554,-38.1,not kept,0,not kept,not k
 top_route_6,2026-12-20,rxb_top,global route (stopped),-256.6,-91861,24.1,not kept,not routed,not kept,not kept,commit cf58b21; repair settings of the tool layer; synthesis relaxed the clock (FLOW-042) on the scan_out delay
 top_route_7,2026-12-20,rxb_top,GDS,-161.5,-81939,16.1,not kept,0,104392,130695,commit cbe41db; scan outputs gated by scan_mode; no scan_out delay; 28190 hold buffers (44724 in route 4); final report with the SPEF in both corners
 top_route_8,2026-12-20,rxb_top,GDS,-345.6,-88776,29.6,not kept,0,not kept,not kept,commit 274389f; scan_out port buffers and SRAM clock repeaters (sign-off electrical passes); hold buffers on mem*_ready inputs (sign-off setup -330 ps at SS)
+top_route_8_eco_a,2026-12-21,rxb_top,routed ECO only (trial),-251.6,not kept,15.8,not kept,not routed to GDS,not kept,not kept,uncommitted trial on route 8's routed database: hold repair of missed ends only (0 functional and 37 shift hold buffers); a slew repair left a path 130 ps later
+top_route_8_eco_b,2026-12-21,rxb_top,routed ECO only (trial),-126.6,not kept,15.8,not kept,not routed to GDS,not kept,not kept,as trial A with the worst ends repaired again and rounds kept for any gain; these settings are commit 847204c
+top_route_9,2026-12-21,rxb_top,GDS,-123.7,-50584,18.4,1581 gcell edges at global route,0,not kept,128440,commit 6f0a7de; M5 straps every 2.7 um; scheduler change of commit 3a2ed99; top ECO settings of commit 847204c; sign-off setup -118.1 ps on 1352 endpoints; electrical passes; VSS drop 2.87%; insertion 625.1 ps at SS
