@@ -52,6 +52,106 @@ parasitics first) passed the 14 checks that had reported when it was stopped,
 and missed shift hold at the fast corner by 0.3 ps from ``scan_in[2]``
 (``runs/port_route_1.rst``).
 
+Top, route 9 (layout of commit 6f0a7de)
+---------------------------------------
+
+Route 9 has no whole run. It was checked in two runs of its own, on partition
+route 8, after the second whole run of route 7 below had taken most of the
+cores.
+
+``signoff run -j 4 --only electrical,slack,ir -D build=build/r9``, 53 minutes::
+
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row rxb_top:electrical: remove the row
+    OPEN  slack        38 of 39 items passed
+          fail setup/func/SS: -0.11806 ns (at least 0), g_host[7].u_queue.g_ram[1].u_ram.u_macro/rdata_out[24]
+          to g_host[7].u_queue.read_word[88]$_DFF_P_/D; 1352 of 29685 endpoints miss, by 43.18 ns in all
+    OPEN  ir           1 of 2 items passed
+          fail drop/VSS: 2.8683 % (at most 2.5), 20.1 mV at hold226597 (414.855, 132.84)
+    figures: period_ns=0.8888 setup_slack_ns=-0.11806 hold_slack_ns=0.009719
+
+The electrical row was removed, since route 9 meets every slew, load and port
+buffer rule. VDD now passes its drop limit.
+
+``signoff run -j 8 --only size,structure,placement,equiv,rtl,crossings,gatesim,grid,parasitics,corners,lvs,macros,routing -D build=build/r9``,
+62 minutes::
+
+    OPEN  size         1 of 2 items passed
+          fail cells: 52351 cells (at most 51000), buffers and ties aside; 34000 planned
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+
+The function checks (lock, design, bench with the sixteen runs, mutants) and
+coverage pass on the RTL of route 9 in CI's form, at commit 7d68818: the
+mutant check catches the whole control set, one of them only by the
+``class_turns`` run (95% by the design's own bench alone, which is what binds
+at a release), and 26 of 30 in its whole set, with the four survivors of
+route 7's run. DRC, power and the timing audits
+(clocks, constrained, exceptions, sdc, levels, goals) have not been run on
+route 9.
+
+Top, route 7, second whole run
+------------------------------
+
+``signoff run -j 13 --record -D build=build/r7 --out build/so_r7_whole
+signoff/rxb_top.toml``, started at commit 76fa66e on the same layout as the
+first run below::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    OPEN  size         1 of 2 items passed
+          fail cells: 52185 cells (at most 51000), buffers and ties aside; 34000 planned
+    PASS  structure    6 of 6 items passed
+    PASS  bench        80 of 80 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+          fail slew/func/SS: 3 pins over; worst sram_clock_buffer_7_1/A 0.3482 ns (at most 0.32)
+          fail port_buffers: 32 ports meet logic with no buffer or pad between: scan_out[0], ...
+    OPEN  slack        38 of 39 items passed
+          fail setup/func/SS: -0.14335 ns (at least 0); 1900 of 29685 endpoints miss, by 68.68 ns in all
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        67 of 67 items passed
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 3.0217 % (at most 2.5), 21.2 mV at hold262488 (419.715, 133.11)
+          fail drop/VSS: 3.9601 % (at most 2.5), 27.7 mV at sram_clock_buffer_3_1 (419.58, 132.84)
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 414 of the die's 2070 windows; --seed draws others
+          note: 355821 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  routing      5 of 5 items passed
+
+The top's DRC passes for the first time. It reported 1 hour 52 minutes into
+the run, which had up to 13 cores. The mutant check catches 26 of 30 in its whole set, with the four
+survivors of the earlier run, and the whole control set.
+
+The timing audits of the slow corner had not ended when the session landed,
+after 4 hours 50 minutes: the functional mode's was in its second pass over the clock
+pairs, with the 3,653 ports still to come, and the shift mode's near the end
+of its second pass over the ports. They run on one core each. Clocks,
+constrained, exceptions, sdc, levels and goals therefore still have no verdict
+on the top, and the run wrote no figures to ``runs/signoff.csv``. Its first
+pass over the ports alone took about 2 hours 45 minutes in the functional
+mode, so a whole run of the top needs about six hours.
+
 Top, route 7 (layout of commit cbe41db)
 ---------------------------------------
 
@@ -121,7 +221,8 @@ Clocks, constrained, exceptions, sdc, levels and goals therefore have no
 verdict on top route 7. The early run of CI passes constrained, exceptions
 and sdc on the top's globally placed layout with these constraints.
 
-The top's DRC has no verdict on record. Compared with top route 4, setup at
+This first run left the top's DRC without a verdict; the second run above
+passes it. Compared with top route 4, setup at
 the slow corner went from -346 ps to -143 ps, static drop from 11.2% to 3.0%
 on VDD, and the gate-level runs and crossings now pass.
 
