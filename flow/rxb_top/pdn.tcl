@@ -16,10 +16,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
 # The M8 and M9 mesh carries the bumps' current sideways. At a pitch of 25.2 um the drop in
-# the mesh alone was about 30 mV next to the bumps (top route 4), so each rail has a strap every
-# 10.8 um on both layers, 1.6 um wide (the deck's widest M8 and M9 wire is 2 um).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
+# the mesh alone was about 30 mV next to the bumps (top route 4), and at 10.8 um the mesh still
+# set the worst drop: the 32 SRAMs draw over half of the top's power in the band between y = 104
+# and 150 um, and a 16 um bump covered one strap of its rail or two. Each rail now has a 1.6 um
+# strap every 5.4 um on both layers (the deck's widest M8 and M9 wire is 2 um), so that every
+# bump lands on two or three. Neither layer carries signals.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
