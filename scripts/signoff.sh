@@ -41,6 +41,7 @@ grep -h '^SIGNOFF' "$out/signoff-port.log" "$out/signoff-top.log"
 # The project's own checks
 step flat-timing make flat-timing
 step clock-report make clock-report
+step constraints-check make constraints-check
 step gray-report make gray-report
 step idle-power make idle-power
 step slvt-share make slvt-share

@@ -130,3 +130,19 @@ timing-placed-inputs: $(PORT_LIBS_slow)
 
 # Bad inputs that each report must fail on
 -include tests/cases/timing_cases.mk
+
+# Constraints of the top in both modes, on its routed netlist with the partition's and the SRAM's
+# views. It stands in for the sign-off command's timing audits of the top, which take longer than
+# a session (signoff/pending, top_timing_audits).
+.PHONY: constraints-check
+constraints-check: $(TIMING_LIBS)
+	@mkdir -p $(TIMING_OUT)
+	@status=0; \
+	for mode in func shift; do \
+	  log=$(TIMING_OUT)/constraints_$$mode.log; rm -f $(TIMING_OUT)/constraints_$$mode.rpt; \
+	  LIBERTY='$(PORT_LIBS_slow) $(TOP_PORT_LIB) $(TIMING_SRAM_LIB)' NETLISTS=$(TOP_RUN)/layout/final.v \
+	    TOP=$(TOP) SDC=constraints/$(TOP)_$$mode.sdc MODE=$$mode REPORT=$(TIMING_OUT)/constraints_$$mode.rpt \
+	    $(TIMER) scripts/constraints_check.tcl > $$log 2>&1 || status=1; \
+	  $(call timing_summary,$$log,constraints_check); \
+	done; \
+	exit $$status

@@ -8,8 +8,8 @@ timing_case_verdict = status=$$?; grep -E '^(FAIL|[a-z_]+: )' $(1); \
 	if [ $$status -eq 1 ] && grep -qF '$(2)' $(1); then echo "case failed as expected: $(2)"; \
 	else echo "case did not fail as expected (exit $$status)"; exit 1; fi
 
-.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case
-timing-cases: flat-timing-case clock-report-case gray-report-case
+.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case constraints-check-case
+timing-cases: flat-timing-case clock-report-case gray-report-case constraints-check-case
 
 # A register reaches a partition through 40 buffers, about 400 ps over the period
 flat-timing-case: $(PORT_LIBS_slow)
@@ -38,3 +38,11 @@ gray-report-case: $(PORT_LIBS_slow)
 	  REPORT=$(TIMING_CASE_OUT)/gray_bus.rpt \
 	  $(TIMER) scripts/gray_bus_report.tcl > $(TIMING_CASE_OUT)/gray_bus.log 2>&1; \
 	$(call timing_case_verdict,$(TIMING_CASE_OUT)/gray_bus.log,FAIL g_lane[0] write pointer)
+
+# A register on a clock input that the constraints never define, and an output without a delay
+constraints-check-case: $(PORT_LIBS_slow)
+	@mkdir -p $(TIMING_CASE_OUT)
+	@LIBERTY='$(PORT_LIBS_slow)' NETLISTS=$(TIMING_CASES)/constraints_unclocked.v TOP=constraints_unclocked \
+	  SDC=$(TIMING_CASES)/constraints_unclocked.sdc MODE=func REPORT=$(TIMING_CASE_OUT)/constraints.rpt \
+	  $(TIMER) scripts/constraints_check.tcl > $(TIMING_CASE_OUT)/constraints.log 2>&1; \
+	$(call timing_case_verdict,$(TIMING_CASE_OUT)/constraints.log,constraints_check: FAIL mode func)
