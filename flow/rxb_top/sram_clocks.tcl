@@ -165,9 +165,8 @@ proc partition_clocks_attach {insertion} {
     set mean [clock_root_mean]
     set target [expr {$mean - $insertion}]
 
-    # The chains' wires are twice as wide and twice as far apart as the layers' own, which halves
-    # their resistance once routed; the 35 ps a repeater of the estimate is for plain wires.
-    create_ndr -name partition_clock_wide -width *2 -spacing *2
+    # The chains' wires are plain. With a rule of twice the width and spacing (top route 10's
+    # first attempt), detailed routing stalled at about 630 violations, most of them M6 shorts.
     set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
     lassign [$::clock_root_mux getLocation] root_x root_y
@@ -178,7 +177,6 @@ proc partition_clocks_attach {insertion} {
     set source [odb::dbNet_create $block partition_clock_root]
     $source setSigType CLOCK
     [$buffer findITerm Y] connect $source
-    assign_ndr -ndr partition_clock_wide -net partition_clock_root
     set source_arrival [get_property [get_pins partition_clock_root/Y] arrival_max_rise]
 
     set port 0
@@ -202,7 +200,6 @@ proc partition_clocks_attach {insertion} {
             set net [odb::dbNet_create $block partition_clock_${port}_$index]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
-            assign_ndr -ndr partition_clock_wide -net [$net getName]
         }
         [$inst findITerm core_clk] connect $net
         # Delay buffers by estimate, rounded down: the measured pass below adds what is missing
