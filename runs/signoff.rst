@@ -55,7 +55,7 @@ and missed shift hold at the fast corner by 0.3 ps from ``scan_in[2]``
 Top, route 9 (layout of commit 6f0a7de)
 ---------------------------------------
 
-Route 9 has no whole run. It was checked in two runs of its own, on partition
+Before its whole run (below), route 9 was checked in two runs of its own, on partition
 route 8, after the second whole run of route 7 below had taken most of the
 cores.
 
@@ -99,6 +99,46 @@ at a release), and 26 of 30 in its whole set, with the four survivors of
 route 7's run. DRC, power and the timing audits
 (clocks, constrained, exceptions, sdc, levels, goals) have not been run on
 route 9.
+
+Top, route 9, whole run (stopped)
+--------------------------------
+
+``signoff run -j 12 --record -D build=build/r9 --out build/so_r9_whole
+signoff/rxb_top.toml``, started at commit ed5b994 on route 9's layout. The
+checks that had reported when it was stopped, 1 hour 45 minutes in::
+
+    PASS  lock         2 of 2 items passed
+    OPEN  size         1 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  bench        80 of 80 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        38 of 39 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  power        67 of 67 items passed
+    OPEN  ir           1 of 2 items passed
+          fail drop/VSS: 2.8683 % (at most 2.5), 20.1 mV at hold226597 (414.855, 132.84)
+
+DRC, routing and the timing audits had not reported. The audits' pace decided
+the stop: the functional mode's audit at the slow corner began its first pass
+over the clock pairs 45 minutes in and took 3.1 minutes for each launching
+clock (lane_rx1_3 to lane_rx2_3, eight clocks, in 25 minutes), so each of its
+two passes over the 65 clocks takes about 3 hours 20 minutes, and the whole
+run about 7.5 hours. Sessions end at 8 hours and land at 6, so no whole run of
+the top can end in one. The run was stopped to give its cores to top route
+10, and the constraints check of ``make constraints-check`` stands in for the
+audits (``signoff/pending``, ``top_timing_audits``).
 
 Top, route 7, second whole run
 ------------------------------

@@ -89,11 +89,12 @@ proc clock_root_fix {} {
 # mux, so their repeater chains and their own trees put their flops about 110 ps after the top's
 # mean register arrival even on the root's own net. A top tree that runs earlier than that only
 # widens the skew. So once the tree is built, repeaters go in front of its root buffer until the
-# top's mean register arrival stands 60 ps before the end partitions' earliest possible arrival
-# (the root plus 35 ps for the partitions' root buffer, 35 ps a chain repeater at most 80 um apart,
-# and the partitions' own insertion). The top's own registers spread from about 20 ps before
-# their mean to 55 ps after it (top route 9), and the tree's later steps add about 10 ps, so
-# the end partitions then sit near the top's latest registers. The partition chains hang on the root net, ahead of these repeaters.
+# top's mean register arrival stands 60 ps before the end partitions' earliest possible arrival:
+# the root, 35 ps for the partitions' root buffer, 40 ps for each chain repeater at most 80 um
+# apart (as measured on the chains of top route 10), and the partitions' own insertion. The top's
+# own registers spread from about 20 ps before their mean to 55 ps after it (top route 9), and
+# the tree's later steps add about 10 ps, so the end partitions then sit near the top's latest
+# registers. The partition chains hang on the root net, ahead of these repeaters.
 proc clock_root_delay {insertion} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -110,7 +111,7 @@ proc clock_root_delay {insertion} {
         }
         set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
         set repeaters [expr {max(1, int(ceil(double($distance) / (80 * $dbu))))}]
-        set latest [expr {max($latest, $root_arrival + 35 + 35 * $repeaters + $insertion)}]
+        set latest [expr {max($latest, $root_arrival + 35 + 40 * $repeaters + $insertion)}]
     }
     set goal [expr {$latest - 60}]
 
