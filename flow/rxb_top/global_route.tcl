@@ -13,18 +13,14 @@ file mkdir $reports
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair on global-route parasitics, then route the whole design again. Routing only the moved
-# cells' nets gave up on top route 10: 430 nets left an overflow of 66,464, and its fallback,
-# which routes every net anew, ended at 20,082 and stopped the step, where the stage's first
-# route had ended at 1,232. A whole new route still ends with some overflow above partition 5,
-# as the incremental routes of routes 7 to 9 did without saying so, and detailed routing
-# judges it.
+# Repair on global-route parasitics, then route the moved cells again
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 15
+global_route -start_incremental
 detailed_placement
-global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_post_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_post_repair.rpt
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
