@@ -165,8 +165,11 @@ proc partition_clocks_attach {insertion} {
     set mean [clock_root_mean]
     set target [expr {$mean - $insertion}]
 
-    # The chains' wires are plain. With a rule of twice the width and spacing (top route 10's
-    # first attempt), detailed routing stalled at about 630 violations, most of them M6 shorts.
+    # The chains' wires keep twice the spacing of the layers' own, as the tree's root nets do.
+    # With twice the width as well (top route 10's first attempt), detailed routing stalled at
+    # about 630 violations, most of them M6 shorts; with plain wires (its third), the global
+    # route after repair gave up.
+    create_ndr -name partition_clock_spaced -spacing *2
     set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
     lassign [$::clock_root_mux getLocation] root_x root_y
@@ -177,6 +180,7 @@ proc partition_clocks_attach {insertion} {
     set source [odb::dbNet_create $block partition_clock_root]
     $source setSigType CLOCK
     [$buffer findITerm Y] connect $source
+    assign_ndr -ndr partition_clock_spaced -net partition_clock_root
     set source_arrival [get_property [get_pins partition_clock_root/Y] arrival_max_rise]
 
     set port 0
@@ -200,6 +204,7 @@ proc partition_clocks_attach {insertion} {
             set net [odb::dbNet_create $block partition_clock_${port}_$index]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
+            assign_ndr -ndr partition_clock_spaced -net [$net getName]
         }
         [$inst findITerm core_clk] connect $net
         # Delay buffers by estimate, rounded down: the measured pass below adds what is missing
