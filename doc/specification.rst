@@ -438,28 +438,17 @@ at its pins, ahead of that tree, the partition holds its lane input registers
 against data that changes 120 ps before their mean clock arrival, and the hold
 delay is built inside the partition.
 
-At the top, the mux that gives the tree core_clk or scan_clk is an AO22,
-``scan_mode.scan_clk + !scan_mode.core_clk``, at the root pin's x and 12 um
-above the partitions' clock pins. Synthesis gives it as an OA222 in consensus
-form with two core_clk inputs, which the clock tree step rebuilds: beside the
-partitions and with one core_clk input, the pin's net needs a single buffer,
-where the OA222 at the die's centre came 183 ps after the pin behind a tree of
-three levels of its own. From the mux a BUFx24 root and BUFx12f, BUFx8 and
-BUFx4 trunk buffers up to 100 um apart carry the clock to the clock gates and
-flops of the top's own logic. The SRAMs' and the partitions' clock pins are
-taken off before the tree is built, so that the builder balances the top's
-registers alone. Afterwards each face-to-face pair of SRAMs hangs on a BUFx12f
-fed from the nearest ungated trunk buffer that leads the mean register arrival
-by 120 to 200 ps. Each partition pin hangs on a chain of BUFx12f repeaters, at
-most 80 um apart, from a BUFx24 of the partitions' own on the mux's output,
-with delay buffers in front of the pin that bring it to the mean register
-arrival less the partition's own 210 ps. The end partitions' pins lie about
-400 um from the mux and need five repeaters, about 200 ps, so repeaters in
-front of the tree's root buffer hold the top's registers back until their
-mean arrival stands 60 ps before the end partitions' earliest. Left on the
-tree, the partitions' pins were leaves of the register tree at about 480 ps
-and their flops sat up to 190 ps after the top's; hung on trunk buffers, the
-end partitions' flops sat 100 ps after the centre ones (top route 9).
+At the top a BUFx24 root and BUFx12f, BUFx8 and BUFx4 trunk buffers up to
+100 um apart carry the clock to the clock gates and flops of the top's own
+logic. The SRAMs' and the partitions' clock pins are taken off before the tree
+is built, so that the builder balances the top's registers alone. Afterwards
+each face-to-face pair of SRAMs hangs on a BUFx12f fed from the nearest ungated
+trunk buffer that leads the mean register arrival by 120 to 200 ps, and each
+partition pin on a chain of BUFx12f repeaters, at most 80 um apart, from the
+ungated trunk buffer that best meets the mean register arrival less the
+partition's own 210 ps. Left on the tree, the partitions' pins were leaves of
+the register tree at about 480 ps and their flops sat up to 190 ps after the
+top's.
 
 As built (top route 7, slow corner), the top's flops are clocked 478 to 583
 ps after the root pin and the partitions' flops 462 to 575 ps, so the core

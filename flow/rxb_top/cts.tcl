@@ -11,11 +11,6 @@ read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb 0
 # take about 210 ps, must be reached within 600 ps of the root. With the builder's own cell
 # choice the tree went 15 levels deep and the partitions' flops sat near 800 ps.
 set_wire_rc -clock -layer M5
-source $::env(FLOW_DIR)/clock_root.tcl
-clock_root_place
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL) -right $::env(CELL_PAD_IN_SITES_DETAIL)
-detailed_placement
-clock_root_fix
 source $::env(FLOW_DIR)/sram_clocks.tcl
 sram_clocks_detach
 partition_clocks_detach
@@ -28,8 +23,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path)
-clock_root_delay 210
 sram_clocks_attach
 # The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path)
 partition_clocks_attach 210

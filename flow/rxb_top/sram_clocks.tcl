@@ -136,13 +136,10 @@ proc sram_clocks_attach {} {
 # Partition clock pins: the same, on repeater chains of their own
 # Left on the tree, the partitions' pins became leaves of the register tree at about 480 ps,
 # and with their own trees of about 210 ps their flops sat 100 to 190 ps after the top's. Each
-# pin now hangs on a chain of BUFx12f repeaters, at most 80 um apart, from a BUFx24 of its own
-# on the root net beside the root clock mux (clock_root.tcl). Chains hung on trunk buffers
-# (top route 9) left the end partitions 100 ps after the centre ones, since no trunk buffer
-# towards them was early enough, and the 35 ps steps of a repeater left the others up to 45 ps
-# off their aim. Delay buffers in front of each pin, about 18 ps each, now trim every chain to
-# the mean register arrival less the partition's own insertion, first by estimate and then by
-# the chain's measured arrival.
+# pin now hangs on a chain of BUFx12f repeaters, at most 80 um apart, from an ungated trunk
+# buffer. The tap is the one whose arrival, plus about 35 ps a repeater, lands nearest the
+# mean register arrival less the partition's own insertion. A single buffer on a far tap left
+# the end partitions' pins at 550 ps behind an unbuffered wire.
 proc partition_clocks_detach {} {
     set block [ord::get_db_block]
     set ::partition_clock_pins {}
@@ -162,104 +159,77 @@ proc partition_clocks_attach {insertion} {
     set dbu [$block getDbUnitsPerMicron]
     set root [lindex [lindex $::partition_clock_pins 0] 1]
     set step [expr {80 * $dbu}]
-    set mean [clock_root_mean]
+
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![string match *icg* [get_full_name $pin]]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
     set target [expr {$mean - $insertion}]
 
-    # The chains' wires keep twice the spacing of the layers' own, as the tree's root nets do.
-    # With twice the width as well (top route 10's first attempt), detailed routing stalled at
-    # about 630 violations, most of them M6 shorts; with plain wires (its third), the global
-    # route after repair gave up.
-    create_ndr -name partition_clock_spaced -spacing *2
-    set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+        if {$arrival eq "" || $arrival > $target - 35} {
+            continue
+        }
+        if {[sram_clocks_ungated [[$inst findITerm A] getNet] $root]} {
+            lassign [$inst getLocation] x y
+            lappend taps [list $x $y [[$inst findITerm Y] getNet] $arrival]
+        }
+    }
+    if {[llength $taps] == 0} {
+        error [format "partition_clocks: no ungated trunk buffer ahead of %.0f ps" $target]
+    }
 
-    lassign [$::clock_root_mux getLocation] root_x root_y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] partition_clock_root]
-    $buffer setLocation $root_x [expr {$root_y - 2 * $dbu}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $root
-    set source [odb::dbNet_create $block partition_clock_root]
-    $source setSigType CLOCK
-    [$buffer findITerm Y] connect $source
-    assign_ndr -ndr partition_clock_spaced -net partition_clock_root
-    set source_arrival [get_property [get_pins partition_clock_root/Y] arrival_max_rise]
-
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
     set port 0
-    set ::partition_clock_delays {}
+    set predicted {}
     foreach entry $::partition_clock_pins {
         set inst [lindex $entry 0]
-        lassign [[$inst findITerm core_clk] getAvgXY] found x y
-        if {!$found} {
-            error "partition_clocks: no location for [$inst getName]/core_clk"
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [$box yMax]
+        set best {}
+        set best_error 1e18
+        foreach tap $taps {
+            set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
+            set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
+            set arrival [expr {[lindex $tap 3] + 35 * $repeaters}]
+            if {abs($arrival - $target) < $best_error} {
+                set best [concat $tap $repeaters]
+                set best_error [expr {abs($arrival - $target)}]
+                set best_arrival $arrival
+            }
         }
-        set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
-        set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
-        set net $source
+        lassign $best tap_x tap_y driver_net tap_arrival repeaters
+        set net $driver_net
         for {set index 1} {$index <= $repeaters} {incr index} {
-            set buffer [odb::dbInst_create $block $repeater partition_clock_buffer_${port}_$index]
+            set buffer [odb::dbInst_create $block $master partition_clock_buffer_${port}_$index]
             set fraction [expr {double($index - 1) / $repeaters}]
-            $buffer setLocation [expr {round($root_x + ($x - $root_x) * $fraction)}] \
-                [expr {round($root_y + ($y - $root_y) * $fraction)}]
+            $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+                [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $net
             set net [odb::dbNet_create $block partition_clock_${port}_$index]
             $net setSigType CLOCK
             [$buffer findITerm Y] connect $net
-            assign_ndr -ndr partition_clock_spaced -net [$net getName]
         }
         [$inst findITerm core_clk] connect $net
-        # Delay buffers by estimate, rounded down: the measured pass below adds what is missing
-        set estimate [expr {$source_arrival + 35 * $repeaters}]
-        set delays [expr {max(0, int(floor(($target - $estimate) / 18.0)))}]
-        for {set index 0} {$index < $delays} {incr index} {
-            partition_clock_delay $inst $port
-        }
+        lappend predicted [format %.0f $best_arrival]
         incr port
     }
     global_connect
-
-    # Measured pass: with the chains' wires estimated, add a delay buffer wherever a pin is more
-    # than 9 ps early, twice over
-    foreach pass {1 2} {
-        estimate_parasitics -placement
-        foreach entry $::partition_clock_pins {
-            set inst [lindex $entry 0]
-            set arrival [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
-            set port [lsearch -exact [lmap e $::partition_clock_pins {lindex $e 0}] $inst]
-            set delays [expr {max(0, int(round(($target - $arrival) / 18.0)))}]
-            for {set index 0} {$index < $delays} {incr index} {
-                partition_clock_delay $inst $port
-            }
-        }
-        global_connect
-    }
-    estimate_parasitics -placement
-    set measured {}
-    foreach entry $::partition_clock_pins {
-        set inst [lindex $entry 0]
-        lappend measured [format %.0f [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]]
-    }
-    puts [format "partition_clocks: 8 pins on repeater chains from %.0f ps, aimed at %.0f ps (mean register arrival %.0f ps), measured %s, delay buffers %s" \
-        $source_arrival $target $mean $measured [lmap e $::partition_clock_pins {llength [lsearch -all -inline $::partition_clock_delays [lindex $e 0]]}]]
-}
-
-# One delay buffer in front of a partition's clock pin, beside the pin
-proc partition_clock_delay {inst port} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    lappend ::partition_clock_delays $inst
-    set count [llength [lsearch -all $::partition_clock_delays $inst]]
-    set iterm [$inst findITerm core_clk]
-    set net [$iterm getNet]
-    set box [$inst getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] partition_clock_delay_${port}_$count]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2 + $count * 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    set new [odb::dbNet_create $block partition_clock_delay_${port}_$count]
-    $new setSigType CLOCK
-    [$buffer findITerm Y] connect $new
-    $iterm connect $new
+    puts [format "partition_clocks: %d pins on repeater chains, aimed at %.0f ps (mean register arrival %.0f ps), predicted %s" \
+        $port $target $mean $predicted]
 }
 
 # scan_clk: the shift clock reaches the root clock mux and the eight partitions' scan_clk pins.
