@@ -41,3 +41,6 @@ top_route_8,2026-12-20,rxb_top,GDS,-345.6,-88776,29.6,not kept,0,not kept,not ke
 top_route_8_eco_a,2026-12-21,rxb_top,routed ECO only (trial),-251.6,not kept,15.8,not kept,not routed to GDS,not kept,not kept,uncommitted trial on route 8's routed database: hold repair of missed ends only (0 functional and 37 shift hold buffers); a slew repair left a path 130 ps later
 top_route_8_eco_b,2026-12-21,rxb_top,routed ECO only (trial),-126.6,not kept,15.8,not kept,not routed to GDS,not kept,not kept,as trial A with the worst ends repaired again and rounds kept for any gain; these settings are commit 847204c
 top_route_9,2026-12-21,rxb_top,GDS,-123.7,-50584,18.4,1581 gcell edges at global route,0,not kept,128440,commit 6f0a7de; M5 straps every 2.7 um; scheduler change of commit 3a2ed99; top ECO settings of commit 847204c; sign-off setup -118.1 ps on 1352 endpoints; electrical passes; VSS drop 2.87%; insertion 625.1 ps at SS
+top_route_10_try1,2026-12-21,rxb_top,detailed route (stopped),-171.0 at global route,-99718 at global route,4.5,177 gcell edges at global route,about 630 after 11 passes,not kept,not kept,commit f6ad434; AO22 root mux near the partitions; partition chains from a root buffer at twice the width and spacing; M8 and M9 every 5.4 um
+top_route_10_try3,2026-12-21,rxb_top,global route (failed),-121.9 at the tree step,-40769 at the tree step,1.0,gave up after repair,not routed,not kept,not kept,commit fd4907f; plain chains; the incremental route after repair gave up (430 nets)
+top_route_10_try6,2026-12-21,rxb_top,global route (stopped),-387.9,-155966,12.7,not kept,not routed,not kept,not kept,commit a85a4d2; chains at twice the spacing; setup after repair 277 ps worse than route 9 (runs/top_route_10.rst)
