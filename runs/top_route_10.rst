@@ -116,11 +116,17 @@ What was learned
 * Hanging every partition chain on one buffer near the centre, with delay
   buffers above the centre partitions' pins, put their repeaters and wires in
   the 12 um channel between the partitions' top edges and the SRAM rows,
-  where the crossbar's wires run. The routes after repair then detoured the
-  configuration and SRAM read paths, and setup after global routing was 60
-  to 280 ps worse than route 9's. Which of the chains, the delay buffers or
-  the moved tree did it was not isolated.
+  where the crossbar's wires run. Try 6's route after repair detoured the
+  configuration and SRAM read paths, and setup after global routing read
+  -387.9 ps. Try 1's -171.0 ps does not single the tree out, though: route 11,
+  with route 9's tree on the same placement and mesh, read -178.3 ps at the
+  same point, where route 9 had read -111.5 ps. The global-route figure
+  moves by 60 ps or more between runs that differ little before it.
 * The tree step's setup figure did not foretell the routed one.
+* Whether the new tree costs setup once routed was therefore not settled: no
+  attempt reached the routed database. A next attempt should keep the chains
+  out of the channel above the partitions (or spread them) and run to the
+  end before it is judged.
 
 The tree step went back to route 9's (commit f697ec6). The M8 and M9 mesh
 stays, and route 11 builds it with route 9's tree.
