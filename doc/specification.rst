@@ -308,8 +308,9 @@ every M9 strap of its net that passes under it. The top's M8 and M9 mesh has
 a 1.6 um strap of each rail every 5.4 um on both layers, so that each bump
 lands on two or three straps of its rail. With a strap every 10.8 um, a bump
 could land on one, and the mesh set the worst drop of top route 9: the sign-off
-power analysis of that run gives each SRAM about 8.2 mW, over half of the
-top's power, all in the band of the SRAM rows. Below the mesh, M5 carries
+power analysis of that run gives each SRAM about 8.2 mW, four times the
+2.0 mW estimated above, and the 32 SRAMs over half of the top's power, all in
+the band of the SRAM rows. Below the mesh, M5 carries
 a pair every 2.7 um in both levels, because the M1 and M2 rails are thin. In
 the top's first layouts the M5 pairs stood 5.4 um apart, and the dense cells
 beside the SRAM pins dropped up to 27.7 mV, 4% of the supply.

@@ -44,3 +44,4 @@ top_route_9,2026-12-21,rxb_top,GDS,-123.7,-50584,18.4,1581 gcell edges at global
 top_route_10_try1,2026-12-21,rxb_top,detailed route (stopped),-171.0 at global route,-99718 at global route,4.5,177 gcell edges at global route,about 630 after 11 passes,not kept,not kept,commit f6ad434; AO22 root mux near the partitions; partition chains from a root buffer at twice the width and spacing; M8 and M9 every 5.4 um
 top_route_10_try3,2026-12-21,rxb_top,global route (failed),-121.9 at the tree step,-40769 at the tree step,1.0,gave up after repair,not routed,not kept,not kept,commit fd4907f; plain chains; the incremental route after repair gave up (430 nets)
 top_route_10_try6,2026-12-21,rxb_top,global route (stopped),-387.9,-155966,12.7,not kept,not routed,not kept,not kept,commit a85a4d2; chains at twice the spacing; setup after repair 277 ps worse than route 9 (runs/top_route_10.rst)
+top_route_11,2026-12-21,rxb_top,GDS,-249.6,-78122,21.3,1391 gcell edges at global route,0,not kept,not kept,commit f697ec6; route 9's tree with M8 and M9 straps every 5.4 um; 48 shift hold buffers on mem*_ready in the routed ECO; sign-off setup -240.1 ps at SS and -37.5 ps at TT; static drop 1.71% VDD and 2.10% VSS (passes)

@@ -14,3 +14,6 @@ rxb_port,setup_slack_ns,0.042275
 rxb_port,synth_cells,26175
 rxb_port,timed_endpoints,31283
 rxb_port,wire_length_um,185731
+rxb_top,hold_slack_ns,0.020845
+rxb_top,period_ns,0.8888
+rxb_top,setup_slack_ns,-0.240107

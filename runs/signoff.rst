@@ -100,6 +100,27 @@ route 7's run. DRC, power and the timing audits
 (clocks, constrained, exceptions, sdc, levels, goals) have not been run on
 route 9.
 
+Top, route 11 (flow of commit f697ec6)
+-------------------------------------
+
+``signoff run -j 12 --record -D build=build/r11 --out build/so_r11 --only
+ir,slack,electrical signoff/rxb_top.toml``, 59 minutes. It wrote the top's
+three figures in ``runs/signoff.csv``::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        37 of 39 items passed
+          fail setup/func/SS: -0.24011 ns (at least 0), mem1_ready to u_sched.space[1]$_DFF_P_/D;
+          1357 of 29685 endpoints miss, by 66.6 ns in all
+          fail setup/func/TT: -0.037478 ns (at least 0), mem1_ready to u_sched.space[1]$_DFF_P_/D;
+          20 of 29685 endpoints miss, by 0.3293 ns in all
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row rxb_top:ir: remove the row
+    figures: period_ns=0.8888 setup_slack_ns=-0.24011 hold_slack_ns=0.020845
+
+Drop: VDD 1.71% (12.0 mV), VSS 2.10% (14.7 mV at ``hold225843``). The
+pending row for the drop was removed. ``runs/top_route_10.rst`` says why the
+setup is worse than route 9's.
+
 Top, route 9, whole run (stopped)
 --------------------------------
 

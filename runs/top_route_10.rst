@@ -130,3 +130,36 @@ What was learned
 
 The tree step went back to route 9's (commit f697ec6). The M8 and M9 mesh
 stays, and route 11 builds it with route 9's tree.
+
+Route 11
+--------
+
+Route 11 (the flow of commit f697ec6, which later commits leave unchanged)
+builds route 9's tree on the same placement with the new mesh. It
+routed clean (no violation left after 30 passes) and went to GDS. Its timing
+is worse than route 9's, for a reason outside the mesh: after the tree step
+(-133.6 ps against -143.7 ps) and global routing (-178.3 ps against
+-111.5 ps), the shift mode's routed ECO met a hold miss of 41.7 ps on the
+``mem*_ready`` inputs, which the shift mode times against ``scan_clk`` with a
+minimum delay of 0, and padded them with 48 hold buffers (3 on route 9).
+Those inputs are also the functional mode's worst ends: the final report read
+-249.6 ps, with up to eight hold buffers on a ``mem1_ready`` path.
+
+``signoff run -j 12 --record -D build=build/r11 --out build/so_r11 --only
+ir,slack,electrical``::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        37 of 39 items passed
+          fail setup/func/SS: -0.24011 ns (at least 0), mem1_ready to u_sched.space[1]$_DFF_P_/D;
+          1357 of 29685 endpoints miss, by 66.6 ns in all
+          fail setup/func/TT: -0.037478 ns (at least 0), mem1_ready to u_sched.space[1]$_DFF_P_/D;
+          20 of 29685 endpoints miss, by 0.3293 ns in all
+    FAIL  ir           2 of 3 items passed
+          fail pending/*: nothing fails under the pending row rxb_top:ir: remove the row
+    figures: period_ns=0.8888 setup_slack_ns=-0.24011 hold_slack_ns=0.020845
+
+Both rails now meet the 2.5% limit: VDD drops 1.71% (12.0 mV, in partition
+1's supply pins) and VSS 2.10% (14.7 mV at ``hold225843``, 414.855 um,
+132.84 um, the same spot as route 9's 2.87%). The ``ir`` check's one failure
+is the pending row, which was then removed. Route 11's DRC was not run. Route 9 stays the top's
+best-timed layout, and its layout picture and reports stay in ``runs/``.
