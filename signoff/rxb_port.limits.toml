@@ -36,3 +36,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 58% utilization from the measured areas, 99.36 um square
+[[goal]]
+figure = "die_area_um2"
+max = 9873

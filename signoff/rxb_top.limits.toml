@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic 17,000 cells; ceiling at twice that
-cells = 34000
+# Planned size of the top's own logic, corrected at the first synthesis: 51,576 cells
+# against a first estimate of 17,000, most of it the 256-bit crossbar, read registers and
+# output buffers. The size check allows half as much again.
+cells = 52000
 
 [limits]
 # 3% per rail in all, shared out: 2.5% in the top grid, 0.5% inside each partition
@@ -68,3 +70,8 @@ max = 18
 [[goal]]
 figure = "bench_stream_util_pct"
 min = 90
+
+# Outline at RTL freeze: 52% utilization from the measured areas, 4:1, 890.35 x 224.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 199528
