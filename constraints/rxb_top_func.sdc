@@ -5,12 +5,18 @@ create_clock -name core_clk -period 888.8 [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Lane clocks, lane_rx<P>_<L> on lane_clk[8P+L]
-for {set port 0} {$port < 8} {incr port} {
-    for {set lane 0} {$lane < 8} {incr lane} {
-        set index [expr {8 * $port + $lane}]
-        create_clock -name lane_rx${port}_${lane} -period 999.7 [get_ports "lane_clk\[$index\]"]
+# Lane clocks, lane_rx<L> on the eight ports' lane_clk[8P+L]
+#
+# All lane clocks share one waveform, and no path at the top joins two ports' lane domains: the
+# only lane-clocked ends here are each partition's rx_* pins, checked against that partition's own
+# lane_clk pin. One clock per lane index, with the partition's own names, therefore times the same
+# paths as one clock per port and lane, and keeps the functional mode at nine clocks (runs/top_lane_clocks.rst).
+for {set lane 0} {$lane < 8} {incr lane} {
+    set sources {}
+    for {set port 0} {$port < 8} {incr port} {
+        lappend sources "lane_clk\[[expr {8 * $port + $lane}]\]"
     }
+    create_clock -name lane_rx$lane -period 999.7 [get_ports $sources]
 }
 set_clock_uncertainty -setup 30 [get_clocks lane_rx*]
 set_clock_uncertainty -hold 8 [get_clocks lane_rx*]
@@ -47,20 +53,20 @@ set_load 3.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# South edge lane inputs, each against its own lane clock
-for {set port 0} {$port < 8} {incr port} {
-    for {set lane 0} {$lane < 8} {incr lane} {
+# South edge lane inputs, each against its lane index's clock
+for {set lane 0} {$lane < 8} {incr lane} {
+    set pins {}
+    for {set port 0} {$port < 8} {incr port} {
         set index [expr {8 * $port + $lane}]
-        set pins {}
         for {set bit 0} {$bit < 32} {incr bit} {
             lappend pins "rx_data\[[expr {32 * $index + $bit}]\]"
         }
         lappend pins "rx_valid\[$index\]" "rx_start\[$index\]"
         lappend pins "rx_sync\[[expr {2 * $index}]\]" "rx_sync\[[expr {2 * $index + 1}]\]"
-        set outside [at_mean_arrival lane_rx${port}_${lane}]
-        set_input_delay {*}$outside -max 400 [get_ports $pins]
-        set_input_delay {*}$outside -min 0 [get_ports $pins]
     }
+    set outside [at_mean_arrival lane_rx$lane]
+    set_input_delay {*}$outside -max 400 [get_ports $pins]
+    set_input_delay {*}$outside -min 0 [get_ports $pins]
 }
 
 # South edge link outputs

@@ -42,11 +42,15 @@ set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_outside -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[*]}]
 
-# The functional ports still reach flops and partition pins during shift, so they are timed
-# on scan_clk with the same budget as the chains.
-set data_inputs [get_ports {mem*_ready}]
-set_input_delay {*}$scan_outside -max 2000 $data_inputs
-set_input_delay {*}$scan_outside -min 0 $data_inputs
+# The ready inputs reach only the functional D inputs of scan flops and the enables of the
+# output buffers' clock gates, and shift ignores both while scan_en is high. The timer does not
+# apply the scan flops' conditional checks (D is checked only while SE is low), so with a delay on
+# scan_clk these inputs took hold buffers in shift that cost the functional mode its setup
+# (route 11). They are held constant here instead, as the lane data is above.
+set_case_analysis 0 [get_ports {mem*_ready}]
+
+# The functional outputs are still driven during shift, and are timed on scan_clk with the same
+# budget as the chains.
 set data_outputs [get_ports {link_* mem*_valid mem*_data[*] mem*_first mem*_last mem*_host[*] mem*_class[*]}]
 set_output_delay {*}$scan_outside -max 2000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
