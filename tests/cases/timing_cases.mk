@@ -8,8 +8,8 @@ timing_case_verdict = status=$$?; grep -E '^(FAIL|[a-z_]+: )' $(1); \
 	if [ $$status -eq 1 ] && grep -qF '$(2)' $(1); then echo "case failed as expected: $(2)"; \
 	else echo "case did not fail as expected (exit $$status)"; exit 1; fi
 
-.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case constraints-check-case
-timing-cases: flat-timing-case clock-report-case gray-report-case constraints-check-case
+.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case constraints-check-case lane-clock-pairs-case
+timing-cases: flat-timing-case clock-report-case gray-report-case constraints-check-case lane-clock-pairs-case
 
 # A register reaches a partition through 40 buffers, about 400 ps over the period
 flat-timing-case: $(PORT_LIBS_slow)
@@ -46,3 +46,11 @@ constraints-check-case: $(PORT_LIBS_slow)
 	  SDC=$(TIMING_CASES)/constraints_unclocked.sdc MODE=func REPORT=$(TIMING_CASE_OUT)/constraints.rpt \
 	  $(TIMER) scripts/constraints_check.tcl > $(TIMING_CASE_OUT)/constraints.log 2>&1; \
 	$(call timing_case_verdict,$(TIMING_CASE_OUT)/constraints.log,constraints_check: FAIL mode func)
+
+# A lane register of one port feeds one of another port
+lane-clock-pairs-case: $(PORT_LIBS_slow)
+	@mkdir -p $(TIMING_CASE_OUT)
+	@LIBERTY='$(PORT_LIBS_slow)' NETLISTS=$(TIMING_CASES)/lane_clock_crossing.v TOP=lane_clock_crossing \
+	  SDC=$(TIMING_CASES)/lane_clock_crossing.sdc \
+	  $(TIMER) scripts/lane_clock_pairs.tcl > $(TIMING_CASE_OUT)/lane_clock_pairs.log 2>&1; \
+	$(call timing_case_verdict,$(TIMING_CASE_OUT)/lane_clock_pairs.log,lane_clock_pairs: FAIL 1 pairs)
