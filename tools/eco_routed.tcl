@@ -32,6 +32,12 @@ puts "eco before, $::env(ECO_SDC):"
 report_worst_slack -max
 report_worst_slack -min
 
+# ECO_REPORT_ONLY reads the database in another mode and repairs nothing, so that the flow can
+# see what one mode's repair cost the other
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+    return
+}
+
 # Repair on extracted wires, route the changes and extract again; bad rounds are undone.
 # ECO_ARGS and ECO_OPT_CONFIG come from tools.mk for each level; the partition takes neither.
 if {[info exists ::env(ECO_OPT_CONFIG)] && $::env(ECO_OPT_CONFIG) ne ""} {
