@@ -29,6 +29,11 @@ set_case_analysis 0 [get_ports {lane_clk[*]}]
 # The tester holds the lane data low during shift, as the partitions' shift constraints assume
 set_case_analysis 0 [get_ports {rx_data[*] rx_valid[*] rx_start[*] rx_sync[*]}]
 
+# A scan flop checks D only while SE is low, a condition of its Liberty checks that the timer does
+# not apply. With scan_en held high, D is never captured in shift, so its checks are disabled here
+# to keep shift's hold repair off the functional paths, where it cost the functional mode its setup.
+set_disable_timing -from CLK -to D [get_lib_cells {*/SDFH*}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3.0 [all_outputs]

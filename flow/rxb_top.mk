@@ -143,8 +143,11 @@ TOP_ECO = SLOW_LIBERTY='$(TOP_LIBS)' FAST_LIBERTY='$(TOP_LIBS_FAST)' SET_RC_TCL=
 	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
 	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)'
 
+# Functional setup that the shift mode's repair may cost, in ps
+TOP_ECO_MODE_LOSS ?= 2
+
 $(TOP_BUILD)/eco.sha256: FORCE
-	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_OPT_CONFIG))
+	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_MODE_LOSS))
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256
 	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_2_route.odb OUTPUT=$(TOP_BUILD)/5_3_eco_func.odb ECO_SDC=$(TOP_SDC) \
@@ -152,6 +155,15 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256
 	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_func.odb OUTPUT=$@ ECO_SDC=constraints/$(TOP)_shift.sdc \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_shift.log tools/eco_routed.tcl > /dev/null
 	@grep -h -E '^(eco|worst slack)' $(TOP_BUILD)/logs/5_3_eco_func.log $(TOP_BUILD)/logs/5_3_eco_shift.log
+	$(TOP_ECO) DATABASE=$@ ECO_SDC=$(TOP_SDC) ECO_REPORT_ONLY=1 \
+	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_guard.log tools/eco_routed.tcl > /dev/null
+	@before=$$(grep -A1 '^eco after' $(TOP_BUILD)/logs/5_3_eco_func.log | sed -n 's/^worst slack max //p'); \
+	after=$$(grep -A1 '^eco before' $(TOP_BUILD)/logs/5_3_eco_guard.log | sed -n 's/^worst slack max //p'); \
+	echo "functional setup after its own ECO $$before ps, after the shift ECO $$after ps"; \
+	awk -v before="$$before" -v after="$$after" -v allowed=$(TOP_ECO_MODE_LOSS) \
+	  'BEGIN { if (before == "" || after == "") { print "no slack to compare"; exit 1 } \
+	           if (after < before - allowed) { print "the shift ECO cost the functional mode over " allowed " ps"; exit 1 } }' \
+	  || { rm -f $@; exit 1; }
 
 # Fill cells
 $(TOP_BUILD)/fill.sha256: FORCE
