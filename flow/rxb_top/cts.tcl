@@ -23,7 +23,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-sram_clocks_attach
+# SRAMs at the mean register arrival: their read data (240 ps from the clock at SS) sets the
+# queues' read paths, and their inputs need 50 ps of hold at every corner
+sram_clocks_attach 0
 # The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path)
 partition_clocks_attach 210
 scan_clock_chains

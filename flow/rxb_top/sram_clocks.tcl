@@ -1,10 +1,14 @@
-# SRAM clock pins: taken off the tree ahead of the registers that feed them
+# SRAM clock pins: taken off the tree and hung back on it at a chosen arrival
 
 # The tree builder treats the SRAMs' clock pins as early sinks and clocked them 440 ps before
 # the registers around them, which the write side's setup can't afford. So their pins are
-# disconnected before the tree is built (sram_clocks_detach) and hung afterwards on the ungated
-# trunk buffer nearest each pair whose output leads the mean register arrival by 120 to 200 ps
-# (sram_clocks_attach), through a buffer of their own for each face-to-face pair.
+# disconnected before the tree is built (sram_clocks_detach) and hung afterwards on an ungated
+# trunk buffer, through repeaters and a buffer of their own for each face-to-face pair
+# (sram_clocks_attach). The tap is the one whose arrival, plus about 35 ps for each repeater and
+# the pair buffer, lands nearest the mean register arrival plus the given offset. Route 9 took
+# the nearest trunk buffer leading the mean by 120 to 200 ps and left the repeaters out of the
+# sum: the end hosts' SRAMs then came 110 to 120 ps after the mean, which cost their read data
+# that much, and the fast corner's hold at their inputs took about 9,500 hold cells.
 proc sram_clocks_detach {} {
     set block [ord::get_db_block]
     set ::sram_clock_pins {}
@@ -39,30 +43,31 @@ proc sram_clocks_ungated {net root} {
     return 1
 }
 
-proc sram_clocks_attach {} {
+proc sram_clocks_attach {offset} {
     set block [ord::get_db_block]
     set root [lindex [lindex $::sram_clock_pins 0] 2]
+    set step [expr {80 * [$block getDbUnitsPerMicron]}]
 
     # Mean register arrival of the top's own flops
     set total 0.0
     set count 0
     foreach pin [get_pins -hierarchical */CLK] {
         set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne ""} {
+        if {$arrival ne "" && ![string match *icg* [get_full_name $pin]]} {
             set total [expr {$total + $arrival}]
             incr count
         }
     }
     set mean [expr {$total / $count}]
+    set target [expr {$mean + $offset}]
 
-    # Ungated trunk buffers that lead the registers by 120 to 200 ps, ahead of the pair buffer and its wire
     set taps {}
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
             continue
         }
         set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-        if {$arrival eq "" || $arrival < $mean - 200 || $arrival > $mean - 120} {
+        if {$arrival eq "" || $arrival > $target - 35} {
             continue
         }
         if {[sram_clocks_ungated [[$inst findITerm A] getNet] $root]} {
@@ -71,10 +76,10 @@ proc sram_clocks_attach {} {
         }
     }
     if {[llength $taps] == 0} {
-        error "sram_clocks: no ungated trunk buffer leads the mean register arrival ([format %.0f $mean] ps) by 90 to 170 ps"
+        error [format "sram_clocks: no ungated trunk buffer ahead of %.0f ps" $target]
     }
 
-    # One buffer for each face-to-face pair of SRAMs, between the two, on the nearest tap
+    # One buffer for each face-to-face pair of SRAMs, between the two, on the tap that lands nearest
     set pairs {}
     foreach entry $::sram_clock_pins {
         set inst [lindex $entry 0]
@@ -82,6 +87,7 @@ proc sram_clocks_attach {} {
         dict lappend pairs "${host}_[expr {$ram / 2}]" $entry
     }
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set predicted {}
     dict for {pair entries} $pairs {
         set xs {}
         set ys {}
@@ -93,19 +99,20 @@ proc sram_clocks_attach {} {
         set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
         set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
         set best {}
-        set best_distance 1e18
+        set best_error 1e18
         foreach tap $taps {
             set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
-            if {$distance < $best_distance} {
-                set best $tap
-                set best_distance $distance
+            # A tap further than 80 um gets repeaters on the way: on a bare wire the end host's
+            # pair buffers saw 348 ps of slew against the limit of 320 (top route 7).
+            set repeaters [expr {max(0, int(ceil(double($distance) / $step)) - 1)}]
+            set arrival [expr {[lindex $tap 3] + 35 * ($repeaters + 1)}]
+            if {abs($arrival - $target) < $best_error} {
+                set best [concat $tap $repeaters]
+                set best_error [expr {abs($arrival - $target)}]
+                set best_arrival $arrival
             }
         }
-        # A tap further than 80 um gets repeaters on the way: on a bare wire the end host's
-        # pair buffers saw 348 ps of slew against the limit of 320 (top route 7).
-        set driver [lindex $best 2]
-        lassign $best tap_x tap_y
-        set repeaters [expr {max(0, int(ceil(double($best_distance) / (80 * [$block getDbUnitsPerMicron]))) - 1)}]
+        lassign $best tap_x tap_y driver tap_arrival repeaters
         for {set index 1} {$index <= $repeaters} {incr index} {
             set repeater [odb::dbInst_create $block $master sram_clock_repeater_${pair}_$index]
             set fraction [expr {double($index) / ($repeaters + 1)}]
@@ -127,10 +134,11 @@ proc sram_clocks_attach {} {
         foreach entry $entries {
             [[lindex $entry 0] findITerm [lindex $entry 1]] connect $net
         }
+        lappend predicted [format %.0f $best_arrival]
     }
     global_connect
-    puts [format "sram_clocks: %d pins on %d pair buffers, mean register arrival %.0f ps" \
-        [llength $::sram_clock_pins] [dict size $pairs] $mean]
+    puts [format "sram_clocks: %d pins on %d pair buffers, aimed at %.0f ps (mean register arrival %.0f ps), predicted %s" \
+        [llength $::sram_clock_pins] [dict size $pairs] $target $mean $predicted]
 }
 
 # Partition clock pins: the same, on repeater chains of their own
