@@ -82,11 +82,15 @@ if {[llength [get_clocks -quiet core_clk]] && [llength [get_clocks -quiet lane_r
         set_false_path -hold -from $lockup_latches
     }
 
-    # The partition bounds its asynchronous inputs from its own ports. Flat they are inner pins,
-    # where a bound can only be set through them.
+    # The partition bounds its asynchronous inputs from its own ports, and the top bounds the reset
+    # synchronizer's output to those ports, each at 700 ps. Flat the ports are inner pins, and a
+    # path through one is held to the two levels' bounds added, 1400 ps, so that each level keeps
+    # the budget its own constraints give it.
     set async_pins [get_pins -of_objects $partitions -filter "name == core_rst_n || name == lane_rst_n || name == pm_l1"]
     if {![llength $async_pins]} { fail_run "the partitions have no asynchronous input pins" }
+    set reset_pins [get_pins -of_objects $partitions -filter "name == core_rst_n"]
     set_max_delay 700 -ignore_clock_latency -through $async_pins
+    set_max_delay 1400 -ignore_clock_latency -from [get_clocks core_clk] -through $reset_pins
     set_false_path -hold -through $async_pins
 }
 
@@ -118,6 +122,31 @@ set report_file [setting REPORT]
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 set failures {}
+
+# Every driver with a load must carry parasitics, or the run is not timing the layout. A driver
+# whose net has no load (an adder's unused carry output) has no wire to extract.
+with_output_to_variable unannotated { report_parasitic_annotation -report_unannotated }
+set unloaded 0
+set missing {}
+if {$spef ne "none"} {
+    foreach text [split [string trim $unannotated] \n] {
+        set name [string trim $text]
+        if {$name eq "" || [string match "Found *" $name]} { continue }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_ports -quiet $name] }
+        if {![llength $pin]} { fail_run "no pin or port $name from the annotation report" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                               || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]])} {
+            lappend missing $name
+        } else {
+            incr unloaded
+        }
+    }
+    if {[llength $missing]} {
+        lappend failures "annotation: [llength $missing] loaded drivers have no parasitics, such as [lindex $missing 0]"
+    }
+}
 
 proc line {text} {
     puts $::report $text
@@ -156,6 +185,9 @@ line "Liberty: [join [lmap liberty [setting LIBERTY] { file tail $liberty }] {, 
 line "Clocks: $clocks"
 with_output_to_variable annotation { report_parasitic_annotation }
 foreach text [split [string trim $annotation] \n] { line "Annotation: [string trim $text]" }
+if {$spef ne "none"} {
+    line "Annotation: [llength $missing] drivers with a load and $unloaded without one lack parasitics"
+}
 line ""
 
 set boundary [get_pins -of_objects $partitions]

@@ -8,8 +8,8 @@ timing_case_verdict = status=$$?; grep -E '^(FAIL|[a-z_]+: )' $(1); \
 	if [ $$status -eq 1 ] && grep -qF '$(2)' $(1); then echo "case failed as expected: $(2)"; \
 	else echo "case did not fail as expected (exit $$status)"; exit 1; fi
 
-.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case constraints-check-case lane-clock-pairs-case
-timing-cases: flat-timing-case clock-report-case gray-report-case constraints-check-case lane-clock-pairs-case
+.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case constraints-check-case lane-clock-pairs-case flat-annotation-case
+timing-cases: flat-timing-case clock-report-case gray-report-case constraints-check-case lane-clock-pairs-case flat-annotation-case
 
 # A register reaches a partition through 40 buffers, about 400 ps over the period
 flat-timing-case: $(PORT_LIBS_slow)
@@ -20,6 +20,16 @@ flat-timing-case: $(PORT_LIBS_slow)
 	  REPORT=$(TIMING_CASE_OUT)/flat_timing.rpt \
 	  $(TIMER) scripts/flat_timing.tcl > $(TIMING_CASE_OUT)/flat_timing.log 2>&1; \
 	$(call timing_case_verdict,$(TIMING_CASE_OUT)/flat_timing.log,flat_timing: FAIL mode func corner slow)
+
+# The top's parasitics carry one net of the chain; every other loaded driver has none
+flat-annotation-case: $(PORT_LIBS_slow)
+	@mkdir -p $(TIMING_CASE_OUT)
+	@LIBERTY='$(PORT_LIBS_slow)' NETLISTS='$(TIMING_CASES)/timing_flat_top.v $(TIMING_CASES)/timing_flat_port.v' \
+	  TOP=timing_flat_top PARTITION=timing_flat_port SPEF=$(TIMING_CASES)/timing_flat_partial.spef PARTITION_SPEF=none \
+	  CLOCKS=ideal SDC=$(TIMING_CASES)/timing_flat.sdc MODE=func CORNER=slow CHECKS=hold \
+	  REPORT=$(TIMING_CASE_OUT)/flat_annotation.rpt \
+	  $(TIMER) scripts/flat_timing.tcl > $(TIMING_CASE_OUT)/flat_annotation.log 2>&1; \
+	$(call timing_case_verdict,$(TIMING_CASE_OUT)/flat_annotation.log,FAIL annotation:)
 
 # One lane register sits eight buffers deeper in its tree than the others
 clock-report-case: $(PORT_LIBS_slow)
