@@ -15,6 +15,14 @@ TIMING_CLOCKS ?= propagated
 TIMING_SRAM_LIB := $(KIT_LIB)/fakeregfile_128x64.lib
 TIMING_SRAM := $(notdir $(basename $(TIMING_SRAM_LIB)))
 
+# Names of the layouts for the committed reports, such as 'partition route 8 (commit ba8d6b9)'
+PORT_LAYOUT ?= $(PORT_RUN)
+TOP_LAYOUT ?= $(TOP_RUN)
+
+# Commit of the scripts that write a committed report, with the files changed since
+report_commit = $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . ':!runs/reports' \
+	|| printf ' with local changes to %s' "$$(git diff --name-only HEAD -- . ':!runs/reports' | paste -sd ' ')")
+
 # Limits
 FLAT_SLACK_LIMIT ?= 0
 CORE_INSERTION_LIMIT ?= 600
@@ -81,14 +89,14 @@ clock-report: $(TIMING_LIBS)
 	done; \
 	exit $$status
 
-# Gray pointer buses of the partition
-GRAY_CORNERS ?= slow fast
+# Gray pointer buses of the partition, both corners, summed up in a committed report
+GRAY_TABLE ?= runs/reports/gray_bus.rst
 
 .PHONY: gray-report
 gray-report: $(TIMING_LIBS)
 	@mkdir -p $(TIMING_OUT)
 	@status=0; \
-	for corner in $(GRAY_CORNERS); do \
+	for corner in slow fast; do \
 	  $(timing_corner_libs); \
 	  log=$(TIMING_OUT)/gray_bus_$$corner.log; rm -f $(TIMING_OUT)/gray_bus_$$corner.rpt; \
 	  $(timing_port_inputs) SDC=constraints/$(PORT)_func.sdc MAX_DELAY=$(GRAY_MAX_DELAY) \
@@ -96,6 +104,8 @@ gray-report: $(TIMING_LIBS)
 	    $(TIMER) scripts/gray_bus_report.tcl > $$log 2>&1 || status=1; \
 	  $(call timing_summary,$$log,gray_bus); \
 	done; \
+	python3 scripts/gray_bus_table.py --slow $(TIMING_OUT)/gray_bus_slow.rpt --fast $(TIMING_OUT)/gray_bus_fast.rpt \
+	  --layout "$(PORT_LAYOUT)" --commit "$(report_commit)" --target gray-report --out $(GRAY_TABLE) || status=1; \
 	exit $$status
 
 # Inputs from the placed levels

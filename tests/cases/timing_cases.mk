@@ -8,8 +8,8 @@ timing_case_verdict = status=$$?; grep -E '^(FAIL|[a-z_]+: )' $(1); \
 	if [ $$status -eq 1 ] && grep -qF '$(2)' $(1); then echo "case failed as expected: $(2)"; \
 	else echo "case did not fail as expected (exit $$status)"; exit 1; fi
 
-.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case constraints-check-case
-timing-cases: flat-timing-case clock-report-case gray-report-case constraints-check-case
+.PHONY: timing-cases flat-timing-case clock-report-case gray-report-case gray-table-case constraints-check-case
+timing-cases: flat-timing-case clock-report-case gray-report-case gray-table-case constraints-check-case
 
 # A register reaches a partition through 40 buffers, about 400 ps over the period
 flat-timing-case: $(PORT_LIBS_slow)
@@ -38,6 +38,15 @@ gray-report-case: $(PORT_LIBS_slow)
 	  REPORT=$(TIMING_CASE_OUT)/gray_bus.rpt \
 	  $(TIMER) scripts/gray_bus_report.tcl > $(TIMING_CASE_OUT)/gray_bus.log 2>&1; \
 	$(call timing_case_verdict,$(TIMING_CASE_OUT)/gray_bus.log,FAIL g_lane[0] write pointer)
+
+# A slow-corner report cut short among its bit rows, as a stopped run leaves it
+gray-table-case:
+	@mkdir -p $(TIMING_CASE_OUT)
+	@python3 scripts/gray_bus_table.py --slow $(TIMING_CASES)/gray_bus_cut.rpt --fast $(TIMING_CASES)/gray_bus_cut.rpt \
+	  --layout case --commit case --target gray-table-case --out $(TIMING_CASE_OUT)/gray_bus.rst \
+	  > $(TIMING_CASE_OUT)/gray_table.log 2>&1; status=$$?; cat $(TIMING_CASE_OUT)/gray_table.log; \
+	if [ $$status -eq 2 ] && grep -qF 'no verdict line, the report was cut short' $(TIMING_CASE_OUT)/gray_table.log; \
+	then echo "case failed as expected: no verdict line"; else echo "case did not fail as expected (exit $$status)"; exit 1; fi
 
 # A register on a clock input that the constraints never define, and an output without a delay
 constraints-check-case: $(PORT_LIBS_slow)
