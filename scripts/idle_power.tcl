@@ -256,13 +256,23 @@ foreach cell $blocks {
 }
 
 # Power, less the blocks
+# The SRAMs' own power is kept apart. Their view is typical only and holds one clock energy per
+# pin and a fixed leakage, so it is an estimate.
 set design [sta::design_power [sta::cmd_scene]]
 lassign [lrange $design 0 2] internal switching leakage
+set srams 0
+lassign {0.0 0.0 0.0} sram_internal sram_switching sram_leakage
 foreach cell $blocks {
     lassign [sta::instance_power $cell [sta::cmd_scene]] block_internal block_switching block_leakage
     set internal [expr {$internal - $block_internal}]
     set switching [expr {$switching - $block_switching}]
     set leakage [expr {$leakage - $block_leakage}]
+    if {[string match fakeregfile* [get_property $cell ref_name]]} {
+        incr srams
+        set sram_internal [expr {$sram_internal + $block_internal}]
+        set sram_switching [expr {$sram_switching + $block_switching}]
+        set sram_leakage [expr {$sram_leakage + $block_leakage}]
+    }
 }
 
 # Pins that the search reached
@@ -292,6 +302,10 @@ puts $out "latches $latches"
 puts $out "gates $gates_found $gates_total"
 puts $out "block_outputs $block_pins_found $block_pins_total"
 puts $out "blocks [llength $blocks]"
+puts $out "srams $srams"
+puts $out "sram_internal_w $sram_internal"
+puts $out "sram_switching_w $sram_switching"
+puts $out "sram_leakage_w $sram_leakage"
 puts $out "output_origins [join [dict keys $origins] { }]"
 puts $out "output_counts [join [dict values $origins] { }]"
 puts $out "flops_missing [join [lrange $flops_missing 0 19] { }]"

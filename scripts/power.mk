@@ -7,8 +7,8 @@ POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Layouts: the sign-off run's routed netlist and typical SPEF where they exist, else the placed
 # DEFs. A routed netlist without its SPEF stops the report.
-PORT_SIGNOFF ?= build/signoff/$(PORT)
-TOP_SIGNOFF ?= build/signoff/$(TOP)
+PORT_SIGNOFF ?= $(if $(PORT_RUN),$(PORT_RUN),build/signoff/$(PORT))
+TOP_SIGNOFF ?= $(if $(TOP_RUN),$(TOP_RUN),build/signoff/$(TOP))
 signoff_netlist = $(firstword $(wildcard $(1)/OUT/layout/final.v $(1)/layout/final.v))
 signoff_spef = $(firstword $(wildcard $(addprefix $(dir $(1))../parasitics/,typical.spef TT.spef)))
 PORT_ROUTED := $(call signoff_netlist,$(PORT_SIGNOFF))
@@ -53,26 +53,34 @@ $(POWER_SIM)/$(1)_$(3).saif: $(POWER_SIM)/obj/Vrxb_power_tb
 	@grep '^POWER_WINDOW' $(POWER_SIM)/$(1)_$(3).log || { echo "$(1): the window never opened"; exit 1; }
 endef
 
-$(eval $(call power_run,workload,1,start))
-$(eval $(call power_run,workload,1,end))
-$(eval $(call power_run,l1,3,start))
-$(eval $(call power_run,l1,3,end))
+POWER_FULL_TEST := workload
+POWER_FULL_SEED := 1
+POWER_IDLE_TEST := l1
+POWER_IDLE_SEED := 3
+
+$(eval $(call power_run,$(POWER_FULL_TEST),$(POWER_FULL_SEED),start))
+$(eval $(call power_run,$(POWER_FULL_TEST),$(POWER_FULL_SEED),end))
+$(eval $(call power_run,$(POWER_IDLE_TEST),$(POWER_IDLE_SEED),start))
+$(eval $(call power_run,$(POWER_IDLE_TEST),$(POWER_IDLE_SEED),end))
 
 $(POWER_BUILD)/%.saif: $(POWER_SIM)/%_start.saif $(POWER_SIM)/%_end.saif scripts/idle_power.py
 	python3 scripts/idle_power.py window --start $(POWER_SIM)/$*_start.saif --end $(POWER_SIM)/$*_end.saif \
 	  --log $(POWER_SIM)/$*_end.log --out $@
 
-# Idle against full load
-POWER_FULL_SAIF ?= $(POWER_BUILD)/workload.saif
-POWER_IDLE_SAIF ?= $(POWER_BUILD)/l1.saif
+# Idle against full load, with the committed report in POWER_TABLE
+POWER_FULL_SAIF ?= $(POWER_BUILD)/$(POWER_FULL_TEST).saif
+POWER_IDLE_SAIF ?= $(POWER_BUILD)/$(POWER_IDLE_TEST).saif
 POWER_REPORT ?= $(POWER_BUILD)/idle_power.rpt
 POWER_ACTIVITY_DIR ?= $(POWER_BUILD)/activity
+POWER_TABLE ?= runs/reports/idle_power.rst
 
 .PHONY: idle-power
 idle-power: $(POWER_FULL_SAIF) $(POWER_IDLE_SAIF)
 	PLATFORM_DIR=$(POWER_PLATFORM) python3 scripts/idle_power.py report \
 	  --full-load $(POWER_FULL_SAIF) --idle $(POWER_IDLE_SAIF) \
-	  --out $(POWER_ACTIVITY_DIR) --report $(POWER_REPORT) \
+	  --out $(POWER_ACTIVITY_DIR) --report $(POWER_REPORT) --rst '$(POWER_TABLE)' \
+	  --full-name '$(POWER_FULL_TEST), seed $(POWER_FULL_SEED)' --idle-name '$(POWER_IDLE_TEST), seed $(POWER_IDLE_SEED)' \
+	  --port-layout "$(PORT_LAYOUT)" --top-layout "$(TOP_LAYOUT)" --commit "$(report_commit)" --target idle-power \
 	  --layout-tool '$(PNR_EXE)' --jobs $(POWER_JOBS) \
 	  --port-netlist $(POWER_PORT_NETLIST) --port-spef '$(POWER_PORT_SPEF)' \
 	  --port-lefs '$(POWER_STD_LEFS)' --port-libs '$(POWER_STD_LIBS)' \
@@ -109,10 +117,12 @@ power-cases:
 	  --config $(TOP_FLOW)/config.mk --lef $(POWER_PORT_LEF) > $(POWER_CASES)/floorplan.log
 	grep 'FAIL channel between g_host\[6\].u_port and g_host\[7\].u_port is' $(POWER_CASES)/floorplan.log
 	! $(MAKE) --no-print-directory idle-power POWER_IDLE_SAIF=tests/cases/power_l1_lanes_running.saif \
-	  POWER_REPORT=$(POWER_CASES)/lanes_running.rpt POWER_ACTIVITY_DIR=$(POWER_CASES)/lanes_running > /dev/null
+	  POWER_REPORT=$(POWER_CASES)/lanes_running.rpt POWER_ACTIVITY_DIR=$(POWER_CASES)/lanes_running \
+	  POWER_TABLE=$(POWER_CASES)/lanes_running.rst > /dev/null
 	grep 'so the lanes are not in L1' $(POWER_CASES)/lanes_running.rpt
 	! $(MAKE) --no-print-directory idle-power POWER_IDLE_SAIF=tests/cases/power_l1_no_registers.saif \
-	  POWER_REPORT=$(POWER_CASES)/no_registers.rpt POWER_ACTIVITY_DIR=$(POWER_CASES)/no_registers > /dev/null
+	  POWER_REPORT=$(POWER_CASES)/no_registers.rpt POWER_ACTIVITY_DIR=$(POWER_CASES)/no_registers \
+	  POWER_TABLE=$(POWER_CASES)/no_registers.rst > /dev/null
 	grep -E 'FAIL idle_rxb_port_0: 0 of [0-9]+ flops have simulated activity' $(POWER_CASES)/no_registers.rpt
 	grep 'not judged, the annotation is incomplete' $(POWER_CASES)/no_registers.rpt
 	@echo "power-cases: every bad input failed as expected"
