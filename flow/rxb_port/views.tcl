@@ -25,6 +25,11 @@ switch $::env(VIEW_STAGE) {
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # The extraction reaches the timer only through a SPEF. Without this the models of routes
+    # 7 to 11 carried no wires, and q_valid left the slow model about 60 ps early.
+    set spef [file rootname $::env(VIEW_LIB)].spef
+    write_spef $spef
+    read_spef $spef
   }
 }
 
