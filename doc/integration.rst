@@ -1,41 +1,143 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Tourcoing-RXB in the switch.
-The block is delivered as the top level ``rxb_top`` with its eight
-``rxb_port`` partitions and 32 ``fakeregfile_128x64`` macros inside it. Ports,
-formats and registers are in the Tourcoing-RXB interface document.
+Tourcoing-RXB is delivered as the routed top level ``rxb_top``, which holds the
+eight ``rxb_port`` partitions in a row along its south edge and 32
+``fakeregfile_128x64`` SRAMs, four for each host, in a band above them. The
+chip takes the top's views only. The ports, formats and registers are in the
+Tourcoing-RXB interface document, and this note gives what the layout adds
+to them.
+
+The views are built from top route 9, with partition route 8 inside it, by
+``make views`` (see Hand-off views below). Every figure below names the run it
+comes from. Figures that still miss their goal are open in ``signoff/pending``,
+and the row is named where they appear.
 
 Outline and pins
 ----------------
 
-The block measures 890.35 x 224.10 um. Signals route up to M7. The block's
-own supply straps reach M7, and an M8 and M9 mesh of 1.6 um straps, one of
-each rail every 10.8 um on both layers, lies on top for the bumps.
+The top measures 890.35 x 224.10 um (top route 9) and each partition
+99.36 x 99.36 um (partition route 8). The top routes signals up to M7 and the
+partitions up to M6. The supply is an M8 and M9 mesh on top of everything,
+with the block's VDD and VSS pins on M9. On route 9 the mesh has a 1.6 um
+strap of each rail every 10.8 um on both layers. Route 11 halves that spacing
+(see Power).
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
+     - Position
    * - south
-     - ``lane_clk``, ``rx_*``, ``lane_rst_n``, ``pm_l1`` and ``link_*`` of port
-       ``P`` under partition ``P``, port 0 at the west end
+     - M5
+     - ``lane_clk``, ``rx_*``, ``lane_rst_n``, ``pm_l1`` and ``link_*`` of
+       port ``P`` directly under partition ``P``, port 0 at the west end
+     - x = 27.2 to 863.1 um
    * - north
-     - ``mem<S>_*`` grouped at the centre, ``core_clk`` at the centre
+     - M5
+     - ``core_clk``
+     - x = 445.16 um
+   * - north
+     - M5
+     - ``mem0_*``, ``mem1_*``, ``mem2_*``, ``mem3_*``, one group each
+     - x = 363.7 to 389.2, 418.7 to 444.2, 446.3 to 492.8 and 501.2 to
+       526.6 um
    * - west
-     - ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``
+     - M4
+     - ``core_rst_n``, ``scan_clk``, ``scan_mode``
+     - y = 105.1 to 105.3 um
+   * - west
+     - M4
+     - ``scan_en``
+     - y = 133.02 um
+   * - west
+     - M4
+     - ``scan_in[39:0]``
+     - y = 0.7 to 105.0 um
    * - east
-     - ``scan_out``
+     - M4
+     - ``scan_out[39:0]``
+     - y = 102.1 to 118.6 um
+   * - top face
+     - M9
+     - ``VDD``, ``VSS`` (the mesh)
+     - whole die
 
-Clocks and resets
------------------
+The positions are pin centres on top route 9. Port ``P``'s south pins lie
+under its partition, whose own pins sit right above them, and the top buffers
+each signal once on the way.
 
-``core_clk`` runs at 1.125 GHz. The 64 lane clocks run at 1.0 GHz, each
-asynchronous to the others and to ``core_clk``, and may stop while their port
-is in L1. ``scan_clk`` is used only in shift mode. ``core_rst_n``,
-``lane_rst_n`` and ``pm_l1`` are asynchronous and are synchronized inside the
-block.
+Clocks
+------
+
+``core_clk`` enters at the centre of the north edge and reaches every core
+register of both levels through one tree. The lane clocks are eight clocks,
+``lane_rx0`` to ``lane_rx7``. Clock ``lane_rx<L>`` is defined on the eight
+pins ``lane_clk[8P+L]``, one for each port ``P``, since the ports never
+exchange lane data. Each lane clock runs only inside its own partition, from a
+buffer on the partition pin through the lane's root mux to its 262 registers.
+``scan_clk`` is used in shift mode only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Corner
+     - Insertion from the pin (ps)
+     - Skew (ps)
+     - Run
+   * - ``core_clk``
+     - 888.8 ps
+     - SS
+     - 502.3 to 625.1, mean 559.9
+     - 122.9
+     - top route 9
+   * - ``core_clk``
+     -
+     - TT
+     - 370.7 to 472.5, mean 418.9
+     - 101.8
+     - top route 9
+   * - ``core_clk``
+     -
+     - FF
+     - 294.5 to 386.6, mean 338.9
+     - 92.1
+     - top route 9
+   * - ``lane_rx<L>``
+     - 999.7 ps
+     - SS
+     - 197.4 to 250.7
+     - 12.3 at most
+     - top route 9, partition route 8
+   * - ``lane_rx<L>``
+     -
+     - FF
+     - 110.0 to 148.9
+     - 10.6 at most
+     - top route 9, partition route 8
+   * - ``scan_clk``
+     - 10 ns
+     - any
+     - not balanced against the functional clocks
+     -
+     -
+
+The core figures are from ``make clock-report`` with both levels linked flat
+and every register counted. The goals are 600 ps of insertion and 100 ps of
+skew. The slow corner misses both (``core_clk_insertion``,
+``core_clk_skew``), because the end partitions (0 and 7) are clocked about
+100 ps after the centre ones and the top's own registers span 538.7 to
+622.7 ps.
+The chip should plan on the slow-corner figures above, not on the goals.
+
+The lane figures are taken from each ``lane_clk`` pin of the top to the 262
+registers of its lane, for all 64 pins, with the same report. Each lane tree
+meets its own goals of 350 ps and 80 ps. In every port lane 6 is the latest
+and lane 4 the earliest.
 
 Port timing
 -----------
@@ -44,45 +146,247 @@ Port timing
    :header-rows: 1
 
    * - Ports
-     - Budget
+     - Budget outside the block
      - Reference
-   * - ``rx_*``
-     - 400 ps input delay
-     - the port's own lane clock (source synchronous)
+   * - ``rx_data``, ``rx_valid``, ``rx_start``, ``rx_sync`` of lane ``8P+L``
+     - 400 ps input delay, hold 0
+     - the edge of ``lane_clk[8P+L]`` at the block's pin
    * - ``link_*``
-     - 350 ps output delay
-     - ``core_clk``
-   * - ``mem<S>_*`` outputs
-     - 450 ps output delay
-     - ``core_clk``
+     - 350 ps output delay, hold 0
+     - ``core_clk`` at the mean register arrival
+   * - ``mem<S>_valid``, ``_data``, ``_first``, ``_last``, ``_host``,
+       ``_class``
+     - 450 ps output delay, hold 0
+     - ``core_clk`` at the mean register arrival
    * - ``mem<S>_ready``
-     - 450 ps input delay
-     - ``core_clk``
+     - 450 ps input delay, hold 0
+     - ``core_clk`` at the mean register arrival
 
-The budgets count from the mean clock arrival at the block's registers, as
-the sign-off constraints do. The core tree takes about 560 ps from the
-``core_clk`` pin to the registers at the slow corner, so the chip's clock
-should reach the pin that much ahead of the registers that face these ports.
+The lane inputs are source synchronous. The block times them against its own
+``lane_clk`` pin, before the lane tree, and the partition holds its lane input
+registers against data that may change 120 ps before their mean clock
+arrival, so the chip need not delay the data for hold.
+
+The core budgets count from the mean ``core_clk`` arrival at the top's own
+registers, as the sign-off constraints read them (557.1 ps after the pin at
+SS, 414.1 ps at TT and 333.7 ps at FF, top route 9). Seen from the
+``core_clk`` pin, a stream output is therefore valid up to
+557.1 + 888.8 - 450 - 27 = 968.8 ps after the launching edge at SS. The chip must clock the
+registers that face these ports with about the same latency, or take the
+difference out of its own side of the budget. The delivered SDC names the
+reference register of every budget.
+
+``core_rst_n``, ``lane_rst_n[7:0]`` and ``pm_l1[7:0]`` are asynchronous. The
+block bounds each of them at 700 ps from its pin to the first stage of every
+synchronizer, without clock latency, and checks no hold on them. ``port_id``
+is tied inside the top.
+
+Hold is met in both modes, +9.7 ps at worst (sign-off, top route 9). Setup
+at the slow corner is open, with -118.1 ps on 1,352 of 29,685 endpoints, mostly
+inside the block on the scheduler's loop between the queues and the centre
+(``rxb_top:slack``). That figure rests on partition views that carry no
+wires. With the partition's new slow view the same layout reads -141.0 ps,
+and the top's 700 ps bound into ``g_host[7].u_port/core_rst_n`` misses by
+26.3 ps (``partition_view_wires``).
+
+Resets and the first access
+---------------------------
+
+``core_rst_n`` is asserted asynchronously and released through two-flop
+synchronizers, one on ``core_clk`` at the top, whose output each partition
+synchronizes again, and one on each lane clock for that lane's write side.
+Behind the synchronizers the core logic of both levels resets on clock edges,
+so ``core_clk`` must run while ``core_rst_n`` is low. The testbench holds it
+low for 12 core cycles (``core_reset`` run), and the chip must do no less.
+The lane clocks need not run during a core reset. A lane whose clock has not
+started keeps its read side in reset, and its port stays closed until the
+clock runs.
+
+``lane_rst_n[P]`` alone resets port ``P``'s link and nothing else. Both its
+assertion and its release pass a two-flop synchronizer on ``core_clk``, so
+every core register of the partition enters and leaves the reset in the same
+cycle. The partition raises ``q_flush`` at once and the top drops host
+``P``'s uncommitted entries, while committed messages of host ``P`` keep
+draining to the streams. The testbench holds it low for 16 to 26 core cycles
+(``lane_reset`` run), with the lane clocks running or stopped.
+
+After either release the port reopens only once every lane of the port has
+left reset and the host's queue reports ``q_empty``. It then returns every
+class limit as credits on ``link_credit`` and takes flits from the next SDS
+on. The first access after a reset is therefore an SDS followed by flits
+within the credits returned. Configuration writes arrive as flits on port 0
+and follow the same rule. New class limits wait for the next reopening of the
+port, and HDM and ``IO_STREAM`` writes act on every header whose flit ends 16
+core cycles or more after the configuration flit.
+
+``pm_l1[P]`` lets the partition gate its receive path once no unit is in
+flight. The chip may stop port ``P``'s lane clocks after raising it. After
+``pm_l1[P]`` falls, the port receives again within 8 core cycles of the lane
+clocks restarting.
+
+Scan
+----
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1, every clock root mux
+selects ``scan_clk`` and every flop but the reset synchronizers shifts.
+``scan_clk`` may run at up to 100 MHz, and both scan ports take 2 ns of
+outside delay against it. The functional clocks must be stopped and the lane
+data (``rx_*``) held low during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in``, ``scan_out``
+     - Flops a chain
+     - Lockup latches
+     - Inverting
+   * - partition ``P``
+     - ``4P+3`` to ``4P``
+     - 1,929
+     - 8 (seven in chain ``4P``, across the eight lane trees, one from lane
+       7 into the core tree in chain ``4P+1``)
+     - all four
+   * - top
+     - 39 to 32
+     - 1,527 or 1,528
+     - none
+     - 36 to 39
+
+A full load takes 1,929 ``scan_clk`` cycles. The ASAP7 scan flop has only an
+inverting output, so a chain with an odd number of flops returns its data
+inverted (partition route 8, top route 9). Outside scan mode every
+``scan_out`` is held at 0 by an AND2 with ``scan_mode``.
+
+In the shift mode the top leaves the eight ``scan_out[4P]`` untimed, because
+chain ``4P`` ends on a flop of lane 7's tree, whose view arc starts at
+``lane_clk[8P+7]``, which shift mode holds at 0 (``top_shift_scan_out``). The
+routed scan shift simulation passes every chain.
 
 Power
 -----
 
-Static IR drop must stay within 3% of the supply, of which 2.5% is the top
-grid's share and 0.5% a partition's. The drop analysis assumes flip-chip
-bumps on a 50 um pitch, supply and ground alternating, each landing on a
-16 um pad over the M9 straps of its rail. Each host's four SRAMs draw about
-8 mW in about 50 x 34 um, so the bumps should include a supply and a ground
-bump above the centre of each host's four SRAMs. With all ports in L1 and
-``core_clk`` running, standard-cell power stays near 1% of the full-load
-figure, against a limit of 15%.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V (0.63 V in the slow
+views and 0.77 V in the fast ones), with no power domain and no switch. The drop analysis assumes flip-chip bumps on a 50 um pitch,
+centred on the die, VDD and VSS alternating like a checkerboard (17 columns
+and 4 rows, the first column centre at x = 45.2 um and the rows at y = 37.05,
+87.05, 137.05 and 187.05 um), and one VDD and one VSS bump above the centre
+of each host's four SRAMs. Each bump is taken as a 16 um square pad that feeds
+every M9 strap of its rail below it. These positions come from the sign-off
+configuration of the top and ``scripts/power_sources.py``, and the chip's
+bump plan must give at least as much.
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-In shift mode ``scan_mode`` and ``scan_en`` are 1 and every register shifts on
-``scan_clk`` at up to 100 MHz. There are 40 chains: four per partition
-(``scan_in[4P+3:4P]``) and eight for the top's own registers, of 1,527 to
-1,929 flops, so a full load takes 1,929 cycles. The ASAP7 scan flop has only
-an inverting output, so a chain with an odd number of flops inverts its data.
-Outside scan mode every ``scan_out`` is held at 0. The tester must hold the
-lane data (``rx_*``) low during shift.
+   * - Level
+     - Limit
+     - VDD drop
+     - VSS drop
+     - Run
+   * - partition
+     - 0.5%
+     - 0.30%
+     - 0.35%
+     - sign-off, partition route 8
+   * - top, mesh every 10.8 um
+     - 2.5%
+     - 2.50%
+     - 2.87% (20.1 mV), open
+     - sign-off, top route 9
+   * - top, mesh every 5.4 um
+     - 2.5%
+     - 1.71% (12.0 mV)
+     - 2.10% (14.7 mV)
+     - sign-off, top route 11
+
+The delivered views are of route 9, whose VSS drop misses its limit in the
+band of the SRAM rows. Route 11 mends the mesh, but its setup at the slow
+corner reads -240.1 ps, so neither layout is both.
+
+The SRAM power rests on the kit's model view, which is characterized at the
+typical corner only. In sign-off's power analysis of top route 9 the 32 SRAMs
+draw 263 mW of the top's 490 mW, about 8.2 mW each, and the drop analysis places that
+current in the SRAM band. ``make idle-power`` prices them at 199.1 mW at full
+load and 197.8 mW with every port in L1, because the model charges a fixed
+energy per clock edge and the SRAM clocks are not gated in L1
+(``sram_idle_clock``). Both are estimates.
+
+The standard cells draw 290.9 mW at full load and 3.73 mW with every port in
+L1 and ``core_clk`` running, 1.28% against a limit of 15% (typical corner,
+``runs/reports/idle_power.rst``, top route 9 with partition route 8).
+
+Hand-off views
+--------------
+
+``make views`` writes one folder for each level under ``build/views``, from
+each level's last routed database and its GDS, without placing or routing
+again. The top's folder is the one the chip takes. The partition's folder
+holds the same set for ``rxb_port``, whose netlist the top's netlist needs for
+simulation or LVS below the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rxb_top.gds``
+     - the layout, with the partitions' layout merged in and the SRAMs left
+       as empty cells for the chip to fill
+   * - ``rxb_top.lef``
+     - the abstract, every layer in use blocked over the die
+   * - ``rxb_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, each written by a session of its own
+       that reads that corner's Liberty and the partition's model of the
+       same corner
+   * - ``rxb_top.v``
+     - the routed netlist, with ``rxb_port`` and the SRAMs as cells
+   * - ``rxb_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the extracted wires of each corner
+   * - ``rxb_top_func.sdc``, ``rxb_top_shift.sdc``
+     - the constraints of both modes as the timer read them, with the
+       reference register of every budget named
+   * - ``manifest.txt``
+     - the databases, the commit and the checksum of every file
+
+The timing models are written from constraints without the driving cell
+of the inputs, which would otherwise be counted inside every input arc. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+extraction, apart from rounding in the last digit of a few values. The SRAM
+has a typical view only, which every corner of the top's model takes with
+the derates of the constraints. The models leave out the
+path exceptions given with ``-to`` or ``-through`` (the top's bound into the
+partitions' ``core_rst_n`` pins, the partition's on ``scan_out``), so those
+paths are timed as ordinary ones.
+
+On top route 9 with partition route 8 the whole target took 7 minutes 18
+seconds on four threads, in 1.2 GB. Each of the top's three timing models
+takes about 1 minute 45 seconds, most of the rest goes to the partition's
+sessions (16 to 24 seconds a corner) and to copying the GDS. The databases
+of other runs are named on the command line::
+
+    make views PORT_VIEW_DATABASE=build/r9/rxb_port/results/asap7/rxb_port/base/6_final.odb \
+        PORT_VIEW_GDS=build/r9/rxb_port/final.gds TOP_VIEW_DATABASE=build/r9/rxb_top/5_4_fill.odb \
+        TOP_VIEW_GDS=build/r9/rxb_top/final.gds TOP_PORT_LEF=build/r9/rxb_port/views/rxb_port.lef \
+        PORT_LAYOUT='partition route 8' TOP_LAYOUT='top route 9'
+
+The top's constraints of this build still define one clock for each lane pin
+(``lane_rx<P>_<L>``), so the delivered SDC and timing models name 64 lane
+clocks. They are to be built again once the constraints define the eight
+lane clocks described under Clocks.
+
+What the chip provides
+----------------------
+
+* ``core_clk`` at 1.125 GHz at the north pin, and clocks for the registers
+  that face the ``mem<S>_*`` and ``link_*`` ports with about the block's own
+  latency (see Port timing).
+* Each lane's recovered clock at its south pin, with the lane's data changing
+  between 0 and 400 ps after the clock edge, and ``lane_rst_n``, ``pm_l1`` and
+  ``core_rst_n`` as above.
+* The bumps over the mesh as assumed under Power, including a pair over each
+  host's SRAM group.
+* The SRAM macros themselves, with their own views, in place of the kit's
+  model.
+* For test, ``scan_clk`` at up to 100 MHz, ``scan_mode`` and ``scan_en``, the
+  40 chains' inputs and outputs, and the lane data held low during shift.

@@ -68,6 +68,7 @@ flat-timing: $(TIMING_LIBS)
 	exit $$status
 
 # Clock trees: core_clk flat from the top's pin, the lane clocks in the partition from its pins
+# and flat from the top's pins
 CLOCK_CORNERS ?= slow fast typical
 
 .PHONY: clock-report
@@ -84,6 +85,11 @@ clock-report: $(TIMING_LIBS)
 	  log=$(TIMING_OUT)/clock_lane_$$corner.log; rm -f $(TIMING_OUT)/clock_lane_$$corner.rpt; \
 	  $(timing_port_inputs) SDC=constraints/$(PORT)_func.sdc TREES='lane_rx* $(LANE_INSERTION_LIMIT) $(LANE_SKEW_LIMIT)' \
 	    REPORT=$(TIMING_OUT)/clock_lane_$$corner.rpt \
+	    $(TIMER) scripts/clock_tree_report.tcl > $$log 2>&1 || status=1; \
+	  $(call timing_summary,$$log,clock_tree); \
+	  log=$(TIMING_OUT)/clock_lane_top_$$corner.log; rm -f $(TIMING_OUT)/clock_lane_top_$$corner.rpt; \
+	  $(timing_flat_inputs) SDC=constraints/$(TOP)_func.sdc TREES='lane_rx* $(LANE_INSERTION_LIMIT) $(LANE_SKEW_LIMIT)' \
+	    SKIP_CELLS=$(TIMING_SRAM) REPORT=$(TIMING_OUT)/clock_lane_top_$$corner.rpt \
 	    $(TIMER) scripts/clock_tree_report.tcl > $$log 2>&1 || status=1; \
 	  $(call timing_summary,$$log,clock_tree); \
 	done; \
