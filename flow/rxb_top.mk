@@ -65,7 +65,7 @@ endef
 
 # Floorplan: outline, partitions, SRAMs, pins, taps and supply grid
 $(TOP_BUILD)/floorplan.sha256: FORCE
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_LEF) $(TOP_SRAM_LEF) \
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SRAM_LEF) \
 	  $(addprefix $(TOP_FLOW)/,views.tcl setRC.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) flow/common/scan_swap.tcl,\
 	  $(TOP_CORE_UTILIZATION) $(TOP_CELL_GROWTH) $(TOP_SC_LEFS) $(TOP_TAP_CELL) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(PORT_DONT_USE))
 
