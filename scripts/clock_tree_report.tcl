@@ -102,7 +102,25 @@ foreach {pattern insertion_limit skew_limit} $trees {
         lappend failures "no clock matches $pattern"
         continue
     }
+    # A clock on several ports, such as one lane clock for each port, is one tree a port: each port
+    # gets a clock of its own here, with the same waveform
+    set single {}
     foreach clock $matched {
+        set sources [get_property $clock sources]
+        if {[llength $sources] == 1} {
+            lappend single $clock
+            continue
+        }
+        set index 0
+        foreach source $sources {
+            set part "[get_name $clock]@$index"
+            create_clock -name $part -period [get_property $clock period] -waveform [lmap edge [$clock waveform] { sta::time_sta_ui $edge }] -add $source
+            set_propagated_clock [get_clocks $part]
+            lappend single [get_clocks $part]
+            incr index
+        }
+    }
+    foreach clock $single {
         set name [get_name $clock]
         set sources [get_property $clock sources]
         if {[llength $sources] != 1} { fail_run "$name has [llength $sources] source pins" }
