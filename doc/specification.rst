@@ -469,14 +469,18 @@ core tree. Where a chain passes from one tree to another it goes through a
 lockup latch (``DLLx1``, transparent while its clock is low), clocked from the
 launching flop's tree and placed beside it. Every synchronizer's first stage is
 followed in its chain by its own second stage, so no chain ends on a first
-stage. The ASAP7 scan flop has only ``QN``, so the data inverts at every flop.
+stage. In a partition each chain first runs through two of the lane trees, from
+the west, and then ends on a stripe of the core tree. The top then times every
+partition's ``scan_out`` in shift against ``core_clk``, whose pin the top
+drives from its own core tree. The ASAP7 scan flop has only ``QN``, so the data
+inverts at every flop.
 
 ===========  ==============  ===============  ====================================
 Chains       ``scan_in``     Flops a chain    Lockup latches
 ===========  ==============  ===============  ====================================
-Partition P  4P+3 to 4P      1,929            8 (seven as chain 0 crosses the eight
-                                              lane trees, one from lane 7 into the
-                                              core tree in chain 1)
+Partition P  4P+3 to 4P      1,929            8 (two in each chain: from its
+                                              first lane tree to its second, and
+                                              from there into the core tree)
 Top          39 to 32        1,527 or 1,528   none
 ===========  ==============  ===============  ====================================
 

@@ -53,10 +53,10 @@ scan-check:
 	@grep '^scan_stitch:' $(SCAN_SIM)/$(SCAN_CHECK_NAME)_check.log
 
 # The check must fail on each fault put into a stitched partition: a swap of two scan inputs
-# between chains, a flop left out, a chain that ends on a synchronizer's first stage and a
-# lockup latch bypassed
+# between chains, a flop left out, a chain that ends on a synchronizer's first stage, a lockup
+# latch bypassed and a chain cut short on a lane tree
 SCAN_FAULTS := swap:broken leave_out:in.no.chain first_stage_end:ends.on.the.synchronizer.first.stage \
-	no_lockup:without.a.lockup.latch
+	no_lockup:without.a.lockup.latch lane_end:not.on.the.core_clk.tree
 
 .PHONY: scan-check-cases
 scan-check-cases: $(SCAN_DEV)/rxb_port_stitched.v

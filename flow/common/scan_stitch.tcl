@@ -397,27 +397,63 @@ if {!$check_only} {
     }
 
     # Flop order
-    # Each tree is cut into horizontal stripes, one for each chain it feeds, lowest first. A
-    # stripe that heads a chain is swept from the south-west corner, and any other from the
-    # corner nearest the flop before it. A first stage then takes its second stage along.
-    set order {}
-    set chain 0
-    set room [lindex $sizes 0]
+    # The small trees are shared out whole, from the west, so that each chain takes about the
+    # same number of their flops. Each chain then runs through its small trees and ends on a
+    # horizontal stripe of the large trees, lowest stripe first, so that no chain ends on a lane
+    # tree, whose scan_out the top can't time in shift. A chain's first group is swept from the
+    # south-west corner, every later one from the corner nearest the flop before it. A first
+    # stage takes its second stage along.
+    set small_trees {}
+    set large_flops {}
     foreach root $tree_order {
-        set members [lsort -integer -index 0 [lmap inst [dict get $trees $root] {list $scan_y($inst) $inst}]]
-        set members [lmap entry $members {lindex $entry 1}]
+        set members [dict get $trees $root]
+        if {[llength $members] > $flop_count / $chains} {
+            set members [lsort -integer -index 0 [lmap inst $members {list $scan_y($inst) $inst}]]
+            lappend large_flops {*}[lmap entry $members {lindex $entry 1}]
+        } else {
+            lappend small_trees $root
+        }
+    }
+    if {![llength $large_flops]} { error "scan_stitch: no clock tree is large enough to end the chains on" }
+    set small_total 0
+    foreach root $small_trees {
+        incr small_total [llength [dict get $trees $root]]
+    }
+
+    set groups [lrepeat $chains {}]
+    set small_counts [lrepeat $chains 0]
+    set chain 0
+    foreach root $small_trees {
+        if {[lindex $small_counts $chain] * $chains >= $small_total && $chain < $chains - 1} {
+            incr chain
+        }
+        set members [dict get $trees $root]
+        lset groups $chain [concat [lindex $groups $chain] [list $members]]
+        lset small_counts $chain [expr {[lindex $small_counts $chain] + [llength $members]}]
+    }
+    set taken 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set share [expr {[lindex $sizes $chain] - [lindex $small_counts $chain]}]
+        if {$share < 1} { error "scan_stitch: chain $chain has no room left for flops of a large tree" }
+        if {$chain == $chains - 1} {
+            set share [expr {[llength $large_flops] - $taken}]
+        }
+        set stripe [lrange $large_flops $taken [expr {$taken + $share - 1}]]
+        lset groups $chain [concat [lindex $groups $chain] [list $stripe]]
+        incr taken $share
+    }
+
+    set chain_orders {}
+    foreach chain_groups $groups {
         set swept {}
-        set previous [lindex $order end]
-        while {[llength $members]} {
-            set take [expr {min($room, [llength $members])}]
-            set stripe [lrange $members 0 [expr {$take - 1}]]
-            set members [lrange $members $take end]
-            if {$room == [lindex $sizes $chain]} {
-                set sweep [scan_sweep $stripe 0 0]
+        set previous ""
+        foreach members $chain_groups {
+            if {$previous eq ""} {
+                set sweep [scan_sweep $members 0 0]
             } else {
                 set sweep {}
                 foreach corner {{0 0} {1 0} {0 1} {1 1}} {
-                    set candidate [scan_sweep $stripe {*}$corner]
+                    set candidate [scan_sweep $members {*}$corner]
                     if {![llength $sweep]
                         || [scan_distance $previous [lindex $candidate 0]] < [scan_distance $previous [lindex $sweep 0]]} {
                         set sweep $candidate
@@ -426,39 +462,29 @@ if {!$check_only} {
             }
             lappend swept {*}$sweep
             set previous [lindex $sweep end]
-            incr room -$take
-            if {$room == 0 && $chain < $chains - 1} {
-                incr chain
-                set room [lindex $sizes $chain]
-            }
         }
+        lappend chain_orders $swept
+    }
+
+    # Synchronizer pairs
+    # A second stage goes right behind its first stage, in that stage's chain. A chain left
+    # ending on a first stage without its second swaps its last two flops.
+    set order {}
+    set cuts {0}
+    foreach swept $chain_orders {
+        set chain_order {}
         foreach inst $swept {
             if {[info exists paired($inst)]} { continue }
-            lappend order $inst
-            if {[info exists second_stage($inst)]} { lappend order $second_stage($inst) }
+            lappend chain_order $inst
+            if {[info exists second_stage($inst)]} { lappend chain_order $second_stage($inst) }
         }
+        if {[llength $chain_order] > 1 && [info exists first_stage([lindex $chain_order end])]} {
+            set chain_order [concat [lrange $chain_order 0 end-2] [list [lindex $chain_order end] [lindex $chain_order end-1]]]
+        }
+        lappend order {*}$chain_order
+        lappend cuts [llength $order]
     }
     if {[llength $order] != $flop_count} { error "scan_stitch: ordered [llength $order] of $flop_count flops" }
-
-    # Cuts
-    # A cut that would leave a first stage at a chain's end moves one flop on, so that its second
-    # stage ends the chain, or one flop back where the first stage has no second.
-    set cuts {0}
-    set position 0
-    foreach size [lrange $sizes 0 end-1] {
-        incr position $size
-        set cut $position
-        set last [lindex $order [expr {$cut - 1}]]
-        if {[info exists first_stage($last)]} {
-            if {[info exists second_stage($last)] && [lindex $order $cut] eq $second_stage($last)} {
-                incr cut
-            } else {
-                incr cut -1
-            }
-        }
-        lappend cuts $cut
-    }
-    lappend cuts $flop_count
 
     # Stitching
     set lockups 0
@@ -498,8 +524,8 @@ if {!$check_only} {
 # Check
 # Each chain is walked from its scan_in port on the nets alone, through buffers and inverters.
 # Every step reaches exactly one scan input or lockup latch, the last flop reaches the chain's
-# scan_out, every scan flop is passed exactly once, and a chain passes to another clock tree only
-# through a lockup latch on the tree of the flop before it.
+# scan_out, every scan flop is passed exactly once, a chain passes to another clock tree only
+# through a lockup latch on the tree of the flop before it, and it ends on the largest tree.
 proc scan_step {net} {
     set steps {}
     set ends {}
@@ -517,6 +543,15 @@ proc scan_step {net} {
     }
     return [list $steps $ends]
 }
+
+# Every chain ends on the largest tree
+set end_tree ""
+dict for {root members} $trees {
+    if {$end_tree eq "" || [llength $members] > [llength [dict get $trees $end_tree]]} {
+        set end_tree $root
+    }
+}
+set end_label [dict get $tree_labels $end_tree]
 
 set rows {}
 set passed 0
@@ -572,6 +607,9 @@ foreach bit $chain_ports {
     if {$length == 0} { error "scan_stitch: chain $bit holds no flop" }
     if {[info exists first_stage($last)]} {
         error "scan_stitch: chain $bit ends on the synchronizer first stage [$last getName]"
+    }
+    if {$scan_tree($last) ne $end_tree} {
+        error "scan_stitch: chain $bit ends on [$last getName] of $label, not on the $end_label tree"
     }
     incr passed $length
     incr lockups $latches

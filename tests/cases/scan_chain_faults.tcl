@@ -75,6 +75,30 @@ switch $::env(SCAN_FAULT) {
         puts "fault: [$latch getName] bypassed"
         odb::dbInst_destroy $latch
     }
+    lane_end {
+        set last ""
+        foreach flop [chain_flops 0] {
+            foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+                if {[[$iterm getMTerm] getName] eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]]} {
+                    set last $flop
+                    set latch_input $iterm
+                }
+            }
+        }
+        if {$last eq ""} { error "fault: chain 0 passes no lockup latch" }
+        set output [[$last findITerm QN] getNet]
+        move_pin $latch_input [odb::dbNet_create $block fault_open]
+        foreach iterm [[[$block findBTerm "scan_out\[0\]"] getNet] getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
+                        move_pin $input $output
+                    }
+                }
+            }
+        }
+        puts "fault: chain 0 ends on [$last getName], before its last lockup latch"
+    }
     default { error "fault: unknown SCAN_FAULT $::env(SCAN_FAULT)" }
 }
 
