@@ -4,19 +4,27 @@ foreach lib $::env(LIBERTY) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-# Parasitics: a SPEF, wires estimated from the placement (before routing), or extraction
+
+# Parasitics first, since the register of mean arrival that the port budgets count from is chosen
+# as the constraints are read: a SPEF, wires estimated from the placement (before routing), or
+# extraction
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } elseif {[info exists ::env(SET_RC_TCL)] && $::env(SET_RC_TCL) ne ""} {
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement
 } else {
+    # The layout tool's extraction reaches the timer only through a SPEF
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(OUT).spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set pattern hold*
 if {[info exists ::env(HOLD_CELL_PATTERN)]} {
