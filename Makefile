@@ -45,7 +45,12 @@ PORT_RESULTS := $(abspath $(PORT_BUILD))/results/asap7/$(PORT)/base
 # Cells barred from the layout steps
 # The platform's list is overwritten here, so it is repeated (x1p and xp sizes, ICG). The flops
 # without a scan twin are added, and SDF is left free so that repair can size the scan flops.
-PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# The xp sizes are barred by first letter so that the delay cells HB1xp67 to HB4xp67 stay free
+# for hold repair: HB4xp67 gives about 1.7 times the delay of BUFx4 at the same area at the fast
+# corner. With the RVT delay cells barred as well, hold repair took BUFx4 in their place and
+# no LVT delay cell, and put 2,548 cells on the partition instead of 1,118.
+PORT_DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 PORT_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(PORT_CONFIG)) WORK_HOME=$(abspath $(PORT_BUILD)) \
 	DONT_USE_CELLS='$(PORT_DONT_USE)' PROJECT_ROOT=$(CURDIR)

@@ -48,6 +48,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_REPORT = $(WORK_HOME)/reports/scan_chains.rpt
 
 # Placement
+# The port buffers stay BUFx2. Left to choose, the placer took the smallest buffer, which is the
+# delay cell HB1xp67 once the delay cells are free, and that cost the rx_* inputs 72 ps of setup
+# at the slow corner.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
