@@ -8,6 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export CTS_ARGS = -max_skew 40 -apply_ndr root_only
 
+# Buffer of each lane's input branch, behind the lane root mux (post_cts.tcl)
+export LANE_INPUT_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+
 # Timing repair
 # Hold is repaired with 15 ps in hand, since hold inside a partition reads a few ps worse in
 # flat timing than alone.
