@@ -1,17 +1,22 @@
 # Timing ECO on a routed database, one mode a session, with the router's own routed repair
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBERTY) {
-    read_liberty -corner slow $lib
+# ECO_CORNERS=fast loads the fast corner alone, for a mode whose hold binds there and whose port
+# budgets must count from the same register as in sign-off's session of that corner.
+set corners {slow fast}
+if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
+    set corners $::env(ECO_CORNERS)
 }
-foreach lib $::env(FAST_LIBERTY) {
-    read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBERTY) {
+        read_liberty -corner $corner $lib
+    }
 }
 read_db $::env(DATABASE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The layout tool's extraction reaches the timer only through a SPEF, which both corners read.
+# The layout tool's extraction reaches the timer only through a SPEF, which each corner reads.
 # The constraints come after it: their port budgets count from the register of mean clock
 # arrival, chosen when they are read, and chosen without parasitics that register read 22 ps
 # away from sign-off's on a partition's scan input.
@@ -19,8 +24,9 @@ proc eco_parasitics {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OUTPUT).eco.spef
     write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
     file delete $spef
 }
 define_process_corner -ext_model_index 0 X
@@ -33,7 +39,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair on extracted wires, route the changes and extract again; bad rounds are undone.
-# ECO_ARGS and ECO_OPT_CONFIG come from tools.mk for each level; the partition takes neither.
+# ECO_ARGS and ECO_OPT_CONFIG come from tools.mk for each level.
 if {[info exists ::env(ECO_OPT_CONFIG)] && $::env(ECO_OPT_CONFIG) ne ""} {
     set_opt_config {*}$::env(ECO_OPT_CONFIG)
 }

@@ -67,6 +67,10 @@ PNR_REPAIR_SETTINGS ?= tools/repair_settings.tcl
 TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains
 TOP_ECO_OPT_CONFIG ?= -close_reachable 0
 
+# The partition's routed ECO repairs setup with both corners loaded and leaves hold to a session
+# of its own at the fast corner
+PORT_ECO_SETUP_ARGS ?= -skip_hold
+
 # Layout: the stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
