@@ -102,29 +102,36 @@ floorplan-port: $(PORT_BUILD)/floorplan.done
 global-place-port: $(PORT_BUILD)/global_place.done
 place-port: $(PORT_BUILD)/place.done
 
-# Clock trees, with setup and hold repair against the built trees
+# Clock trees with setup repair against the built trees, then hold repair in each mode at the
+# fast corner
 $(PORT_BUILD)/cts.sha256: FORCE
 	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl constraints/$(PORT)_shift.sdc,)
 
-$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256 flow/$(PORT)/shift_hold.tcl $$(PORT_LIBS_fast)
+PORT_HOLD = SLOW_LIBERTY='$(PORT_LIBS)' FAST_LIBERTY='$(PORT_LIBS_fast)' \
+	SET_RC_TCL=flow/$(PORT)/setRC.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	DONT_USE_CELLS='$(PORT_DONT_USE)' HOLD_SLACK_MARGIN=10
+
+$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256 flow/$(PORT)/hold.tcl $$(PORT_LIBS_fast)
 	$(PORT_ORFS) do-4_1_cts
-	DATABASE=$(PORT_RESULTS)/4_1_cts.odb OUTPUT=$(PORT_RESULTS)/4_cts.odb SLOW_LIBERTY='$(PORT_LIBS)' \
-	  FAST_LIBERTY='$(PORT_LIBS_fast)' SHIFT_SDC_FILE=constraints/$(PORT)_shift.sdc \
-	  SET_RC_TCL=flow/$(PORT)/setRC.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  DONT_USE_CELLS='$(PORT_DONT_USE)' HOLD_SLACK_MARGIN=15 \
-	  $(PNR) -log $(PORT_BUILD)/shift_hold.log flow/$(PORT)/shift_hold.tcl > /dev/null
-	@grep -E '^worst slack' $(PORT_BUILD)/shift_hold.log
+	DATABASE=$(PORT_RESULTS)/4_1_cts.odb OUTPUT=$(PORT_RESULTS)/4_2_cts_hold.odb HOLD_SDC_FILE=$(PORT_SDC) \
+	  $(PORT_HOLD) $(PNR) -log $(PORT_BUILD)/func_hold.log flow/$(PORT)/hold.tcl > /dev/null
+	DATABASE=$(PORT_RESULTS)/4_2_cts_hold.odb OUTPUT=$(PORT_RESULTS)/4_cts.odb \
+	  HOLD_SDC_FILE=constraints/$(PORT)_shift.sdc \
+	  $(PORT_HOLD) $(PNR) -log $(PORT_BUILD)/shift_hold.log flow/$(PORT)/hold.tcl > /dev/null
+	@grep -E '^worst slack' $(PORT_BUILD)/func_hold.log $(PORT_BUILD)/shift_hold.log
 	touch $@
 
-# Global route with repair on its parasitics
-$(PORT_BUILD)/grt.done: $(PORT_BUILD)/cts.done
+# Global route with setup repair on its parasitics (pre_global_route.tcl)
+$(PORT_BUILD)/grt.done: $(PORT_BUILD)/cts.done flow/$(PORT)/pre_global_route.tcl
 	$(PORT_ORFS) do-5_1_grt
 	@grep -E 'GRT-0096' -A12 $(PORT_BUILD)/logs/asap7/$(PORT)/base/5_1_grt.log | grep -E '^Total'
 	touch $@
 
 # Detailed route, a timing ECO on the routed database in each mode, then fill cells
-# The ECO mends the few hold misses that global-route repair and extraction leave, in shift
-# mostly, without the margins that would cost thousands of buffers before routing.
+# The ECO mends the hold misses that routing and extraction leave after the clock tree stage,
+# without the margins that would cost thousands of buffers before routing. Setup is repaired
+# with both corners loaded, and hold in each mode at the fast corner alone, as after the clock
+# trees (flow/rxb_port/hold.tcl).
 PORT_ECO = DATABASE=$(PORT_RESULTS)/5_2_route.odb OUTPUT=$(PORT_RESULTS)/5_2_route.odb \
 	SLOW_LIBERTY='$(PORT_LIBS)' FAST_LIBERTY='$(PORT_LIBS_fast)' SET_RC_TCL=flow/$(PORT)/setRC.tcl \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
@@ -132,9 +139,13 @@ PORT_ECO = DATABASE=$(PORT_RESULTS)/5_2_route.odb OUTPUT=$(PORT_RESULTS)/5_2_rou
 
 $(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done tools/eco_routed.tcl
 	$(PORT_ORFS) do-5_2_route
-	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc $(PNR) -log $(PORT_BUILD)/eco_func.log tools/eco_routed.tcl > /dev/null
-	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_shift.sdc $(PNR) -log $(PORT_BUILD)/eco_shift.log tools/eco_routed.tcl > /dev/null
-	@grep -h -E '^(eco|worst slack)' $(PORT_BUILD)/eco_func.log $(PORT_BUILD)/eco_shift.log
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc ECO_ARGS='$(PORT_ECO_SETUP_ARGS)' \
+	  $(PNR) -log $(PORT_BUILD)/eco_func.log tools/eco_routed.tcl > /dev/null
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc ECO_CORNERS=fast \
+	  $(PNR) -log $(PORT_BUILD)/eco_func_hold.log tools/eco_routed.tcl > /dev/null
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_shift.sdc ECO_CORNERS=fast \
+	  $(PNR) -log $(PORT_BUILD)/eco_shift.log tools/eco_routed.tcl > /dev/null
+	@grep -h -E '^(eco|worst slack)' $(PORT_BUILD)/eco_func.log $(PORT_BUILD)/eco_func_hold.log $(PORT_BUILD)/eco_shift.log
 	$(PORT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

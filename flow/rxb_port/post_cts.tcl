@@ -1,5 +1,5 @@
-# After the clock trees: lane input branches, port budgets against the built tree, then setup and
-# hold repair
+# After the clock trees: lane input branches, port budgets against the built tree, then setup
+# repair. Hold follows in each mode at the fast corner (hold.tcl).
 
 # Lane input registers on a branch of their own
 # rx_* may change 120 ps before the mean clock arrival at the lane's registers, so each ps of clock
@@ -132,7 +132,7 @@ read_sdc $::env(PORT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 report_clock_skew
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

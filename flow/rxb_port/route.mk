@@ -12,11 +12,15 @@ export CTS_ARGS = -max_skew 40 -apply_ndr root_only
 export LANE_INPUT_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 
 # Timing repair
-# Hold is repaired with 15 ps in hand, since hold inside a partition reads a few ps worse in
-# flat timing than alone.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired with 10 ps in hand, since hold inside a partition reads 4 to 6 ps worse in
+# flat timing than alone. The 15 ps of route 8 left the rx_* inputs a median of 17 to 23 ps in
+# hand at sign-off, and each 5 ps there costs about 40 delay cells.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Global route: setup repair only (pre_global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
 
 # Routing and fill
 # Filler and decap cells close every row after routing. The kit's flow has no metal fill rules,
