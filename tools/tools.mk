@@ -68,8 +68,11 @@ TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains
 TOP_ECO_OPT_CONFIG ?= -close_reachable 0
 
 # The partition's routed ECO repairs setup with both corners loaded and leaves hold to a session
-# of its own at the fast corner
+# of its own at the fast corner. There hold repair pads only the ends that miss its margin: by
+# default it also pads ends that meet it, to keep something in hand against coupling, which
+# sign-off does not time. On partition route 9 that put 213 cells on 12 failing ends.
 PORT_ECO_SETUP_ARGS ?= -skip_hold
+PORT_ECO_HOLD_ARGS ?= -hold_args -hold_missed_only
 
 # Layout: the stock flow with the layout tool in place of OpenROAD
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
