@@ -107,9 +107,10 @@ place-port: $(PORT_BUILD)/place.done
 $(PORT_BUILD)/cts.sha256: FORCE
 	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl constraints/$(PORT)_shift.sdc,)
 
+PORT_HOLD_MARGIN ?= 10
 PORT_HOLD = SLOW_LIBERTY='$(PORT_LIBS)' FAST_LIBERTY='$(PORT_LIBS_fast)' \
 	SET_RC_TCL=flow/$(PORT)/setRC.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	DONT_USE_CELLS='$(PORT_DONT_USE)' HOLD_SLACK_MARGIN=10
+	DONT_USE_CELLS='$(PORT_DONT_USE)' HOLD_SLACK_MARGIN=$(PORT_HOLD_MARGIN)
 
 $(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256 flow/$(PORT)/hold.tcl $$(PORT_LIBS_fast)
 	$(PORT_ORFS) do-4_1_cts
@@ -141,9 +142,9 @@ $(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done tools/eco_routed.tcl
 	$(PORT_ORFS) do-5_2_route
 	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc ECO_ARGS='$(PORT_ECO_SETUP_ARGS)' \
 	  $(PNR) -log $(PORT_BUILD)/eco_func.log tools/eco_routed.tcl > /dev/null
-	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc ECO_CORNERS=fast \
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc ECO_CORNERS=fast ECO_ARGS='$(PORT_ECO_HOLD_ARGS)' \
 	  $(PNR) -log $(PORT_BUILD)/eco_func_hold.log tools/eco_routed.tcl > /dev/null
-	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_shift.sdc ECO_CORNERS=fast \
+	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_shift.sdc ECO_CORNERS=fast ECO_ARGS='$(PORT_ECO_HOLD_ARGS)' \
 	  $(PNR) -log $(PORT_BUILD)/eco_shift.log tools/eco_routed.tcl > /dev/null
 	@grep -h -E '^(eco|worst slack)' $(PORT_BUILD)/eco_func.log $(PORT_BUILD)/eco_func_hold.log $(PORT_BUILD)/eco_shift.log
 	$(PORT_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
