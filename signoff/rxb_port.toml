@@ -135,10 +135,3 @@ plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
-
-# Chain ends: scan_out follows the last flop of a chain, which may sit on a lane tree
-[[crossing]]
-scheme = "other"
-from = ["g_lane[*].*"]
-to = ["scan_out"]
-reason = "scan_out carries no functional data; it is read only in shift, where one clock drives every tree"
