@@ -35,6 +35,7 @@ runs=(
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
+  "+test=stream_stall +seed=19"
 )
 
 if [ $# -gt 0 ]; then

@@ -248,6 +248,18 @@ module rxb_tb;
   int turn_judged [PORTS];
   longint turn_beats [STREAMS];
 
+  // Streams beside a stalled one. A message counts as queued LOADED_AFTER cycles after its
+  // acknowledgement. It is ready for its stream when every predecessor (the message before it
+  // in its class and the last posted write before it) has had its last beat taken, and it may
+  // be held in its stream's side slot while a predecessor on another stream has not.
+  localparam int LOADED_AFTER = 12;
+  bit watch_stall = 0;
+  int stall_stream = 0;
+  bit [3:0] taken_now = '0;
+  longint stall_beats [STREAMS];
+  int stall_gap [STREAMS];
+  int stall_gap_worst [STREAMS];
+
   function automatic void check_link();
     for (int p = 0; p < PORTS; p++) begin
       if ($isunknown({link_ack[p], link_retry[p], link_credit[p], link_error[p]}))
@@ -296,6 +308,7 @@ module rxb_tb;
       if ($isunknown(stream_valid[s]))
         fail($sformatf("stream %0d: unknown valid", s));
       taken[s] = stream_valid[s] && ready_now[s];
+      taken_now[s] = taken[s];
       if (hold_valid[s]) begin
         if (!stream_valid[s])
           fail($sformatf("stream %0d: valid fell before the beat was taken", s));
@@ -430,10 +443,86 @@ module rxb_tb;
                      host, message.class_id, turn_streak[host], stream, other));
   endfunction
 
+  // Hosts with a message ready for each stream, and hosts that may hold one in its side slot
+  function automatic void ready_hosts(output bit [STREAMS-1:0][PORTS-1:0] ready,
+                                      output bit [STREAMS-1:0][PORTS-1:0] held);
+    realtime acked_by;
+    acked_by = $realtime - cycles_to_ns(LOADED_AFTER);
+    ready = '0;
+    held = '0;
+    for (int h = 0; h < PORTS; h++) begin
+      rxb_message_list posted;
+      posted = board.expected[h*CLASSES];
+      for (int c = 0; c < CLASSES; c++) begin
+        rxb_message_list list;
+        list = board.expected[h*CLASSES + c];
+        foreach (list.items[i]) begin
+          rxb_message message;
+          bit waits_here;
+          bit waits_elsewhere;
+          message = list.items[i];
+          if (!message.acked || message.ack_time > acked_by)
+            break;
+          if (message.started || message.stream < 0)
+            continue;
+          waits_here = 0;
+          waits_elsewhere = 0;
+          if (i > 0) begin
+            waits_here = 1;
+            waits_elsewhere = list.items[i-1].stream != message.stream;
+          end
+          if (c != 0) begin
+            for (int k = posted.items.size() - 1; k >= 0; k--) begin
+              if (posted.items[k].arrival < message.arrival) begin
+                waits_here = 1;
+                waits_elsewhere |= posted.items[k].stream != message.stream;
+                break;
+              end
+            end
+          end
+          if (!waits_here)
+            ready[message.stream][h] = 1;
+          if (waits_elsewhere)
+            held[message.stream][h] = 1;
+        end
+      end
+    end
+  endfunction
+
+  // A stream may go STALL_GAP_BOUND cycles without a beat while a host that holds nothing in
+  // its side slot has a message ready for it. The slot takes one message, so of two hosts with
+  // a ready message at least one holds nothing there.
+  function automatic void sample_stall();
+    bit [STREAMS-1:0][PORTS-1:0] ready;
+    bit [STREAMS-1:0][PORTS-1:0] held;
+    ready_hosts(ready, held);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s == stall_stream)
+        continue;
+      if (taken_now[s]) begin
+        stall_beats[s]++;
+        stall_gap[s] = 0;
+      end
+      else if ((ready[s] & ~held[s]) != '0 || $countones(ready[s]) >= 2) begin
+        stall_gap[s]++;
+        if (stall_gap[s] > stall_gap_worst[s])
+          stall_gap_worst[s] = stall_gap[s];
+        if (stall_gap[s] == STALL_GAP_BOUND + 1)
+          fail($sformatf("stream %0d: no beat for %0d cycles while hosts %b have a message ready for it", s,
+                         stall_gap[s], ready[s]));
+      end
+      else begin
+        stall_gap[s] = 0;
+      end
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     if (judge) begin
       check_link();
       check_streams();
+      if (watch_stall)
+        sample_stall();
       for (int p = 0; p < PORTS; p++)
         hosts[p].tick();
     end
@@ -700,6 +789,85 @@ module rxb_tb;
     cycles(window);
     utilisation = 100.0 * (beats - beats_before) / (4.0 * window);
     $display("FIGURE stream_util_pct %0.1f", utilisation);
+    finish();
+  endtask
+
+  // Host 0's posted write waits on stream 0, whose memory side takes nothing for STALL_CYCLES,
+  // while host 0 goes on with requests for streams 1 to 3. The other hosts have no order with
+  // host 0: hosts 1 and 5 use stream 1 alone, the others streams 2 and 3, so each of the three
+  // streams is offered more than it can carry. Over the stall each of them must take a beat in
+  // STALL_STREAM_USE_PCT of the cycles, within the gap bound of sample_stall.
+  // +stall_followers=0 sends nothing of host 0 after the write.
+  task automatic run_stream_stall();
+    rxb_message posted;
+    int followers;
+    int count;
+    real worst_use;
+    int worst_gap;
+    followers = 1;
+    void'($value$plusargs("stall_followers=%d", followers));
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    for (int h = 1; h < PORTS; h++)
+      configure(h, 6'h12, h == 1 || h == 5 ? 1 : 2 + h % 2);
+    configure(0, 6'h12, 0);
+    settle_config();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].skp_gap_min = 40;
+      hosts[p].skp_gap_max = 60;
+      hosts[p].miss_percent = 0;
+      hosts[p].io_percent = 15;
+      hosts[p].posted_percent = 30;
+      hosts[p].stream_weight = p == 1 || p == 5 ? '{0, 1, 0, 0} : '{0, 0, 1, 1};
+    end
+    hosts[0].io_percent = 0;
+    hosts[0].stream_weight = '{0, 1, 1, 1};
+    for (int p = 1; p < PORTS; p++)
+      hosts[p].generate_on = 1;
+    cycles(300);
+
+    // The posted write reaches the head of the stalled stream
+    ready_mode[0] = 0;
+    posted = hosts[0].make_header(0, 2, '0);
+    posted.stream = 0;
+    hosts[0].send(posted);
+    hosts[0].generate_on = followers != 0;
+    count = 0;
+    while (valid_since[0] < 0 && count < 400) begin
+      cycles(1);
+      count++;
+    end
+    if (valid_since[0] < 0)
+      fail("host 0: the posted write never reached stream 0");
+
+    stall_stream = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      stall_beats[s] = 0;
+      stall_gap[s] = 0;
+      stall_gap_worst[s] = 0;
+    end
+    watch_stall = 1;
+    cycles(STALL_CYCLES);
+    watch_stall = 0;
+    if (posted.started)
+      fail("host 0: the posted write was taken while stream 0 stalled");
+
+    worst_use = 100.0;
+    worst_gap = 0;
+    for (int s = 1; s < STREAMS; s++) begin
+      real busy_percent;
+      busy_percent = 100.0 * stall_beats[s] / STALL_CYCLES;
+      $display("stream %0d: a beat in %0.1f%% of the stall's cycles, longest gap %0d cycles with a message ready", s,
+               busy_percent, stall_gap_worst[s]);
+      if (busy_percent < worst_use)
+        worst_use = busy_percent;
+      if (stall_gap_worst[s] > worst_gap)
+        worst_gap = stall_gap_worst[s];
+      if (busy_percent < STALL_STREAM_USE_PCT)
+        fail($sformatf("stream %0d takes a beat in %0.1f%% of the cycles while stream 0 stalls", s, busy_percent));
+    end
+    $display("FIGURE stall_stream_use_pct %0.1f", worst_use);
+    $display("FIGURE stall_gap_cycles %0d", worst_gap);
     finish();
   endtask
 
@@ -1803,6 +1971,7 @@ module rxb_tb;
       "credits": run_credits();
       "deskew": run_deskew();
       "vendor": run_vendor();
+      "stream_stall": run_stream_stall();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

@@ -13,6 +13,11 @@ package rxb_tb_pkg;
   localparam int CONFIG_SETTLE = 16;
   localparam int REPLAY_WINDOW = 64;
 
+  // A stalled stream and the streams beside it, in core cycles and percent
+  localparam int STALL_CYCLES = 5000;
+  localparam int STALL_STREAM_USE_PCT = 85;
+  localparam int STALL_GAP_BOUND = 16;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
@@ -189,6 +194,7 @@ package rxb_tb_pkg;
     realtime first_valid;
     int config_register;
     logic [31:0] config_data;
+    int stream = -1;
   endclass
 
   class rxb_flit;
@@ -567,6 +573,7 @@ package rxb_tb_pkg;
     int miss_percent;
     int max_length;
     int mem_data_percent;
+    int stream_weight [STREAMS];
     int alternate;
     int alternate_base;
     int fixed_class;
@@ -591,6 +598,7 @@ package rxb_tb_pkg;
       miss_percent = 5;
       max_length = 2;
       mem_data_percent = 40;
+      stream_weight = '{1, 1, 1, 1};
       fixed_class = -1;
       fixed_range = -1;
       link_reset();
@@ -999,9 +1007,11 @@ package rxb_tb_pkg;
     endfunction
 
     function rxb_message make_message();
+      rxb_message message;
       int class_id;
       int length;
       int stream;
+      bit miss;
       if (alternate > 0) begin
         alternate++;
         return make_header(3, 0, address_for(alternate_base + alternate % 2, 0));
@@ -1010,11 +1020,13 @@ package rxb_tb_pkg;
         return make_header(fixed_class, 0, {board.latest[port].base[fixed_range], 28'(random.word())});
       if (fixed_class >= 0)
         return make_header(fixed_class, 0, address_for(fixed_class >= 3 ? -1 : 0, 0));
-      stream = random.range(0, 3);
+      stream = pick_stream();
       if (random.chance(io_percent)) begin
         class_id = random.chance(posted_percent) ? 0 : random.range(1, 2);
         length = random.range(0, max_length);
-        return make_header(class_id, length, '0);
+        message = make_header(class_id, length, '0);
+        message.stream = board.latest[port].io_stream;
+        return message;
       end
       if (random.chance(mem_data_percent)) begin
         class_id = 4;
@@ -1024,7 +1036,26 @@ package rxb_tb_pkg;
         class_id = 3;
         length = 0;
       end
-      return make_header(class_id, length, address_for(stream, random.chance(miss_percent)));
+      miss = random.chance(miss_percent);
+      message = make_header(class_id, length, address_for(stream, miss));
+      message.stream = miss ? 0 : stream;
+      return message;
+    endfunction
+
+    // Equal weights give the same draw as range(0, 3), so runs that keep them keep their traffic
+    function int pick_stream();
+      int total;
+      int value;
+      total = 0;
+      for (int s = 0; s < STREAMS; s++)
+        total += stream_weight[s];
+      value = random.range(0, total - 1);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (value < stream_weight[s])
+          return s;
+        value -= stream_weight[s];
+      end
+      return STREAMS - 1;
     endfunction
 
     function rxb_message make_config(int host, int offset, logic [31:0] data, bit vendor_only);
