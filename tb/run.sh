@@ -31,6 +31,8 @@ runs=(
   "+test=vendor +seed=14"
   "+test=latency_cross_class +seed=15"
   "+test=class_turns +seed=16"
+  "+test=hdm_miss +seed=17"
+  "+test=skewed +seed=18"
 )
 
 # Listed misses, which fail on the current design and run only when named

@@ -763,33 +763,85 @@ module rxb_tb;
 
   // Runs
 
-  task automatic run_workload();
+  // All ports at line rate with every stream ready. Utilisation is counted over a window after
+  // the warm-up, and each stream's share of the beats is printed beside it.
+  task automatic sustained(string figure);
     longint beats_before;
+    longint stream_before [STREAMS];
     int window;
     real utilisation;
-    int io_percent;
-    int posted_percent;
-    io_percent = 15;
-    posted_percent = 20;
-    void'($value$plusargs("io_percent=%d", io_percent));
-    void'($value$plusargs("posted_percent=%d", posted_percent));
+    string shares;
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].skp_gap_min = 40;
       hosts[p].skp_gap_max = 60;
-      hosts[p].io_percent = io_percent;
-      hosts[p].posted_percent = posted_percent;
     end
-    for (int h = 0; h < PORTS; h++)
-      program_ranges(h);
     settle_config();
     traffic(1);
     cycles(400);
     window = 1500;
     beats_before = beats;
+    stream_before = turn_beats;
     cycles(window);
     utilisation = 100.0 * (beats - beats_before) / (4.0 * window);
-    $display("FIGURE stream_util_pct %0.1f", utilisation);
+    shares = "";
+    for (int s = 0; s < STREAMS; s++)
+      shares = {shares, $sformatf(" %0.1f", 100.0 * (turn_beats[s] - stream_before[s]) / (beats - beats_before))};
+    $display("share of the beats on streams 0 to 3 (%%):%0s", shares);
+    $display("FIGURE %0s %0.1f", figure, utilisation);
     finish();
+  endtask
+
+  // Every CXL.mem address hits one of its host's four ranges, which target the four streams and
+  // are used evenly, and IO_STREAM puts two hosts on each stream
+  task automatic run_workload();
+    int io_percent;
+    int posted_percent;
+    int miss_percent;
+    io_percent = 15;
+    posted_percent = 20;
+    miss_percent = 0;
+    void'($value$plusargs("io_percent=%d", io_percent));
+    void'($value$plusargs("posted_percent=%d", posted_percent));
+    void'($value$plusargs("miss_percent=%d", miss_percent));
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].io_percent = io_percent;
+      hosts[p].posted_percent = posted_percent;
+      hosts[p].miss_percent = miss_percent;
+    end
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    sustained("stream_util_pct");
+  endtask
+
+  // A quarter of the CXL.mem requests miss and go to stream 0
+  task automatic run_hdm_miss();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].io_percent = 15;
+      hosts[p].posted_percent = 20;
+      hosts[p].miss_percent = 25;
+    end
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    sustained("miss_stream_util_pct");
+  endtask
+
+  // Hosts 0 to 3 send CXL.mem alone, 70% of it to stream 1. Hosts 4 to 7 send 60% CXL.io with
+  // 40% posted writes, all on stream 3, and CXL.mem evenly over the four streams.
+  task automatic run_skewed();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < 4) begin
+        hosts[p].io_percent = 0;
+        hosts[p].stream_weight = '{1, 7, 1, 1};
+      end
+      else begin
+        hosts[p].io_percent = 60;
+        hosts[p].posted_percent = 40;
+        configure(p, 6'h12, 3);
+      end
+    end
+    sustained("skewed_stream_util_pct");
   endtask
 
   // Host 0's posted write waits on stream 0, whose memory side takes nothing for STALL_CYCLES,
@@ -1971,6 +2023,8 @@ module rxb_tb;
       "credits": run_credits();
       "deskew": run_deskew();
       "vendor": run_vendor();
+      "hdm_miss": run_hdm_miss();
+      "skewed": run_skewed();
       "stream_stall": run_stream_stall();
       default: begin
         fail($sformatf("no run named %0s", test_name));
