@@ -33,6 +33,7 @@ runs=(
   "+test=class_turns +seed=16"
   "+test=hdm_miss +seed=17"
   "+test=skewed +seed=18"
+  "+test=two_predecessors +seed=20"
 )
 
 # Listed misses, which fail on the current design and run only when named

@@ -923,6 +923,50 @@ module rxb_tb;
     finish();
   endtask
 
+  // Host 2 sends M1 (class 3, stream 1), a posted write (stream 0) and M2 (class 3, stream 2),
+  // with one of the three streams stalled for a while. M2 must follow both, which the
+  // ordering checks judge on the accepted beats.
+  task automatic run_two_predecessors();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(2, 6'h12, 0);
+    settle_config();
+    for (int stalled = 0; stalled < 3; stalled++)
+      for (int gap = 0; gap < 2; gap++)
+        two_predecessors(stalled, gap * 60);
+    finish();
+  endtask
+
+  task automatic two_predecessors(int stalled, int gap);
+    rxb_message first;
+    rxb_message posted;
+    rxb_message follower;
+    string during;
+    int count;
+    ready_all(1, 100);
+    ready_mode[stalled] = 0;
+    first = hosts[2].make_header(3, 0, hosts[2].address_for(1, 0));
+    posted = hosts[2].make_header(0, 2, '0);
+    follower = hosts[2].make_header(3, 0, hosts[2].address_for(2, 0));
+    hosts[2].send(first);
+    hosts[2].send(posted);
+    cycles(gap);
+    hosts[2].send(follower);
+    cycles(1000);
+    during = $sformatf("M1 %0s, posted write %0s, M2 %0s", first.done ? "taken" : "waiting",
+                       posted.done ? "taken" : "waiting", follower.done ? "taken" : "waiting");
+    ready_mode[stalled] = 1;
+    count = 0;
+    while (!(first.done && posted.done && follower.done) && count < 400) begin
+      cycles(1);
+      count++;
+    end
+    $display("stream %0d stalled, M2 sent %0d cycles after the write: %0s during the stall", stalled, gap, during);
+    if (!(first.done && posted.done && follower.done))
+      fail($sformatf("host 2: the three messages did not drain after stream %0d ran again", stalled));
+    cycles(20);
+  endtask
+
   task automatic run_latency();
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
@@ -2026,6 +2070,7 @@ module rxb_tb;
       "hdm_miss": run_hdm_miss();
       "skewed": run_skewed();
       "stream_stall": run_stream_stall();
+      "two_predecessors": run_two_predecessors();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
