@@ -39,6 +39,7 @@ runs=(
 # Listed misses, which fail on the current design and run only when named
 misses=(
   "+test=stream_stall +seed=19"
+  "+test=parked_stall +seed=21"
 )
 
 if [ $# -gt 0 ]; then

@@ -967,6 +967,79 @@ module rxb_tb;
     cycles(20);
   endtask
 
+  // A backlog of header-only class 3 messages drains from the SRAM through the parked header
+  // until its stream stalls again. Then a posted write of the same host arrives for its idle
+  // IO_STREAM and must meet the latency bound, as beside a held message in the latency run. The
+  // drain stops after 6, 9 or 12 cycles, by host.
+  task automatic run_parked_stall();
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, (h + 2) % 4);
+    end
+    settle_config();
+    ready_all(1, 100);
+    latency_worst = 0.0;
+    for (int p = 0; p < PORTS; p++)
+      parked_stall(p, 6 + 3 * (p % 3));
+    $display("FIGURE parked_latency_cycles %0.2f", latency_worst);
+    finish();
+  endtask
+
+  task automatic parked_stall(int p, int stop);
+    rxb_message watched;
+    realtime first_end;
+    realtime last_end;
+    real latency;
+    int stalled;
+    int count;
+    stalled = p % 4;
+    ready_mode[stalled] = 0;
+    for (int i = 0; i < 20; i++)
+      hosts[p].send(hosts[p].make_header(3, 0, hosts[p].address_for(stalled, 0)));
+    count = 0;
+    while (!hosts[p].idle() && count < 600) begin
+      cycles(1);
+      count++;
+    end
+    cycles(20);
+    ready_mode[stalled] = 1;
+    cycles(stop);
+    ready_mode[stalled] = 0;
+    cycles(20);
+
+    watched = hosts[p].make_header(0, 0, '0);
+    hosts[p].send(watched);
+    count = 0;
+    while (!watched.started && count < 300) begin
+      cycles(1);
+      count++;
+    end
+    ready_mode[stalled] = 1;
+    count = 0;
+    while (!watched.started && count < 200) begin
+      cycles(1);
+      count++;
+    end
+    if (!watched.started) begin
+      fail($sformatf("host %0d: posted write for an idle stream never started", p));
+    end
+    else begin
+      flit_times(watched.header_flit, first_end, last_end);
+      latency = (watched.first_valid - last_end) / period - QUEUE_TO_STREAM;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      $display("host %0d, drain stopped after %0d cycles: posted write latency %0.2f cycles", p, stop, latency);
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("host %0d: posted write for an idle stream took %0.2f cycles beside a header for a stalled stream",
+                       p, latency));
+    end
+    count = 0;
+    while (board.outstanding_all() > 0 && count < 400) begin
+      cycles(10);
+      count += 10;
+    end
+  endtask
+
   task automatic run_latency();
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
@@ -2071,6 +2144,7 @@ module rxb_tb;
       "skewed": run_skewed();
       "stream_stall": run_stream_stall();
       "two_predecessors": run_two_predecessors();
+      "parked_stall": run_parked_stall();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
