@@ -62,7 +62,15 @@ if [ $# -gt 0 ]; then
   runs=("${chosen[@]}")
 fi
 
-for input in rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models"; do
+# TB_SWAP=tests/cases/tb_FILE.sv builds in build/tb_swap with that copy in place of rtl/FILE.sv
+swap=${TB_SWAP:-}
+replaced=
+if [ -n "$swap" ]; then
+  replaced=rtl/$(basename "$swap" | sed 's/^tb_//')
+  build=${TB_BUILD:-build/tb_swap}
+fi
+
+for input in rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models" tb/rxb_xbar_check.sv $swap; do
   if [ ! -f "$input" ]; then
     echo "missing $input"
     echo "0 passed, ${#runs[@]} failed"
@@ -71,10 +79,21 @@ for input in rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models"; do
 done
 
 mkdir -p "$build"
+sed -e 's|//.*||' -e '/^[[:space:]]*$/d' rtl/rxb_top.f > "$build/files.f"
+if [ -n "$swap" ]; then
+  if ! grep -qx "$replaced" "$build/files.f"; then
+    echo "$replaced is not in rtl/rxb_top.f"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+  sed -i "s|^$replaced\$|$swap|" "$build/files.f"
+  echo "$swap in place of $replaced"
+fi
+
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
     "${coverage_build[@]}" --top-module rxb_tb -Mdir "$build/obj" \
-    -f rtl/rxb_top.f rtl/macros/fakeregfile_128x64.sv "$cell_models" \
-    tb/rxb_tb_pkg.sv tb/rxb_tb.sv > "$build/build.log" 2>&1; then
+    -f "$build/files.f" rtl/macros/fakeregfile_128x64.sv "$cell_models" \
+    tb/rxb_tb_pkg.sv tb/rxb_tb.sv tb/rxb_xbar_check.sv > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
   echo "0 passed, ${#runs[@]} failed"
   exit 1

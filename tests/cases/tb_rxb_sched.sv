@@ -1,0 +1,203 @@
+// rxb_sched with every requesting host granted at once, a bad input for the testbench's crossbar check
+//
+// Every host offers at most one message a cycle, for one stream, either from its
+// descriptors or as a header parked at its SRAM output. Each stream picks one of the
+// hosts that offer it, round robin, whenever it is idle or reading the last beat of
+// its current message, and then holds that host until the message's last beat has
+// been read. A beat is read only when the stream's output buffer has an entry free
+// for it, counted from the read until the beat is taken.
+module rxb_sched (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // Offers of the hosts
+  input  logic [7:0]           offer_valid,
+  input  logic [7:0]           offer_blocked,
+  input  logic [7:0]           offer_parked,
+  input  logic [7:0][1:0]      offer_stream,
+  input  logic [7:0][1:0]      offer_length,
+  input  logic [7:0][1:0]      offer_wait_valid,
+  input  logic [7:0][1:0][1:0] offer_wait_stream,
+  input  logic [7:0][1:0][3:0] offer_wait_number,
+
+  // Beats taken at the stream outputs, in this cycle
+  input  logic [3:0]           beat_taken,
+
+  output logic [7:0]           grant,
+  output logic [3:0]           space,
+  output logic [3:0]           read_before,
+  output logic [3:0]           stream_idle,
+  output logic [3:0][3:0]      grant_number,
+
+  // Waits of each new message, to its stream
+  output logic [3:0]           wait_push,
+  output logic [3:0][1:0]      wait_valid,
+  output logic [3:0][1:0][1:0] wait_stream,
+  output logic [3:0][1:0][3:0] wait_number
+);
+
+  localparam logic [2:0] ENTRIES = 3'd4;
+
+  logic [3:0][7:0] stream_grant;
+
+  for (genvar s = 0; s < 4; s++) begin : g_stream
+    logic       busy;
+    logic [1:0] beats;
+    logic [2:0] free;
+    logic       read;
+    logic       open;
+    logic       open_parked;
+    logic       pick_parked;
+    logic [7:0] request;
+    logic [7:0] clean;
+    logic [7:0] chosen;
+    logic [7:0] later;
+    logic [7:0] pick;
+    logic [7:0] pick_later;
+    logic [7:0] pick_any;
+    logic [1:0] pick_length;
+
+    // Space in the output buffer. The flag is kept in its own register, equal to
+    // free != 0, because it fans out to every queue's read logic across the die.
+    logic [2:0] free_next;
+
+    assign read      = busy && space[s];
+    assign free_next = free - 3'(read) - 3'(pick_parked) + 3'(beat_taken[s]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        free     <= ENTRIES;
+        space[s] <= 1'b1;
+      end else begin
+        free     <= free_next;
+        space[s] <= free_next != 3'd0;
+      end
+    end
+
+    always_comb begin
+      pick_length = '0;
+      for (int h = 0; h < 8; h++) begin
+        pick_length = pick_length | ({2{pick[h]}} & offer_length[h]);
+      end
+    end
+
+    // A parked header is sent on from the SRAM output latch one cycle after its grant,
+    // and one cycle later still when the stream read a beat in the cycle before, so that
+    // no header overtakes a beat still on its way. A late header counts as such a beat.
+    logic delayed;
+
+    assign delayed = read_before[s] || pick_length != 2'd0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_before[s] <= 1'b0;
+      end else begin
+        read_before[s] <= read || (pick_parked && delayed);
+      end
+    end
+
+    assign open        = !busy || (beats == 2'd1 && space[s]);
+    assign open_parked = !busy && space[s];
+
+    // Round-robin pick among the hosts that offer this stream
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        request[h] = offer_valid[h] && offer_stream[h] == 2'(s) && (offer_parked[h] ? open_parked : open);
+        clean[h]   = request[h] && !offer_blocked[h];
+      end
+    end
+
+    // A message that waits for an unread message of another stream would hold this one
+    // for long, so it is picked only when no other host offers one that can go soon
+    assign chosen = clean != '0 ? clean : request;
+
+    assign pick_later = (chosen & later) & ~((chosen & later) - 8'd1);
+    assign pick_any   = chosen & ~(chosen - 8'd1);
+    assign pick       = chosen;
+
+    assign stream_grant[s] = pick;
+    assign pick_parked     = (pick & offer_parked) != '0;
+
+    // Message held on the stream
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        busy             <= 1'b0;
+        beats            <= '0;
+        later            <= '0;
+        grant_number[s]  <= '0;
+      end else if (pick_parked) begin
+        busy             <= pick_length != 2'd0;
+        beats            <= pick_length;
+        later            <= ~((pick - 8'd1) | pick);
+        grant_number[s]  <= grant_number[s] + 4'd1;
+      end else if (pick != '0) begin
+        busy             <= 1'b1;
+        beats            <= pick_length + 2'd1;
+        later            <= ~((pick - 8'd1) | pick);
+        grant_number[s]  <= grant_number[s] + 4'd1;
+      end else if (read) begin
+        busy             <= beats != 2'd1;
+        beats            <= beats - 2'd1;
+      end
+    end
+
+    // A stream with no free output entry is not about to be free either. The queues then
+    // offer heads for other streams first, so a head held for a stalled stream does not
+    // keep a head of another class from an idle stream.
+    assign stream_idle[s] = (!busy || beats != 2'd3) && space[s];
+
+    // Waits of the new message
+    logic [1:0]      pick_wait_valid;
+    logic [1:0][1:0] pick_wait_stream;
+    logic [1:0][3:0] pick_wait_number;
+
+    always_comb begin
+      pick_wait_valid  = '0;
+      pick_wait_stream = '0;
+      pick_wait_number = '0;
+      for (int h = 0; h < 8; h++) begin
+        pick_wait_valid  = pick_wait_valid | ({2{pick[h]}} & offer_wait_valid[h]);
+        pick_wait_stream = pick_wait_stream | ({4{pick[h]}} & offer_wait_stream[h]);
+        pick_wait_number = pick_wait_number | ({8{pick[h]}} & offer_wait_number[h]);
+      end
+    end
+
+    // Masked in the queues by this cycle's accepted messages, so a wait is never left set
+    assign wait_push[s]   = pick != '0;
+    assign wait_valid[s]  = pick_wait_valid;
+    assign wait_stream[s] = pick_wait_stream;
+    assign wait_number[s] = pick_wait_number;
+
+    // Invariants
+`ifndef SYNTHESIS
+    // Simulation only: the invariants hold once the reset has acted. A gate-level run
+    // starts from random register states, which the registered reset clears a few
+    // cycles in.
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && !reset) begin
+        assert (free <= ENTRIES);
+        assert (space[s] == (free != 3'd0));
+        assert (!(read && free == 3'd0));
+        assert (!(pick_parked && (busy || free == 3'd0)));
+      end
+    end
+`endif
+  end
+
+  // A host offers one stream, so at most one stream grants it
+  always_comb begin
+    grant = '0;
+    for (int s = 0; s < 4; s++) begin
+      grant = grant | stream_grant[s];
+    end
+  end
+
+endmodule
