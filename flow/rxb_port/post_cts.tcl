@@ -131,6 +131,15 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Port buffers stay on their ports. Left free, setup repair here rebuffered core_rst_n and wired
+# the port straight to the reset bypass gate (partition route 9, sign-off port_buffers).
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] eq "SIGNAL" && ![string match *clk* [$bterm getName]] && $net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
+
 report_clock_skew
 repair_timing_helper -setup
 detailed_placement
