@@ -32,6 +32,11 @@ TOP_MAX_ROUTING_LAYER := M7
 TOP_PLACE_DENSITY := 0.40
 TOP_CELL_PAD_GLOBAL := 1
 
+# Read registers beside their SRAM pins (read_registers.tcl). With the one-cycle scheduler loop
+# they lengthened the loop from the queues to the centre: at placement setup went from -38 to
+# -262 ps, host 0's parked_stream into host 7's SRAM read enable (route 12's floorplan).
+TOP_READ_REGISTERS ?= 0
+
 # Port buffers, repair and detailed placement
 TOP_PORT_BUFFER := BUFx3_ASAP7_75t_R
 TOP_CELL_PAD_DETAIL := 0
