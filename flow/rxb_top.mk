@@ -155,7 +155,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256
 	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_func.odb OUTPUT=$@ ECO_SDC=constraints/$(TOP)_shift.sdc \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_shift.log tools/eco_routed.tcl > /dev/null
 	@grep -h -E '^(eco|worst slack)' $(TOP_BUILD)/logs/5_3_eco_func.log $(TOP_BUILD)/logs/5_3_eco_shift.log
-	$(TOP_ECO) DATABASE=$@ ECO_SDC=$(TOP_SDC) ECO_REPORT_ONLY=1 \
+	$(TOP_ECO) DATABASE=$@ OUTPUT=$(TOP_BUILD)/5_3_eco_guard.odb ECO_SDC=$(TOP_SDC) ECO_REPORT_ONLY=1 \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_guard.log tools/eco_routed.tcl > /dev/null
 	@before=$$(grep -A1 '^eco after' $(TOP_BUILD)/logs/5_3_eco_func.log | sed -n 's/^worst slack max //p'); \
 	after=$$(grep -A1 '^eco before' $(TOP_BUILD)/logs/5_3_eco_guard.log | sed -n 's/^worst slack max //p'); \

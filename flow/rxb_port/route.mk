@@ -8,8 +8,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 export CTS_ARGS = -max_skew 40 -apply_ndr root_only
 
-# Buffer of each lane's input branch, behind the lane root mux (post_cts.tcl)
-export LANE_INPUT_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+# Buffer of each lane's input branch, behind the lane root mux (post_cts.tcl). A BUFx6f driving
+# a lane's 36 input registers gave 79 ps of clock slew at the typical corner against 60 (partition
+# route 9, sign-off clocks).
+export LANE_INPUT_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 
 # Timing repair
 # Hold is repaired with 10 ps in hand, since hold inside a partition reads 4 to 6 ps worse in
