@@ -27,7 +27,9 @@ $(TOP_BUILD)/synth/sources.f: $(TOP_FILELIST)
 	@mkdir -p $(dir $@)
 	grep -v -e 'rtl/$(PORT)\.sv' -e 'rtl/macros/' $< > $@
 
-$(TOP_BUILD)/synth/inputs.sha256: FORCE
+# Each stamp waits for the partition views that it hashes, or it would hash the old ones while
+# make rebuilds them and the stage would run on a stale stamp.
+$(TOP_BUILD)/synth/inputs.sha256: FORCE $(TOP_PORT_LIB)
 	$(call content_stamp,$(TOP_FILELIST) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(TOP_PORT_LIB),$(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DONT_USE))
 
 $(eval $(call synth_level,$(TOP),$(TOP_BUILD)/synth/sources.f,$(TOP_SDC),,$(TOP_BUILD),$(TOP_LIBS)))
@@ -64,7 +66,7 @@ define top_step
 endef
 
 # Floorplan: outline, partitions, SRAMs, pins, taps and supply grid
-$(TOP_BUILD)/floorplan.sha256: FORCE
+$(TOP_BUILD)/floorplan.sha256: FORCE $(TOP_PORT_LEF) $(TOP_PORT_LIB)
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SRAM_LEF) \
 	  $(addprefix $(TOP_FLOW)/,views.tcl setRC.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) flow/common/scan_swap.tcl,\
 	  $(TOP_CORE_UTILIZATION) $(TOP_CELL_GROWTH) $(TOP_SC_LEFS) $(TOP_TAP_CELL) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(PORT_DONT_USE))
