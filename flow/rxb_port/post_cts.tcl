@@ -132,10 +132,21 @@ read_sdc $::env(PORT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Port buffers stay on their ports. Left free, setup repair here rebuffered core_rst_n and wired
-# the port straight to the reset bypass gate (partition route 9, sign-off port_buffers).
+# the port straight to the reset bypass gate (partition route 9, sign-off port_buffers). Only nets
+# that reach buffers alone are held: a scan input wired straight to its first flop must stay
+# free for hold repair (route 10 held scan_in[3] and missed shift hold by 48 ps).
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getSigType] eq "SIGNAL" && ![string match *clk* [$bterm getName]] && $net ne "NULL"} {
+    if {[$bterm getSigType] ne "SIGNAL" || [string match *clk* [$bterm getName]] || $net eq "NULL"} {
+        continue
+    }
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+        if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set buffers_only 0
+        }
+    }
+    if {$buffers_only && [llength [$net getITerms]] > 0} {
         $net setDoNotTouch 1
     }
 }
