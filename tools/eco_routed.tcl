@@ -41,7 +41,7 @@ report_worst_slack -min
 # ECO_REPORT_ONLY reads the database in another mode and repairs nothing, so that the flow can
 # see what one mode's repair cost the other
 if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
-    return
+    exit 0
 }
 
 # Repair on extracted wires, route the changes and extract again; bad rounds are undone.
