@@ -138,7 +138,10 @@ PORT_ECO = DATABASE=$(PORT_RESULTS)/5_2_route.odb OUTPUT=$(PORT_RESULTS)/5_2_rou
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5
 
-$(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done tools/eco_routed.tcl
+$(PORT_BUILD)/route.sha256: FORCE
+	$(call content_stamp,tools/eco_routed.tcl,$(PORT_ECO_SETUP_ARGS) $(PORT_ECO_HOLD_ARGS))
+
+$(PORT_BUILD)/route.done: $(PORT_BUILD)/grt.done $(PORT_BUILD)/route.sha256
 	$(PORT_ORFS) do-5_2_route
 	$(PORT_ECO) ECO_SDC=constraints/$(PORT)_func.sdc ECO_ARGS='$(PORT_ECO_SETUP_ARGS)' \
 	  $(PNR) -log $(PORT_BUILD)/eco_func.log tools/eco_routed.tcl > /dev/null
