@@ -45,3 +45,8 @@ top_route_10_try1,2026-12-21,rxb_top,detailed route (stopped),-171.0 at global r
 top_route_10_try3,2026-12-21,rxb_top,global route (failed),-121.9 at the tree step,-40769 at the tree step,1.0,gave up after repair,not routed,not kept,not kept,commit fd4907f; plain chains; the incremental route after repair gave up (430 nets)
 top_route_10_try6,2026-12-21,rxb_top,global route (stopped),-387.9,-155966,12.7,not kept,not routed,not kept,not kept,commit a85a4d2; chains at twice the spacing; setup after repair 277 ps worse than route 9 (runs/top_route_10.rst)
 top_route_11,2026-12-21,rxb_top,GDS,-249.6,-78122,21.3,1391 gcell edges at global route,0,not kept,not kept,commit f697ec6; route 9's tree with M8 and M9 straps every 5.4 um; 48 shift hold buffers on mem*_ready in the routed ECO; sign-off setup -240.1 ps at SS and -37.5 ps at TT; static drop 1.71% VDD and 2.10% VSS (passes)
+port_route_9,2026-12-21,rxb_port,GDS,12.0,0,5.3,not kept,0,not kept,not kept,commit fe8f545 (chains end on the core tree; lane input branch; hold at the fast corner alone); sign-off failed port_buffers (core_rst_n rebuffered after the tree) and clock slew at TT (79.5 ps on the lane input branch)
+top_route_12,2026-12-21,rxb_top,routed ECO (stopped),-82.7,not kept,15.4,1960 gcell edges at global route,0,not kept,not kept,commit fe8f545 with partition route 9; nine clocks; SRAM taps by predicted arrival; setup -44.4 ps at the tree step and -129.5 ps at global route (SRAM read data into read_word and q_class into fetch_address); the ECO guard stopped on a missing output name and the partition was rebuilt under it
+top_place_4,2026-12-21,rxb_top,detailed placement (trial),-261.8,-309148,35.0,not routed,not routed,100380,not kept,uncommitted trial of read registers beside their SRAM pins on route 12's floorplan; the one-cycle scheduler loop got longer (host 0's parked_stream into host 7's SRAM read enable); route 12 read -38.4 ps at the same stage
+port_route_10,2026-12-21,rxb_port,GDS,35.8,0,5.1,not kept,0,not kept,not kept,commit 6a9350b; every port net held before setup repair; shift hold -48.1 ps at scan_in[3] (the held net could take no hold buffer); not signed off
+port_route_11,2026-12-21,rxb_port,GDS,24.1,0,5.3,not kept,0,not kept,not kept,commit 8022819; port nets that reach buffers alone are held; shift hold +6.6 ps
