@@ -270,6 +270,11 @@ picture-port: runs/$(PORT).png
 bench:
 	bash tb/run.sh
 
+# Bad inputs of the testbench's scheduler checks, each of which must fail
+.PHONY: bench-bad
+bench-bad:
+	bash tb/bad_inputs.sh
+
 # Elastic buffer alone at depths 6, 8 and 10
 .PHONY: eb-unit
 eb-unit:

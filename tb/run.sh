@@ -33,13 +33,21 @@ runs=(
   "+test=class_turns +seed=16"
   "+test=hdm_miss +seed=17"
   "+test=skewed +seed=18"
-  "+test=two_predecessors +seed=20"
+  "+test=ordering_two_waits +seed=20"
 )
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
   "+test=stream_stall +seed=19"
   "+test=parked_stall +seed=21"
+  "+test=backlog_burst +seed=22"
+  "+test=output_space +seed=23"
+  "+test=side_slot +seed=24"
+  "+test=class_accept +seed=25"
+  "+test=class_turns_streams +seed=26"
+  "+test=parked_header +seed=27"
+  "+test=stall_one +seed=28"
+  "+test=ordering_two_posted +seed=29"
 )
 
 if [ $# -gt 0 ]; then
@@ -97,6 +105,11 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZEROD
   grep -E '%Error' "$build/build.log" | head -20
   echo "0 passed, ${#runs[@]} failed"
   exit 1
+fi
+
+# TB_BUILD_ONLY=1 stops after the build, for scripts that run the binary themselves
+if [ "${TB_BUILD_ONLY:-0}" = 1 ]; then
+  exit 0
 fi
 
 passed=0

@@ -259,6 +259,23 @@ module rxb_tb;
   longint stall_beats [STREAMS];
   int stall_gap [STREAMS];
   int stall_gap_worst [STREAMS];
+  int stall_gap_bound = STALL_GAP_BOUND;
+
+  // Beats taken while log_beats is set, for the runs that judge their cycles
+  typedef struct {
+    longint cycle;
+    int stream;
+    int host;
+    int class_id;
+    bit first;
+  } beat_record_t;
+  bit log_beats = 0;
+  beat_record_t beat_log [$];
+  longint core_cycle = 0;
+
+  // The stream whose memory side stops taking beats once stall_after has been taken
+  rxb_message stall_after = null;
+  int stall_after_stream = 0;
 
   function automatic void check_link();
     for (int p = 0; p < PORTS; p++) begin
@@ -355,6 +372,7 @@ module rxb_tb;
         message.started = 1;
         message.beat = 0;
         message.first_valid = valid_since[s] - period;
+        message.first_taken = $realtime;
         if (measure_latency) begin
           realtime first_end;
           realtime last_end;
@@ -376,6 +394,15 @@ module rxb_tb;
       beats++;
       turn_beats[s]++;
       valid_since[s] = -1.0;
+      if (log_beats) begin
+        beat_record_t record;
+        record.cycle = core_cycle;
+        record.stream = s;
+        record.host = int'(stream_host[s]);
+        record.class_id = int'(stream_class[s]);
+        record.first = stream_first[s];
+        beat_log.push_back(record);
+      end
       message = open_message[s];
       if (message == null) begin
         if (!open_unknown[s])
@@ -398,6 +425,7 @@ module rxb_tb;
                        board.describe(message)));
       message.beat++;
       if (stream_last[s] || message.beat > message.length) begin
+        message.last_taken = $realtime;
         board.complete(message);
         open_message[s] = null;
       end
@@ -507,7 +535,7 @@ module rxb_tb;
         stall_gap[s]++;
         if (stall_gap[s] > stall_gap_worst[s])
           stall_gap_worst[s] = stall_gap[s];
-        if (stall_gap[s] == STALL_GAP_BOUND + 1)
+        if (stall_gap[s] == stall_gap_bound + 1)
           fail($sformatf("stream %0d: no beat for %0d cycles while hosts %b have a message ready for it", s,
                          stall_gap[s], ready[s]));
       end
@@ -518,11 +546,16 @@ module rxb_tb;
   endfunction
 
   always @(posedge core_clk) begin
+    core_cycle++;
     if (judge) begin
       check_link();
       check_streams();
       if (watch_stall)
         sample_stall();
+      if (stall_after != null && stall_after.done) begin
+        ready_mode[stall_after_stream] = 0;
+        stall_after = null;
+      end
       for (int p = 0; p < PORTS; p++)
         hosts[p].tick();
     end
@@ -926,7 +959,7 @@ module rxb_tb;
   // Host 2 sends M1 (class 3, stream 1), a posted write (stream 0) and M2 (class 3, stream 2),
   // with one of the three streams stalled for a while. M2 must follow both, which the
   // ordering checks judge on the accepted beats.
-  task automatic run_two_predecessors();
+  task automatic run_ordering_two_waits();
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     configure(2, 6'h12, 0);
@@ -1038,6 +1071,704 @@ module rxb_tb;
       cycles(10);
       count += 10;
     end
+  endtask
+
+  // Runs of the two-cycle scheduler loop
+
+  task automatic wait_idle(int p);
+    int count;
+    count = 0;
+    while (!hosts[p].idle() && count < 800) begin
+      cycles(1);
+      count++;
+    end
+    if (!hosts[p].idle())
+      fail($sformatf("host %0d: its messages were not acknowledged", p));
+  endtask
+
+  task automatic wait_done(rxb_message message, int limit);
+    for (int count = 0; count < limit && !message.done; count++)
+      cycles(1);
+  endtask
+
+  task automatic wait_drained(int limit);
+    for (int count = 0; count < limit && board.outstanding_all() > 0; count += 10)
+      cycles(10);
+    if (board.outstanding_all() > 0)
+      fail($sformatf("%0d beats still queued after %0d cycles", board.outstanding_all(), limit));
+  endtask
+
+  // A message of one class for one stream. CXL.io classes go to the host's IO_STREAM, which
+  // the caller has set to that stream.
+  function automatic rxb_message request(int p, int class_id, int length, int stream);
+    rxb_message message;
+    message = hosts[p].make_header(class_id, length, class_id >= 3 ? hosts[p].address_for(stream, 0) : '0);
+    message.stream = stream;
+    return message;
+  endfunction
+
+  // Cycles from the lane edge of a message's last flit word to its first valid beat, less
+  // QUEUE_TO_STREAM
+  function automatic real latency_of(rxb_message message);
+    realtime first_end;
+    realtime last_end;
+    flit_times(message.header_flit, first_end, last_end);
+    return (message.first_valid - last_end) / period - QUEUE_TO_STREAM;
+  endfunction
+
+  // Worst latency of a few lone posted writes of host p to its IO_STREAM, which is ready
+  task automatic lone_latency(int p, output real low, output real high);
+    low = 1.0e6;
+    high = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      rxb_message message;
+      real latency;
+      message = request(p, 0, 0, board.latest[p].io_stream);
+      hosts[p].send(message);
+      wait_done(message, 300);
+      if (!message.done) begin
+        fail($sformatf("host %0d: a lone posted write was not delivered", p));
+        return;
+      end
+      latency = latency_of(message);
+      if (latency < low)
+        low = latency;
+      if (latency > high)
+        high = latency;
+      cycles(17 + 3 * i);
+    end
+    $display("host %0d: lone posted writes take %0.2f to %0.2f cycles", p, low, high);
+  endtask
+
+  // RV-1. Host 3 queues 32 one-entry class 3 requests for stream 1 while stream 1 stalls, then
+  // the stream takes every beat. Six of them are granted into the output buffer during the
+  // stall. The others must be granted in consecutive cycles, so every one of the 32 first beats
+  // is taken in the cycle after the one before it.
+  task automatic run_backlog_burst();
+    rxb_message burst [$];
+    longint taken [$];
+    int idle_cycles;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_mode[1] = 0;
+    for (int i = 0; i < 32; i++) begin
+      burst.push_back(request(3, 3, 0, 1));
+      hosts[3].send(burst[i]);
+    end
+    wait_idle(3);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[1] = 1;
+    wait_done(burst[31], 400);
+    log_beats = 0;
+    foreach (beat_log[i])
+      if (beat_log[i].host == 3 && beat_log[i].stream == 1)
+        taken.push_back(beat_log[i].cycle);
+    if (inject == "burst" && taken.size() > 20)
+      for (int i = 20; i < taken.size(); i++)
+        taken[i]++;
+    if (taken.size() != 32) begin
+      fail($sformatf("host 3: %0d of its 32 requests taken on stream 1", taken.size()));
+    end
+    else begin
+      idle_cycles = int'(taken[31] - taken[0]) - 31;
+      $display("FIGURE burst_idle_cycles %0d", idle_cycles);
+      for (int i = 1; i < 32; i++)
+        if (taken[i] != taken[i-1] + 1) begin
+          fail($sformatf("host 3: request %0d of the backlog taken %0d cycles after request %0d", i,
+                         taken[i] - taken[i-1], i - 1));
+          break;
+        end
+    end
+    finish();
+  endtask
+
+  // Host 2 sends two-beat writes to stream 1 while mem1_ready is low, more than the output
+  // buffer holds, and host 3 then sends one more. When the stream runs again, it picks its hosts
+  // round robin from the host after host 2, so host 3's write is the first grant after the first
+  // acceptance. The beats taken ahead of it are the beats granted before that acceptance.
+  task automatic run_output_space();
+    rxb_message last;
+    int ahead;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_mode[1] = 0;
+    for (int i = 0; i < 5; i++)
+      hosts[2].send(request(2, 4, 1, 1));
+    wait_idle(2);
+    cycles(LOADED_AFTER + 30);
+    last = request(3, 4, 1, 1);
+    hosts[3].send(last);
+    wait_idle(3);
+    cycles(LOADED_AFTER + 30);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[1] = 1;
+    wait_drained(400);
+    log_beats = 0;
+    ahead = 0;
+    foreach (beat_log[i]) begin
+      if (beat_log[i].stream != 1)
+        continue;
+      if (beat_log[i].host == 3)
+        break;
+      ahead++;
+    end
+    if (inject == "space")
+      ahead += 3;
+    $display("FIGURE beats_before_acceptance %0d", ahead);
+    if (ahead > OUTPUT_ENTRIES)
+      fail($sformatf("stream 1: %0d beats granted before the first acceptance, at most %0d fit", ahead,
+                     OUTPUT_ENTRIES));
+    if (ahead == 0)
+      fail("stream 1: no beat granted while the stream stalled");
+    finish();
+  endtask
+
+  // Side slots. A read held behind a posted write on a stalled stream waits in its own stream's
+  // side slot, and beats of other messages pass it.
+  task automatic run_side_slot();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(3, 6'h12, 1);
+    configure(0, 6'h12, 1);
+    configure(6, 6'h12, 2);
+    settle_config();
+    ready_all(1, 100);
+    read_passed();
+    held_passed();
+    for (int delay = 0; delay < 5; delay++)
+      slot_inputs(delay);
+    finish();
+  endtask
+
+  // Host 3 sends a posted write to stream 1 and a read to stream 0 while mem1_ready is low, and
+  // host 5 a request to stream 0. Host 5's request must be taken while the read waits. Once the
+  // write is taken, the read leaves the side slot within SIDE_RELEASE_BOUND cycles. A read still
+  // in its queue would be granted after the released held bit and valid 8 cycles later at best.
+  task automatic read_passed();
+    rxb_message posted;
+    rxb_message read;
+    rxb_message other;
+    real release_cycles;
+    ready_mode[1] = 0;
+    posted = request(3, 0, 1, 1);
+    read = request(3, 3, 0, 0);
+    hosts[3].send(posted);
+    hosts[3].send(read);
+    wait_idle(3);
+    cycles(LOADED_AFTER + 10);
+    other = request(5, 3, 0, 0);
+    hosts[5].send(other);
+    wait_done(other, 120);
+    if (!other.done || inject == "side_slot")
+      fail("host 5: its request to stream 0 was not taken while host 3's read waited for stream 1");
+    if (read.started)
+      fail("host 3: the read was taken before the posted write");
+    ready_mode[1] = 1;
+    wait_done(read, 200);
+    if (!read.done) begin
+      fail("host 3: the read was not taken after the posted write");
+      return;
+    end
+    release_cycles = (read.first_valid - posted.last_taken) / period;
+    $display("FIGURE side_release_cycles %0.1f", release_cycles);
+    if (release_cycles > SIDE_RELEASE_BOUND)
+      fail($sformatf("host 3: the read was valid %0.1f cycles after the posted write was taken, so it was not in the side slot",
+                     release_cycles));
+    cycles(20);
+  endtask
+
+  // Host 0 sends a request to stream 2, one of the same class to stream 1 and a posted write to
+  // stream 1, then host 1 a request to stream 1, while stream 2 stalls. The posted write and
+  // host 1's request pass host 0's second request, which waits in stream 1's side slot, and
+  // stream 1 meets the gap bound of the stall_one run.
+  task automatic held_passed();
+    rxb_message first;
+    rxb_message second;
+    rxb_message posted;
+    rxb_message other;
+    ready_mode[2] = 0;
+    first = request(0, 3, 0, 2);
+    second = request(0, 3, 0, 1);
+    posted = request(0, 0, 0, 1);
+    hosts[0].send(first);
+    hosts[0].send(second);
+    hosts[0].send(posted);
+    other = request(1, 3, 0, 1);
+    hosts[1].send(other);
+    stall_stream = 2;
+    stall_gap_bound = STALL_ONE_GAP_BOUND;
+    for (int s = 0; s < STREAMS; s++) begin
+      stall_gap[s] = 0;
+      stall_gap_worst[s] = 0;
+    end
+    watch_stall = 1;
+    wait_done(posted, 200);
+    wait_done(other, 100);
+    watch_stall = 0;
+    $display("stream 1: longest gap %0d cycles with a message ready beside the held request", stall_gap_worst[1]);
+    if (!posted.done)
+      fail("host 0: its posted write did not pass the request held for stalled stream 2");
+    if (!other.done)
+      fail("host 1: its request did not pass host 0's request held for stalled stream 2");
+    if (second.started)
+      fail("host 0: the second request was taken before the first");
+    ready_mode[2] = 1;
+    wait_drained(400);
+    stall_gap_bound = STALL_GAP_BOUND;
+  endtask
+
+  // Host 1 sends two-beat requests of one class to streams 1 and 2, and host 0 a posted write to
+  // stream 2 a few cycles later, with stream 1 stalled. The second request is held in stream
+  // 2's side slot, and its reads take stream 2's crossbar input for two cycles. The posted write
+  // must pass it. The delay is stepped because two ports cannot be lined up to the cycle.
+  task automatic slot_inputs(int delay);
+    rxb_message first;
+    rxb_message second;
+    rxb_message posted;
+    ready_mode[1] = 0;
+    first = request(1, 4, 1, 1);
+    second = request(1, 4, 1, 2);
+    posted = request(6, 0, 0, 2);
+    hosts[1].send(first);
+    hosts[1].send(second);
+    cycles(delay);
+    hosts[6].send(posted);
+    wait_done(posted, 150);
+    if (!posted.done)
+      fail($sformatf("host 6: posted write sent %0d cycles later did not pass host 1's held request", delay));
+    if (second.started)
+      fail("host 1: its second request was taken before the first");
+    ready_mode[1] = 1;
+    wait_drained(400);
+  endtask
+
+  // Host 4 queues requests of class 3 for stream 1 and of class 4 for stream 2 behind a posted
+  // write to stalled stream 0. Once the write is taken, both streams pick host 4 in every cycle,
+  // and it must accept the two classes in turn. With one-entry requests and both streams taking
+  // every beat, a first beat is valid a fixed time after its grant, so the order of the first
+  // beats is the order of the grants. The first request of each class may have waited in its
+  // stream's side slot and is not judged.
+  task automatic run_class_accept();
+    rxb_message posted;
+    int left [CLASSES];
+    int judged;
+    int last_class;
+    longint last_cycle;
+    bit seen [STREAMS];
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(4, 6'h12, 0);
+    settle_config();
+    ready_mode[0] = 0;
+    posted = request(4, 0, 0, 0);
+    hosts[4].send(posted);
+    left = '{0, 0, 0, 0, 0};
+    for (int i = 0; i < 24; i++) begin
+      int class_id;
+      class_id = random.chance(50) ? 3 : 4;
+      hosts[4].send(request(4, class_id, 0, class_id - 2));
+      left[class_id]++;
+    end
+    wait_idle(4);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[0] = 1;
+    wait_drained(400);
+    log_beats = 0;
+    seen = '{0, 0, 0, 0};
+    judged = 0;
+    last_class = -1;
+    last_cycle = -1;
+    foreach (beat_log[i]) begin
+      int class_id;
+      if (beat_log[i].host != 4 || !beat_log[i].first || beat_log[i].stream == 0)
+        continue;
+      class_id = beat_log[i].class_id;
+      if (inject == "turns" && judged == 4)
+        class_id = last_class;
+      left[beat_log[i].class_id]--;
+      if (!seen[beat_log[i].stream]) begin
+        seen[beat_log[i].stream] = 1;
+        continue;
+      end
+      if (beat_log[i].cycle == last_cycle)
+        fail($sformatf("host 4: first beats on two streams in one cycle (%0d)", beat_log[i].cycle));
+      if (class_id == last_class && left[7 - class_id] > 0)
+        fail($sformatf("host 4: class %0d accepted twice in a row while class %0d had %0d requests waiting", class_id,
+                       7 - class_id, left[7 - class_id]));
+      last_class = class_id;
+      last_cycle = beat_log[i].cycle;
+      judged++;
+    end
+    $display("host 4: %0d grants judged", judged);
+    if (judged < 16)
+      fail($sformatf("host 4: only %0d grants judged", judged));
+    finish();
+  endtask
+
+  // RV-F1. Host 5 alone, with backlogs of two-entry class 1 messages for stream 0 and class 2
+  // messages for stream 3, built while both streams stall. A posted write for stream 1 arrives
+  // as the backlogs start to drain. It must be granted after at most CLASS_TURN_GRANTS grants of
+  // its host from the cycle in which it stands in the head table. A first beat is valid a fixed
+  // time after its grant, so the grants that came first are the host's first beats valid
+  // between the cycle in which the write would have been valid alone and its own first beat.
+  task automatic run_class_turns_streams();
+    real low;
+    real high;
+    int worst;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(5, 6'h12, 1);
+    settle_config();
+    lone_latency(5, low, high);
+    worst = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      int grants;
+      turns_phase(phase, low, grants);
+      if (grants > worst)
+        worst = grants;
+    end
+    $display("FIGURE grants_before_write %0d", worst);
+    finish();
+  endtask
+
+  function automatic int turns_phase_count(rxb_message backlog [$], rxb_message posted, real alone);
+    realtime from;
+    int grants;
+    from = posted.first_valid - (latency_of(posted) - alone) * period;
+    if (inject == "head_table")
+      from -= 10.0 * period;
+    grants = 0;
+    foreach (backlog[i])
+      if (backlog[i].started && backlog[i].first_valid >= from - 0.1 && backlog[i].first_valid < posted.first_valid - 0.1)
+        grants++;
+    return grants;
+  endfunction
+
+  task automatic turns_phase(int phase, real alone, output int grants);
+    rxb_message backlog [$];
+    rxb_message posted;
+    ready_mode[0] = 0;
+    ready_mode[3] = 0;
+    configure(5, 6'h12, 0);
+    settle_config();
+    for (int i = 0; i < 8; i++) begin
+      backlog.push_back(request(5, 1, 1, 0));
+      hosts[5].send(backlog[$]);
+    end
+    wait_idle(5);
+    configure(5, 6'h12, 3);
+    settle_config();
+    for (int i = 0; i < 12; i++) begin
+      backlog.push_back(request(5, 2, 1, 3));
+      hosts[5].send(backlog[$]);
+    end
+    wait_idle(5);
+    configure(5, 6'h12, 1);
+    settle_config();
+
+    posted = request(5, 0, 0, 1);
+    hosts[5].send(posted);
+    cycles(10 - phase);
+    ready_mode[0] = 1;
+    ready_mode[3] = 1;
+    wait_done(posted, 300);
+    if (!posted.done) begin
+      fail($sformatf("phase %0d: the posted write was not delivered", phase));
+      grants = 0;
+      return;
+    end
+    wait_drained(400);
+    grants = turns_phase_count(backlog, posted, alone);
+    $display("phase %0d: posted write %0.2f cycles, %0d grants of its host before it", phase, latency_of(posted),
+             grants);
+    if (grants > CLASS_TURN_GRANTS)
+      fail($sformatf("phase %0d: the posted write waited for %0d grants of its host", phase, grants));
+  endtask
+
+  // A class 3 request waits for a stalled stream that another host has filled, with more of
+  // its class behind it, so that their headers are parked and then given back (RV-F10). A
+  // posted write of the same host for its empty IO_STREAM must then be valid as soon as alone,
+  // and at most PARKED_EXTRA_BOUND cycles later while the host's other classes have messages
+  // for ready streams. The time of the queue write is not seen at the pins, so the write is
+  // judged against lone posted writes of its host, with PHASE_ALLOWANCE for the lane phase. The
+  // wait before the write and the release of the stalled stream are stepped by host, so that
+  // grants come at several ages of the parked headers (RV-F15).
+  task automatic run_parked_header();
+    real worst;
+    worst = 0.0;
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, (h + 2) % 4);
+    end
+    settle_config();
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p += 2) begin
+      real extra;
+      parked_case(p, extra);
+      if (extra > worst)
+        worst = extra;
+    end
+    $display("FIGURE parked_extra_cycles %0.2f", worst);
+    finish();
+  endtask
+
+  task automatic parked_case(int p, output real worst);
+    rxb_message alone;
+    rxb_message busy;
+    real low;
+    real high;
+    real extra;
+    int stalled;
+    int filler;
+    stalled = p % 4;
+    filler = (p + 5) % PORTS;
+    worst = 0.0;
+    lone_latency(p, low, high);
+    if (inject == "parked")
+      high -= 2.0;
+
+    // The stalled stream fills, then the class backlog waits behind it
+    ready_mode[stalled] = 0;
+    for (int i = 0; i < OUTPUT_ENTRIES; i++)
+      hosts[filler].send(request(filler, 3, 0, stalled));
+    wait_idle(filler);
+    cycles(20);
+    for (int i = 0; i < 5; i++)
+      hosts[p].send(request(p, 3, 0, stalled));
+    wait_idle(p);
+    cycles(LOADED_AFTER + p);
+
+    // Alone beside the stalled class
+    alone = request(p, 0, 0, (p + 2) % 4);
+    hosts[p].send(alone);
+    wait_done(alone, 200);
+    if (!alone.done) begin
+      fail($sformatf("host %0d: posted write for an idle stream held behind a class for a stalled stream", p));
+    end
+    else begin
+      extra = latency_of(alone) - high;
+      $display("host %0d: posted write %0.2f cycles beside the stalled class, %0.2f alone", p, latency_of(alone),
+               high);
+      if (extra > worst)
+        worst = extra;
+      if (extra > PHASE_ALLOWANCE)
+        fail($sformatf("host %0d: posted write %0.2f cycles later than alone beside a class for a stalled stream", p,
+                       extra));
+    end
+    cycles(10);
+
+    // Behind messages of three other classes for ready streams
+    hosts[p].send(request(p, 4, 2, (p + 1) % 4));
+    hosts[p].send(request(p, 1, 2, (p + 2) % 4));
+    hosts[p].send(request(p, 2, 2, (p + 2) % 4));
+    busy = request(p, 0, 0, (p + 2) % 4);
+    hosts[p].send(busy);
+    wait_done(busy, 200);
+    if (!busy.done) begin
+      fail($sformatf("host %0d: posted write behind other classes was not delivered", p));
+    end
+    else begin
+      extra = latency_of(busy) - high;
+      $display("host %0d: posted write %0.2f cycles behind three other classes", p, latency_of(busy));
+      if (extra > PARKED_EXTRA_BOUND + PHASE_ALLOWANCE)
+        fail($sformatf("host %0d: posted write %0.2f cycles later than alone behind other classes", p, extra));
+    end
+
+    cycles(p);
+    ready_mode[stalled] = 1;
+    wait_drained(400);
+  endtask
+
+  // RV-3. Stream 0 stops taking beats for STALL_ONE_CYCLES. Hosts 0 to 3 send a posted write to
+  // it (their IO_STREAM) as one in eight of their messages, and CXL.mem requests of the workload
+  // spread evenly and at random over streams 1 to 3. Hosts 4 to 7 send the same requests alone.
+  // Each of streams 1 to 3 must take a beat in STALL_STREAM_USE_PCT of the stall's cycles and
+  // must not go more than STALL_ONE_GAP_BOUND cycles without a beat, judged as in sample_stall.
+  task automatic run_stall_one();
+    real worst_use;
+    int worst_gap;
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, 0);
+    end
+    settle_config();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].skp_gap_min = 40;
+      hosts[p].skp_gap_max = 60;
+      hosts[p].miss_percent = 0;
+      hosts[p].io_percent = 0;
+      hosts[p].posted_every = p < 4 ? 8 : 0;
+      hosts[p].stream_weight = '{0, 1, 1, 1};
+    end
+    traffic(1);
+    cycles(300);
+
+    ready_mode[0] = 0;
+    stall_stream = 0;
+    stall_gap_bound = inject == "stall_gap" ? 2 : STALL_ONE_GAP_BOUND;
+    for (int s = 0; s < STREAMS; s++) begin
+      stall_beats[s] = 0;
+      stall_gap[s] = 0;
+      stall_gap_worst[s] = 0;
+    end
+    watch_stall = 1;
+    cycles(STALL_ONE_CYCLES);
+    watch_stall = 0;
+    stall_gap_bound = STALL_GAP_BOUND;
+
+    worst_use = 100.0;
+    worst_gap = 0;
+    for (int s = 1; s < STREAMS; s++) begin
+      real busy_percent;
+      busy_percent = 100.0 * stall_beats[s] / STALL_ONE_CYCLES;
+      $display("stream %0d: a beat in %0.1f%% of the stall's cycles, longest gap %0d cycles with a message ready", s,
+               busy_percent, stall_gap_worst[s]);
+      if (busy_percent < worst_use)
+        worst_use = busy_percent;
+      if (stall_gap_worst[s] > worst_gap)
+        worst_gap = stall_gap_worst[s];
+      if (busy_percent < STALL_STREAM_USE_PCT)
+        fail($sformatf("stream %0d takes a beat in %0.1f%% of the cycles while stream 0 stalls", s, busy_percent));
+    end
+    $display("FIGURE stall_one_use_pct %0.1f", worst_use);
+    $display("FIGURE stall_one_gap_cycles %0d", worst_gap);
+    finish();
+  endtask
+
+  // Posted writes in order across streams, and a message behind the last of them
+  task automatic run_ordering_two_posted();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(2, 6'h12, 0);
+    configure(6, 6'h12, 0);
+    configure(7, 6'h12, 0);
+    settle_config();
+    ready_all(1, 100);
+    last_posted();
+    oldest_posted();
+    posted_pair();
+    class_pair();
+    finish();
+  endtask
+
+  // Host 2 sends P1 and P2 to stream 0 and then M (class 3, stream 1). Stream 0 stops after
+  // P1's last beat is taken, and M must not be taken before P2.
+  task automatic last_posted();
+    rxb_message first;
+    rxb_message second;
+    rxb_message follower;
+    first = request(2, 0, 1, 0);
+    second = request(2, 0, 1, 0);
+    follower = request(2, 3, 0, 1);
+    stall_after = first;
+    stall_after_stream = 0;
+    hosts[2].send(first);
+    hosts[2].send(second);
+    hosts[2].send(follower);
+    cycles(300);
+    if (!first.done)
+      fail("host 2: P1 was not taken");
+    if (second.started)
+      fail("host 2: P2 was taken while stream 0 stalled");
+    if (follower.started && !second.done)
+      fail("host 2: M was taken before P2");
+    ready_mode[0] = 1;
+    wait_drained(400);
+  endtask
+
+  // Host 2 sends posted writes to streams 0 and 1 and then a request to stream 0, with both
+  // streams stalled. Stream 0 runs again, and the request must still wait for the second
+  // write, which stream 1 holds.
+  task automatic oldest_posted();
+    rxb_message first;
+    rxb_message second;
+    rxb_message follower;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    first = request(2, 0, 0, 0);
+    hosts[2].send(first);
+    wait_idle(2);
+    configure(2, 6'h12, 1);
+    settle_config();
+    second = request(2, 0, 0, 1);
+    follower = request(2, 3, 0, 0);
+    hosts[2].send(second);
+    hosts[2].send(follower);
+    wait_idle(2);
+    cycles(LOADED_AFTER + 10);
+    ready_mode[0] = 1;
+    cycles(200);
+    if (!first.done)
+      fail("host 2: the first posted write was not taken on stream 0");
+    if (follower.started || inject == "oldest")
+      fail("host 2: the request was taken before the second posted write");
+    ready_mode[1] = 1;
+    wait_drained(400);
+    configure(2, 6'h12, 0);
+    settle_config();
+  endtask
+
+  // Host 6 sends a posted write to stream 0 and one to stream 1 while mem0_ready is low. The
+  // second write's valid must rise only after the first write's last beat is taken.
+  task automatic posted_pair();
+    rxb_message first;
+    rxb_message second;
+    ready_mode[0] = 0;
+    first = request(6, 0, 1, 0);
+    hosts[6].send(first);
+    wait_idle(6);
+    configure(6, 6'h12, 1);
+    settle_config();
+    second = request(6, 0, 1, 1);
+    hosts[6].send(second);
+    wait_idle(6);
+    cycles(LOADED_AFTER + 6);
+    ready_mode[0] = 1;
+    wait_done(first, 100);
+    wait_done(second, 100);
+    if (!first.done || !second.done) begin
+      fail("host 6: the two posted writes did not drain");
+    end
+    else begin
+      $display("host 6: second write valid %0.1f cycles after the first was taken",
+               (second.first_valid - first.last_taken) / period);
+      if (second.first_valid <= first.last_taken - 0.1 || inject == "posted_valid")
+        fail("host 6: the second posted write was valid before the first was taken");
+    end
+    wait_drained(400);
+  endtask
+
+  // Host 7 sends a posted write and a request to stream 0, then a request of the same class to
+  // stream 1. Stream 0 stops after the write, and the second request must wait for the first.
+  task automatic class_pair();
+    rxb_message posted;
+    rxb_message first;
+    rxb_message second;
+    posted = request(7, 0, 0, 0);
+    first = request(7, 4, 1, 0);
+    second = request(7, 4, 1, 1);
+    stall_after = posted;
+    stall_after_stream = 0;
+    hosts[7].send(posted);
+    hosts[7].send(first);
+    hosts[7].send(second);
+    cycles(300);
+    if (!posted.done)
+      fail("host 7: the posted write was not taken");
+    if (second.started && !first.done)
+      fail("host 7: the second request was taken before the first");
+    ready_mode[0] = 1;
+    wait_drained(400);
   endtask
 
   task automatic run_latency();
@@ -2143,8 +2874,16 @@ module rxb_tb;
       "hdm_miss": run_hdm_miss();
       "skewed": run_skewed();
       "stream_stall": run_stream_stall();
-      "two_predecessors": run_two_predecessors();
+      "ordering_two_waits": run_ordering_two_waits();
       "parked_stall": run_parked_stall();
+      "backlog_burst": run_backlog_burst();
+      "output_space": run_output_space();
+      "side_slot": run_side_slot();
+      "class_accept": run_class_accept();
+      "class_turns_streams": run_class_turns_streams();
+      "parked_header": run_parked_header();
+      "stall_one": run_stall_one();
+      "ordering_two_posted": run_ordering_two_posted();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

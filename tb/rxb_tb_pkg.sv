@@ -18,6 +18,15 @@ package rxb_tb_pkg;
   localparam int STALL_STREAM_USE_PCT = 85;
   localparam int STALL_GAP_BOUND = 16;
 
+  // Bounds of the two-cycle scheduler loop, in core cycles and percent
+  localparam int OUTPUT_ENTRIES = 6;
+  localparam int STALL_ONE_CYCLES = 4000;
+  localparam int STALL_ONE_GAP_BOUND = 20;
+  localparam int PARKED_EXTRA_BOUND = 12;
+  localparam int CLASS_TURN_GRANTS = 4;
+  localparam int SIDE_RELEASE_BOUND = 7;
+  localparam int PHASE_ALLOWANCE = 1;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
@@ -192,6 +201,8 @@ package rxb_tb_pkg;
     bit done;
     int beat;
     realtime first_valid;
+    realtime first_taken;
+    realtime last_taken;
     int config_register;
     logic [31:0] config_data;
     int stream = -1;
@@ -578,6 +589,8 @@ package rxb_tb_pkg;
     int alternate_base;
     int fixed_class;
     int fixed_range;
+    int posted_every;
+    int made_messages;
     int sent_messages;
     int sent_flits;
     bit trace;
@@ -1021,6 +1034,12 @@ package rxb_tb_pkg;
       if (fixed_class >= 0)
         return make_header(fixed_class, 0, address_for(fixed_class >= 3 ? -1 : 0, 0));
       stream = pick_stream();
+      made_messages++;
+      if (posted_every > 0 && made_messages % posted_every == 0) begin
+        message = make_header(0, random.range(0, max_length), '0);
+        message.stream = board.latest[port].io_stream;
+        return message;
+      end
       if (random.chance(io_percent)) begin
         class_id = random.chance(posted_percent) ? 0 : random.range(1, 2);
         length = random.range(0, max_length);
