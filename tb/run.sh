@@ -34,6 +34,10 @@ runs=(
   "+test=hdm_miss +seed=17"
   "+test=skewed +seed=18"
   "+test=ordering_two_waits +seed=20"
+  "+test=output_space +seed=23"
+  "+test=class_turns_streams +seed=26"
+  "+test=parked_header +seed=27"
+  "+test=ordering_two_posted +seed=29"
 )
 
 # Listed misses, which fail on the current design and run only when named
@@ -41,13 +45,9 @@ misses=(
   "+test=stream_stall +seed=19"
   "+test=parked_stall +seed=21"
   "+test=backlog_burst +seed=22"
-  "+test=output_space +seed=23"
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
-  "+test=class_turns_streams +seed=26"
-  "+test=parked_header +seed=27"
   "+test=stall_one +seed=28"
-  "+test=ordering_two_posted +seed=29"
 )
 
 if [ $# -gt 0 ]; then
