@@ -1238,13 +1238,44 @@ module rxb_tb;
     configure(3, 6'h12, 1);
     configure(0, 6'h12, 1);
     configure(6, 6'h12, 2);
+    configure(2, 6'h12, 0);
     settle_config();
     ready_all(1, 100);
     read_passed();
     held_passed();
     for (int delay = 0; delay < 5; delay++)
       slot_inputs(delay);
+    for (int delay = 0; delay < 4; delay++)
+      report_in_flight(delay);
     finish();
+  endtask
+
+  // Host 2 sends a posted write to stream 0 and two requests to stream 1 close behind it, with
+  // every stream ready, so the write is taken while the first request's grant is on its way.
+  // The request must leave the side slot as soon as its beats are in, and the second follow.
+  task automatic report_in_flight(int delay);
+    rxb_message posted;
+    rxb_message first;
+    rxb_message second;
+    posted = request(2, 0, 0, 0);
+    first = request(2, 3, 0, 1);
+    second = request(2, 3, 0, 1);
+    hosts[2].send(posted);
+    cycles(delay);
+    hosts[2].send(first);
+    hosts[2].send(second);
+    wait_done(second, 200);
+    if (!first.done || !second.done) begin
+      fail($sformatf("host 2: requests sent %0d cycles after a posted write were not delivered", delay));
+    end
+    else begin
+      $display("host 2, requests %0d cycles after the write: first valid %0.1f cycles after the write was taken",
+               delay, (first.first_valid - posted.last_taken) / period);
+      if ((first.first_valid - posted.last_taken) / period > SIDE_RELEASE_BOUND)
+        fail($sformatf("host 2: request valid %0.1f cycles after the posted write was taken",
+                       (first.first_valid - posted.last_taken) / period));
+    end
+    wait_drained(400);
   endtask
 
   // Host 3 sends a posted write to stream 1 and a read to stream 0 while mem1_ready is low, and
