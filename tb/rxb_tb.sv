@@ -1271,7 +1271,7 @@ module rxb_tb;
     else begin
       $display("host 2, requests %0d cycles after the write: first valid %0.1f cycles after the write was taken",
                delay, (first.first_valid - posted.last_taken) / period);
-      if ((first.first_valid - posted.last_taken) / period > SIDE_RELEASE_BOUND)
+      if ((first.first_valid - posted.last_taken) / period > (inject == "in_flight" ? 0 : SIDE_RELEASE_BOUND))
         fail($sformatf("host 2: request valid %0.1f cycles after the posted write was taken",
                        (first.first_valid - posted.last_taken) / period));
     end
