@@ -1177,11 +1177,9 @@ module rxb_tb;
       idle_cycles = int'(taken[31] - taken[0]) - 31;
       $display("FIGURE burst_idle_cycles %0d", idle_cycles);
       for (int i = 1; i < 32; i++)
-        if (taken[i] != taken[i-1] + 1) begin
+        if (taken[i] != taken[i-1] + 1)
           fail($sformatf("host 3: request %0d of the backlog taken %0d cycles after request %0d", i,
                          taken[i] - taken[i-1], i - 1));
-          break;
-        end
     end
     finish();
   endtask
@@ -1280,8 +1278,9 @@ module rxb_tb;
 
   // Host 3 sends a posted write to stream 1 and a read to stream 0 while mem1_ready is low, and
   // host 5 a request to stream 0. Host 5's request must be taken while the read waits. Once the
-  // write is taken, the read leaves the side slot within SIDE_RELEASE_BOUND cycles. A read still
-  // in its queue would be granted after the released held bit and valid 8 cycles later at best.
+  // write is taken in cycle a, the read leaves the side slot within SIDE_RELEASE_BOUND cycles. A
+  // read still in its queue would be granted from the table of a+1 and valid 6 cycles after a
+  // at best.
   task automatic read_passed();
     rxb_message posted;
     rxb_message read;
@@ -1380,30 +1379,28 @@ module rxb_tb;
     wait_drained(400);
   endtask
 
-  // Host 4 queues requests of class 3 for stream 1 and of class 4 for stream 2 behind a posted
-  // write to stalled stream 0. Once the write is taken, both streams pick host 4 in every cycle,
-  // and it must accept the two classes in turn. With one-entry requests and both streams taking
-  // every beat, a first beat is valid a fixed time after its grant, so the order of the first
-  // beats is the order of the grants. The first request of each class may have waited in its
-  // stream's side slot and is not judged.
+  // Host 4 queues one-entry requests of class 3 for stream 1 and of class 4 for stream 2 while
+  // both streams stall, and then both take every beat, so both streams pick host 4 in every
+  // cycle. It must accept the two classes in turn. Once a stream's output buffer has drained, a
+  // first beat is valid a fixed time after its grant, so the order of the first beats is the
+  // order of the grants. The first 2 x OUTPUT_ENTRIES + 2 first beats of each stream may have
+  // waited in its buffer and are not judged. No request here follows another on another stream,
+  // so none goes to a side slot.
   task automatic run_class_accept();
-    rxb_message posted;
     int left [CLASSES];
     int judged;
     int last_class;
     longint last_cycle;
-    bit seen [STREAMS];
+    int seen [STREAMS];
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
-    configure(4, 6'h12, 0);
     settle_config();
-    ready_mode[0] = 0;
-    posted = request(4, 0, 0, 0);
-    hosts[4].send(posted);
+    ready_mode[1] = 0;
+    ready_mode[2] = 0;
     left = '{0, 0, 0, 0, 0};
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 64; i++) begin
       int class_id;
-      class_id = random.chance(50) ? 3 : 4;
+      class_id = 3 + i % 2;
       hosts[4].send(request(4, class_id, 0, class_id - 2));
       left[class_id]++;
     end
@@ -1412,7 +1409,8 @@ module rxb_tb;
 
     beat_log.delete();
     log_beats = 1;
-    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    ready_mode[2] = 1;
     wait_drained(400);
     log_beats = 0;
     seen = '{0, 0, 0, 0};
@@ -1421,16 +1419,15 @@ module rxb_tb;
     last_cycle = -1;
     foreach (beat_log[i]) begin
       int class_id;
-      if (beat_log[i].host != 4 || !beat_log[i].first || beat_log[i].stream == 0)
+      if (beat_log[i].host != 4 || !beat_log[i].first)
         continue;
       class_id = beat_log[i].class_id;
       if (inject == "turns" && judged == 4)
         class_id = last_class;
       left[beat_log[i].class_id]--;
-      if (!seen[beat_log[i].stream]) begin
-        seen[beat_log[i].stream] = 1;
+      seen[beat_log[i].stream]++;
+      if (seen[beat_log[i].stream] <= 2 * OUTPUT_ENTRIES + 2)
         continue;
-      end
       if (beat_log[i].cycle == last_cycle)
         fail($sformatf("host 4: first beats on two streams in one cycle (%0d)", beat_log[i].cycle));
       if (class_id == last_class && left[7 - class_id] > 0)
@@ -1441,7 +1438,7 @@ module rxb_tb;
       judged++;
     end
     $display("host 4: %0d grants judged", judged);
-    if (judged < 16)
+    if (judged < 20)
       fail($sformatf("host 4: only %0d grants judged", judged));
     finish();
   endtask

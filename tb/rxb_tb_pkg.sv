@@ -24,7 +24,7 @@ package rxb_tb_pkg;
   localparam int STALL_ONE_GAP_BOUND = 20;
   localparam int PARKED_EXTRA_BOUND = 12;
   localparam int CLASS_TURN_GRANTS = 4;
-  localparam int SIDE_RELEASE_BOUND = 7;
+  localparam int SIDE_RELEASE_BOUND = 5;
   localparam int PHASE_ALLOWANCE = 1;
 
   localparam int KIND_DATA = 0;
