@@ -179,3 +179,227 @@ entered into the design before the RTL was written.
        an uncontended host reads each entry once. Under overload, idle read
        cycles refill descriptors.
      - ``backlog``
+
+Scheduler loop revision
+-----------------------
+
+Top route 9 missed setup by 118 ps in the functional mode, and most of its
+failing endpoints lie on the scheduler's one-cycle loop from the queues to the
+centre and back. The workload run also stays below its goal of 90% stream
+utilisation (81.0% at seed 1). The loop was therefore revised to two cycles,
+with head tables in the queues, a matcher, a grant in flight, a side slot per
+stream for held messages and a crossbar stage. The revised sections of the
+Tourcoing-RXB specification (Queues to Throughput, and Size, as they stand on
+branch rtl) were reviewed and the loop was modelled in Murphi with its faults
+before any of its RTL was written. Cases RV-1 to RV-5 were found while the
+revision was specified and modelled, and RV-F1 to RV-F16 in a further review
+of the revised sections. The RTL was then built on a branch of its own.
+
+The revision is not part of the design. Its workload run reached 72.6% to
+74.3% over seeds 1 and 21 to 27, below the one-cycle loop, ``stream_stall``
+and ``stall_one`` still failed, and the top's own logic synthesized to 111,217
+cells against the 78,000 that the size check allows, with a worst slack of
+-579 ps against -321 ps for the one-cycle loop. The run record Scheduler loop
+trial gives the figures. The built design keeps the one-cycle loop, with no
+head table, matcher, side slot or crossbar stage, and the last column gives
+each case's status in it. Runs are named as in the testbench README, and open
+items by their rows in the sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 26 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - What the revision did
+     - Status in the built design
+   * - RV-1
+     - The matcher needs a class's second message before the first one's
+       grant reaches the queue. Filled by a second header read, that entry
+       would let an uncontended host with 32 one-entry requests drain only a
+       message every two cycles.
+     - high
+     - Both head-table entries of a class came from the first slice's
+       read-ahead, with parked-header registers so that every entry is read
+       once.
+     - Open. ``backlog_burst`` fails on the built design with 1 idle cycle
+       against 32 consecutive grants (``bench_backlog_burst``).
+   * - RV-2
+     - Host 2 sends M1 (class 3, stream 1), a posted write P (stream 0) and
+       M2 (class 3, stream 2). A wait for one predecessor alone releases M2
+       when M1 is accepted while stream 0 stalls, or when P is accepted while
+       stream 1 stalls.
+     - high
+     - A message was granted once both predecessors were granted, and
+       released once both had their last beat accepted.
+     - Closed. ``ordering_two_waits`` passes on the built design with each
+       stream stalled in turn.
+   * - RV-3
+     - A held message at the head of a stream's output buffer stops that
+       stream for every host while its predecessor's stream is stalled.
+     - high
+     - A side slot per stream held such messages and let other beats pass
+       (up to three messages of one host in the RTL).
+     - Open. The built design holds the message at the head of the output
+       buffer, and ``stream_stall``, ``stall_one`` and ``side_slot`` fail on
+       it.
+   * - RV-4
+     - With crossbar registers on some host paths only, two hosts granted in
+       successive cycles can reach one stream's buffer in the same cycle, and
+       beats leave grant order.
+     - high
+     - One stage register per stream served all eight hosts, and each
+       stream's crossbar input was given to one host a cycle.
+     - Not applicable to the built design, which has no crossbar stage, so
+       every host reaches a stream in the same time. The crossbar assertion
+       (one host reads for each stream) holds in every regular run.
+   * - RV-5
+     - The revision adds about 12,000 cells to a top whose placed count is
+       already far above the plan, and the frozen outline might not take
+       them.
+     - minor
+     - No change at review. Its RTL synthesized to 111,217 cells of the
+       top's own logic against 52,351 on top route 9.
+     - Not applicable to the built design, which has none of the added
+       cells. The top's own size is open on its own (``placed_cells``).
+   * - RV-F1
+     - A lone host has two-entry backlogs of class 1 for stream 0 and of
+       class 2 for stream 3. With a first picking stream that moves on every
+       cycle, a posted write for stream 1 waits about 40 cycles.
+     - high
+     - A three-step match, in which each host names a class for each stream,
+       the streams pick at once, and a host picked by several streams
+       accepts its classes in turn.
+     - Closed. ``class_turns_streams`` passes on the built design, with at
+       most 4 grants of the host ahead of the write.
+   * - RV-F2
+     - In ``stall_one`` the requests of hosts 0 to 3, held on their posted
+       writes to the stalled stream, take the side slots of the other three
+       streams for the whole stall, so hosts 4 to 7 run at about 27%.
+     - high
+     - A stream was flagged as stalled after 8 cycles of a beat presented
+       and not taken, and a held message waiting on it stayed in its queue.
+     - Open. ``stall_one`` fails on the built design, with 0.1% to 0.3% use
+       against 85% and gaps of 3,988 and 3,990 cycles against 20
+       (``bench_stall_one``).
+   * - RV-F3
+     - Three in four CXL.mem successors change stream and need a side slot
+       or about 7 cycles in the queue, which caps a read-heavy mix near 50%.
+       The 90% goal states no mix, and the HDM-miss and skewed runs have no
+       pass figure.
+     - high
+     - The mix was stated with a throughput estimate (about 3.8 beats a
+       cycle against 3.6), and the HDM-miss and skewed runs were given a
+       drain bound of 2,000 cycles.
+     - Open. ``workload`` reads 81.0% against 90% on the built design
+       (``rxb_top:goals:bench_stream_util_pct``). ``hdm_miss`` and
+       ``skewed`` have no drain bound there.
+   * - RV-F4
+     - Held messages are matched to acceptance reports by host and class.
+       The report of P1 releases a message that waits for P2, a report that
+       comes before the message reaches its slot is missed, and one posted
+       bit cannot tell which posted write a message follows.
+     - high
+     - Each queue counted granted and accepted messages per class, and each
+       descriptor carried its message's posted count.
+     - Closed. ``ordering_two_posted`` and ``ordering_two_waits`` pass on
+       the built design.
+   * - RV-F5
+     - The grant carries no path bit. A message released between grant and
+       arrival enters a full six-entry part, a released held message returns
+       space that was never taken, and a second held message can find the
+       slot free on arrival.
+     - high
+     - The grant carried the path with the beats, only beats of the normal
+       part returned space, and the side-slot owner was set at the grant.
+     - Not applicable to the built design, which has one path into each
+       output buffer and no side slot.
+   * - RV-F6
+     - The outline's 52% to 55% counts the data path only. With the control
+       cells the top is at about 56%.
+     - medium
+     - The estimate counted every cell (about 13,000), and the outline was
+       kept.
+     - Not applicable to the built design, which has none of the added
+       cells. Top route 7 is routed at 53.0%.
+   * - RV-F7
+     - A CXL 2.0 flit can carry four M2S requests, so a port would write up
+       to 1.9 entries a cycle against one write port.
+     - none
+     - No change, because the link's flit carries two 32-byte units, at
+       most 0.84 entries a cycle.
+     - No fault in the built design either (Tourcoing-RXB specification,
+       Throughput). ``backlog`` passes with one port at line rate.
+   * - RV-F8
+     - The space count needs ``mem<S>_ready`` in the same cycle with no
+       timing budget, and registering it would make a seven-cycle loop.
+     - medium
+     - The path was kept in one cycle, with the ready pins, the output
+       buffers and the matcher at the centre of the north edge.
+     - Open, no run. The built design has the same one-cycle path from
+       ``mem<S>_ready`` into its space count, and top route 9, which misses
+       setup (``rxb_top:slack``), gives no figure for it alone.
+   * - RV-F9
+     - The matcher cycle and the return cycle have no wire or logic budget.
+     - medium
+     - Per-cycle estimates were added, and the three match steps ran side
+       by side with no chain of stream picks.
+     - Not applicable to the built design, which has no matcher. Its
+       one-cycle loop holds most of the failing endpoints of top route 9
+       (``rxb_top:slack``).
+   * - RV-F10
+     - The parked registers of a stalled class's second and third messages
+       are never given back, because only a class head is timed.
+     - medium
+     - Every parked register aged from its read and was given back after
+       eight cycles.
+     - Closed. ``parked_header`` passes on the built design.
+   * - RV-F11
+     - The new state has no reset values, and no case resets one domain in
+       mid-traffic.
+     - medium
+     - A Reset subsection gave every new register's value and what a lane
+       reset leaves.
+     - Not applicable to the built design, which has none of the new state.
+       ``core_reset``, ``lane_reset`` and the four-state reset simulation
+       pass on it.
+   * - RV-F12
+     - A held message or a grant in flight could freeze in L1, and the new
+       flops are clocked in every cycle.
+     - medium
+     - The matcher's clock was never gated, a queue or stream stage counted
+       as idle only with nothing granted, held or buffered, and the new data
+       registers loaded through clock gates.
+     - Not applicable to the built design, which has no grant in flight or
+       side slot. ``l1`` passes on it.
+   * - RV-F13
+     - The pipeline model does not cover the new loop, and the gap bound of
+       the first draft was scaled by hand.
+     - medium
+     - The scheduler model ran the two-cycle loop with the accept step, the
+       grant's path and counted waits, and the 20-cycle gap was derived.
+     - Not applicable to the built design. The case concerns the model of
+       the two-cycle loop only.
+   * - RV-F14
+     - A message committed while its class's read-ahead is in flight gets a
+       descriptor ahead of the header being read.
+     - minor
+     - A read-ahead in flight counted as a message waiting in the SRAM,
+       with an assertion that descriptors follow the SRAM order.
+     - Open, no run. The built queue also reads headers ahead, and no run
+       is aimed at the case.
+   * - RV-F15
+     - A parked header's release and its grant in the same cycle are not
+       ordered.
+     - minor
+     - A grant in the eighth cycle kept the register.
+     - Closed. ``parked_header`` passes on the built design, with grants
+       meeting parked headers at several ages.
+   * - RV-F16
+     - The size text calls 7,600 cells flops, leaves the parked headers out
+       of the control sum and cites figures with no record.
+     - minor
+     - The text was corrected, and the synthesized count was added later.
+     - Not applicable to the built design, whose Size section does not
+       carry that text.
