@@ -116,19 +116,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_detail_place.odb $(TOP_BUILD)/cts.sha25
 	$(call top_step,4_cts,cts.tcl)
 	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/4_cts.log
 
-# Hold in each mode at the fast corner, functional mode first
+# Hold in shift mode
 $(TOP_BUILD)/shift_hold.sha256: FORCE
-	$(call content_stamp,$(TOP_FLOW)/hold.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,)
+	$(call content_stamp,$(TOP_FLOW)/shift_hold.tcl constraints/$(TOP)_shift.sdc,)
 
 $(TOP_BUILD)/4_1_shift_hold.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/shift_hold.sha256
-	@mkdir -p $(TOP_BUILD)/logs
-	HOLD_INPUT=4_cts HOLD_OUTPUT=4_1_func_hold HOLD_SDC_FILE=$(TOP_SDC) \
-	  $(TOP_ENV) $(PNR) -log $(TOP_BUILD)/logs/4_1_func_hold.log $(TOP_FLOW)/hold.tcl > /dev/null \
-	  || { tail -20 $(TOP_BUILD)/logs/4_1_func_hold.log; exit 1; }
-	HOLD_INPUT=4_1_func_hold HOLD_OUTPUT=4_1_shift_hold HOLD_SDC_FILE=constraints/$(TOP)_shift.sdc \
-	  $(TOP_ENV) $(PNR) -log $(TOP_BUILD)/logs/4_1_shift_hold.log $(TOP_FLOW)/hold.tcl > /dev/null \
-	  || { tail -20 $(TOP_BUILD)/logs/4_1_shift_hold.log; exit 1; }
-	@grep -E '^worst slack' $(TOP_BUILD)/logs/4_1_func_hold.log $(TOP_BUILD)/logs/4_1_shift_hold.log
+	$(call top_step,4_1_shift_hold,shift_hold.tcl)
+	@grep -E '^worst slack' $(TOP_BUILD)/logs/4_1_shift_hold.log
 
 # Global route
 $(TOP_BUILD)/global_route.sha256: FORCE

@@ -37,8 +37,9 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency > $::env(RESULTS_DIR)/reports/cts_latency.rpt
 report_clock_skew
 
-# Setup at the slow corner. Hold follows in each mode at the fast corner alone (hold.tcl).
+# Setup at the slow corner, then hold at the fast corner with a margin for flat timing
 repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -13,11 +13,11 @@ file mkdir $reports
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# Setup repair on global-route parasitics, then route the moved cells again. Hold misses that
-# the wires bring are left to the routed ECO, which pads only ends that miss.
+# Repair on global-route parasitics, then route the moved cells again
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_post_repair.rpt
