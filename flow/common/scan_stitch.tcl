@@ -131,7 +131,7 @@ proc scan_out_gate_new {name net x y} {
 proc scan_loads {net} {
     set loads {}
     set front [list [list $net 0]]
-    for {set depth 0} {[llength $front] && $depth < 64} {incr depth} {
+    for {set depth 0} {[llength $front] && $depth < 1024} {incr depth} {
         set next {}
         foreach entry $front {
             lassign $entry net inversions
