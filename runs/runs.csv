@@ -50,3 +50,7 @@ top_route_12,2026-12-21,rxb_top,routed ECO (stopped),-82.7,not kept,15.4,1960 gc
 top_place_4,2026-12-21,rxb_top,detailed placement (trial),-261.8,-309148,35.0,not routed,not routed,100380,not kept,uncommitted trial of read registers beside their SRAM pins on route 12's floorplan; the one-cycle scheduler loop got longer (host 0's parked_stream into host 7's SRAM read enable); route 12 read -38.4 ps at the same stage
 port_route_10,2026-12-21,rxb_port,GDS,35.8,0,5.1,not kept,0,not kept,not kept,commit 6a9350b; every port net held before setup repair; shift hold -48.1 ps at scan_in[3] (the held net could take no hold buffer); not signed off
 port_route_11,2026-12-21,rxb_port,GDS,24.1,0,5.3,not kept,0,not kept,not kept,commit 8022819; port nets that reach buffers alone are held; shift hold +6.6 ps
+top_clock_try1,2026-12-21,rxb_top,global route (stopped),-157.3,-3399,15.1,2227 gcell edges at global route (3158 after repair),not routed,not kept,not kept,commit 6bcbab1; root mux at the core_clk pin and partition H-tree on M6 and M7; tree step -28.0 ps; insertion 587.4 ps and skew 75.5 ps at SS from global-route parasitics; not routed since setup at global route is worse than route 9
+top_clock_try2,2026-12-21,rxb_top,global route (stopped),-104.3,-45342,15.0,2510 gcell edges at global route (3326 after repair),not routed,not kept,not kept,commit 30c4ce9; SRAM pair buffers counted at 55 ps and partitions aimed 65 ps after the mean; tree step -83.3 ps; insertion 565.2 ps and skew 83.0 ps at SS from global-route parasitics; not routed for lack of time
+top_route_14,2026-12-21,rxb_top,routed ECO (stopped),-135.9,not kept,12.9,not kept,not kept,not kept,not kept,branch clock at 959a4bc with partition route 11: clock root at the pin and an H-tree to the partitions; -158.5 ps at global route; a fresh session after the shift ECO read -215.6 ps and the ECO guard stopped the stage; not routed to GDS
+top_route_15,2026-12-21,rxb_top,global route (stopped),-162.5,not kept,-21.2,not kept,not routed,not kept,not kept,commit 14511e5 with partition route 11: hold repaired after the tree in one fast-corner session a mode (9313 hold buffers) and not at global route; setup fell from -74.1 ps at the tree step to -162.5 ps at global route (route 13: -83.0 ps); stopped and reverted
