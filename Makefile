@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SIGNOFF_HOME ?= /opt/signoff
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
