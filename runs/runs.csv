@@ -54,3 +54,5 @@ top_clock_try1,2026-12-21,rxb_top,global route (stopped),-157.3,-3399,15.1,2227 
 top_clock_try2,2026-12-21,rxb_top,global route (stopped),-104.3,-45342,15.0,2510 gcell edges at global route (3326 after repair),not routed,not kept,not kept,commit 30c4ce9; SRAM pair buffers counted at 55 ps and partitions aimed 65 ps after the mean; tree step -83.3 ps; insertion 565.2 ps and skew 83.0 ps at SS from global-route parasitics; not routed for lack of time
 top_route_14,2026-12-21,rxb_top,routed ECO (stopped),-135.9,not kept,12.9,not kept,not kept,not kept,not kept,branch clock at 959a4bc with partition route 11: clock root at the pin and an H-tree to the partitions; -158.5 ps at global route; a fresh session after the shift ECO read -215.6 ps and the ECO guard stopped the stage; not routed to GDS
 top_route_15,2026-12-21,rxb_top,global route (stopped),-162.5,not kept,-21.2,not kept,not routed,not kept,not kept,commit 14511e5 with partition route 11: hold repaired after the tree in one fast-corner session a mode (9313 hold buffers) and not at global route; setup fell from -74.1 ps at the tree step to -162.5 ps at global route (route 13: -83.0 ps); stopped and reverted
+top_route_13,2026-12-21,rxb_top,GDS,-49.4,-2615,17.9,2377 gcell edges at global route,0 router violations,103845,126942,commit 70ec9a1 with partition route 11; nine clocks; partition views with wires; SRAM taps by predicted arrival; flow -58.1 ps after the routed ECO; sign-off setup -49.4 ps on 300 endpoints; electrical fails on 50 scan enable pins (343.5 ps against 320); core insertion 609.2 ps and skew 151.0 ps at SS; 21555 hold cells
+port_route_11_signoff,2026-12-21,rxb_port,sign-off,30.1,0,4.4,not kept,0,5210.6,29589,whole sign-off run at commit 70ec9a1: SIGNOFF PASS (28 checks)

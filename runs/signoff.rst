@@ -5,6 +5,52 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Partition, route 11 (layout of commit 8022819)
+----------------------------------------------
+
+``signoff run -j 4 signoff/rxb_port.toml -D build=build/p11``, at commit
+70ec9a1, 57 minutes::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  slack        33 of 33 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       34 of 34 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          31 of 31 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        11 of 11 items passed
+    PASS  bench        24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        1 of 1 items passed
+    PASS  record       17 of 17 items passed
+    figures: ... setup_slack_ns=0.030086 hold_slack_ns=0.004407 power_mw=21.577 placed_cells=29589 ...
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
+
+A run before it on the same layout passed 27 checks and failed ``record`` on
+four figures that had moved since route 8 (workload 81 against 77.2%, cell
+area, power and wire length), which were then recorded with ``--only
+bench,power,placement,routing --record``. Route 9's run, stopped, had failed
+``electrical`` (``core_rst_n`` without a port buffer) and ``clocks`` (79.5 ps
+of clock slew at the typical corner on a lane's input branch), both mended in
+routes 10 and 11 (``runs/port_route_11.rst``).
+
 Partition, route 8 (layout of commit ba8d6b9)
 ---------------------------------------------
 
