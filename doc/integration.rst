@@ -8,20 +8,28 @@ chip takes the top's views only. The ports, formats and registers are in the
 Tourcoing-RXB interface document, and this note gives what the layout adds
 to them.
 
-The views are built from top route 9, with partition route 8 inside it, by
-``make views`` (see Hand-off views below). Every figure below names the run it
-comes from. Figures that still miss their goal are open in ``signoff/pending``,
-and the row is named where they appear.
+The views are built from top route 13 (commit 70ec9a1), with partition route
+11 (commit 8022819) inside it, by ``make views`` (see Hand-off views below).
+Every figure below names the run it comes from, and a few that were not
+measured again on these layouts still come from top route 9 or partition route
+8. Figures that still miss their goal are open in ``signoff/pending``, and the
+row is named where they appear.
+
+Partition route 11 passes its whole sign-off run. The whole sign-off run of top
+route 13 leaves setup at the slow corner open and fails the electrical check
+on the scan enable's slew (see Port timing and Scan). That run had reported
+every check up to ``macros`` when these notes were written, and its later
+checks had not finished, so they are not given here.
 
 Outline and pins
 ----------------
 
-The top measures 890.35 x 224.10 um (top route 9) and each partition
-99.36 x 99.36 um (partition route 8). The top routes signals up to M7 and the
+The top measures 890.35 x 224.10 um (top route 13) and each partition
+99.36 x 99.36 um (partition route 11). The top routes signals up to M7 and the
 partitions up to M6. The supply is an M8 and M9 mesh on top of everything,
-with the block's VDD and VSS pins on M9. On route 9 the mesh has a 1.6 um
-strap of each rail every 10.8 um on both layers. Route 11 halves that spacing
-(see Power).
+with the block's VDD and VSS pins on M9. On top route 13 the mesh has a
+1.6 um strap of each rail every 5.4 um on both layers, half the spacing of
+route 9 (see Power).
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +50,7 @@ strap of each rail every 10.8 um on both layers. Route 11 halves that spacing
    * - north
      - M5
      - ``mem0_*``, ``mem1_*``, ``mem2_*``, ``mem3_*``, one group each
-     - x = 363.7 to 389.2, 418.7 to 444.2, 446.3 to 492.8 and 501.2 to
+     - x = 363.7 to 389.1, 402.6 to 444.2, 446.3 to 474.9 and 501.2 to
        526.6 um
    * - west
      - M4
@@ -51,7 +59,7 @@ strap of each rail every 10.8 um on both layers. Route 11 halves that spacing
    * - west
      - M4
      - ``scan_en``
-     - y = 133.02 um
+     - y = 134.36 um
    * - west
      - M4
      - ``scan_in[39:0]``
@@ -59,13 +67,13 @@ strap of each rail every 10.8 um on both layers. Route 11 halves that spacing
    * - east
      - M4
      - ``scan_out[39:0]``
-     - y = 102.1 to 118.6 um
+     - y = 102.1 to 116.0 um
    * - top face
      - M9
      - ``VDD``, ``VSS`` (the mesh)
      - whole die
 
-The positions are pin centres on top route 9. Port ``P``'s south pins lie
+The positions are pin centres on top route 13. Port ``P``'s south pins lie
 under its partition, whose own pins sit right above them, and the top buffers
 each signal once on the way.
 
@@ -78,6 +86,8 @@ register of both levels through one tree. The lane clocks are eight clocks,
 pins ``lane_clk[8P+L]``, one for each port ``P``, since the ports never
 exchange lane data. Each lane clock runs only inside its own partition, from a
 buffer on the partition pin through the lane's root mux to its 262 registers.
+The lane's 36 input registers hang on a branch of their own behind the root
+mux, one level shorter than the rest of the tree (partition route 11).
 ``scan_clk`` is used in shift mode only.
 
 .. list-table::
@@ -92,9 +102,9 @@ buffer on the partition pin through the lane's root mux to its 262 registers.
    * - ``core_clk``
      - 888.8 ps
      - SS
-     - 502.3 to 625.1, mean 559.9
-     - 122.9
-     - top route 9
+     - 458.2 to 609.2, mean 518.5
+     - 151.0
+     - top route 13, partition route 11
    * - ``core_clk``
      -
      - TT
@@ -104,21 +114,21 @@ buffer on the partition pin through the lane's root mux to its 262 registers.
    * - ``core_clk``
      -
      - FF
-     - 294.5 to 386.6, mean 338.9
-     - 92.1
-     - top route 9
+     - 273.1 to 364.4, mean 315.6
+     - 91.3
+     - top route 13, partition route 11
    * - ``lane_rx<L>``
      - 999.7 ps
      - SS
-     - 197.4 to 250.7
-     - 12.3 at most
-     - top route 9, partition route 8
+     - 171.6 to 279.8
+     - 41.7 at most
+     - top route 13, partition route 11
    * - ``lane_rx<L>``
      -
      - FF
-     - 110.0 to 148.9
-     - 10.6 at most
-     - top route 9, partition route 8
+     - 93.5 to 158.1
+     - 28.8 at most
+     - top route 13, partition route 11
    * - ``scan_clk``
      - 10 ns
      - any
@@ -127,17 +137,20 @@ buffer on the partition pin through the lane's root mux to its 262 registers.
      -
 
 The core figures are from ``make clock-report`` with both levels linked flat
-and every register counted. The goals are 600 ps of insertion and 100 ps of
-skew. The slow corner misses both (``core_clk_insertion``,
-``core_clk_skew``), because the end partitions (0 and 7) are clocked about
-100 ps after the centre ones and the top's own registers span 538.7 to
-622.7 ps.
-The chip should plan on the slow-corner figures above, not on the goals.
+and every register counted. The typical corner was not reported on top route
+13, and its row is still that of top route 9. The goals are 600 ps of
+insertion and 100 ps of skew. The slow corner misses both
+(``core_clk_insertion``, ``core_clk_skew``). The end partitions (0 and 7) are
+clocked about 110 ps after the centre ones, and the top's own registers span
+488.0 to 609.2 ps. The fast corner meets both goals. The chip should plan on
+the slow-corner figures above, not on the goals.
 
 The lane figures are taken from each ``lane_clk`` pin of the top to the 262
 registers of its lane, for all 64 pins, with the same report. Each lane tree
-meets its own goals of 350 ps and 80 ps. In every port lane 6 is the latest
-and lane 4 the earliest.
+meets its own goals of 350 ps and 80 ps. The lane skew is larger than on
+partition route 8 (12.3 ps at most at SS) because the input registers now sit
+on their shorter branch. By mean arrival at the slow corner, lane 6 is the
+latest in every port and lane 4 the earliest.
 
 Port timing
 -----------
@@ -168,26 +181,30 @@ registers against data that may change 120 ps before their mean clock
 arrival, so the chip need not delay the data for hold.
 
 The core budgets count from the mean ``core_clk`` arrival at the top's own
-registers, as the sign-off constraints read them (557.1 ps after the pin at
-SS, 414.1 ps at TT and 333.7 ps at FF, top route 9). Seen from the
+registers, as the sign-off constraints read them. That mean is 519.5 ps
+after the pin at SS and 309.6 ps at FF on top route 13, and 414.1 ps at TT on
+top route 9, the typical corner not having been reported since. Seen from the
 ``core_clk`` pin, a stream output is therefore valid up to
-557.1 + 888.8 - 450 - 27 = 968.8 ps after the launching edge at SS. The chip must clock the
-registers that face these ports with about the same latency, or take the
-difference out of its own side of the budget. The delivered SDC names the
-reference register of every budget.
+519.5 + 888.8 - 450 - 27 = 931.3 ps after the launching edge at SS. The
+chip must clock the registers that face these ports with about the same
+latency, or take the difference out of its own side of the budget. The
+delivered SDC names the reference register of every budget.
 
 ``core_rst_n``, ``lane_rst_n[7:0]`` and ``pm_l1[7:0]`` are asynchronous. The
 block bounds each of them at 700 ps from its pin to the first stage of every
 synchronizer, without clock latency, and checks no hold on them. ``port_id``
 is tied inside the top.
 
-Hold is met in both modes, +9.7 ps at worst (sign-off, top route 9). Setup
-at the slow corner is open, with -118.1 ps on 1,352 of 29,685 endpoints, mostly
-inside the block on the scheduler's loop between the queues and the centre
-(``rxb_top:slack``). That figure rests on partition views that carry no
-wires. With the partition's new slow view the same layout reads -141.0 ps,
-and the top's 700 ps bound into ``g_host[7].u_port/core_rst_n`` misses by
-26.3 ps (``partition_view_wires``).
+Hold is met in both modes at every corner, +17.9 ps at worst at FF
+(sign-off, top route 13). Setup at the slow corner is open, with -49.4 ps on
+300 of 29,685 endpoints (2.62 ns in all, sign-off, top route 13), against
+-118.1 ps on 1,352 endpoints on top route 9 (``rxb_top:slack``). The worst
+path runs inside the block on the scheduler's one-cycle loop between the
+queues and the centre. The partition views of this run carry the routed
+partition's wires, and the top's 700 ps bound into
+``g_host[7].u_port/core_rst_n`` is met by 47.9 ps at SS.
+Timed flat across both levels (``make flat-timing``), the same layouts miss
+setup at SS by 50.2 ps and meet hold and the shift mode (``flat_timing``).
 
 Resets and the first access
 ---------------------------
@@ -244,8 +261,8 @@ data (``rx_*``) held low during shift.
    * - partition ``P``
      - ``4P+3`` to ``4P``
      - 1,929
-     - 8 (seven in chain ``4P``, across the eight lane trees, one from lane
-       7 into the core tree in chain ``4P+1``)
+     - 2 in every chain (chain ``4P+K`` crosses from lane ``2K`` to lane
+       ``2K+1`` and then into the core tree)
      - all four
    * - top
      - 39 to 32
@@ -255,13 +272,18 @@ data (``rx_*``) held low during shift.
 
 A full load takes 1,929 ``scan_clk`` cycles. The ASAP7 scan flop has only an
 inverting output, so a chain with an odd number of flops returns its data
-inverted (partition route 8, top route 9). Outside scan mode every
+inverted (partition route 11, top route 13). Outside scan mode every
 ``scan_out`` is held at 0 by an AND2 with ``scan_mode``.
 
-In the shift mode the top leaves the eight ``scan_out[4P]`` untimed, because
-chain ``4P`` ends on a flop of lane 7's tree, whose view arc starts at
-``lane_clk[8P+7]``, which shift mode holds at 0 (``top_shift_scan_out``). The
-routed scan shift simulation passes every chain.
+Every partition chain ends on a flop of the core tree (partition route 11),
+so the top times all 40 scan outputs in the shift mode, and
+``make constraints-check`` passes both modes. The routed scan shift simulation
+(``make scan-sim-routed``) passes 40 of 40 chains on top route 13 with
+partition route 11.
+
+The scan enable's tree breaks the 320 ps slew limit at the slow corner on 50
+pins in hosts 0, 1, 4 and 5, at worst 343.5 ps (sign-off, top route 13,
+``rxb_top:electrical``). Route 9 met that limit.
 
 Power
 -----
@@ -286,35 +308,39 @@ bump plan must give at least as much.
      - Run
    * - partition
      - 0.5%
-     - 0.30%
-     - 0.35%
-     - sign-off, partition route 8
+     - 0.28% (2.0 mV)
+     - 0.43% (3.0 mV)
+     - sign-off, partition route 11
+   * - top, mesh every 5.4 um
+     - 2.5%
+     - 1.65% (11.5 mV)
+     - 1.81% (12.6 mV)
+     - sign-off, top route 13
    * - top, mesh every 10.8 um
      - 2.5%
      - 2.50%
      - 2.87% (20.1 mV), open
      - sign-off, top route 9
-   * - top, mesh every 5.4 um
-     - 2.5%
-     - 1.71% (12.0 mV)
-     - 2.10% (14.7 mV)
-     - sign-off, top route 11
 
-The delivered views are of route 9, whose VSS drop misses its limit in the
-band of the SRAM rows. Route 11 mends the mesh, but its setup at the slow
-corner reads -240.1 ps, so neither layout is both.
+The delivered views are of route 13, whose mesh keeps both rails within the
+limit. The last row shows why the mesh was made denser. With a strap every
+10.8 um, route 9 dropped too much on VSS in the band of the SRAM rows.
 
 The SRAM power rests on the kit's model view, which is characterized at the
-typical corner only. In sign-off's power analysis of top route 9 the 32 SRAMs
-draw 263 mW of the top's 490 mW, about 8.2 mW each, and the drop analysis places that
-current in the SRAM band. ``make idle-power`` prices them at 199.1 mW at full
-load and 197.8 mW with every port in L1, because the model charges a fixed
-energy per clock edge and the SRAM clocks are not gated in L1
-(``sram_idle_clock``). Both are estimates.
+typical corner only. In sign-off's power analysis of top route 13 the 32
+SRAMs draw 198.9 mW, about 6.2 mW each, and each partition is counted at the
+21.58 mW of its own run (partition route 11). The drop analysis places the
+SRAM current in the SRAM band. On top route 9 the SRAMs drew 263 mW.
+``make idle-power`` prices them at 199.1 mW at full load and 197.8 mW with
+every port in L1 (top route 9), because the model charges a fixed energy per
+clock edge and the SRAM clocks are not gated in L1 (``sram_idle_clock``).
+Both are estimates.
 
 The standard cells draw 290.9 mW at full load and 3.73 mW with every port in
 L1 and ``core_clk`` running, 1.28% against a limit of 15% (typical corner,
-``runs/reports/idle_power.rst``, top route 9 with partition route 8).
+top route 9 with partition route 8, from the report Idle power). The
+idle-power report was not run on top route 13, so its figures here are still
+those of route 9.
 
 Hand-off views
 --------------
@@ -359,21 +385,22 @@ path exceptions given with ``-to`` or ``-through`` (the top's bound into the
 partitions' ``core_rst_n`` pins, the partition's on ``scan_out``), so those
 paths are timed as ordinary ones.
 
-On top route 9 with partition route 8 the whole target took 7 minutes 18
-seconds on four threads, in 1.2 GB. Each of the top's three timing models
-takes about 1 minute 45 seconds, most of the rest goes to the partition's
-sessions (16 to 24 seconds a corner) and to copying the GDS. The databases
-of other runs are named on the command line::
+On top route 13 with partition route 11 the whole target took 4 minutes 33
+seconds on four threads, and its largest session peaked at 1.2 GB. The split
+between the sessions was last measured on top route 9 with partition route
+8, where each of the top's three timing models took about 1 minute 45
+seconds and most of the rest went to the partition's sessions (16 to 24
+seconds a corner) and to copying the GDS. The databases of other runs are
+named on the command line, for example::
 
-    make views PORT_VIEW_DATABASE=build/r9/rxb_port/results/asap7/rxb_port/base/6_final.odb \
-        PORT_VIEW_GDS=build/r9/rxb_port/final.gds TOP_VIEW_DATABASE=build/r9/rxb_top/5_4_fill.odb \
-        TOP_VIEW_GDS=build/r9/rxb_top/final.gds TOP_PORT_LEF=build/r9/rxb_port/views/rxb_port.lef \
-        PORT_LAYOUT='partition route 8' TOP_LAYOUT='top route 9'
+    make views PORT_VIEW_DATABASE=build/r13/rxb_port/results/asap7/rxb_port/base/6_final.odb \
+        PORT_VIEW_GDS=build/r13/rxb_port/final.gds TOP_VIEW_DATABASE=build/r13/rxb_top/5_4_fill.odb \
+        TOP_VIEW_GDS=build/r13/rxb_top/final.gds TOP_PORT_LEF=build/r13/rxb_port/views/rxb_port.lef \
+        PORT_LAYOUT='partition route 11' TOP_LAYOUT='top route 13'
 
-The top's constraints of this build still define one clock for each lane pin
-(``lane_rx<P>_<L>``), so the delivered SDC and timing models name 64 lane
-clocks. They are to be built again once the constraints define the eight
-lane clocks described under Clocks.
+The delivered SDC and timing models name the nine clocks described under
+Clocks (``core_clk`` and ``lane_rx0`` to ``lane_rx7``) in the functional mode
+and ``scan_clk`` in the shift mode.
 
 What the chip provides
 ----------------------
