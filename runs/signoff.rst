@@ -43,6 +43,14 @@ Partition, route 11 (layout of commit 8022819)
     SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna,
     rebuilt, levels, faults
 
+The release run, ``signoff run -j 4 signoff/rxb_port.toml -D
+build=build/p11 --release``, on the same layout and at the same commit, 54
+minutes, passed
+the same 28 checks and the release bars::
+
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
+
 A run before it on the same layout passed 27 checks and failed ``record`` on
 four figures that had moved since route 8 (workload 81 against 77.2%, cell
 area, power and wire length), which were then recorded with ``--only
