@@ -367,16 +367,18 @@ measured ones:
    * - ``rxb_port`` (``EB_DEPTH`` 6)
      - 27,000
      - 26,175
-     - 28,262
+     - 29,589 routed (partition route 11), 1,139 of them hold cells
    * - ``rxb_top``, own logic
      - 17,000
      - 51,576
-     - not yet settled (timing repair)
+     - 126,942 routed (top route 13), 21,555 of them hold cells
 
 The top's own logic is about three times its first estimate. Most of it is
 the 256-bit datapath: the crossbar's AND-OR over eight hosts for four streams,
-the read registers and the output buffers. The placed total is therefore
-near 290,000 cells rather than 233,000.
+the read registers and the output buffers. Routing then adds the crossbar's
+repeaters and the hold cells, so the measured total is 363,654 cells
+(8 x 29,589 + 126,942) rather than 233,000. Without hold cells it would be
+about 333,000.
 
 Floorplan
 ---------
