@@ -5,6 +5,39 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Top, route 13 (layout of commit 70ec9a1, partition route 11)
+-------------------------------------------------------------
+
+``signoff run -j 4 signoff/rxb_top.toml -D build=FOLDER``, at commit 70ec9a1,
+stopped after 2 hours 53 minutes in the DRC deck (95 of 414 windows) and the
+slow corner's timing audits::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  crossings    5 of 5 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        80 of 80 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        67 of 67 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   11 of 13 items passed
+    OPEN  slack        38 of 39 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  macros       11 of 11 items passed
+
+The setup check's failure was on the pending list of that commit, and the
+electrical check's was not, so the run would have ended in SIGNOFF FAIL.
+Details and the project's own checks on the same layouts are in
+``runs/top_route_13.rst``.
+
 Partition, route 11 (layout of commit 8022819)
 ----------------------------------------------
 
