@@ -6,13 +6,30 @@ set corners {slow fast}
 if {[info exists ::env(ECO_CORNERS)] && $::env(ECO_CORNERS) ne ""} {
     set corners $::env(ECO_CORNERS)
 }
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env([string toupper $corner]_LIBERTY) {
-        read_liberty -corner $corner $lib
+proc eco_read_liberty {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib $::env([string toupper $corner]_LIBERTY) {
+            read_liberty -corner $corner $lib
+        }
     }
 }
-read_db $::env(DATABASE)
+
+# ECO_LEFS adds cell libraries to the database, so that repair can take their cells. The Liberty
+# is then read after them: read before, it left the added cells unlinked, and repair found no
+# swap to them.
+if {[info exists ::env(ECO_LEFS)] && $::env(ECO_LEFS) ne ""} {
+    read_db $::env(DATABASE)
+    foreach lef $::env(ECO_LEFS) {
+        if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+            read_lef -library $lef
+        }
+    }
+    eco_read_liberty
+} else {
+    eco_read_liberty
+    read_db $::env(DATABASE)
+}
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -55,6 +72,14 @@ if {[info exists ::env(ECO_ARGS)]} {
 }
 repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$eco_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# ECO_SWAP_ARGS: then setup repair by threshold swaps alone, on parasitics extracted afresh (the
+# routed repair leaves its working ones in the session, on which the swaps were taken back). A
+# swap keeps the cell's footprint and pins, so nothing is routed again.
+if {[info exists ::env(ECO_SWAP_ARGS)] && $::env(ECO_SWAP_ARGS) ne ""} {
+    eco_parasitics
+    repair_timing -setup -sequence vt_swap {*}$::env(ECO_SWAP_ARGS)
+}
 
 eco_parasitics
 puts "eco after, $::env(ECO_SDC):"

@@ -64,8 +64,26 @@ PNR_REPAIR_SETTINGS ?= tools/repair_settings.tcl
 # they left alone a path that the ECO's own slew repair had just made 130 ps later (-123 to
 # -252 ps, from top route 8's routed database), so the ECO takes on the worst ends again and
 # keeps a round for any gain.
-TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains
+#
+# The scan enable is held by case analysis in both modes, so repair_design leaves its port net
+# and the tree behind it as they are, and sign-off found 50 scan-enable pins at 343.5 ps against
+# 320 at the slow corner (top route 13): -case_ports repairs them too, and a slew margin of 10%
+# covers the gap between the ECO's quick extraction and sign-off's.
+TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains -design_args {-case_ports -slew_margin 10}
+# The shift mode's ECO repairs hold alone. Its design repair buffered about 170 functional nets
+# that the shift mode does not time (long wires and nets into the partitions): run after the
+# functional ECO it took that mode from +33.1 to -33.5 ps, and run before it from -61.7 to
+# -286.9 ps (top route 16's tries). The functional ECO repairs the limits of both modes' nets,
+# the scan enable's included (-case_ports).
+TOP_ECO_SHIFT_ARGS ?= -hold_args -hold_missed_only -all_gains -skip_design
 TOP_ECO_OPT_CONFIG ?= -close_reachable 0
+
+# After the routed repair, the top's ECO repairs setup by threshold swaps alone, on the SLVT cells
+# that the ECO adds to the database. On top route 13's routed database the routed repair left
+# -59.4 ps and swapped 9 cells, pricing a swap as it prices area; swaps alone took 499 cells to
+# faster flavours and met a 10 ps margin (+10.0 ps), with hold unchanged at +15.1 ps. The margin
+# of 15 ps keeps the ECO's reading, about 9 ps worse than sign-off's on route 13, on the safe side.
+TOP_ECO_SWAP_ARGS ?= -setup_margin 15
 
 # The partition's routed ECO repairs setup with both corners loaded and leaves hold to a session
 # of its own at the fast corner. There hold repair pads only the ends that miss its margin: by
