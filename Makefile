@@ -232,6 +232,16 @@ PORT_LIBS_slow := $(PORT_LIBS)
 PORT_LIBS_fast = $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_FAST),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 PORT_LIBS_typical := $(foreach vt,$(SYNTH_VT),$(foreach group,$(PORT_LIB_GROUPS_TYPICAL),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 
+# Every flavour, SLVT included, for the routed top and the scripts that time the layouts. The
+# top's routed ECO may swap cells on late paths to SLVT, whose cells have the footprint and pins
+# of the other flavours, so that a swap needs no new wires. The specification (Power) keeps SLVT
+# to critical paths and at most 28% of the cells; make slvt-share counts them. Synthesis and the
+# partition's flow keep to SYNTH_VT.
+ROUTED_VT := RVT LVT SLVT
+ROUTED_LIBS_slow := $(foreach vt,$(ROUTED_VT),$(foreach group,$(KIT_LIB_GROUPS),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+ROUTED_LIBS_fast := $(foreach vt,$(ROUTED_VT),$(foreach group,$(PORT_LIB_GROUPS_FAST),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+ROUTED_LIBS_typical := $(foreach vt,$(ROUTED_VT),$(foreach group,$(PORT_LIB_GROUPS_TYPICAL),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+
 $(PORT_VIEWS)/$(PORT)_view.sdc: $(PORT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@

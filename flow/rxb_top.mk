@@ -18,6 +18,13 @@ TOP_LIBS = $(PORT_LIBS) $(TOP_PORT_LIB) $(TOP_SRAM_LIB)
 TOP_PORT_LIB_FAST ?= $(PORT_BUILD)/views/$(PORT)_fast.lib
 TOP_LIBS_FAST = $(PORT_LIBS_fast) $(TOP_PORT_LIB_FAST) $(TOP_SRAM_LIB)
 
+# From the routed ECO on, the top reads every flavour (ROUTED_VT in the Makefile), so that the
+# ECO can swap cells on late paths to SLVT without new wires. The stages before it keep to
+# SYNTH_VT, as top route 13 was built.
+TOP_ROUTED_LIBS = $(ROUTED_LIBS_slow) $(TOP_PORT_LIB) $(TOP_SRAM_LIB)
+TOP_ROUTED_LIBS_FAST = $(ROUTED_LIBS_fast) $(TOP_PORT_LIB_FAST) $(TOP_SRAM_LIB)
+TOP_ROUTED_ENV = LIB_FILES='$(TOP_ROUTED_LIBS)' FAST_LIB_FILES='$(TOP_ROUTED_LIBS_FAST)'
+
 # Synthesis
 # The partition and the SRAM come from their Liberty, so their RTL and model are left out of the
 # file list that synthesis reads.
@@ -58,10 +65,11 @@ TOP_ENV = FLOW_DIR=$(TOP_FLOW) RESULTS_DIR=$(TOP_BUILD) PLATFORM_DIR=$(TOP_PLATF
 	SCAN_CHAIN_REPORT=$(TOP_BUILD)/reports/scan_chains.rpt SHIFT_SDC_FILE=constraints/$(TOP)_shift.sdc \
 	REPAIR_SETTINGS_TCL=$(PNR_REPAIR_SETTINGS)
 
-# top_step STEP,SCRIPT: run one layout script with its log in the build folder
+# top_step STEP,SCRIPT[,SETTINGS]: run one layout script with its log in the build folder; the
+# settings given come after TOP_ENV's and replace them
 define top_step
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_ENV) $(PNR) -log $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(2) > /dev/null \
+	$(TOP_ENV) $(3) $(PNR) -log $(TOP_BUILD)/logs/$(1).log $(TOP_FLOW)/$(2) > /dev/null \
 	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -96,7 +104,7 @@ place-top: $(TOP_BUILD)/3_2_detail_place.odb
 
 # Layout picture of the routed top
 runs/$(TOP).png: $(TOP_BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TOP_TECH_LEF) SC_LEFS='$(TOP_SC_LEFS)' \
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(TOP_TECH_LEF) SC_LEFS='$(TOP_ROUTED_SC_LEFS)' \
 	  MACRO_LEFS='$(TOP_PORT_LEF) $(TOP_SRAM_LEF)' PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_FILE=$@ \
 	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
 
@@ -139,32 +147,50 @@ $(TOP_BUILD)/detail_route.sha256: FORCE
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detail_route.sha256
 	$(call top_step,5_2_route,detail_route.tcl)
 
-# Timing ECO on the routed top, functional mode then shift
-TOP_ECO = SLOW_LIBERTY='$(TOP_LIBS)' FAST_LIBERTY='$(TOP_LIBS_FAST)' SET_RC_TCL=$(TOP_FLOW)/setRC.tcl \
+# Timing ECO on the routed top, shift mode then functional. Each mode is repaired in a session of
+# its own with its own constraints. The shift mode goes first, with its own settings
+# (TOP_ECO_SHIFT_ARGS) and no threshold swaps, since its setup has over 400 ps in hand. Its
+# repair does not time the functional paths and buffered 170 of their nets; run after the
+# functional ECO it took 66.5 ps of that mode's setup (+33.1 to -33.5 ps, top route 16's tries),
+# so the functional ECO comes last, and the guard below checks that it leaves the shift mode's
+# setup and hold where the shift ECO left them, or at least at the ECO's margins.
+TOP_ECO = SLOW_LIBERTY='$(TOP_ROUTED_LIBS)' FAST_LIBERTY='$(TOP_ROUTED_LIBS_FAST)' SET_RC_TCL=$(TOP_FLOW)/setRC.tcl \
 	PLATFORM_DIR=$(TOP_PLATFORM_DIR) RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules \
-	DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
-	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)'
+	ECO_LEFS='$(TOP_SLVT_LEF)' DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
+	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)' ECO_SWAP_ARGS='$(TOP_ECO_SWAP_ARGS)'
 
-# Functional setup that the shift mode's repair may cost, in ps
+# Shift-mode setup or hold that the functional ECO may cost, in ps, unless the shift mode keeps
+# the ECO's margins (hold TOP_ECO_HOLD_FLOOR, setup TOP_ECO_SETUP_FLOOR)
 TOP_ECO_MODE_LOSS ?= 2
+TOP_ECO_HOLD_FLOOR ?= 5
+TOP_ECO_SETUP_FLOOR ?= 15
 
 $(TOP_BUILD)/eco.sha256: FORCE
-	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_MODE_LOSS))
+	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_SHIFT_ARGS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_SWAP_ARGS) $(TOP_ECO_MODE_LOSS) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SETUP_FLOOR) $(ROUTED_VT))
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256
-	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_2_route.odb OUTPUT=$(TOP_BUILD)/5_3_eco_func.odb ECO_SDC=$(TOP_SDC) \
-	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_func.log tools/eco_routed.tcl > /dev/null
-	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_func.odb OUTPUT=$@ ECO_SDC=constraints/$(TOP)_shift.sdc \
+# eco_slack LOG,SECTION,KIND: the worst slack of KIND (max or min) that LOG prints after SECTION
+eco_slack = $$(grep -A2 '^eco $(2)' $(1) | sed -n 's/^worst slack $(3) //p')
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256 $(ROUTED_LIBS_slow) $(ROUTED_LIBS_fast)
+	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_2_route.odb OUTPUT=$(TOP_BUILD)/5_3_eco_shift.odb ECO_SDC=constraints/$(TOP)_shift.sdc \
+	  ECO_ARGS='$(TOP_ECO_SHIFT_ARGS)' ECO_SWAP_ARGS= \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_shift.log tools/eco_routed.tcl > /dev/null
-	@grep -h -E '^(eco|worst slack)' $(TOP_BUILD)/logs/5_3_eco_func.log $(TOP_BUILD)/logs/5_3_eco_shift.log
-	$(TOP_ECO) DATABASE=$@ OUTPUT=$(TOP_BUILD)/5_3_eco_guard.odb ECO_SDC=$(TOP_SDC) ECO_REPORT_ONLY=1 \
+	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_shift.odb OUTPUT=$@ ECO_SDC=$(TOP_SDC) \
+	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_func.log tools/eco_routed.tcl > /dev/null
+	@grep -h -E '^(eco|worst slack)' $(TOP_BUILD)/logs/5_3_eco_shift.log $(TOP_BUILD)/logs/5_3_eco_func.log
+	$(TOP_ECO) DATABASE=$@ OUTPUT=$(TOP_BUILD)/5_3_eco_guard.odb ECO_SDC=constraints/$(TOP)_shift.sdc ECO_REPORT_ONLY=1 \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_guard.log tools/eco_routed.tcl > /dev/null
-	@before=$$(grep -A1 '^eco after' $(TOP_BUILD)/logs/5_3_eco_func.log | sed -n 's/^worst slack max //p'); \
-	after=$$(grep -A1 '^eco before' $(TOP_BUILD)/logs/5_3_eco_guard.log | sed -n 's/^worst slack max //p'); \
-	echo "functional setup after its own ECO $$before ps, after the shift ECO $$after ps"; \
-	awk -v before="$$before" -v after="$$after" -v allowed=$(TOP_ECO_MODE_LOSS) \
-	  'BEGIN { if (before == "" || after == "") { print "no slack to compare"; exit 1 } \
-	           if (after < before - allowed) { print "the shift ECO cost the functional mode over " allowed " ps"; exit 1 } }' \
+	@setup_before=$(call eco_slack,$(TOP_BUILD)/logs/5_3_eco_shift.log,after,max); \
+	hold_before=$(call eco_slack,$(TOP_BUILD)/logs/5_3_eco_shift.log,after,min); \
+	setup_after=$(call eco_slack,$(TOP_BUILD)/logs/5_3_eco_guard.log,before,max); \
+	hold_after=$(call eco_slack,$(TOP_BUILD)/logs/5_3_eco_guard.log,before,min); \
+	echo "shift setup after its own ECO $$setup_before ps, after the functional ECO $$setup_after ps"; \
+	echo "shift hold after its own ECO $$hold_before ps, after the functional ECO $$hold_after ps"; \
+	awk -v sb="$$setup_before" -v sa="$$setup_after" -v hb="$$hold_before" -v ha="$$hold_after" \
+	  -v allowed=$(TOP_ECO_MODE_LOSS) -v hold_floor=$(TOP_ECO_HOLD_FLOOR) -v setup_floor=$(TOP_ECO_SETUP_FLOOR) \
+	  'BEGIN { if (sb == "" || sa == "" || hb == "" || ha == "") { print "no slack to compare"; exit 1 } \
+	           if ((sa < sb - allowed && sa < setup_floor) || (ha < hb - allowed && ha < hold_floor)) { \
+	             print "the functional ECO cost the shift mode over " allowed " ps and took it below its margin"; exit 1 } }' \
 	  || { rm -f $@; exit 1; }
 
 # Fill cells
@@ -172,21 +198,21 @@ $(TOP_BUILD)/fill.sha256: FORCE
 	$(call content_stamp,$(TOP_FLOW)/fill.tcl,$(TOP_FILL_CELLS))
 
 $(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/fill.sha256
-	$(call top_step,5_4_fill,fill.tcl)
+	$(call top_step,5_4_fill,fill.tcl,$(TOP_ROUTED_ENV))
 
 # Extraction, final timing, netlist and DEF
 $(TOP_BUILD)/final.sha256: FORCE
 	$(call content_stamp,$(TOP_FLOW)/final.tcl,)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/5_4_fill.odb $(TOP_BUILD)/final.sha256
-	$(call top_step,final,final.tcl)
+	$(call top_step,final,final.tcl,$(TOP_ROUTED_ENV))
 	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/final.log
 
 # GDS: the top's DEF with the cells', the partitions' and no SRAM layout
 # The SRAM model of the kit has an abstract only, so the merge is told to leave it empty.
-$(TOP_BUILD)/klayout.lyt: $(TOP_PORT_LEF)
+$(TOP_BUILD)/klayout.lyt: $(TOP_PORT_LEF) $(TOP_FLOW)/config.mk
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(TOP_TECH_LEF) $(TOP_SC_LEFS) $(abspath $(TOP_PORT_LEF)) $(TOP_SRAM_LEF) \
+	  --output $@ --lef-files $(TOP_TECH_LEF) $(TOP_ROUTED_SC_LEFS) $(abspath $(TOP_PORT_LEF)) $(TOP_SRAM_LEF) \
 	  --reference-dir $(abspath $(TOP_BUILD)) --map-files $(wildcard $(TOP_PLATFORM_DIR)/*map)
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT_BUILD)/final.gds

@@ -22,7 +22,7 @@ $(PORT_HANDOFF)/work/inputs.sha256: FORCE
 	@for file in $(PORT_VIEW_DATABASE) $(PORT_VIEW_GDS); do \
 	  test -f $$file || { echo "views: $$file does not exist"; exit 1; }; done
 	$(call content_stamp,$(PORT_VIEW_DATABASE) $(PORT_VIEW_GDS) constraints/$(PORT)_func.sdc \
-	  constraints/$(PORT)_shift.sdc flow/$(PORT)/setRC.tcl flow/common/views.tcl,$(PORT_LIBS_slow))
+	  constraints/$(PORT)_shift.sdc flow/$(PORT)/setRC.tcl flow/common/views.tcl,$(ROUTED_LIBS_slow))
 
 $(TOP_HANDOFF)/work/inputs.sha256: FORCE
 	@for file in $(TOP_VIEW_DATABASE) $(TOP_VIEW_GDS) $(TOP_PORT_LEF); do \
@@ -46,8 +46,8 @@ $(VIEWS_OUT)/%/work/view.sdc: constraints/%_func.sdc
 # Partition
 # Each corner is a session of its own with that corner's Liberty alone, and writes its SPEF
 # and timing model. The slow session also writes the abstract and the netlist.
-$(PORT_HANDOFF)/$(PORT)_%.lib: $(PORT_HANDOFF)/work/inputs.sha256 $(VIEWS_OUT)/$(PORT)/work/view.sdc $$(PORT_LIBS_$$*)
-	$(call view_session,$(PORT),$*,LIBERTY='$(PORT_LIBS_$*)' DATABASE=$(PORT_VIEW_DATABASE) \
+$(PORT_HANDOFF)/$(PORT)_%.lib: $(PORT_HANDOFF)/work/inputs.sha256 $(VIEWS_OUT)/$(PORT)/work/view.sdc $$(ROUTED_LIBS_$$*)
+	$(call view_session,$(PORT),$*,LIBERTY='$(ROUTED_LIBS_$*)' DATABASE=$(PORT_VIEW_DATABASE) \
 	  SET_RC_TCL=flow/$(PORT)/setRC.tcl VIEW_CORNER=$* VIEW_SPEF=$(PORT_HANDOFF)/$(PORT)_$*.spef \
 	  VIEW_SDC=$(VIEWS_OUT)/$(PORT)/work/view.sdc VIEW_LIBRARY=$(PORT)_$* VIEW_LIB=$@ \
 	  $(if $(filter slow,$*),VIEW_LEF=$(PORT_HANDOFF)/$(PORT).lef VIEW_NETLIST=$(PORT_HANDOFF)/$(PORT).v))
@@ -56,7 +56,7 @@ $(PORT_HANDOFF)/$(PORT)_%.spef: $(PORT_HANDOFF)/$(PORT)_%.lib ;
 $(PORT_HANDOFF)/$(PORT).lef $(PORT_HANDOFF)/$(PORT).v: $(PORT_HANDOFF)/$(PORT)_slow.lib ;
 
 $(PORT_HANDOFF)/$(PORT)_%.sdc: constraints/$(PORT)_%.sdc $(PORT_HANDOFF)/$(PORT)_slow.spef
-	$(call view_session,$(PORT),$*,LIBERTY='$(PORT_LIBS_slow)' DATABASE=$(PORT_VIEW_DATABASE) \
+	$(call view_session,$(PORT),$*,LIBERTY='$(ROUTED_LIBS_slow)' DATABASE=$(PORT_VIEW_DATABASE) \
 	  SET_RC_TCL=flow/$(PORT)/setRC.tcl VIEW_MODE=$* VIEW_SPEF=$(PORT_HANDOFF)/$(PORT)_slow.spef \
 	  VIEW_SDC=$< VIEW_OUT_SDC=$@)
 
@@ -66,12 +66,12 @@ $(PORT_HANDOFF)/$(PORT).gds: $(PORT_HANDOFF)/work/inputs.sha256
 # Top
 # The top reads the partition's new timing model of the same corner. The SRAM has a typical
 # view only, which every corner takes.
-TOP_VIEW_LEFS = $(TOP_TECH_LEF) $(TOP_SC_LEFS) $(TOP_PORT_LEF) $(TOP_SRAM_LEF)
+TOP_VIEW_LEFS = $(TOP_TECH_LEF) $(TOP_ROUTED_SC_LEFS) $(TOP_PORT_LEF) $(TOP_SRAM_LEF)
 
 $(TOP_HANDOFF)/$(TOP)_%.lib: $(TOP_HANDOFF)/work/inputs.sha256 $(VIEWS_OUT)/$(TOP)/work/view.sdc \
-		$$(PORT_LIBS_$$*) $(PORT_HANDOFF)/$(PORT)_%.lib
+		$$(ROUTED_LIBS_$$*) $(PORT_HANDOFF)/$(PORT)_%.lib
 	$(call view_session,$(TOP),$*,VIEW_LEFS='$(TOP_VIEW_LEFS)' \
-	  LIBERTY='$(PORT_LIBS_$*) $(PORT_HANDOFF)/$(PORT)_$*.lib $(TOP_SRAM_LIB)' DATABASE=$(TOP_VIEW_DATABASE) \
+	  LIBERTY='$(ROUTED_LIBS_$*) $(PORT_HANDOFF)/$(PORT)_$*.lib $(TOP_SRAM_LIB)' DATABASE=$(TOP_VIEW_DATABASE) \
 	  SET_RC_TCL=$(TOP_FLOW)/setRC.tcl VIEW_CORNER=$* VIEW_SPEF=$(TOP_HANDOFF)/$(TOP)_$*.spef \
 	  VIEW_SDC=$(VIEWS_OUT)/$(TOP)/work/view.sdc VIEW_LIBRARY=$(TOP)_$* VIEW_LIB=$@ \
 	  $(if $(filter slow,$*),VIEW_LEF=$(TOP_HANDOFF)/$(TOP).lef VIEW_NETLIST=$(TOP_HANDOFF)/$(TOP).v))
@@ -81,7 +81,7 @@ $(TOP_HANDOFF)/$(TOP).lef $(TOP_HANDOFF)/$(TOP).v: $(TOP_HANDOFF)/$(TOP)_slow.li
 
 $(TOP_HANDOFF)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc $(TOP_HANDOFF)/$(TOP)_slow.spef
 	$(call view_session,$(TOP),$*,VIEW_LEFS='$(TOP_VIEW_LEFS)' \
-	  LIBERTY='$(PORT_LIBS_slow) $(PORT_HANDOFF)/$(PORT)_slow.lib $(TOP_SRAM_LIB)' DATABASE=$(TOP_VIEW_DATABASE) \
+	  LIBERTY='$(ROUTED_LIBS_slow) $(PORT_HANDOFF)/$(PORT)_slow.lib $(TOP_SRAM_LIB)' DATABASE=$(TOP_VIEW_DATABASE) \
 	  SET_RC_TCL=$(TOP_FLOW)/setRC.tcl VIEW_MODE=$* VIEW_SPEF=$(TOP_HANDOFF)/$(TOP)_slow.spef \
 	  VIEW_SDC=$< VIEW_OUT_SDC=$@)
 

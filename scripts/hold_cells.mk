@@ -17,11 +17,11 @@ HOLD_TOP_DATABASE ?= $(TOP_BUILD)/5_4_fill.odb
 HOLD_TOP_SPEF_DIR ?=
 HOLD_TOP_NAME ?= $(TOP) in $(dir $(HOLD_TOP_DATABASE))
 
-hold_port_libs_fast = $(patsubst $(PORT_BUILD)/%,$(HOLD_PORT_BUILD)/%,$(PORT_LIBS_fast))
-hold_port_libs_slow = $(patsubst $(PORT_BUILD)/%,$(HOLD_PORT_BUILD)/%,$(PORT_LIBS_slow))
-hold_top_libs_fast = $(patsubst $(PORT_BUILD)/%,$(HOLD_TOP_PORT_BUILD)/%,$(PORT_LIBS_fast)) \
+hold_port_libs_fast = $(patsubst $(PORT_BUILD)/%,$(HOLD_PORT_BUILD)/%,$(ROUTED_LIBS_fast))
+hold_port_libs_slow = $(patsubst $(PORT_BUILD)/%,$(HOLD_PORT_BUILD)/%,$(ROUTED_LIBS_slow))
+hold_top_libs_fast = $(patsubst $(PORT_BUILD)/%,$(HOLD_TOP_PORT_BUILD)/%,$(ROUTED_LIBS_fast)) \
 	$(HOLD_TOP_PORT_BUILD)/views/$(PORT)_fast.lib $(TOP_SRAM_LIB)
-hold_top_libs_slow = $(patsubst $(PORT_BUILD)/%,$(HOLD_TOP_PORT_BUILD)/%,$(PORT_LIBS_slow)) \
+hold_top_libs_slow = $(patsubst $(PORT_BUILD)/%,$(HOLD_TOP_PORT_BUILD)/%,$(ROUTED_LIBS_slow)) \
 	$(HOLD_TOP_PORT_BUILD)/views/$(PORT)_slow.lib $(TOP_SRAM_LIB)
 hold_spef_fast := FF
 hold_spef_slow := SS

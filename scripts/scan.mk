@@ -80,7 +80,7 @@ scan-check-cases: $(SCAN_DEV)/rxb_port_stitched.v
 # the same edge.
 SCAN_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_KIT_CELLS := $(notdir $(wildcard $(SCAN_KIT_MODELS)/asap7sc7p5t_*.v)) empty.v
-SCAN_FLAVOURS := R L
+SCAN_FLAVOURS := R L SL
 SCAN_MODELS := $(foreach flavour,$(SCAN_FLAVOURS),$(addprefix $(SCAN_SIM)/models/$(flavour)_,$(SCAN_KIT_CELLS)))
 SCAN_SRAM_MODEL := rtl/macros/fakeregfile_128x64.sv
 

@@ -34,8 +34,8 @@ GRAY_MAX_SPREAD ?= 80
 GRAY_LATENCY ?= exclude
 
 # Shell words for one corner: $$corner picks the Liberty and the parasitics of both levels
-timing_corner_libs = libs_slow='$(PORT_LIBS_slow)'; libs_fast='$(PORT_LIBS_fast)'; \
-	libs_typical='$(PORT_LIBS_typical)'; eval libs=\"\$$libs_$$corner\"; \
+timing_corner_libs = libs_slow='$(ROUTED_LIBS_slow)'; libs_fast='$(ROUTED_LIBS_fast)'; \
+	libs_typical='$(ROUTED_LIBS_typical)'; eval libs=\"\$$libs_$$corner\"; \
 	spef_slow=$(SPEF_slow); spef_fast=$(SPEF_fast); spef_typical=$(SPEF_typical); eval spef=\$$spef_$$corner
 timing_flat_inputs = LIBERTY="$$libs $(TIMING_SRAM_LIB)" TOP=$(TOP) PARTITION=$(PORT) \
 	NETLISTS='$(TOP_RUN)/layout/final.v $(PORT_RUN)/layout/final.v' \
@@ -47,7 +47,7 @@ timing_port_inputs = LIBERTY="$$libs" TOP=$(PORT) NETLISTS=$(PORT_RUN)/layout/fi
 # timing_summary LOG,TAG: the script's verdict lines, or the end of its log if it stopped early
 timing_summary = grep -E '^(FAIL|$(2):)' $(1) || { echo "$(2): no verdict in $(1)"; tail -5 $(1); }
 
-TIMING_LIBS := $(PORT_LIBS_slow) $(PORT_LIBS_fast) $(PORT_LIBS_typical)
+TIMING_LIBS := $(ROUTED_LIBS_slow) $(ROUTED_LIBS_fast) $(ROUTED_LIBS_typical)
 
 # Flat timing: setup at the slow corner and hold at the fast one, in both modes
 FLAT_RUNS ?= func,slow,setup func,fast,hold shift,slow,setup shift,fast,hold
@@ -128,14 +128,14 @@ TIMING_TOP_PLACED ?= $(TOP_BUILD)/3_2_detail_place.odb
 # every capacitance in the SPEF comes out 10^9 times too large.
 define timing_export
 	@mkdir -p $(3)/layout $(3)/parasitics
-	LIBERTY='$(PORT_LIBS_slow)' DATABASE=$(1) SET_RC=$(2) OUT=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	LIBERTY='$(ROUTED_LIBS_slow)' DATABASE=$(1) SET_RC=$(2) OUT=$(3) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR) $(TIMING_PLACED)/export.tcl > $(3)/export.log 2>&1 || { tail -5 $(3)/export.log; exit 1; }
 	cp $(3)/parasitics/$(SPEF_slow).spef $(3)/parasitics/$(SPEF_fast).spef
 	cp $(3)/parasitics/$(SPEF_slow).spef $(3)/parasitics/$(SPEF_typical).spef
 endef
 
 .PHONY: timing-placed-inputs
-timing-placed-inputs: $(PORT_LIBS_slow)
+timing-placed-inputs: $(ROUTED_LIBS_slow)
 	@mkdir -p $(TIMING_PLACED)
 	@printf '%s\n' 'foreach liberty $$::env(LIBERTY) { read_liberty $$liberty }' \
 	  'read_db $$::env(DATABASE)' 'source $$::env(SET_RC)' \
@@ -156,7 +156,7 @@ constraints-check: $(TIMING_LIBS)
 	@status=0; \
 	for mode in func shift; do \
 	  log=$(TIMING_OUT)/constraints_$$mode.log; rm -f $(TIMING_OUT)/constraints_$$mode.rpt; \
-	  LIBERTY='$(PORT_LIBS_slow) $(TOP_PORT_LIB) $(TIMING_SRAM_LIB)' NETLISTS=$(TOP_RUN)/layout/final.v \
+	  LIBERTY='$(ROUTED_LIBS_slow) $(TOP_PORT_LIB) $(TIMING_SRAM_LIB)' NETLISTS=$(TOP_RUN)/layout/final.v \
 	    TOP=$(TOP) SDC=constraints/$(TOP)_$$mode.sdc MODE=$$mode REPORT=$(TIMING_OUT)/constraints_$$mode.rpt \
 	    $(TIMER) scripts/constraints_check.tcl > $$log 2>&1 || status=1; \
 	  $(call timing_summary,$$log,constraints_check); \

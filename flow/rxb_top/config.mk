@@ -7,6 +7,10 @@ TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_TECH_LEF := $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TOP_SC_LEFS := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+# The routed ECO adds the SLVT cells' abstracts to the database, so that it can swap late cells
+# to SLVT; every reader of the routed top (merge, picture, views) takes them too.
+TOP_SLVT_LEF := $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+TOP_ROUTED_SC_LEFS := $(TOP_SC_LEFS) $(TOP_SLVT_LEF)
 TOP_SRAM_LEF := $(TOP_PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_SRAM_LIB := $(TOP_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 TOP_SITE := asap7sc7p5t
@@ -41,7 +45,8 @@ TOP_READ_REGISTERS ?= 0
 TOP_PORT_BUFFER := BUFx3_ASAP7_75t_R
 TOP_CELL_PAD_DETAIL := 0
 
-# Fill cells and cell layouts for the GDS merge, in the flavours that synthesis maps to
-TOP_FILL_CELLS := $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+# Fill cells and cell layouts for the GDS merge in every flavour that the routed top holds: the
+# filler placement fills beside each flavour's cells with that flavour's fillers (DPL-0050 without)
+TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
 	DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
-TOP_SC_GDS := $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_SC_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
