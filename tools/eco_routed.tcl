@@ -70,8 +70,54 @@ set eco_args {}
 if {[info exists ::env(ECO_ARGS)]} {
     set eco_args $::env(ECO_ARGS)
 }
+
+# ECO_LIMIT_ROOTS makes a session that repairs slew and load limits on the buffer trees of these
+# ports alone. Ports held by case analysis drive constant nets, on which the timer of this tool
+# reads no slew, while sign-off reads the slew that the tree gives: the case analysis is lifted
+# on them, every net outside their trees is held for the session (dont_touch), and setup and hold
+# are not repaired.
+set held_nets {}
+if {[info exists ::env(ECO_LIMIT_ROOTS)] && $::env(ECO_LIMIT_ROOTS) ne ""} {
+    set block [ord::get_db_block]
+    set todo {}
+    foreach port [get_ports $::env(ECO_LIMIT_ROOTS)] {
+        catch {unset_case_analysis $port}
+        lappend todo [[$block findBTerm [get_full_name $port]] getNet]
+    }
+    set tree [dict create]
+    while {[llength $todo] > 0} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        if {$net eq "NULL" || [dict exists $tree [$net getName]]} {
+            continue
+        }
+        dict set tree [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend todo [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $tree [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "eco limits: [dict size $tree] nets in the trees of $::env(ECO_LIMIT_ROOTS), [llength $held_nets] nets held"
+    set eco_args [concat $eco_args -skip_hold -repair_args [list [list -setup_margin -100000]]]
+}
+
 repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$eco_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 
 # ECO_SWAP_ARGS: then setup repair by threshold swaps alone, on parasitics extracted afresh (the
 # routed repair leaves its working ones in the session, on which the swaps were taken back). A

@@ -64,18 +64,22 @@ PNR_REPAIR_SETTINGS ?= tools/repair_settings.tcl
 # they left alone a path that the ECO's own slew repair had just made 130 ps later (-123 to
 # -252 ps, from top route 8's routed database), so the ECO takes on the worst ends again and
 # keeps a round for any gain.
-#
-# The scan enable is held by case analysis in both modes, so repair_design leaves its port net
-# and the tree behind it as they are, and sign-off found 50 scan-enable pins at 343.5 ps against
-# 320 at the slow corner (top route 13): -case_ports repairs them too, and a slew margin of 10%
-# covers the gap between the ECO's quick extraction and sign-off's.
-TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains -design_args {-case_ports -slew_margin 10}
+# A slew margin of 10% covers the gap between the ECO's quick extraction and sign-off's.
+TOP_ECO_ARGS ?= -hold_args -hold_missed_only -all_gains -design_args {-slew_margin 10}
 # The shift mode's ECO repairs hold alone. Its design repair buffered about 170 functional nets
 # that the shift mode does not time (long wires and nets into the partitions): run after the
 # functional ECO it took that mode from +33.1 to -33.5 ps, and run before it from -61.7 to
-# -286.9 ps (top route 16's tries). The functional ECO repairs the limits of both modes' nets,
-# the scan enable's included (-case_ports).
+# -286.9 ps (top route 16's tries). The functional ECO repairs the limits of the other nets.
 TOP_ECO_SHIFT_ARGS ?= -hold_args -hold_missed_only -all_gains -skip_design
+
+# The scan enable is held by case analysis in both modes and the scan inputs in the functional
+# one. This tool's timer reads no slew on such constant nets, where sign-off reads what the tree
+# gives: 50 scan-enable pins at 343.5 ps against 320 at the slow corner on top route 13, and
+# repair_design -case_ports buffers only the port's own net (it put a delay cell on scan_in[30]'s,
+# 358 ps). A session of its own lifts the case analysis on those ports and repairs the limits of
+# their buffer trees alone (ECO_LIMIT_ROOTS in eco_routed.tcl): on route 16 it cleared 2,002
+# pins at or over the limit less the margin, with 168 buffers and 183 cells resized.
+TOP_ECO_LIMIT_ARGS ?= -design_args {-slew_margin 10}
 TOP_ECO_OPT_CONFIG ?= -close_reachable 0
 
 # After the routed repair, the top's ECO repairs setup by threshold swaps alone, on the SLVT cells
