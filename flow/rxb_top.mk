@@ -147,8 +147,8 @@ $(TOP_BUILD)/detail_route.sha256: FORCE
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detail_route.sha256
 	$(call top_step,5_2_route,detail_route.tcl)
 
-# Timing ECO on the routed top, shift mode then functional. Each mode is repaired in a session of
-# its own with its own constraints. The shift mode goes first, with its own settings
+# Timing ECO on the routed top: shift mode, the limits of the scan trees, then functional. Each
+# is a session of its own with its own constraints. The shift mode goes first, with its own settings
 # (TOP_ECO_SHIFT_ARGS) and no threshold swaps, since its setup has over 400 ps in hand. Its
 # repair does not time the functional paths and buffered 170 of their nets; run after the
 # functional ECO it took 66.5 ps of that mode's setup (+33.1 to -33.5 ps, top route 16's tries),
@@ -159,6 +159,10 @@ TOP_ECO = SLOW_LIBERTY='$(TOP_ROUTED_LIBS)' FAST_LIBERTY='$(TOP_ROUTED_LIBS_FAST
 	ECO_LEFS='$(TOP_SLVT_LEF)' DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
 	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)' ECO_SWAP_ARGS='$(TOP_ECO_SWAP_ARGS)'
 
+# Ports held by case analysis whose buffer trees a session of their own repairs for slew and load
+# (between the shift and the functional ECO): the scan enable and scan inputs
+TOP_ECO_LIMIT_ROOTS ?= scan_en scan_in[*]
+
 # Shift-mode setup or hold that the functional ECO may cost, in ps, unless the shift mode keeps
 # the ECO's margins (hold TOP_ECO_HOLD_FLOOR, setup TOP_ECO_SETUP_FLOOR)
 TOP_ECO_MODE_LOSS ?= 2
@@ -166,7 +170,7 @@ TOP_ECO_HOLD_FLOOR ?= 5
 TOP_ECO_SETUP_FLOOR ?= 15
 
 $(TOP_BUILD)/eco.sha256: FORCE
-	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_SHIFT_ARGS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_SWAP_ARGS) $(TOP_ECO_MODE_LOSS) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SETUP_FLOOR) $(ROUTED_VT))
+	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_SHIFT_ARGS) $(TOP_ECO_LIMIT_ARGS) $(TOP_ECO_LIMIT_ROOTS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_SWAP_ARGS) $(TOP_ECO_MODE_LOSS) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SETUP_FLOOR) $(ROUTED_VT))
 
 # eco_slack LOG,SECTION,KIND: the worst slack of KIND (max or min) that LOG prints after SECTION
 eco_slack = $$(grep -A2 '^eco $(2)' $(1) | sed -n 's/^worst slack $(3) //p')
@@ -175,7 +179,12 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/eco.sha256 $(R
 	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_2_route.odb OUTPUT=$(TOP_BUILD)/5_3_eco_shift.odb ECO_SDC=constraints/$(TOP)_shift.sdc \
 	  ECO_ARGS='$(TOP_ECO_SHIFT_ARGS)' ECO_SWAP_ARGS= \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_shift.log tools/eco_routed.tcl > /dev/null
-	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_shift.odb OUTPUT=$@ ECO_SDC=$(TOP_SDC) \
+	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_shift.odb OUTPUT=$(TOP_BUILD)/5_3_eco_scan.odb \
+	  ECO_SDC=constraints/$(TOP)_shift.sdc ECO_ARGS='$(TOP_ECO_LIMIT_ARGS)' ECO_SWAP_ARGS= \
+	  ECO_LIMIT_ROOTS='$(TOP_ECO_LIMIT_ROOTS)' \
+	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_scan.log tools/eco_routed.tcl > /dev/null
+	@grep -h '^eco limits' $(TOP_BUILD)/logs/5_3_eco_scan.log
+	$(TOP_ECO) DATABASE=$(TOP_BUILD)/5_3_eco_scan.odb OUTPUT=$@ ECO_SDC=$(TOP_SDC) \
 	  $(PNR) -log $(TOP_BUILD)/logs/5_3_eco_func.log tools/eco_routed.tcl > /dev/null
 	@grep -h -E '^(eco|worst slack)' $(TOP_BUILD)/logs/5_3_eco_shift.log $(TOP_BUILD)/logs/5_3_eco_func.log
 	$(TOP_ECO) DATABASE=$@ OUTPUT=$(TOP_BUILD)/5_3_eco_guard.odb ECO_SDC=constraints/$(TOP)_shift.sdc ECO_REPORT_ONLY=1 \
