@@ -14,6 +14,13 @@ rxb_port,setup_slack_ns,0.042275
 rxb_port,synth_cells,26175
 rxb_port,timed_endpoints,31283
 rxb_port,wire_length_um,181319
-rxb_top,hold_slack_ns,0.020845
+rxb_top,bench_latency_cycles,12.6
+rxb_top,bench_stream_util_pct,81
+rxb_top,cell_area_um2,15223.2
+rxb_top,core_area_um2,197125
+rxb_top,die_area_um2,199528
+rxb_top,hold_slack_ns,0.015024
 rxb_top,period_ns,0.8888
-rxb_top,setup_slack_ns,-0.240107
+rxb_top,power_mw,482.236
+rxb_top,setup_slack_ns,0.035015
+rxb_top,wire_length_um,1.51443e+06
