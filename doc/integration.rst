@@ -8,26 +8,27 @@ chip takes the top's views only. The ports, formats and registers are in the
 Tourcoing-RXB interface document, and this note gives what the layout adds
 to them.
 
-The views are built from top route 13 (commit 70ec9a1), with partition route
+The views are built from top route 16 (commit 222cbcd), with partition route
 11 (commit 8022819) inside it, by ``make views`` (see Hand-off views below).
-Every figure below names the run it comes from, and a few that were not
-measured again on these layouts still come from top route 9 or partition route
-8. Figures that still miss their goal are open in ``signoff/pending``, and the
-row is named where they appear.
+Top route 16 keeps route 13's placement and routing and changes only its
+routed ECO (``runs/top_route_16.rst``). Every figure below names the run it
+comes from, and a few that were not measured again on these layouts still
+come from earlier routes. Figures that still miss their goal are open in
+``signoff/pending``, and the row is named where they appear.
 
-Partition route 11 passes its whole sign-off run. The whole sign-off run of top
-route 13 leaves setup at the slow corner open and fails the electrical check
-on the scan enable's slew (see Port timing and Scan). That run had reported
-every check up to ``macros`` when these notes were written, and its later
-checks had not finished, so they are not given here.
+Partition route 11 passes its whole sign-off run. The whole sign-off run of
+top route 16 passed every check that reported (timing in both modes at every
+corner, the electrical limits, DRC, LVS and the drop among them); its timing
+audits of the slow corner did not end within the session, so it has no
+verdict (``top_timing_audits``).
 
 Outline and pins
 ----------------
 
-The top measures 890.35 x 224.10 um (top route 13) and each partition
+The top measures 890.35 x 224.10 um (top routes 13 and 16) and each partition
 99.36 x 99.36 um (partition route 11). The top routes signals up to M7 and the
 partitions up to M6. The supply is an M8 and M9 mesh on top of everything,
-with the block's VDD and VSS pins on M9. On top route 13 the mesh has a
+with the block's VDD and VSS pins on M9. On top routes 13 and 16 the mesh has a
 1.6 um strap of each rail every 5.4 um on both layers, half the spacing of
 route 9 (see Power).
 
@@ -73,7 +74,7 @@ route 9 (see Power).
      - ``VDD``, ``VSS`` (the mesh)
      - whole die
 
-The positions are pin centres on top route 13. Port ``P``'s south pins lie
+The positions are pin centres on top routes 13 and 16. Port ``P``'s south pins lie
 under its partition, whose own pins sit right above them, and the top buffers
 each signal once on the way.
 
@@ -102,33 +103,39 @@ mux, one level shorter than the rest of the tree (partition route 11).
    * - ``core_clk``
      - 888.8 ps
      - SS
-     - 458.2 to 609.2, mean 518.5
-     - 151.0
-     - top route 13, partition route 11
+     - 458.4 to 610.1, mean 518.7
+     - 151.7
+     - top route 16, partition route 11
    * - ``core_clk``
      -
      - TT
-     - 370.7 to 472.5, mean 418.9
-     - 101.8
-     - top route 9
+     - 342.4 to 444.2, mean 388.9
+     - 101.9
+     - top route 16, partition route 11
    * - ``core_clk``
      -
      - FF
-     - 273.1 to 364.4, mean 315.6
-     - 91.3
-     - top route 13, partition route 11
+     - 273.2 to 363.9, mean 315.6
+     - 90.8
+     - top route 16, partition route 11
    * - ``lane_rx<L>``
      - 999.7 ps
      - SS
      - 171.6 to 279.8
      - 41.7 at most
-     - top route 13, partition route 11
+     - top route 16, partition route 11
+   * - ``lane_rx<L>``
+     -
+     - TT
+     - 121.2 to 201.2
+     - 32.5 at most
+     - top route 16, partition route 11
    * - ``lane_rx<L>``
      -
      - FF
      - 93.5 to 158.1
      - 28.8 at most
-     - top route 13, partition route 11
+     - top route 16, partition route 11
    * - ``scan_clk``
      - 10 ns
      - any
@@ -137,12 +144,11 @@ mux, one level shorter than the rest of the tree (partition route 11).
      -
 
 The core figures are from ``make clock-report`` with both levels linked flat
-and every register counted. The typical corner was not reported on top route
-13, and its row is still that of top route 9. The goals are 600 ps of
-insertion and 100 ps of skew. The slow corner misses both
+and every register counted. The goals are 600 ps of insertion and 100 ps of
+skew. The slow corner misses both and the typical corner misses skew by 1.9 ps
 (``core_clk_insertion``, ``core_clk_skew``). The end partitions (0 and 7) are
 clocked about 110 ps after the centre ones, and the top's own registers span
-488.0 to 609.2 ps. The fast corner meets both goals. The chip should plan on
+488.0 to 610.1 ps at SS. The fast corner meets both goals. The chip should plan on
 the slow-corner figures above, not on the goals.
 
 The lane figures are taken from each ``lane_clk`` pin of the top to the 262
@@ -181,11 +187,10 @@ registers against data that may change 120 ps before their mean clock
 arrival, so the chip need not delay the data for hold.
 
 The core budgets count from the mean ``core_clk`` arrival at the top's own
-registers, as the sign-off constraints read them. That mean is 519.5 ps
-after the pin at SS and 309.6 ps at FF on top route 13, and 414.1 ps at TT on
-top route 9, the typical corner not having been reported since. Seen from the
-``core_clk`` pin, a stream output is therefore valid up to
-519.5 + 888.8 - 450 - 27 = 931.3 ps after the launching edge at SS. The
+registers, as the sign-off constraints read them. That mean is 519.6 ps
+after the pin at SS, 384.5 ps at TT and 309.6 ps at FF on top route 16. Seen
+from the ``core_clk`` pin, a stream output is therefore valid up to
+519.6 + 888.8 - 450 - 27 = 931.4 ps after the launching edge at SS. The
 chip must clock the registers that face these ports with about the same
 latency, or take the difference out of its own side of the budget. The
 delivered SDC names the reference register of every budget.
@@ -195,16 +200,19 @@ block bounds each of them at 700 ps from its pin to the first stage of every
 synchronizer, without clock latency, and checks no hold on them. ``port_id``
 is tied inside the top.
 
-Hold is met in both modes at every corner, +17.9 ps at worst at FF
-(sign-off, top route 13). Setup at the slow corner is open, with -49.4 ps on
-300 of 29,685 endpoints (2.62 ns in all, sign-off, top route 13), against
--118.1 ps on 1,352 endpoints on top route 9 (``rxb_top:slack``). The worst
-path runs inside the block on the scheduler's one-cycle loop between the
-queues and the centre. The partition views of this run carry the routed
-partition's wires, and the top's 700 ps bound into
-``g_host[7].u_port/core_rst_n`` is met by 47.9 ps at SS.
-Timed flat across both levels (``make flat-timing``), the same layouts miss
-setup at SS by 50.2 ps and meet hold and the shift mode (``flat_timing``).
+Hold is met in both modes at every corner, +15.0 ps at worst at FF, and
+setup at the slow corner by 35.0 ps (sign-off, top route 16), where top route
+13 missed setup by 49.4 ps on 300 endpoints. The worst core path reads an SRAM
+of host 0 into its read word register. The next are the configuration
+broadcast into partition 7 (+36.3 ps) and partition 7's ``q_class`` into its
+queue's fetch address (+38.5 ps). The top's 700 ps bound into
+``g_host[7].u_port/core_rst_n`` is met by 47.9 ps at SS. Timed flat across
+both levels (``make flat-timing``), the same layouts meet functional setup at
+SS by 17.1 ps and hold at FF by 7.0 ps, and the shift mode by 469.5 and 6.9
+ps. The flat run also measures the stream outputs against the ``core_clk``
+pin rather than the mean register arrival: counted so, they are 416.8 ps late
+against their 450 ps budget (``stream_register_budget``), which is why the
+chip must take the budgets' reference register into account as above.
 
 Resets and the first access
 ---------------------------
@@ -272,18 +280,24 @@ data (``rx_*``) held low during shift.
 
 A full load takes 1,929 ``scan_clk`` cycles. The ASAP7 scan flop has only an
 inverting output, so a chain with an odd number of flops returns its data
-inverted (partition route 11, top route 13). Outside scan mode every
+inverted (partition route 11, top route 16). Outside scan mode every
 ``scan_out`` is held at 0 by an AND2 with ``scan_mode``.
 
 Every partition chain ends on a flop of the core tree (partition route 11),
 so the top times all 40 scan outputs in the shift mode, and
 ``make constraints-check`` passes both modes. The routed scan shift simulation
-(``make scan-sim-routed``) passes 40 of 40 chains on top route 13 with
+(``make scan-sim-routed``) passes 40 of 40 chains on top route 16 with
 partition route 11.
 
-The scan enable's tree breaks the 320 ps slew limit at the slow corner on 50
-pins in hosts 0, 1, 4 and 5, at worst 343.5 ps (sign-off, top route 13,
-``rxb_top:electrical``). Route 9 met that limit.
+The scan enable and the scan inputs are held by case analysis in the
+constraints, so the layout's repair did not see their trees' slew, and on top
+route 13 the scan enable broke the 320 ps limit at the slow corner on 50 pins
+(at worst 343.5 ps). Top route 16 repairs those trees in a step of their own
+and meets every electrical limit (sign-off, top route 16). The scan enable
+reaches 12,220 flops and the partitions' scan ports through that buffer tree;
+its timing into the flops is not checked by either mode, so the chip should
+settle ``scan_en`` a ``scan_clk`` cycle before the first shift or capture
+edge.
 
 Power
 -----
@@ -315,14 +329,14 @@ bump plan must give at least as much.
      - 2.5%
      - 1.65% (11.5 mV)
      - 1.81% (12.6 mV)
-     - sign-off, top route 13
+     - sign-off, top route 13 (route 16 keeps its grid)
    * - top, mesh every 10.8 um
      - 2.5%
      - 2.50%
      - 2.87% (20.1 mV), open
      - sign-off, top route 9
 
-The delivered views are of route 13, whose mesh keeps both rails within the
+The delivered views are of route 16, on route 13's grid, which keeps both rails within the
 limit. The last row shows why the mesh was made denser. With a strap every
 10.8 um, route 9 dropped too much on VSS in the band of the SRAM rows.
 
@@ -331,16 +345,15 @@ typical corner only. In sign-off's power analysis of top route 13 the 32
 SRAMs draw 198.9 mW, about 6.2 mW each, and each partition is counted at the
 21.58 mW of its own run (partition route 11). The drop analysis places the
 SRAM current in the SRAM band. On top route 9 the SRAMs drew 263 mW.
-``make idle-power`` prices them at 199.1 mW at full load and 197.8 mW with
-every port in L1 (top route 9), because the model charges a fixed energy per
+``make idle-power`` prices them at 199.3 mW at full load and 197.8 mW with
+every port in L1 (top route 16), because the model charges a fixed energy per
 clock edge and the SRAM clocks are not gated in L1 (``sram_idle_clock``).
 Both are estimates.
 
-The standard cells draw 290.9 mW at full load and 3.73 mW with every port in
-L1 and ``core_clk`` running, 1.28% against a limit of 15% (typical corner,
-top route 9 with partition route 8, from the report Idle power). The
-idle-power report was not run on top route 13, so its figures here are still
-those of route 9.
+The standard cells draw 282.7 mW at full load and 4.33 mW with every port in
+L1 and ``core_clk`` running, 1.53% against a limit of 15% (typical corner,
+top route 16 with partition route 11, from the report Idle power). With the
+SRAMs' estimate added the block idles at 41.9% of full load.
 
 Hand-off views
 --------------
@@ -385,8 +398,10 @@ path exceptions given with ``-to`` or ``-through`` (the top's bound into the
 partitions' ``core_rst_n`` pins, the partition's on ``scan_out``), so those
 paths are timed as ordinary ones.
 
-On top route 13 with partition route 11 the whole target took 4 minutes 33
-seconds on four threads, and its largest session peaked at 1.2 GB. The split
+On top route 16 with partition route 11 the whole target took 5 minutes 27
+seconds, beside a sign-off run that held 13 of the machine's 15 cores (4
+minutes 33 seconds on four threads on route 13, whose largest session peaked
+at 1.2 GB). The split
 between the sessions was last measured on top route 9 with partition route
 8, where each of the top's three timing models took about 1 minute 45
 seconds and most of the rest went to the partition's sessions (16 to 24
@@ -394,9 +409,9 @@ seconds a corner) and to copying the GDS. The databases of other runs are
 named on the command line, for example::
 
     make views PORT_VIEW_DATABASE=build/r13/rxb_port/results/asap7/rxb_port/base/6_final.odb \
-        PORT_VIEW_GDS=build/r13/rxb_port/final.gds TOP_VIEW_DATABASE=build/r13/rxb_top/5_4_fill.odb \
-        TOP_VIEW_GDS=build/r13/rxb_top/final.gds TOP_PORT_LEF=build/r13/rxb_port/views/rxb_port.lef \
-        PORT_LAYOUT='partition route 11' TOP_LAYOUT='top route 13'
+        PORT_VIEW_GDS=build/r13/rxb_port/final.gds TOP_VIEW_DATABASE=build/r16/rxb_top/5_4_fill.odb \
+        TOP_VIEW_GDS=build/r16/rxb_top/final.gds TOP_PORT_LEF=build/r13/rxb_port/views/rxb_port.lef \
+        PORT_LAYOUT='partition route 11' TOP_LAYOUT='top route 16'
 
 The delivered SDC and timing models name the nine clocks described under
 Clocks (``core_clk`` and ``lane_rx0`` to ``lane_rx7``) in the functional mode

@@ -56,3 +56,7 @@ top_route_14,2026-12-21,rxb_top,routed ECO (stopped),-135.9,not kept,12.9,not ke
 top_route_15,2026-12-21,rxb_top,global route (stopped),-162.5,not kept,-21.2,not kept,not routed,not kept,not kept,commit 14511e5 with partition route 11: hold repaired after the tree in one fast-corner session a mode (9313 hold buffers) and not at global route; setup fell from -74.1 ps at the tree step to -162.5 ps at global route (route 13: -83.0 ps); stopped and reverted
 top_route_13,2026-12-21,rxb_top,GDS,-49.4,-2615,17.9,2377 gcell edges at global route,0 router violations,103845,126942,commit 70ec9a1 with partition route 11; nine clocks; partition views with wires; SRAM taps by predicted arrival; flow -58.1 ps after the routed ECO; sign-off setup -49.4 ps on 300 endpoints; electrical fails on 50 scan enable pins (343.5 ps against 320); core insertion 609.2 ps and skew 151.0 ps at SS; 21555 hold cells
 port_route_11_signoff,2026-12-21,rxb_port,sign-off,30.1,0,4.4,not kept,0,5210.6,29589,whole sign-off run at commit 70ec9a1: SIGNOFF PASS (28 checks)
+port_gray_trial,2026-12-21,rxb_port,GDS,19.3,not kept,5.1,not kept,not kept,not kept,29682,branch gray commit 1453ff5: a 160 ps bound on the Gray pointer bits appended to the layout constraints; make gray-report on the flow extraction passes 16 of 16 buses (widest spread 23.6 ps; route 11: 98.0 ps); slack from the routed ECO's reading; not signed off
+top_route_16,2026-12-21,rxb_top,GDS,35.0,0,15.0,2377 gcell edges at global route (route 13's),0 router violations,103843,127045,commit 222cbcd with partition route 11: route 13's routed database with a new routed ECO (threshold swaps to SLVT on late paths; the scan trees' slew in a session of their own; shift mode first); flow +24.6 ps at the final report; sign-off at commit 0e63895: every check that reported passes (23 in 1 h 41 min on 13 cores); the slow corner's timing audits did not end within the session; 1923 SLVT cells; 21555 hold cells
+port_gray_trial_signoff,2026-12-21,rxb_port,sign-off,31.1,0,5.3,not kept,0,not kept,29682,whole sign-off run of the Gray trial partition (branch gray commit 1453ff5): SIGNOFF PASS (28 checks) in 25 min on 8 cores; make gray-report on its extraction: 16 of 16 buses; widest spread 24.2 ps
+top_route_17_trial,2026-12-21,rxb_top,GDS,11.5,0,13.3,not kept,0 router violations,103780,123293,branch gray commit 1453ff5 on the Gray trial partition; built from synthesis; global route -115.4 ps; ECO -57.2 to +15.2 ps; final report -6.8 ps; sign-off slack and electrical pass (--only); flat setup +3.8 ps; core_clk 576.5 ps and 128.2 ps skew at SS; not in the design

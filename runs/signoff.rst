@@ -5,6 +5,57 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Top, route 16 (layout of commit 222cbcd, partition route 11)
+-------------------------------------------------------------
+
+``signoff run -j 13 signoff/rxb_top.toml -D build=FOLDER``, at commit 0e63895,
+from a worktree of its own, stopped after 2 hours 48 minutes in
+the slow corner's timing audits, to land within the session::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  size         2 of 2 items passed, 126 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 195 s
+    PASS  bench        80 of 80 items passed, 262 s
+    PASS  coverage     3 of 3 items passed, 401 s
+    PASS  placement    4 of 4 items passed, 499 s
+    PASS  crossings    5 of 5 items passed, 509 s
+    PASS  equiv        6 of 6 items passed, 534 s
+    PASS  rtl          6 of 6 items passed, 626 s
+    PASS  gatesim      24 of 24 items passed, 1116 s
+    PASS  grid         7 of 7 items passed, 1393 s
+    PASS  macros       11 of 11 items passed, 1415 s
+    PASS  mutants      2 of 2 items passed, 1525 s
+    PASS  power        67 of 67 items passed, 1800 s
+    PASS  parasitics   3 of 3 items passed, 1895 s
+    PASS  electrical   13 of 13 items passed, 1896 s
+    PASS  slack        39 of 39 items passed, 1901 s
+    PASS  corners      11 of 11 items passed, 1904 s
+    PASS  lvs          7 of 7 items passed, 2414 s
+    PASS  ir           2 of 2 items passed, 3556 s
+    PASS  routing      5 of 5 items passed, 5799 s
+    PASS  drc          3 of 3 items passed, 6073 s
+
+Every check but the timing audits passed within 1 hour 41 minutes: setup +35.0
+ps at SS, hold +15.0 ps at FF, every electrical limit, the drop at 1.65% on
+VDD and 1.81% on VSS, and the DRC deck on 414 of the die's 2,070 windows (from
+its 22nd to its 101st minute on up to 13 jobs, where route 13's run on four
+jobs had done 95 windows in 2 hours 17 minutes). The mutant check caught the whole control set
+and its usual four survivors in the whole set, which show at no port in any
+run (testbench README, Not covered).
+
+The audits of the slow corner run one core for each mode. The functional
+mode's goes over the top's 3,653 ports in two passes: the first took about 2
+hours 8 minutes, at 20 to 24 ports a minute, and the second had reached 1,361
+ports when the run was stopped; the shift mode's report file had not grown for
+the last 1 hour 42 minutes, after 1,179 ports of its first pass. The
+checks that they feed (clocks, constrained, exceptions, sdc, levels, goals,
+faults) had not reported, so the run has no verdict (``top_timing_audits``).
+A first start of the same run at commit 222cbcd was stopped after 36 minutes,
+when its slack and electrical checks failed only on their pending rows, which
+the next commit removed.
+
 Top, route 13 (layout of commit 70ec9a1, partition route 11)
 -------------------------------------------------------------
 
@@ -188,7 +239,7 @@ route 7's run. DRC, power and the timing audits
 route 9.
 
 Top, route 11 (flow of commit f697ec6)
--------------------------------------
+--------------------------------------
 
 ``signoff run -j 12 --record -D build=build/r11 --out build/so_r11 --only
 ir,slack,electrical signoff/rxb_top.toml``, 59 minutes. It wrote the top's
@@ -209,7 +260,7 @@ pending row for the drop was removed. ``runs/top_route_10.rst`` says why the
 setup is worse than route 9's.
 
 Top, route 9, whole run (stopped)
---------------------------------
+---------------------------------
 
 ``signoff run -j 12 --record -D build=build/r9 --out build/so_r9_whole
 signoff/rxb_top.toml``, started at commit ed5b994 on route 9's layout. The
