@@ -175,19 +175,19 @@ Partition ports
    * - ``q_flush``
      - out
      - The port is closed (link in reset or waiting to reopen). The top drops
-       this host's uncommitted entries and ignores ``q_valid``. Also pulsed
-       for one cycle to drop a message that the partition abandons.
+       this host's uncommitted entries and ignores ``q_valid``.
    * - ``q_empty``
      - in
      - This host's queue holds no entry, and every ``deq_valid`` for its
        entries has already been given, so a notice can never arrive after
-       the port reopens.
+       the port reopens. It may rise in the cycle of the last ``deq_valid``.
    * - ``deq_valid``, ``deq_class[2:0]``
      - in
      - One entry of this host's queue was read and freed.
    * - ``cfg_valid``, ``cfg_addr[8:0]``, ``cfg_data[31:0]``
      - in
      - Configuration write, broadcast by the top to every partition.
+       Ignored in the first two core cycles after ``core_rst_n`` rises.
    * - ``cfgo_valid``, ``cfgo_addr[8:0]``, ``cfgo_data[31:0]``
      - out
      - Configuration write received in-band; only port 0 drives it, other
@@ -202,7 +202,8 @@ next ``rx_start``. A data block (``rx_sync`` = ``2'b10``) is four words of
 16 flit bytes. An ordered-set block (``rx_sync`` = ``2'b01``) is dropped
 whole by the elastic buffer, whatever its length, and the first data word
 after it is marked for deskew. An ordered-set block whose first symbol is
-``8'hE1`` is an SDS, after which flit framing restarts. SKP ordered sets
+``8'hE1`` is an SDS, after which flit framing restarts. An SDS is always
+followed by a data block. SKP ordered sets
 (first symbol ``8'hAA``) are 8 to 24 symbols long, in steps of 4. Words with
 ``rx_valid`` = 0 are ignored.
 
@@ -265,6 +266,8 @@ the next expected sequence number.
 * A flit with a bad CRC, of any protocol, enters the retry state:
   ``link_retry`` pulses with ``link_ack_seq`` = ``E-1`` (the last good
   number, 255 after reset). Every flit but a replay start is then dropped.
+  In the retry state a flit with a bad CRC is dropped and raises no new
+  request.
 * A link-control replay start with a good CRC sets the number of the next
   protocol flit to ``R`` and leaves the retry state. Replayed flits whose
   number is below ``E`` (``E-R`` flits, counted modulo 256, at most 128) are
@@ -272,7 +275,8 @@ the next expected sequence number.
   accepted. A replay start in the normal state is handled the same way, so a
   second replay after a repeated request delivers nothing twice. A replay
   start with ``R`` ahead of ``E`` (``R-E`` between 1 and 127) pulses
-  ``link_error`` and keeps the retry state.
+  ``link_error`` and keeps the retry state. In the normal state it pulses
+  ``link_error`` and changes nothing else.
 * A retry timer pulses ``link_retry`` again, with the same number, when no
   replay start arrives within ``RETRY_TIMEOUT`` core cycles (512) of the
   previous request. The fourth request without a replay start
@@ -286,6 +290,7 @@ the next expected sequence number.
   the host replays from the flit after ``link_ack_seq``.
 * A deskew error (a lane marker that the other lanes do not match within
   4 ns) pulses ``link_error``. Framing is then lost until the next SDS.
+  One late lane can give one or two pulses.
 
 Units and messages
 ------------------
@@ -319,10 +324,11 @@ Header fields (bytes of the unit):
      - CXL.mem (classes 3 and 4): host physical address, bits 51:0 (byte 14
        bits 7:4 are not part of it).
 
-All other bytes are carried unchanged. A header whose class is 5 to 7, whose
+All other bits are carried unchanged. A header whose class is 5 to 7, whose
 length is 3, or whose class does not belong to its flit's protocol (0 to 2 in
 a CXL.io flit, 3 or 4 in a CXL.mem flit) is malformed: it is dropped alone and
-``link_error`` pulses. The units after it are taken as new headers.
+``link_error`` pulses. It consumes no credit and none comes back for it.
+The units after it are taken as new headers.
 
 Message handling in the partition:
 
@@ -331,8 +337,10 @@ Message handling in the partition:
   the class. If it does, they are consumed. If not, the message is dropped
   whole, no credit comes back for it, and ``link_error`` pulses.
 * A vendor-defined message on port 0 is a configuration write. It is consumed,
-  its credit comes back at once, and the write leaves on ``cfgo_*``. On any
-  other port it is dropped and its credit comes back at once, without
+  its credit joins the credits waiting to go back when its header is
+  checked, and the write leaves on ``cfgo_*``. On any other port it is
+  dropped and its credit joins the credits waiting to go back when its header
+  is checked, without
   ``link_error``. Either way it reaches no queue.
 * CXL.io messages (classes 0 to 2) go to the host's I/O stream (register
   ``IO_STREAM``) unchanged.
@@ -351,23 +359,25 @@ Memory side
 
 Each message appears on the stream that its header chose, as ``1 + length``
 beats, with ``mem<S>_host`` and ``mem<S>_class`` on every beat. The header
-beat carries the header as decoded above. The block guarantees, for the
-messages of one host:
+beat carries the header as decoded above. "Accepted before" means that a
+message's first beat is taken in or before the cycle in which the earlier
+message's last beat is taken. The block guarantees, for the messages of one
+host:
 
-1. Messages of one class are accepted in the order in which their headers
-   reached the partition.
+1. No message is accepted before an earlier message of its class.
 2. No message is accepted before a posted CXL.io write (class 0) whose header
-   reached the partition earlier. "Accepted before" means that its first beat
-   is taken in or before the cycle in which the earlier message's last beat is
-   taken.
+   reached the partition earlier.
 3. Beyond these two rules the order between messages is free, and there is no
    order between hosts.
 
 Every message that is written to a queue and committed comes out exactly
-once. A stream whose ``mem<S>_ready`` stays 1 takes a beat every cycle when
-enough messages wait, and the four streams together carry at least 90% of
-four beats a cycle with all eight ports at line rate. An uncontended message
-(an empty stream, a ready memory side) has its first beat valid at the stream
+once. A stream whose ``mem<S>_ready`` stays 1 takes a beat every cycle while
+committed messages of one host that may go wait for it, and is never idle for
+32 cycles while such a message has waited 32 cycles. The four streams together
+carry at least 90% of four beats a cycle with all eight ports at line rate
+whose messages spread evenly over the four streams. An uncontended message
+(an empty, ready stream, and every message that it follows accepted) has its
+first beat valid at the stream
 ``QUEUE_TO_STREAM`` = 5 core cycles after its last entry is written to the
 queue.
 
@@ -426,9 +436,13 @@ ignored.
      - bits 1:0, stream of CXL.io messages
      - 0
 
+Bits outside the fields are ignored.
+
 HDM and ``IO_STREAM`` writes take effect for every header whose flit ends
 at the lane pins 16 core cycles or more after the configuration flit, and
-never for one whose flit ends 16 core cycles or more before it. For headers
+never for one whose flit ends 16 core cycles or more before it. At
+``rxb_port`` the 16 cycles count from the cycle in which ``cfg_valid`` is 1.
+For headers
 in between, the old or the new value of each register may be used, but one
 header always sees one consistent set of registers. Class
 limits are held pending and applied the next time the host's port reopens,
@@ -447,11 +461,13 @@ Resets and L1
   state. Its configuration registers and the rest of the block keep running.
   The partition asserts ``q_flush`` at once and the top drops host ``P``'s
   uncommitted entries (those of a message whose last entry never arrived).
-  Committed messages of host ``P`` drain normally.
+  Committed messages of host ``P`` drain normally. ``lane_rst_n`` must stay
+  low for at least two core cycles. A configuration write whose flit ends
+  less than 30 core cycles before ``lane_rst_n[0]`` falls may be lost.
 * A lane whose clock has not started keeps its read side, and the flit path
   behind it, in reset. The port opens only once every lane has left reset.
 * While a port is closed it accepts no flit, sends no acknowledgement, credit
-  or retry, and ignores ``deq_valid``. ``link_ack_seq`` shows 255 from the
+  or retry (``link_error`` can still pulse for a deskew error), and ignores ``deq_valid``. ``link_ack_seq`` shows 255 from the
   start of a lane reset. In the first microsecond after a port opens, lanes
   that left reset at different times can still give a deskew error
   (``link_error``), after which the host starts the link again with an SDS. It reopens when its link is out of
@@ -460,8 +476,8 @@ Resets and L1
 * ``pm_l1[P]`` = 1 lets the partition gate its receive path once no unit is in
   flight. Dequeues and configuration writes during L1 are never lost, and
   credits keep being returned. Lane state is kept while the lane clocks are
-  stopped. After ``pm_l1[P]`` falls, the port receives again within 8 core
-  cycles of the lane clocks restarting.
+  stopped. After ``pm_l1[P]`` falls, the port takes an SDS whose first word
+  reaches the pins 8 core cycles or more after the first lane clock edge.
 
 Latency
 -------

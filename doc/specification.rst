@@ -512,7 +512,7 @@ The port may reopen after a lane reset only when host P's queue is empty and no 
 
 A retry request raised again by the retry timer can reach the host after the replay it asked for has already started. The host then sends a second replay start outside the retry state, with R below E. The receiver must discard replayed flits below E in this case too, or the message is queued twice.
 
-Credits are not returned on the link while the port is in L1, but dequeue notices keep arriving. The pending count of a class must therefore hold the whole class limit, up to the largest limit that can be programmed, not only the few credits that are normally waiting.
+Dequeue notices keep arriving and credits keep being returned on the link while the port is in L1, because the credit logic keeps its clock. Credits go back at most one a cycle, so the pending count of a class holds the whole class limit, up to the largest limit that can be programmed, not only the few credits that are normally waiting.
 
 A dropped overrun header must also drop the data units that follow it in later flits. The drop state is kept across flits until the message's last unit and is cleared by a lane reset.
 
