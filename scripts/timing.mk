@@ -49,8 +49,8 @@ timing_summary = grep -E '^(FAIL|$(2):)' $(1) || { echo "$(2): no verdict in $(1
 
 TIMING_LIBS := $(ROUTED_LIBS_slow) $(ROUTED_LIBS_fast) $(ROUTED_LIBS_typical)
 
-# Flat timing: setup at the slow corner and hold at the fast one, in both modes
-FLAT_RUNS ?= func,slow,setup func,fast,hold shift,slow,setup shift,fast,hold
+# Flat timing: setup at the slow corner and hold at both, in both modes
+FLAT_RUNS ?= func,slow,setup func,slow,hold func,fast,hold shift,slow,setup shift,slow,hold shift,fast,hold
 
 .PHONY: flat-timing
 flat-timing: $(TIMING_LIBS)
@@ -59,9 +59,9 @@ flat-timing: $(TIMING_LIBS)
 	for run in $(FLAT_RUNS); do \
 	  IFS=, read mode corner check <<< "$$run"; \
 	  $(timing_corner_libs); \
-	  log=$(TIMING_OUT)/flat_$${mode}_$$corner.log; rm -f $(TIMING_OUT)/flat_$${mode}_$$corner.rpt; \
+	  name=flat_$${mode}_$${corner}_$$check; log=$(TIMING_OUT)/$$name.log; rm -f $(TIMING_OUT)/$$name.rpt; \
 	  $(timing_flat_inputs) MODE=$$mode SDC=constraints/$(TOP)_$$mode.sdc CHECKS=$$check \
-	    SLACK_LIMIT=$(FLAT_SLACK_LIMIT) SKIP_CELLS=$(TIMING_SRAM) REPORT=$(TIMING_OUT)/flat_$${mode}_$$corner.rpt \
+	    SLACK_LIMIT=$(FLAT_SLACK_LIMIT) SKIP_CELLS=$(TIMING_SRAM) REPORT=$(TIMING_OUT)/$$name.rpt \
 	    $(TIMER) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  $(call timing_summary,$$log,flat_timing); \
 	done; \
