@@ -37,6 +37,7 @@ PORT := rxb_port
 PORT_BUILD := build/$(PORT)
 PORT_FILELIST := rtl/$(PORT).f
 PORT_SDC := constraints/$(PORT)_func.sdc
+PORT_FLOW_SDC := constraints/$(PORT)_gray_flow.sdc
 PORT_PARAMETERS ?=
 PORT_LIBS := $(foreach vt,$(SYNTH_VT),$(foreach group,$(KIT_LIB_GROUPS),$(PORT_BUILD)/lib/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 PORT_RTL = $(shell sed -e 's|//.*||' -e 's|#.*||' -e '/^+/d' -e '/^-/d' $(PORT_FILELIST) 2>/dev/null)
@@ -76,12 +77,12 @@ synth-port: $(PORT_BUILD)/synth/$(PORT).v
 
 # Floorplan: die, pins, scan flops, taps and supply grid
 $(PORT_BUILD)/floorplan.sha256: $(PORT_BUILD)/synth/$(PORT).v FORCE
-	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl lane_regions.tcl pdn.tcl) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl,$(PORT_DONT_USE))
+	$(call content_stamp,$(PORT_BUILD)/synth/$(PORT).v $(PORT_SDC) $(PORT_FLOW_SDC) $(PORT_CONFIG) $(addprefix flow/$(PORT)/,pins.tcl floorplan.tcl lane_regions.tcl pdn.tcl) flow/common/scan_swap.tcl flow/common/scan_stitch.tcl,$(PORT_DONT_USE))
 
 $(PORT_BUILD)/floorplan.done: $(PORT_BUILD)/floorplan.sha256
 	@mkdir -p $(PORT_RESULTS)
 	cp $(PORT_BUILD)/synth/$(PORT).v $(PORT_RESULTS)/1_2_yosys.v
-	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
+	cat $(PORT_SDC) $(PORT_FLOW_SDC) > $(PORT_RESULTS)/1_2_yosys.sdc
 	$(PORT_ORFS) do-1_synth do-floorplan
 	DATABASE=$(PORT_RESULTS)/2_floorplan.odb DEF=$(PORT_BUILD)/$(PORT)_floorplan.def $(PNR) flow/$(PORT)/write_def.tcl
 	touch $@

@@ -292,6 +292,33 @@ if {"setup" in $judged} {
     }
 }
 
+# Paths that rest on the SRAM view
+# The view is characterized at the typical corner only, so these figures are estimates. The read
+# path's slack is turned into the slowest access that the layout tolerates at this corner.
+if {$skip_cells ne "none"} {
+    set srams [get_cells -quiet -hierarchical -filter "ref_name == $skip_cells" *]
+    if {![llength $srams]} { fail_run "no instance of $skip_cells" }
+    line ""
+    line "Paths through the SRAM view (typical only, so estimates)"
+    if {"setup" in $judged} {
+        set path [lindex [find_timing_paths -from $srams -path_delay max -sort_by_slack \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} { fail_run "no setup path starts at an SRAM" }
+        set points [get_property $path points]
+        set access [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+        set slack [get_property $path slack]
+        line [format "read data, setup: worst slack %.1f ps at %s" $slack [get_full_name [get_property $path endpoint]]]
+        line [format "read access as timed %.1f ps, slowest access tolerated %.1f ps" $access [expr {$access + $slack}]]
+    }
+    if {"hold" in $judged} {
+        set path [lindex [find_timing_paths -to $srams -path_delay min -sort_by_slack \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} { fail_run "no hold path ends at an SRAM" }
+        line [format "inputs, hold: worst slack %.1f ps at %s" [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+}
+
 # Verdict
 line ""
 foreach failure $failures { line "FAIL $failure" }

@@ -6,8 +6,9 @@ export PLATFORM = asap7
 
 # The netlist comes from our own synthesis run and is copied in as 1_2_yosys.v
 export VERILOG_FILES =
+# The layout reads the functional constraints with the Gray bound of the layout appended
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rxb_port_func.sdc
-export PORT_SDC_FILE = $(SDC_FILE)
+export PORT_SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
 
 # Corners and flavours
 # Synthesis maps to RVT and LVT at the slow corner, so the layout reads the same two flavours.
