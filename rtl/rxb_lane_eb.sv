@@ -5,7 +5,7 @@
 // 2 * EB_DEPTH steps taken from the middle of a reflected Gray code, so one bit changes at every
 // step, the wrap included.
 module rxb_lane_eb #(
-  parameter int EB_DEPTH = 6
+  parameter int EB_DEPTH = 8
 ) (
   input  logic        lane_clk,
   input  logic        lane_reset,
@@ -122,22 +122,14 @@ module rxb_lane_eb #(
     .data_out (rd_ptr_seen)
   );
 
-  // Registered full flag from the count after this cycle's write. It is one read behind, which only
-  // matters when the reader is stopped.
-  pointer_t wr_count_next;
-
-  assign wr_count_next = write ? step(wr_count) : wr_count;
+  // Full flag
+  // Decoded straight from the synchronized read pointer, with no register of its own. A registered
+  // flag frees every entry one lane cycle later, which at depth 6 leaves the two pointer crossings
+  // only about 330 ps between them.
   assign rd_count_seen = from_gray(rd_ptr_seen);
   assign full_count    = (rd_count_seen >= pointer_t'(EB_DEPTH)) ? rd_count_seen - pointer_t'(EB_DEPTH)
                                                                  : rd_count_seen + pointer_t'(EB_DEPTH);
-
-  always_ff @(posedge lane_clk) begin
-    if (lane_reset) begin
-      full <= 1'b0;
-    end else begin
-      full <= wr_count_next == full_count;
-    end
-  end
+  assign full          = wr_count == full_count;
 
   assign write = keep_word && !full;
 
@@ -146,8 +138,8 @@ module rxb_lane_eb #(
       wr_count    <= '0;
       wr_ptr_gray <= to_gray('0);
     end else if (write) begin
-      wr_count    <= wr_count_next;
-      wr_ptr_gray <= to_gray(wr_count_next);
+      wr_count    <= step(wr_count);
+      wr_ptr_gray <= to_gray(step(wr_count));
     end
   end
 

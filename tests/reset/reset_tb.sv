@@ -346,7 +346,6 @@ module reset_tb;
           `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.in_ordered_set, 8*p + l)
           `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.marker_pending, 8*p + l)
           `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.sds_pending, 8*p + l)
-          `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.full, 8*p + l)
           `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.wr_count, 8*p + l)
           `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.wr_ptr_gray, 8*p + l)
           `KNOWN(dut.g_host[p].u_port.g_lane[l].u_eb.rd_count, 8*p + l)
