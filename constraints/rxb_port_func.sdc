@@ -85,26 +85,33 @@ set_input_delay {*}$core_outside -min 0 $north_inputs
 
 # Crossings between the lane clocks and core_clk
 #
-# Every crossing is bounded at 700 ps without clock latency, and its hold check is dropped because
-# the synchronizer or the Gray code makes the capture safe whatever the edges do. Each pair of
+# Every crossing is bounded without clock latency, and its hold check is dropped because the
+# synchronizer or the Gray code makes the capture safe whatever the edges do. Each pair of
 # commands names its registers, so the Gray bus spread check can find the same paths.
+#
+# The Gray pointers get 400 ps each way, against 700 ps for the other crossings. A lane's write
+# and read pointer crossings together must stay within what its elastic buffer's depth leaves,
+# or the buffer fills while its reader runs and drops lane words. The specification (Elastic
+# buffer) derives the figure for every allowed depth.
 
 # Write pointers, lane clock to the core-side synchronizer of the same lane (Gray coded)
 set write_pointers [get_cells -hierarchical *.u_eb.wr_ptr_gray*]
 set write_pointer_sync [get_cells -hierarchical *.u_eb.u_wr_ptr_sync.stage_first*]
-set_max_delay 700 -ignore_clock_latency -from $write_pointers -to $write_pointer_sync
+set_max_delay 400 -ignore_clock_latency -from $write_pointers -to $write_pointer_sync
 set_false_path -hold -from $write_pointers -to $write_pointer_sync
 
 # Read pointers, core clock to the lane-side synchronizer of the same lane (Gray coded)
 set read_pointers [get_cells -hierarchical *.u_eb.rd_ptr_gray*]
 set read_pointer_sync [get_cells -hierarchical *.u_eb.u_rd_ptr_sync.stage_first*]
-set_max_delay 700 -ignore_clock_latency -from $read_pointers -to $read_pointer_sync
+set_max_delay 400 -ignore_clock_latency -from $read_pointers -to $read_pointer_sync
 set_false_path -hold -from $read_pointers -to $read_pointer_sync
 
 # Elastic buffer entries, written on the lane clock and read by the deskew on the core clock.
 # The core reads an entry only once the write pointer, which moves on the same lane edge, has
-# passed both synchronizer stages, so the entry is captured two core edges after its write at the
-# earliest. The 700 ps bound keeps the path well inside that.
+# passed both synchronizer stages, so the entry is captured at least two core cycles (1777.6 ps)
+# after its write whatever the write pointer's own delay. Its slot is written again only after
+# the read pointer has come back, two lane cycles after that capture at the earliest. Neither
+# depends on the depth, and 700 ps through the read mux keeps well inside both.
 set buffer_entries [get_cells -hierarchical *.u_eb.entry*]
 set_max_delay 700 -ignore_clock_latency -from $buffer_entries -to [get_clocks core_clk]
 set_false_path -hold -from $buffer_entries -to [get_clocks core_clk]

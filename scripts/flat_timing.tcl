@@ -59,12 +59,12 @@ if {[llength [get_clocks -quiet core_clk]] && [llength [get_clocks -quiet lane_r
 
     set write_pointers [crossing_cells *.u_eb.wr_ptr_gray*]
     set write_pointer_sync [crossing_cells *.u_eb.u_wr_ptr_sync.stage_first*]
-    set_max_delay 700 -ignore_clock_latency -from $write_pointers -to $write_pointer_sync
+    set_max_delay 400 -ignore_clock_latency -from $write_pointers -to $write_pointer_sync
     set_false_path -hold -from $write_pointers -to $write_pointer_sync
 
     set read_pointers [crossing_cells *.u_eb.rd_ptr_gray*]
     set read_pointer_sync [crossing_cells *.u_eb.u_rd_ptr_sync.stage_first*]
-    set_max_delay 700 -ignore_clock_latency -from $read_pointers -to $read_pointer_sync
+    set_max_delay 400 -ignore_clock_latency -from $read_pointers -to $read_pointer_sync
     set_false_path -hold -from $read_pointers -to $read_pointer_sync
 
     set buffer_entries [crossing_cells *.u_eb.entry*]

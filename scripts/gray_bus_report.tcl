@@ -120,13 +120,13 @@ proc clock_of {pin} {
 }
 
 # Judged figure
-# The partition constraints bound each crossing at 700 ps without clock latency, so by default
-# the path is taken from the launching clock pin to the D pin. With LATENCY=include it is taken
-# from the launching clock edge to the D pin, less the capture clock's latency at the first
+# The partition constraints bound each pointer crossing at 400 ps without clock latency, so by
+# default the path is taken from the launching clock pin to the D pin. With LATENCY=include it is
+# taken from the launching clock edge to the D pin, less the capture clock's latency at the first
 # stage, which is what the first stage sees.
 set latency [setting LATENCY exclude]
 if {$latency ni {exclude include}} { fail_run "LATENCY is $latency, not exclude or include" }
-set max_delay [setting MAX_DELAY 700]
+set max_delay [setting MAX_DELAY 400]
 set max_spread [setting MAX_SPREAD 80]
 set corner [setting CORNER]
 set report_file [setting REPORT]
