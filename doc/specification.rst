@@ -44,7 +44,8 @@ root (the top's core root and each partition's eight lane roots) selects
 
 The lane clocks are asynchronous to each other and to ``core_clk``. Because
 ``core_clk`` is faster than any lane clock, an elastic buffer whose reader
-runs never fills.
+runs never fills, as long as its pointer crossings keep to the bound derived
+under Elastic buffer.
 
 Resets
 ------
@@ -120,8 +121,9 @@ last entry of its message written in the queue, are:
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Each lane has an elastic buffer of ``EB_DEPTH`` entries (8 planned, 6 to 10
-allowed). An entry holds the 32 data bits, a marker bit and an SDS bit. The
+Each lane has an elastic buffer of ``EB_DEPTH`` = 8 entries. The requirements
+accept 6 to 10, and every depth in that range holds with the bounds derived
+below. An entry holds the 32 data bits, a marker bit and an SDS bit. The
 write side drops every ordered-set block whatever its length, marks the first
 data word after one, and also flags that word as following an SDS when the
 block began with ``8'hE1``. A single marker could not tell an SDS from a SKP,
@@ -129,17 +131,62 @@ and the flit check needs to know which one it was.
 
 The pointers count over a Gray cycle of ``2 x EB_DEPTH`` codes, taken from the
 middle of a reflected Gray code so that one bit changes per step at any depth.
-For ``EB_DEPTH`` = 6 the cycle is codes 2 to 13 of the 4-bit Gray code, and
-code 13 (``4'b1011``) returns to code 2 (``4'b0011``) by one bit. Both pointer
-buses cross through two-flop synchronizers: the write pointer into
+At depth 8 the cycle is the whole 4-bit Gray code. At depth 6 it is codes 2 to
+13, and code 13 (``4'b1011``) returns to code 2 (``4'b0011``) by one bit. Both
+pointer buses cross through two-flop synchronizers: the write pointer into
 ``core_clk``, and the read pointer back into the lane clock, where a full
-buffer drops the word. The entries themselves are read by the core through a
-mux, which is safe because an entry is only read after its pointer has been
-synchronized.
+buffer drops the word. The full flag is decoded from the second stage of the
+read pointer's synchronizer with no register after it. The entries themselves
+are read by the core through a mux, which is safe because an entry is only
+read after its pointer has been synchronized.
 
-Every Gray pointer bus, both directions, must arrive within 700 ps with a
-spread of at most 80 ps between its bits. The write and read sides of each
-buffer therefore sit together in their lane column.
+An entry is free again only after a round trip through both crossings. Take a
+word written on lane edge ``n``. Its write pointer reaches the core after the
+write crossing ``Dw``, waits up to one core cycle for an edge, and passes two
+more core edges before the word is read and the read pointer moves. The read
+pointer reaches the lane side after the read crossing ``Dr`` and must be
+caught by lane edge ``n + EB_DEPTH - 2``, so that the second stage and the
+full flag release the entry in time for word ``n + EB_DEPTH``. With a word on
+every lane edge and the clock phases at their worst, no word is dropped while::
+
+    Dw + Dr + 3 x 888.8 ps <= (EB_DEPTH - 2) x 999.7 ps
+
+Here 888.8 ps is the core period and 999.7 ps the shortest lane period
+(+300 ppm). Ordered sets and idle words only leave gaps in the writes, so a
+lane at full rate is the worst case. The sum of both crossings that each
+depth tolerates is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``EB_DEPTH``
+     - ``Dw + Dr`` at most (ps)
+   * - 6
+     - 1,332.4
+   * - 7
+     - 2,332.1
+   * - 8
+     - 3,331.8
+   * - 9
+     - 4,331.5
+   * - 10
+     - 5,331.2
+
+A registered full flag would free each entry one lane cycle later and take
+999.7 ps off every row, which leaves depth 6 only 332.7 ps.
+
+The crossing bounds exclude clock latency, so the margin must cover what the
+bounds leave out: the setup of the two first stages (about 40 ps each at the
+slow corner), 80 ps of lane tree skew, 100 ps of core tree skew, and the
+clocks' setup uncertainties of 30 and 27 ps, 317 ps in all. At depth 6 this
+leaves 1,015 ps for the two crossings. Every Gray pointer bus, both
+directions, must therefore arrive within 400 ps, with a spread of at most
+80 ps between its bits. At the smallest depth 215 ps of the tolerance is
+then left over, and at depth 8 about 2,200 ps. For example, with both
+crossings at 400 ps a word written on lane edge 0 has its read pointer at the
+lane side after at most 3,466.4 ps, before lane edge 4 (3,998.8 ps), which
+is the latest that depth 6 allows. The write and read sides of each buffer
+sit together in their lane column.
 
 Deskew
 ~~~~~~
@@ -350,12 +397,13 @@ Size
      - 3,000
 
 The statement of work plans 27,000 cells a partition and 17,000 of the top's
-own, 233,000 placed in all. ``EB_DEPTH`` moves the size most, by about 650
-cells a partition per entry. At the first synthesis a partition had 27,428
-cells at ``EB_DEPTH`` 8 and 25,911 at 6, and placed at 8 it held 29,884
-cells, so eight partitions alone would pass 233,000. ``EB_DEPTH`` is therefore
-6, the smallest allowed depth, and the planned sizes are corrected to the
-measured ones:
+own, 233,000 placed in all. ``EB_DEPTH`` moves the size most, by about 690
+cells a partition per entry: on the present RTL a partition synthesizes to
+25,875 cells at ``EB_DEPTH`` 6 and 27,251 at 8. ``EB_DEPTH`` is 8, the planned
+depth, rather than the smallest allowed, because it leaves the pointer
+crossings about ten times the spare margin of depth 6 (see Elastic buffer)
+for 5% more cells a partition. The layouts built so far hold depth 6, and the
+planned sizes are corrected to the measured ones:
 
 .. list-table::
    :header-rows: 1
@@ -368,17 +416,25 @@ measured ones:
      - 27,000
      - 26,175
      - 29,589 routed (partition route 11), 1,139 of them hold cells
+   * - ``rxb_port`` (``EB_DEPTH`` 8)
+     - 27,000
+     - 27,251
+     - about 31,100 (estimate)
    * - ``rxb_top``, own logic
      - 17,000
      - 51,576
      - 126,942 routed (top route 13), 21,555 of them hold cells
+
+The depth 8 estimate scales the 1,376 synthesized cells of the two extra
+entries by the 1.13 that partition route 11 placed for each synthesized cell.
 
 The top's own logic is about three times its first estimate. Most of it is
 the 256-bit datapath: the crossbar's AND-OR over eight hosts for four streams,
 the read registers and the output buffers. Routing then adds the crossbar's
 repeaters and the hold cells, so the measured total is 363,654 cells
 (8 x 29,589 + 126,942) rather than 233,000. Without hold cells it would be
-about 333,000.
+about 333,000. Partitions of depth 8 will add about 12,400 cells, for about
+376,000 in all.
 
 Floorplan
 ---------
