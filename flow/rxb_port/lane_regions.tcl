@@ -31,9 +31,9 @@ foreach column $::lane_columns {
 
     # Read mux
     # Synthesis leaves the elastic buffer's read mux unnamed, so the placer would put it above
-    # the column, between the entries and the deskew, and draw every entry bit (six times the
-    # lane's width) across the column's top edge. Gates fed only by the lane's own cells join
-    # the lane, a level at a time, so only the mux outputs leave the column.
+    # the column, between the entries and the deskew, and draw every entry bit (EB_DEPTH times
+    # the lane's width) across the column's top edge. Gates fed only by the lane's own cells
+    # join the lane, a level at a time, so only the mux outputs leave the column.
     set absorbed 0
     for {set level 0} {$level < 8} {incr level} {
         set joined {}
