@@ -121,8 +121,8 @@ last entry of its message written in the queue, are:
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-Each lane has an elastic buffer of ``EB_DEPTH`` = 8 entries. The requirements
-accept 6 to 10, and every depth in that range holds with the bounds derived
+Each lane has an elastic buffer of ``EB_DEPTH`` = 6 entries (8 planned, 6 to
+10 allowed, see Size). Every depth in that range holds with the bounds derived
 below. An entry holds the 32 data bits, a marker bit and an SDS bit. The
 write side drops every ordered-set block whatever its length, marks the first
 data word after one, and also flags that word as following an SDS when the
@@ -181,8 +181,8 @@ slow corner), 80 ps of lane tree skew, 100 ps of core tree skew, and the
 clocks' setup uncertainties of 30 and 27 ps, 317 ps in all. At depth 6 this
 leaves 1,015 ps for the two crossings. Every Gray pointer bus, both
 directions, must therefore arrive within 400 ps, with a spread of at most
-80 ps between its bits. At the smallest depth 215 ps of the tolerance is
-then left over, and at depth 8 about 2,200 ps. For example, with both
+80 ps between its bits. At depth 6 215 ps of the tolerance is then left
+over, and at depth 8 about 2,200 ps. For example, with both
 crossings at 400 ps a word written on lane edge 0 has its read pointer at the
 lane side after at most 3,466.4 ps, before lane edge 4 (3,998.8 ps), which
 is the latest that depth 6 allows. The write and read sides of each buffer
@@ -399,11 +399,11 @@ Size
 The statement of work plans 27,000 cells a partition and 17,000 of the top's
 own, 233,000 placed in all. ``EB_DEPTH`` moves the size most, by about 690
 cells a partition per entry: on the present RTL a partition synthesizes to
-25,875 cells at ``EB_DEPTH`` 6 and 27,251 at 8. ``EB_DEPTH`` is 8, the planned
-depth, rather than the smallest allowed, because it leaves the pointer
-crossings about ten times the spare margin of depth 6 (see Elastic buffer)
-for 5% more cells a partition. The layouts built so far hold depth 6, and the
-planned sizes are corrected to the measured ones:
+25,875 cells at ``EB_DEPTH`` 6 and 27,251 at 8. Placed at 8, a partition held
+29,884 cells at the first synthesis, so eight partitions alone would pass
+233,000. ``EB_DEPTH`` is therefore 6, the smallest allowed depth, which the
+full flag and the crossing bounds of Elastic buffer keep safe, and the planned
+sizes are corrected to the measured ones:
 
 .. list-table::
    :header-rows: 1
@@ -416,25 +416,17 @@ planned sizes are corrected to the measured ones:
      - 27,000
      - 26,175
      - 29,589 routed (partition route 11), 1,139 of them hold cells
-   * - ``rxb_port`` (``EB_DEPTH`` 8)
-     - 27,000
-     - 27,251
-     - about 31,100 (estimate)
    * - ``rxb_top``, own logic
      - 17,000
      - 51,576
      - 126,942 routed (top route 13), 21,555 of them hold cells
-
-The depth 8 estimate scales the 1,376 synthesized cells of the two extra
-entries by the 1.13 that partition route 11 placed for each synthesized cell.
 
 The top's own logic is about three times its first estimate. Most of it is
 the 256-bit datapath: the crossbar's AND-OR over eight hosts for four streams,
 the read registers and the output buffers. Routing then adds the crossbar's
 repeaters and the hold cells, so the measured total is 363,654 cells
 (8 x 29,589 + 126,942) rather than 233,000. Without hold cells it would be
-about 333,000. Partitions of depth 8 will add about 12,400 cells, for about
-376,000 in all.
+about 333,000.
 
 Floorplan
 ---------

@@ -5,7 +5,7 @@
 // 2 * EB_DEPTH steps taken from the middle of a reflected Gray code, so one bit changes at every
 // step, the wrap included.
 module rxb_lane_eb #(
-  parameter int EB_DEPTH = 8
+  parameter int EB_DEPTH = 6
 ) (
   input  logic        lane_clk,
   input  logic        lane_reset,

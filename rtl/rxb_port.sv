@@ -3,7 +3,8 @@
 // decoded into queue entries on a root-gated core clock. Credits, configuration registers and the
 // synchronizers run ahead of that gate.
 module rxb_port #(
-  parameter int EB_DEPTH = 8
+  // Six entries bring eight placed partitions and the top nearest the planned 233,000 cells
+  parameter int EB_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
