@@ -234,4 +234,4 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BUILD)/klayout.lyt $(PORT_B
 cts-top: $(TOP_BUILD)/4_cts.odb
 global-route-top: $(TOP_BUILD)/5_1_global_route.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
-final-top: $(TOP_BUILD)/final.gds
+final-top: $(TOP_BUILD)/final.gds $(PORT_BUILD)/views/$(PORT)_typical.lib
