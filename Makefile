@@ -246,6 +246,10 @@ $(PORT_VIEWS)/$(PORT)_view.sdc: $(PORT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
+$(PORT_VIEWS)/$(PORT)_view_shift.sdc: constraints/$(PORT)_shift.sdc constraints/$(PORT)_view_shift.sdc
+	@mkdir -p $(dir $@)
+	{ grep -v set_driving_cell $<; cat constraints/$(PORT)_view_shift.sdc; } > $@
+
 # The views come from the routed partition. PORT_VIEW_STAGE=cts gives early views from the
 # clock tree stage, with estimated wires, so that the top can start before the partition is routed.
 PORT_VIEW_STAGE ?= route
@@ -256,11 +260,21 @@ PORT_VIEW_DONE_place := place
 PORT_VIEW_DONE_cts := cts
 PORT_VIEW_DONE_route := final
 
-$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_BUILD)/$(PORT_VIEW_DONE_$(PORT_VIEW_STAGE)).done $(PORT_VIEWS)/$(PORT)_view.sdc flow/$(PORT)/views.tcl $$(PORT_LIBS_$$*)
-	DATABASE=$(PORT_RESULTS)/$(PORT_VIEW_DATABASE_$(PORT_VIEW_STAGE)).odb VIEW_STAGE=$(PORT_VIEW_STAGE) \
-	  LIBERTY='$(PORT_LIBS_$*)' VIEW_SDC=$(PORT_VIEWS)/$(PORT)_view.sdc \
-	  VIEW_CORNER=$* VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(PORT_VIEWS)/$(PORT).lef) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(PNR) -log $(PORT_VIEWS)/$*.log flow/$(PORT)/views.tcl > /dev/null
+# One model serves the top in both modes: the functional model, with the shift model's arcs on
+# the scan_clk pin added (flow/common/views.tcl). Each mode is a session of its own, and the
+# shift session reads the functional session's extraction.
+PORT_VIEW_SESSION = DATABASE=$(PORT_RESULTS)/$(PORT_VIEW_DATABASE_$(PORT_VIEW_STAGE)).odb VIEW_STAGE=$(PORT_VIEW_STAGE) \
+	LIBERTY='$(PORT_LIBS_$*)' VIEW_CORNER=$* PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+$(PORT_VIEWS)/$(PORT)_%.lib: $(PORT_BUILD)/$(PORT_VIEW_DONE_$(PORT_VIEW_STAGE)).done $(PORT_VIEWS)/$(PORT)_view.sdc \
+		$(PORT_VIEWS)/$(PORT)_view_shift.sdc flow/$(PORT)/views.tcl flow/common/views.tcl $$(PORT_LIBS_$$*)
+	@mkdir -p $(PORT_VIEWS)/modes
+	$(PORT_VIEW_SESSION) VIEW_SDC=$(PORT_VIEWS)/$(PORT)_view.sdc VIEW_LIB=$(PORT_VIEWS)/modes/$(PORT)_$*_func.lib \
+	  $(if $(filter slow,$*),VIEW_LEF=$(PORT_VIEWS)/$(PORT).lef) $(PNR) -log $(PORT_VIEWS)/$*.log flow/$(PORT)/views.tcl > /dev/null
+	$(PORT_VIEW_SESSION) VIEW_SDC=$(PORT_VIEWS)/$(PORT)_view_shift.sdc VIEW_LIB=$(PORT_VIEWS)/modes/$(PORT)_$*_shift.lib \
+	  VIEW_SPEF=$(PORT_VIEWS)/modes/$(PORT)_$*_func.spef $(PNR) -log $(PORT_VIEWS)/$*_shift.log flow/$(PORT)/views.tcl > /dev/null
+	VIEW_FUNC_LIB=$(PORT_VIEWS)/modes/$(PORT)_$*_func.lib VIEW_SHIFT_LIB=$(PORT_VIEWS)/modes/$(PORT)_$*_shift.lib VIEW_LIB=$@ \
+	  $(PNR) -log $(PORT_VIEWS)/$*_merge.log flow/common/views.tcl > /dev/null
 
 $(PORT_VIEWS)/$(PORT).lef: $(PORT_VIEWS)/$(PORT)_slow.lib
 

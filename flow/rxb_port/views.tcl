@@ -1,4 +1,4 @@
-# Abstract and timing view of the partition for one corner
+# Abstract and timing view of the partition for one corner and mode
 # Each corner is written in a session of its own: with several corners loaded, the fast view
 # takes the slow clock-to-output and hides hold misses at the top.
 
@@ -23,13 +23,17 @@ switch $::env(VIEW_STAGE) {
   }
   route {
     set_propagated_clock [all_clocks]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    # The extraction reaches the timer only through a SPEF. Without this the models of routes
-    # 7 to 11 carried no wires, and q_valid left the slow model about 60 ps early.
-    set spef [file rootname $::env(VIEW_LIB)].spef
-    write_spef $spef
-    read_spef $spef
+    if {[info exists ::env(VIEW_SPEF)]} {
+      read_spef $::env(VIEW_SPEF)
+    } else {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+      # The extraction reaches the timer only through a SPEF. Without this the models of routes
+      # 7 to 11 carried no wires, and q_valid left the slow model about 60 ps early.
+      set spef [file rootname $::env(VIEW_LIB)].spef
+      write_spef $spef
+      read_spef $spef
+    }
   }
 }
 
