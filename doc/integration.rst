@@ -362,7 +362,8 @@ Hand-off views
 each level's last routed database and its GDS, without placing or routing
 again. The top's folder is the one the chip takes. The partition's folder
 holds the same set for ``rxb_port``, whose netlist the top's netlist needs for
-simulation or LVS below the top.
+simulation or LVS below the top. It has no shift models, because each of its
+timing models covers both modes (see below).
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +376,12 @@ simulation or LVS below the top.
    * - ``rxb_top.lef``
      - the abstract, every layer in use blocked over the die
    * - ``rxb_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models at SS, TT and FF, each written by a session of its own
-       that reads that corner's Liberty and the partition's model of the
-       same corner
+     - functional timing models at SS, TT and FF, each written by a session
+       of its own that reads that corner's Liberty and the partition's model
+       of the same corner
+   * - ``rxb_top_shift_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - shift timing models at the same corners, written the same way on the
+       same SPEF
    * - ``rxb_top.v``
      - the routed netlist, with ``rxb_port`` and the SRAMs as cells
    * - ``rxb_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
@@ -398,6 +402,17 @@ path exceptions given with ``-to`` or ``-through`` (the top's bound into the
 partitions' ``core_rst_n`` pins, the partition's on ``scan_out``), so those
 paths are timed as ordinary ones.
 
+The top links one model of the partition in both of its modes, so each
+corner's partition model is its functional model with the arcs of the
+``scan_clk`` pin added from a shift model of the same corner. These are the
+pin's clock checks and the setup and hold checks of ``scan_in[3:0]``, whose
+chains start on lane trees. In shift the lane root muxes select the
+``scan_clk`` pin, while the core tree and the ``scan_out`` arcs stay on
+``core_clk``, which the top drives with ``scan_clk``. The two modes are
+characterized apart because the root muxes' delays depend on the levels of
+``scan_mode`` and ``scan_clk``, which one set of constraints cannot hold at
+both modes' values.
+
 On top route 16 with partition route 11 the whole target took 5 minutes 27
 seconds, beside a sign-off run that held 13 of the machine's 15 cores (4
 minutes 33 seconds on four threads on route 13, whose largest session peaked
@@ -415,7 +430,10 @@ named on the command line, for example::
 
 The delivered SDC and timing models name the nine clocks described under
 Clocks (``core_clk`` and ``lane_rx0`` to ``lane_rx7``) in the functional mode
-and ``scan_clk`` in the shift mode.
+and ``scan_clk`` in the shift mode. The top's functional models have no arc on
+``scan_clk``, ``scan_in`` or ``scan_out``, and its shift models carry the setup
+and hold checks of all 40 ``scan_in`` pins and the arcs to all 40 ``scan_out``
+pins.
 
 What the chip provides
 ----------------------
