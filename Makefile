@@ -260,8 +260,8 @@ PORT_VIEW_DONE_place := place
 PORT_VIEW_DONE_cts := cts
 PORT_VIEW_DONE_route := final
 
-# One model serves the top in both modes: the functional model, with the shift model's arcs on
-# the scan_clk pin added (flow/common/views.tcl). Each mode is a session of its own, and the
+# The top links one model in both modes, so the shift model's arcs on the scan_clk pin are added
+# to the functional model (flow/common/views.tcl). Each mode is a session of its own, and the
 # shift session reads the functional session's extraction.
 PORT_VIEW_SESSION = DATABASE=$(PORT_RESULTS)/$(PORT_VIEW_DATABASE_$(PORT_VIEW_STAGE)).odb VIEW_STAGE=$(PORT_VIEW_STAGE) \
 	LIBERTY='$(PORT_LIBS_$*)' VIEW_CORNER=$* PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
