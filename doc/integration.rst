@@ -420,7 +420,11 @@ at 1.2 GB). The split
 between the sessions was last measured on top route 9 with partition route
 8, where each of the top's three timing models took about 1 minute 45
 seconds and most of the rest went to the partition's sessions (16 to 24
-seconds a corner) and to copying the GDS. The databases of other runs are
+seconds a corner) and to copying the GDS. The shift sessions read the SPEF of
+their corner instead of extracting again, so they are short. On the layouts
+built after top route 16 each of the partition's took about 5 seconds with
+its merge and each of the top's 11 to 13 seconds, and the whole target took 5
+minutes 15 seconds on four threads. The databases of other runs are
 named on the command line, for example::
 
     make views PORT_VIEW_DATABASE=build/r13/rxb_port/results/asap7/rxb_port/base/6_final.odb \
