@@ -16,6 +16,12 @@ module rxb_lane_eb_tb;
   int finished [DEPTHS * PHASES];
   int words [DEPTHS * PHASES];
 
+  function automatic realtime delay_plusarg(string format);
+    realtime delay = 0.0;
+    void'($value$plusargs(format, delay));
+    return delay;
+  endfunction
+
   // Only the first few faults of each buffer are printed
   function automatic logic report(int index);
     failures[index]++;
@@ -43,6 +49,12 @@ module rxb_lane_eb_tb;
       initial begin
         #(p * 237.0 + 11.0);
         forever #HALF lane_clk = !lane_clk;
+      end
+
+      // Pointer crossing delays in ps, read by the delayed copy of the buffer
+      initial begin
+        u_eb.write_delay = delay_plusarg("write_delay=%f");
+        u_eb.read_delay  = delay_plusarg("read_delay=%f");
       end
 
       rxb_lane_eb #(.EB_DEPTH(DEPTH)) u_eb (
@@ -209,8 +221,11 @@ module rxb_lane_eb_tb;
     for (int i = 0; i < DEPTHS * PHASES; i++) begin
       if (failures[i] == 0 && finished[i] == 1) begin
         passed++;
+        $display("depth %0d phase %0d: PASS, %0d words", 6 + 2 * (i / PHASES), i % PHASES, words[i]);
       end else begin
         failed++;
+        $display("depth %0d phase %0d: FAIL, %0d faults, %0s", 6 + 2 * (i / PHASES), i % PHASES, failures[i],
+                 finished[i] == 1 ? "every word arrived" : "not every word arrived");
       end
     end
     $display("%0d data words checked in %0.1f us", words.sum(), $realtime / 1.0e6);
