@@ -48,6 +48,8 @@ misses=(
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
+  "+test=limit_refused +seed=30"
+  "+test=posted_later +seed=31"
 )
 
 if [ $# -gt 0 ]; then

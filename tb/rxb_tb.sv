@@ -1000,6 +1000,76 @@ module rxb_tb;
     cycles(20);
   endtask
 
+  // Host h sends a class 4 request M for stream b, which the other hosts keep busy, and then a
+  // posted write P for its stalled IO_STREAM. P reached the partition after M, so M owes it
+  // nothing and must come out in stream b's round robin within POSTED_LATER_BOUND cycles.
+  task automatic run_posted_later();
+    real worst;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    worst = 0.0;
+    for (int round = 0; round < 16; round++) begin
+      real latency;
+      int h;
+      h = (3 * round + 1) % PORTS;
+      posted_later_round(h, (board.latest[h].io_stream + 1 + round % 3) % STREAMS, latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE posted_later_cycles %0.1f", worst);
+    finish();
+  endtask
+
+  task automatic posted_later_round(int h, int busy, output real latency);
+    rxb_message first;
+    rxb_message posted;
+    realtime first_end;
+    realtime last_end;
+    int stalled;
+    int count;
+    stalled = board.latest[h].io_stream;
+    ready_all(1, 100);
+    ready_mode[stalled] = 0;
+
+    // Twelve CXL.mem messages of every other host on the busy stream
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == h)
+        continue;
+      for (int i = 0; i < 12; i++)
+        hosts[p].send(i % 2 == 0 ? request(p, 3, 0, busy) : request(p, 4, random.range(1, 2), busy));
+    end
+    cycles(40);
+
+    first = request(h, 4, 1, busy);
+    hosts[h].send(first);
+    for (count = 0; count < 100 && first.header_flit == null; count++)
+      cycles(1);
+    posted = request(h, 0, random.range(0, 2), stalled);
+    hosts[h].send(posted);
+
+    for (count = 0; count < 600 && !first.started; count++)
+      cycles(1);
+    latency = 600.0;
+    if (first.started) begin
+      flit_times(first.header_flit, first_end, last_end);
+      latency = (first.first_valid - last_end) / period;
+    end
+    $display("host %0d: M on stream %0d valid %0.1f cycles after its flit, P on stalled stream %0d %0s", h, busy,
+             latency, stalled, posted.started ? "taken" : "waiting");
+    if (!first.started)
+      fail($sformatf("host %0d: M on stream %0d not valid 600 cycles after its flit, behind the later posted write on stalled stream %0d",
+                     h, busy, stalled));
+    else if (latency > POSTED_LATER_BOUND)
+      fail($sformatf("host %0d: M on stream %0d valid %0.1f cycles after its flit, bound %0d", h, busy, latency,
+                     POSTED_LATER_BOUND));
+
+    ready_mode[stalled] = 1;
+    wait_drained(3000);
+    cycles(50);
+  endtask
+
   // A backlog of header-only class 3 messages drains from the SRAM through the parked header
   // until its stream stalls again. Then a posted write of the same host arrives for its idle
   // IO_STREAM and must meet the latency bound, as beside a held message in the latency run. The
@@ -2784,6 +2854,150 @@ module rxb_tb;
     finish();
   endtask
 
+  // Class limits refused at a reopening
+
+  // Host h gets CLASS_LIMIT_A = 10/8/9/40, which fits, and then 40/40/40/40, which does not, so the
+  // reopening keeps the limits in force. Timing 1 writes the first set while the port is closed,
+  // the others while it is open. Timing 2 lands the refused write near the reopening, which may
+  // then take either set. Every class is filled on the credits returned while the streams stall,
+  // and every message must come out once and in order.
+  localparam logic [31:0] REFUSED_LIMITS = 32'h28282828;
+
+  task automatic run_limit_refused();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    ready_all(1, 100);
+    for (int h = 1; h < PORTS; h++)
+      refused_round(h, 0, 0);
+    for (int h = 1; h < PORTS; h += 2)
+      refused_round(h, 1, 0);
+    for (int k = 0; k < 10; k++)
+      refused_round(1 + k % (PORTS - 1), 2, 5 * k - 30);
+    finish();
+  endtask
+
+  function automatic bit same_limits(int first [CLASSES], int second [CLASSES]);
+    for (int c = 0; c < CLASSES; c++)
+      if (first[c] != second[c])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string limit_text(int limits [CLASSES]);
+    return $sformatf("%0d/%0d/%0d/%0d/%0d", limits[0], limits[1], limits[2], limits[3], limits[4]);
+  endfunction
+
+  task automatic refused_round(int h, int timing, int offset);
+    int kept [CLASSES];
+    int fitting [CLASSES];
+    int taken [CLASSES];
+    rxb_message sent [$];
+    realtime write_first;
+    realtime write_last;
+    real gap;
+    int count;
+    int missing;
+    int delivered;
+    logic [31:0] fitting_word;
+    kept = hosts[h].limit;
+
+    // After a reopening that took 10/8/9/40, a smaller set keeps class 0 short of the limit in force
+    if (kept[0] == 10)
+      fitting = '{5, 5, 5, 5, kept[4]};
+    else
+      fitting = '{10, 8, 9, 40, kept[4]};
+    fitting_word = {8'(fitting[3]), 8'(fitting[2]), 8'(fitting[1]), 8'(fitting[0])};
+
+    if (timing != 1) begin
+      configure(h, 6'h10, fitting_word);
+      settle_config();
+    end
+    for (count = 0; count < 2000 && (board.outstanding(h, 1) > 0 || !hosts[h].idle()); count++)
+      cycles(1);
+
+    // Close the port, write while it is closed, reopen
+    if (timing == 2) begin
+      for (int c = 0; c < CLASSES; c++)
+        hosts[h].limit_either[c] = kept[c] > fitting[c] ? kept[c] : fitting[c];
+      hosts[h].limit_choice = 1;
+      fork
+        lane_reset(h, 60, 0);
+        begin
+          cycles(66 + offset);
+          configure(h, 6'h10, REFUSED_LIMITS);
+        end
+      join
+    end
+    else begin
+      fork
+        lane_reset(h, 200, 0);
+        begin
+          cycles(10);
+          if (timing == 1) begin
+            configure(h, 6'h10, fitting_word);
+            settle_config();
+          end
+          configure(h, 6'h10, REFUSED_LIMITS);
+          settle_config();
+        end
+      join
+    end
+    for (count = 0; count < 800 && !(hosts[h].state == LINK_RUN && hosts[h].open); count++)
+      cycles(1);
+    settle_config();
+    cycles(120);
+    hosts[h].limit_choice = 0;
+    if (!hosts[h].open) begin
+      fail($sformatf("port %0d did not reopen", h));
+      return;
+    end
+
+    // Which set the reopening took
+    flit_times(hosts[0].last_config_flit, write_first, write_last);
+    gap = (write_last - hosts[h].open_time) / period;
+    taken = hosts[h].credits;
+    $display("host %0d, timing %0d: refused write %0.1f cycles from the reopening, credits %0s", h, timing, gap,
+             limit_text(taken));
+    if (timing != 2 && gap > -CONFIG_SETTLE)
+      fail($sformatf("host %0d: the refused write ends %0.1f cycles from the reopening, not before it", h, gap));
+    if (same_limits(taken, kept) || (timing == 2 && same_limits(taken, fitting)))
+      hosts[h].limit = taken;
+    else
+      fail($sformatf("host %0d: reopened with credits %0s, limits in force %0s", h, limit_text(taken), limit_text(kept)));
+
+    // Every class filled while the streams stall
+    ready_all(0, 0);
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int i = 0; i < taken[c]; i++) begin
+        rxb_message message;
+        message = request(h, c, 0, c < 3 ? board.latest[h].io_stream : i % STREAMS);
+        sent.push_back(message);
+        hosts[h].send(message);
+      end
+    end
+    wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+    ready_all(1, 100);
+    delivered = board.delivered[h];
+    for (count = 0; count < 200 && board.outstanding(h, 1) > 0; count++) begin
+      cycles(1);
+      if (board.delivered[h] != delivered) begin
+        delivered = board.delivered[h];
+        count = 0;
+      end
+    end
+    missing = 0;
+    foreach (sent[i])
+      if (!sent[i].done)
+        missing++;
+    $display("host %0d, timing %0d: %0d of %0d messages delivered", h, timing, sent.size() - missing, sent.size());
+    if (missing > 0)
+      fail($sformatf("host %0d: %0d of %0d messages sent on its credits not delivered", h, missing, sent.size()));
+    cycles(50);
+  endtask
+
   // Lane faults
 
   task automatic run_deskew();
@@ -2907,12 +3121,14 @@ module rxb_tb;
       "backlog": run_backlog();
       "random": run_random();
       "credits": run_credits();
+      "limit_refused": run_limit_refused();
       "deskew": run_deskew();
       "vendor": run_vendor();
       "hdm_miss": run_hdm_miss();
       "skewed": run_skewed();
       "stream_stall": run_stream_stall();
       "ordering_two_waits": run_ordering_two_waits();
+      "posted_later": run_posted_later();
       "parked_stall": run_parked_stall();
       "backlog_burst": run_backlog_burst();
       "output_space": run_output_space();

@@ -27,6 +27,11 @@ package rxb_tb_pkg;
   localparam int SIDE_RELEASE_BOUND = 5;
   localparam int PHASE_ALLOWANCE = 1;
 
+  // A request for a busy ready stream, counted from the last word of its flit: a lone message's
+  // bound, a full output buffer ahead of it, and one message of up to three beats from each of
+  // the other hosts in the stream's round robin
+  localparam int POSTED_LATER_BOUND = LATENCY_BOUND + QUEUE_TO_STREAM + OUTPUT_ENTRIES + (PORTS - 1) * 3;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
@@ -569,6 +574,11 @@ package rxb_tb_pkg;
     int limit [CLASSES];
     int credits_returned;
     int starved;
+
+    // A class-limit write close to a reopening may or may not apply there, so the credits of
+    // that reopening are bounded by limit_either and the run settles which set was taken
+    bit limit_choice;
+    int limit_either [CLASSES];
 
     rxb_message queue [$];
     rxb_message current;
@@ -1169,6 +1179,8 @@ package rxb_tb_pkg;
                    board.outstanding(port, 1));
         if (limit_sum(board.pending_limit[port]) <= 128)
           limit = board.pending_limit[port];
+        if (limit_choice)
+          limit = limit_either;
       end
       credits[class_id]++;
       credits_returned++;
