@@ -2900,6 +2900,7 @@ module rxb_tb;
     int count;
     int missing;
     int delivered;
+    int returned;
     logic [31:0] fitting_word;
     kept = hosts[h].limit;
 
@@ -2932,7 +2933,7 @@ module rxb_tb;
     end
     else begin
       fork
-        lane_reset(h, 200, 0);
+        lane_reset(h, timing == 1 ? 200 : 120, 0);
         begin
           cycles(10);
           if (timing == 1) begin
@@ -2947,7 +2948,13 @@ module rxb_tb;
     for (count = 0; count < 800 && !(hosts[h].state == LINK_RUN && hosts[h].open); count++)
       cycles(1);
     settle_config();
-    cycles(120);
+    returned = hosts[h].credits_returned;
+    for (count = 0; count < 400; count++) begin
+      cycles(20);
+      if (hosts[h].credits_returned == returned)
+        break;
+      returned = hosts[h].credits_returned;
+    end
     hosts[h].limit_choice = 0;
     if (!hosts[h].open) begin
       fail($sformatf("port %0d did not reopen", h));
@@ -2958,8 +2965,8 @@ module rxb_tb;
     flit_times(hosts[0].last_config_flit, write_first, write_last);
     gap = (write_last - hosts[h].open_time) / period;
     taken = hosts[h].credits;
-    $display("host %0d, timing %0d: refused write %0.1f cycles from the reopening, credits %0s", h, timing, gap,
-             limit_text(taken));
+    $display("%0.3f ns  host %0d, timing %0d: refused write %0.1f cycles from the reopening, credits %0s", $realtime, h,
+             timing, gap, limit_text(taken));
     if (timing != 2 && gap > -CONFIG_SETTLE)
       fail($sformatf("host %0d: the refused write ends %0.1f cycles from the reopening, not before it", h, gap));
     if (same_limits(taken, kept) || (timing == 2 && same_limits(taken, fitting)))
@@ -2981,7 +2988,7 @@ module rxb_tb;
     cycles(LOADED_AFTER + 20);
     ready_all(1, 100);
     delivered = board.delivered[h];
-    for (count = 0; count < 200 && board.outstanding(h, 1) > 0; count++) begin
+    for (count = 0; count < 100 && board.outstanding(h, 1) > 0; count++) begin
       cycles(1);
       if (board.delivered[h] != delivered) begin
         delivered = board.delivered[h];
@@ -2992,7 +2999,8 @@ module rxb_tb;
     foreach (sent[i])
       if (!sent[i].done)
         missing++;
-    $display("host %0d, timing %0d: %0d of %0d messages delivered", h, timing, sent.size() - missing, sent.size());
+    $display("%0.3f ns  host %0d, timing %0d: %0d of %0d messages delivered", $realtime, h, timing,
+             sent.size() - missing, sent.size());
     if (missing > 0)
       fail($sformatf("host %0d: %0d of %0d messages sent on its credits not delivered", h, missing, sent.size()));
     cycles(50);
