@@ -45,6 +45,7 @@ misses=(
   "+test=stream_stall +seed=19"
   "+test=parked_stall +seed=21"
   "+test=backlog_burst +seed=22"
+  "+test=follower_next +seed=33"
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"

@@ -2567,6 +2567,188 @@ module rxb_tb;
     finish();
   endtask
 
+  // Hosts fed at line rate
+
+  // A fed host keeps four messages of feed_class waiting, alternating between its two streams
+  bit [7:0] feed_on = '0;
+  int feed_pair [PORTS][2];
+  bit feed_turn [PORTS];
+  int feed_class = 3;
+  int feed_length = 0;
+
+  always @(posedge core_clk)
+    for (int p = 0; p < PORTS; p++)
+      if (feed_on[p] && hosts[p].queue.size() < 4) begin
+        hosts[p].send(request(p, feed_class, feed_length, feed_pair[p][feed_turn[p]]));
+        feed_turn[p] = !feed_turn[p];
+      end
+
+  task automatic stop_feeding();
+    feed_on = '0;
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p);
+    wait_drained(2000);
+  endtask
+
+  // Cycle of a message's first valid counted from the take of the message before it, so
+  // 1 is the cycle after that take
+  function automatic int valid_after(rxb_message earlier, rxb_message later);
+    return int'($floor((later.first_valid - earlier.last_taken) / period + 0.5)) + 1;
+  endfunction
+
+  // Followers on another stream. Each must be valid in the cycle after its predecessor's last
+  // beat is taken, so a host that alternates between streams keeps its line rate.
+  task automatic run_follower_next();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].skp_gap_min = 40;
+      hosts[p].skp_gap_max = 60;
+    end
+    ready_all(1, 100);
+    for (int stall = 2; stall < 6; stall++)
+      posted_follower(stall);
+    follower_burst();
+    follower_line_rate();
+    follower_all_hosts();
+    finish();
+  endtask
+
+  // Host 5 sends a posted write to stream 0 while stream 0 stalls and a posted write to
+  // stream 1 after it. Stream 0 runs again a few cycles after the second write is queued.
+  task automatic posted_follower(int stall);
+    rxb_message first;
+    rxb_message second;
+    int after;
+    configure(5, 6'h12, 0);
+    settle_config();
+    ready_mode[0] = 0;
+    first = request(5, 0, 1, 0);
+    hosts[5].send(first);
+    wait_idle(5);
+    configure(5, 6'h12, 1);
+    settle_config();
+    second = request(5, 0, 1, 1);
+    hosts[5].send(second);
+    wait_idle(5);
+    cycles(LOADED_AFTER + stall);
+    ready_mode[0] = 1;
+    wait_done(first, 100);
+    wait_done(second, 100);
+    if (!first.done || !second.done) begin
+      fail("host 5: the two posted writes did not drain");
+      return;
+    end
+    after = valid_after(first, second);
+    $display("host 5, stream 0 run %0d cycles after the second write was queued: second write valid in cycle T + %0d",
+             stall, after);
+    if (after > FOLLOWER_VALID_CYCLES)
+      fail($sformatf("host 5: second posted write valid in cycle T + %0d after the first was taken in cycle T", after));
+    wait_drained(400);
+  endtask
+
+  // Host 1 queues 32 one-beat class 3 requests alternating between streams 0 and 1 while both
+  // stall, then both take every beat
+  task automatic follower_burst();
+    rxb_message burst [$];
+    int worst;
+    int late;
+    int first_late;
+    int span;
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    for (int i = 0; i < 32; i++) begin
+      burst.push_back(request(1, 3, 0, i % 2));
+      hosts[1].send(burst[i]);
+    end
+    wait_idle(1);
+    cycles(LOADED_AFTER + 20);
+    ready_mode[0] = 1;
+    ready_mode[1] = 1;
+    wait_done(burst[31], 400);
+    if (!burst[31].done) begin
+      fail("host 1: its 32 alternating requests did not drain");
+      return;
+    end
+
+    worst = 0;
+    late = 0;
+    first_late = -1;
+    for (int i = 1; i < 32; i++) begin
+      int after;
+      after = valid_after(burst[i-1], burst[i]);
+      if (after > worst)
+        worst = after;
+      if (after > FOLLOWER_VALID_CYCLES) begin
+        late++;
+        if (first_late < 0)
+          first_late = i;
+      end
+    end
+    span = int'($floor((burst[31].first_taken - burst[0].first_taken) / period + 0.5));
+    $display("FIGURE follower_valid_cycle %0d", worst);
+    $display("FIGURE follower_burst_cycles %0d", span);
+    if (late > 0)
+      fail($sformatf("host 1: %0d of 31 followers valid later than the cycle after their predecessor's take, the first request %0d in cycle T + %0d",
+                     late, first_late, valid_after(burst[first_late-1], burst[first_late])));
+    if (span > FOLLOWER_BURST_CYCLES)
+      fail($sformatf("host 1: 32 alternating requests taken over %0d cycles", span));
+    wait_drained(400);
+  endtask
+
+  // Host 1 at line rate, first on stream 0 alone for reference, then alternating between
+  // streams 0 and 1
+  task automatic follower_line_rate();
+    for (int pair = 0; pair < 2; pair++) begin
+      int delivered;
+      int sent;
+      real rate;
+      feed_class = 3;
+      feed_length = 0;
+      feed_pair[1] = '{0, pair};
+      feed_on[1] = 1;
+      cycles(300);
+      delivered = board.delivered[1];
+      sent = hosts[1].sent_messages;
+      cycles(LINE_RATE_WINDOW);
+      delivered = board.delivered[1] - delivered;
+      sent = hosts[1].sent_messages - sent;
+      rate = 1.0 * delivered / LINE_RATE_WINDOW;
+      stop_feeding();
+      if (pair == 0) begin
+        $display("host 1 on stream 0 alone: %0.3f beats a cycle, %0.3f messages sent a cycle", rate,
+                 1.0 * sent / LINE_RATE_WINDOW);
+        continue;
+      end
+      $display("host 1 alternating between streams 0 and 1: %0.3f beats a cycle, %0.3f messages sent a cycle", rate,
+               1.0 * sent / LINE_RATE_WINDOW);
+      $display("FIGURE follower_line_rate %0.3f", rate);
+      if (rate < LINE_RATE_BEATS)
+        fail($sformatf("host 1 alternating between streams 0 and 1 is carried at %0.3f beats a cycle", rate));
+    end
+  endtask
+
+  // Every host at line rate, host h alternating between streams h mod 4 and (h + 2) mod 4, so
+  // each stream is offered two hosts' worth of one-beat requests
+  task automatic follower_all_hosts();
+    longint beats_before;
+    real utilisation;
+    feed_class = 3;
+    feed_length = 0;
+    for (int p = 0; p < PORTS; p++)
+      feed_pair[p] = '{p % 4, (p + 2) % 4};
+    feed_on = '1;
+    cycles(400);
+    beats_before = beats;
+    cycles(LINE_RATE_USE_WINDOW);
+    utilisation = 100.0 * (beats - beats_before) / (4.0 * LINE_RATE_USE_WINDOW);
+    stop_feeding();
+    $display("FIGURE follower_stream_util_pct %0.1f", utilisation);
+    if (utilisation < LINE_RATE_USE_PCT)
+      fail($sformatf("eight alternating hosts at line rate fill %0.1f%% of the streams", utilisation));
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -2905,6 +3087,7 @@ module rxb_tb;
       "ordering": run_ordering();
       "skew": run_skew();
       "backlog": run_backlog();
+      "follower_next": run_follower_next();
       "random": run_random();
       "credits": run_credits();
       "deskew": run_deskew();

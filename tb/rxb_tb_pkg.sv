@@ -27,6 +27,14 @@ package rxb_tb_pkg;
   localparam int SIDE_RELEASE_BOUND = 5;
   localparam int PHASE_ALLOWANCE = 1;
 
+  // Followers on other streams and hosts at line rate, in core cycles, beats a cycle and percent
+  localparam int FOLLOWER_VALID_CYCLES = 1;
+  localparam int FOLLOWER_BURST_CYCLES = 36;
+  localparam int LINE_RATE_WINDOW = 600;
+  localparam real LINE_RATE_BEATS = 0.8;
+  localparam int LINE_RATE_USE_WINDOW = 1500;
+  localparam int LINE_RATE_USE_PCT = 90;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
