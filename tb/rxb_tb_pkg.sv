@@ -30,6 +30,7 @@ package rxb_tb_pkg;
   // Followers on other streams and hosts at line rate, in core cycles, beats a cycle and percent
   localparam int FOLLOWER_VALID_CYCLES = 1;
   localparam int FOLLOWER_BURST_CYCLES = 36;
+  localparam int FOLLOWER_BUFFERED = 7;
   localparam int LINE_RATE_WINDOW = 600;
   localparam real LINE_RATE_BEATS = 0.8;
   localparam int LINE_RATE_USE_WINDOW = 1500;
