@@ -2753,6 +2753,234 @@ module rxb_tb;
       fail($sformatf("eight alternating hosts at line rate fill %0.1f%% of the streams", utilisation));
   endtask
 
+  // A backlog of two-entry messages of one class. It must drain at a beat a cycle, and after a
+  // stall the host must be carried at its line rate again.
+  task automatic run_backlog_data();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    for (int p = 0; p < PORTS; p++) begin
+      hosts[p].skp_gap_min = 40;
+      hosts[p].skp_gap_max = 60;
+    end
+    ready_all(1, 100);
+    data_burst();
+    data_line_rate();
+    finish();
+  endtask
+
+  // Host 2 queues 16 class 4 messages with one data unit each for stream 3 while it stalls,
+  // then the stream takes every beat
+  task automatic data_burst();
+    rxb_message burst [$];
+    longint taken [$];
+    int span;
+    int widest;
+    ready_mode[3] = 0;
+    for (int i = 0; i < 16; i++) begin
+      burst.push_back(request(2, 4, 1, 3));
+      hosts[2].send(burst[i]);
+    end
+    wait_idle(2);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[3] = 1;
+    wait_done(burst[15], 400);
+    log_beats = 0;
+    foreach (beat_log[i])
+      if (beat_log[i].host == 2 && beat_log[i].stream == 3)
+        taken.push_back(beat_log[i].cycle);
+    if (taken.size() != 32) begin
+      fail($sformatf("host 2: %0d of the 32 beats of its backlog taken on stream 3", taken.size()));
+      return;
+    end
+    span = int'(taken[31] - taken[0]);
+    widest = 1;
+    for (int i = 1; i < 32; i++)
+      if (taken[i] - taken[i-1] > widest)
+        widest = int'(taken[i] - taken[i-1]);
+    $display("host 2: 32 beats of its backlog taken over %0d cycles, at most %0d cycles apart", span, widest);
+    $display("FIGURE data_burst_cycles %0d", span);
+    if (span > DATA_BURST_CYCLES)
+      fail($sformatf("host 2: the 32 beats of 16 two-entry messages taken over %0d cycles", span));
+    wait_drained(400);
+  endtask
+
+  // Host 2 at line rate with a header and its data in every flit to stream 3, first with the
+  // stream ready throughout, then after one stall that lasts until class 4 is full
+  task automatic data_line_rate();
+    feed_class = 4;
+    feed_length = 1;
+    feed_pair[2] = '{3, 3};
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      longint beats_before;
+      int starved;
+      real rate;
+      int count;
+      feed_on[2] = 1;
+      if (stalled) begin
+        ready_mode[3] = 0;
+        count = 0;
+        while (!(hosts[2].credits[4] < 2 && board.outstanding(2, 1) >= 30) && count < 1000) begin
+          cycles(1);
+          count++;
+        end
+        if (count >= 1000)
+          fail("host 2: class 4 never filled behind stalled stream 3");
+        cycles(20);
+        ready_mode[3] = 1;
+        cycles(DATA_RECOVERY_CYCLES);
+      end
+      else begin
+        cycles(300);
+      end
+      beats_before = turn_beats[3];
+      starved = hosts[2].starved;
+      cycles(LINE_RATE_WINDOW);
+      rate = 1.0 * (turn_beats[3] - beats_before) / LINE_RATE_WINDOW;
+      starved = hosts[2].starved - starved;
+      $display("host 2 %0s: %0.3f beats a cycle, %0d flits short of credit, %0d beats queued at the end",
+               stalled ? "after the stall" : "without a stall", rate, starved, board.outstanding(2, 1));
+      stop_feeding();
+      if (!stalled)
+        continue;
+      $display("FIGURE data_line_rate %0.3f", rate);
+      if (rate < LINE_RATE_BEATS)
+        fail($sformatf("host 2 is carried at %0.3f beats a cycle %0d cycles after its stall", rate,
+                       DATA_RECOVERY_CYCLES));
+      if (starved > 0)
+        fail($sformatf("host 2: %0d flits short of credit %0d cycles after its stall", starved, DATA_RECOVERY_CYCLES));
+    end
+  endtask
+
+  // Host 0's posted write waits on stalled stream 0 with 12 requests of its host for streams
+  // 1 to 3 behind it. Hosts 1 to 7 then send 20 requests each for those streams, which have no
+  // order with host 0's and must pass them.
+  task automatic run_stall_hosts();
+    rxb_message posted;
+    rxb_message others [$];
+    int count;
+    int busy_cycles;
+    int widest;
+    longint beats_before;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    configure(0, 6'h12, 0);
+    settle_config();
+    ready_all(1, 100);
+    ready_mode[0] = 0;
+    posted = request(0, 0, 1, 0);
+    hosts[0].send(posted);
+    for (int i = 0; i < 12; i++)
+      hosts[0].send(request(0, 3 + i % 2, i % 2, 1 + i % 3));
+    wait_idle(0);
+    cycles(LOADED_AFTER + 20);
+
+    stall_stream = 0;
+    stall_gap_bound = STALL_ONE_GAP_BOUND;
+    for (int s = 0; s < STREAMS; s++) begin
+      stall_gap[s] = 0;
+      stall_gap_worst[s] = 0;
+    end
+    watch_stall = 1;
+    beats_before = beats;
+    for (int h = 1; h < PORTS; h++)
+      for (int i = 0; i < 20; i++) begin
+        others.push_back(request(h, 3 + i % 2, i % 2, 1 + (i + h) % 3));
+        hosts[h].send(others[$]);
+      end
+    count = 0;
+    busy_cycles = -1;
+    while (count < STALL_HOSTS_CYCLES && busy_cycles < 0) begin
+      cycles(1);
+      count++;
+      busy_cycles = count;
+      foreach (others[i])
+        if (!others[i].done)
+          busy_cycles = -1;
+    end
+    watch_stall = 0;
+    stall_gap_bound = STALL_GAP_BOUND;
+    count = 0;
+    foreach (others[i])
+      if (others[i].done)
+        count++;
+    widest = 0;
+    for (int s = 1; s < STREAMS; s++)
+      if (stall_gap_worst[s] > widest)
+        widest = stall_gap_worst[s];
+    $display("hosts 1 to 7: %0d of %0d requests taken, %0d beats on streams 1 to 3, longest gap %0d cycles",
+             count, others.size(), beats - beats_before, widest);
+    $display("FIGURE stall_hosts_taken %0d", count);
+    if (busy_cycles < 0)
+      fail($sformatf("hosts 1 to 7: %0d of %0d requests taken in %0d cycles beside host 0's held requests", count,
+                     others.size(), STALL_HOSTS_CYCLES));
+    if (posted.started)
+      fail("host 0: the posted write was taken while stream 0 stalled");
+    finish();
+  endtask
+
+  // Host h queues 4 to 12 messages of one CXL.mem class for stalled stream h mod 4, so that the
+  // later ones wait in the SRAM behind a parked header. A posted write (hosts 0 to 3) or a
+  // message of the other CXL.mem class (hosts 4 to 7) for empty stream (h + 2) mod 4 must then
+  // meet the latency bound.
+  task automatic run_parked_other_class();
+    int backlog [PORTS] = '{4, 5, 6, 8, 9, 10, 11, 12};
+    int missed;
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, (h + 2) % 4);
+    end
+    settle_config();
+    ready_all(1, 100);
+    latency_worst = 0.0;
+    missed = 0;
+    for (int p = 0; p < PORTS; p++)
+      parked_other(p, backlog[p], missed);
+    $display("FIGURE parked_other_latency_cycles %0.2f", latency_worst);
+    $display("FIGURE parked_other_missed %0d", missed);
+    finish();
+  endtask
+
+  task automatic parked_other(int p, int count, inout int missed);
+    rxb_message watched;
+    real latency;
+    int stalled;
+    int idle_stream;
+    int class_id;
+    stalled = p % 4;
+    idle_stream = (p + 2) % 4;
+    class_id = 3 + p % 2;
+    ready_mode[stalled] = 0;
+    for (int i = 0; i < count; i++)
+      hosts[p].send(request(p, class_id, class_id - 3, stalled));
+    wait_idle(p);
+    cycles(LOADED_AFTER + 20);
+
+    watched = p < 4 ? request(p, 0, 0, idle_stream) : request(p, 7 - class_id, 0, idle_stream);
+    hosts[p].send(watched);
+    wait_done(watched, PARKED_OTHER_WAIT);
+    if (!watched.done) begin
+      missed++;
+      fail($sformatf("host %0d: class %0d message for idle stream %0d not valid %0d cycles after it was sent, with %0d class %0d messages for stalled stream %0d",
+                     p, watched.class_id, idle_stream, PARKED_OTHER_WAIT, count, class_id, stalled));
+    end
+    else begin
+      latency = latency_of(watched);
+      if (latency > latency_worst)
+        latency_worst = latency;
+      $display("host %0d, %0d class %0d messages for stalled stream %0d: class %0d message latency %0.2f cycles", p,
+               count, class_id, stalled, watched.class_id, latency);
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("host %0d: class %0d message for an idle stream took %0.2f cycles beside class %0d for a stalled stream",
+                       p, watched.class_id, latency, class_id));
+    end
+    ready_mode[stalled] = 1;
+    wait_drained(400);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -3092,6 +3320,9 @@ module rxb_tb;
       "skew": run_skew();
       "backlog": run_backlog();
       "follower_next": run_follower_next();
+      "backlog_data": run_backlog_data();
+      "stall_hosts": run_stall_hosts();
+      "parked_other_class": run_parked_other_class();
       "random": run_random();
       "credits": run_credits();
       "deskew": run_deskew();

@@ -36,6 +36,12 @@ package rxb_tb_pkg;
   localparam int LINE_RATE_USE_WINDOW = 1500;
   localparam int LINE_RATE_USE_PCT = 90;
 
+  // Backlogs with data and messages beside a stalled stream, in core cycles
+  localparam int DATA_BURST_CYCLES = 34;
+  localparam int DATA_RECOVERY_CYCLES = 400;
+  localparam int STALL_HOSTS_CYCLES = 500;
+  localparam int PARKED_OTHER_WAIT = 350;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
