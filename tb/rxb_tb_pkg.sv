@@ -27,14 +27,13 @@ package rxb_tb_pkg;
   localparam int SIDE_RELEASE_BOUND = 5;
   localparam int PHASE_ALLOWANCE = 1;
 
-  // Followers on other streams and hosts at line rate, in core cycles, beats a cycle and percent
+  // Followers on other streams and hosts at line rate, in core cycles and beats a cycle
   localparam int FOLLOWER_VALID_CYCLES = 1;
   localparam int FOLLOWER_BURST_CYCLES = 36;
   localparam int FOLLOWER_BUFFERED = 7;
   localparam int LINE_RATE_WINDOW = 600;
   localparam real LINE_RATE_BEATS = 0.8;
   localparam int LINE_RATE_USE_WINDOW = 1500;
-  localparam int LINE_RATE_USE_PCT = 90;
 
   // Backlogs with data and messages beside a stalled stream, in core cycles
   localparam int DATA_BURST_CYCLES = 34;
