@@ -32,6 +32,20 @@ package rxb_tb_pkg;
   // the other hosts in the stream's round robin
   localparam int POSTED_LATER_BOUND = LATENCY_BOUND + QUEUE_TO_STREAM + OUTPUT_ENTRIES + (PORTS - 1) * 3;
 
+  // Followers on other streams and hosts at line rate, in core cycles and beats a cycle
+  localparam int FOLLOWER_VALID_CYCLES = 1;
+  localparam int FOLLOWER_BURST_CYCLES = 36;
+  localparam int FOLLOWER_BUFFERED = 7;
+  localparam int LINE_RATE_WINDOW = 600;
+  localparam real LINE_RATE_BEATS = 0.8;
+  localparam int LINE_RATE_USE_WINDOW = 1500;
+
+  // Backlogs with data and messages beside a stalled stream, in core cycles
+  localparam int DATA_BURST_CYCLES = 34;
+  localparam int DATA_RECOVERY_CYCLES = 400;
+  localparam int STALL_HOSTS_CYCLES = 500;
+  localparam int PARKED_OTHER_WAIT = 350;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;

@@ -6,7 +6,7 @@ source=${EB_SOURCE:-$root/rtl/rxb_lane_eb.sv}
 threads=${THREADS:-4}
 
 # Bound on each Gray pointer crossing, in ps. The last pair runs both crossings at it.
-bound_ps=${EB_BOUND_PS:-350}
+bound_ps=${EB_BOUND_PS:-400}
 
 pairs="0/0 121/130 150/150 161/229 170/170 $bound_ps/$bound_ps"
 seeds="1 2 3"
