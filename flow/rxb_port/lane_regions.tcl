@@ -33,9 +33,11 @@ foreach column $::lane_columns {
     # Synthesis leaves the elastic buffer's read mux unnamed, so the placer would put it above
     # the column, between the entries and the deskew, and draw every entry bit (EB_DEPTH times
     # the lane's width) across the column's top edge. Gates fed only by the lane's own cells
-    # join the lane, a level at a time, so only the mux outputs leave the column.
+    # join the lane, a level at a time, so only the mux outputs leave the column. The decoded
+    # full flag puts the entries' load muxes ten levels behind the lane's registers, and a
+    # column that stopped at eight left them above its top edge and overflowed global routing.
     set absorbed 0
-    for {set level 0} {$level < 8} {incr level} {
+    for {set level 0} {$level < 32} {incr level} {
         set joined {}
         foreach inst [$block getInsts] {
             if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isSequential]} {
