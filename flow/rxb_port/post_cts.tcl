@@ -131,6 +131,32 @@ set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Scan input buffers
+# The port buffers leave out inputs held by case analysis, so each scan input meets its first
+# flop straight, and only the ones that hold repair pads get a cell at the port (route 13 left
+# scan_in[2] bare, sign-off port_buffers). A buffer at each pin gives hold repair the net behind it.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {$buffered} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name scan_in_buffer
+}
+
 # Port buffers stay on their ports. Left free, setup repair here rebuffered core_rst_n and wired
 # the port straight to the reset bypass gate (partition route 9, sign-off port_buffers). Only nets
 # that reach buffers alone are held: a scan input wired straight to its first flop must stay
