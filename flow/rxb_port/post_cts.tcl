@@ -157,6 +157,14 @@ foreach bterm [$block getBTerms] {
         -buffer_name scan_in_buffer
 }
 
+# Hold repair turned one of them into a delay cell, whose 374 ps of slew broke the limit of 320
+# at the slow corner (route 14), so they are held as they are
+foreach inst [$block getInsts] {
+    if {[string match scan_in_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Port buffers stay on their ports. Left free, setup repair here rebuffered core_rst_n and wired
 # the port straight to the reset bypass gate (partition route 9, sign-off port_buffers). Only nets
 # that reach buffers alone are held: a scan input wired straight to its first flop must stay
