@@ -304,8 +304,13 @@ if {$skip_cells ne "none"} {
         set path [lindex [find_timing_paths -from $srams -path_delay max -sort_by_slack \
             -group_path_count 1 -endpoint_path_count 1] 0]
         if {$path eq ""} { fail_run "no setup path starts at an SRAM" }
-        set points [get_property $path points]
-        set access [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+        # Access: from the SRAM's read clock pin to the read data pin that starts the path
+        set data_point [lindex [get_property $path points] 0]
+        set data_pin [get_property $data_point pin]
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $data_pin] -filter "lib_pin_name == rclk"]
+        set clock_arrival [expr {[llength $clock_pin] ? [get_property $clock_pin arrival_max_rise] : ""}]
+        if {$clock_arrival eq ""} { fail_run "no arrival at the read clock of [get_full_name $data_pin]" }
+        set access [expr {[get_property $data_point arrival] - $clock_arrival}]
         set slack [get_property $path slack]
         line [format "read data, setup: worst slack %.1f ps at %s" $slack [get_full_name [get_property $path endpoint]]]
         line [format "read access as timed %.1f ps, slowest access tolerated %.1f ps" $access [expr {$access + $slack}]]
