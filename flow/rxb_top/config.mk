@@ -36,10 +36,13 @@ TOP_MAX_ROUTING_LAYER := M7
 TOP_PLACE_DENSITY := 0.40
 TOP_CELL_PAD_GLOBAL := 1
 
-# Read registers beside their SRAM pins (read_registers.tcl). With the one-cycle scheduler loop
-# they lengthened the loop from the queues to the centre: at placement setup went from -38 to
-# -262 ps, host 0's parked_stream into host 7's SRAM read enable (route 12's floorplan).
-TOP_READ_REGISTERS ?= 0
+# Read registers beside their SRAM pins (read_registers.tcl), for the SRAM slices listed. Slice 0
+# feeds the header fields into the one-cycle scheduler loop, and with its registers there too the
+# loop from the queues to the centre went from -38 to -262 ps at placement (route 12's floorplan).
+# Slices 1 to 3 carry data alone: left to the placer, host 0's slice 3 registers sat 380 um from
+# their SRAM and 120 um from the streams, and missed setup by 15.6 ps with 333 ps left after them.
+TOP_READ_REGISTERS ?= 1 2 3
+TOP_READ_REGISTER_FRACTION ?= 0.5
 
 # Port buffers, repair and detailed placement
 TOP_PORT_BUFFER := BUFx3_ASAP7_75t_R

@@ -5,9 +5,9 @@ read_stage $::env(RESULTS_DIR)/2_floorplan.odb
 
 # Read registers at the SRAM pins, held through global placement
 set read_registers {}
-if {$::env(READ_REGISTERS)} {
+if {$::env(READ_REGISTERS) ne ""} {
     source $::env(FLOW_DIR)/read_registers.tcl
-    set read_registers [read_registers_place]
+    set read_registers [read_registers_place $::env(READ_REGISTERS) $::env(READ_REGISTER_FRACTION)]
 }
 
 # The partitions and SRAMs are fixed since the floorplan, so only the top's cells move
