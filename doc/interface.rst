@@ -175,7 +175,9 @@ Partition ports
    * - ``q_flush``
      - out
      - The port is closed (link in reset or waiting to reopen). The top drops
-       this host's uncommitted entries and ignores ``q_valid``.
+       this host's uncommitted entries and ignores ``q_valid``. The queue takes
+       the fall of ``q_flush`` as the reopening and applies the same class
+       limits there as the partition.
    * - ``q_empty``
      - in
      - This host's queue holds no entry, and every ``deq_valid`` for its

@@ -93,14 +93,28 @@ module rxb_queue #(
   logic [4:0][6:0] next_base;
   logic [4:0][6:0] next_last;
   logic [10:0]     limit_sum;
+  logic            limit_write_low;
+  logic            limit_write_high;
+  logic [31:0]     limit_word;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      limit_write_low  <= 1'b0;
+      limit_write_high <= 1'b0;
+    end else begin
+      limit_write_low  <= cfg_hit && cfg_addr[5:0] == 6'h10;
+      limit_write_high <= cfg_hit && cfg_addr[5:0] == 6'h11;
+    end
+    limit_word <= cfg_data;
+  end
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       limit_pending <= LIMIT_RESET;
-    end else if (cfg_hit && cfg_addr[5:0] == 6'h10) begin
-      limit_pending[3:0] <= cfg_data;
-    end else if (cfg_hit && cfg_addr[5:0] == 6'h11) begin
-      limit_pending[4] <= cfg_data[7:0];
+    end else if (limit_write_low) begin
+      limit_pending[3:0] <= limit_word;
+    end else if (limit_write_high) begin
+      limit_pending[4] <= limit_word[7:0];
     end
   end
 
@@ -113,7 +127,9 @@ module rxb_queue #(
     end
   end
 
-  // Registered once more, so these settle in the same cycle as the partition's copy
+  // The queue sees the reopening a cycle late, as the fall of q_flush, so the write is
+  // registered on the way in and these settle a cycle after the partition's copy. The set
+  // here when q_flush falls is then the one the partition took at its reopening.
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       pending_base <= BASE_RESET;
@@ -126,14 +142,24 @@ module rxb_queue #(
     end
   end
 
-  // Regions in use, replaced only while the port is closed and the queue is empty
+  // Regions in use, replaced once at the reopening if the pending set fits. The partition
+  // reopens only with the queue empty and writes nothing while closed, so nothing is queued.
   logic [4:0][6:0] base;
   logic [4:0][6:0] last;
   logic [7:0]      count;
+  logic            flush_seen;
   logic            apply;
 
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      flush_seen <= 1'b0;
+    end else begin
+      flush_seen <= q_flush;
+    end
+  end
+
   assign q_empty = count == 8'd0;
-  assign apply   = q_flush && q_empty && pending_fits;
+  assign apply   = flush_seen && !q_flush && pending_fits;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -958,7 +984,8 @@ module rxb_queue #(
       busy <= 1'b1;
     end else begin
       busy <= q_valid || q_flush || cfg_hit || open || count != 8'd0 || reading || tag_valid || read_valid
-           || deq_valid || offer.valid || parked || latched || parked_late || header_read || record_pending != '0 || prefetched != '0;
+           || deq_valid || offer.valid || parked || latched || parked_late || header_read || record_pending != '0 || prefetched != '0
+           || limit_write_low || limit_write_high;
     end
   end
 
@@ -983,6 +1010,7 @@ module rxb_queue #(
       assert (!(peek_read && (issue || park_read || parked || latched)));
       assert (!(move && (issue || peek_read)));
       assert (!((take_now || parked_late) && tag_valid));
+      assert (!(apply && (q_valid || count != 8'd0)));
     end
   end
 `endif
