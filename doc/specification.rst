@@ -303,6 +303,18 @@ output buffer until the earlier message's last beat is accepted. Each
 review showed that waiting for acceptance before the grant would give a host
 that alternates streams one beat in six cycles.
 
+A message follows a posted write when one was committed after the previous
+message of its class, and its header keeps a bit for that. Such a message
+waits for the latest posted write committed before it, and a message without
+the bit waits only for the message before it in its class, which carries the
+order on. A posted write that reaches the partition after the message is
+never waited for. Each class names one posted write, the one before its
+latest message with the bit, so when several such messages of a class are
+queued, the older ones wait for the newest one's write. For example, when a
+host sends P1, M1, P2 and M2, with M1 and M2 of one class, M1 is granted only
+after P2 and held until P2 is accepted. The order stays correct, but M1 then
+waits for P2's stream as well.
+
 Scheduler and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 

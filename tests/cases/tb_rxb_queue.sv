@@ -1,4 +1,4 @@
-// rxb_queue with the wait for the last posted write left out of its offer, a bad input for the testbench's ordering checks
+// rxb_queue with the wait for the posted write before a message left out of its offer, a bad input for the testbench's ordering checks
 //
 // Entries are written straight from the partition's output register beyond a shadow
 // tail of their class and counted on the message's last entry. A header keeps its target
@@ -93,14 +93,28 @@ module rxb_queue #(
   logic [4:0][6:0] next_base;
   logic [4:0][6:0] next_last;
   logic [10:0]     limit_sum;
+  logic            limit_write_low;
+  logic            limit_write_high;
+  logic [31:0]     limit_word;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      limit_write_low  <= 1'b0;
+      limit_write_high <= 1'b0;
+    end else begin
+      limit_write_low  <= cfg_hit && cfg_addr[5:0] == 6'h10;
+      limit_write_high <= cfg_hit && cfg_addr[5:0] == 6'h11;
+    end
+    limit_word <= cfg_data;
+  end
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       limit_pending <= LIMIT_RESET;
-    end else if (cfg_hit && cfg_addr[5:0] == 6'h10) begin
-      limit_pending[3:0] <= cfg_data;
-    end else if (cfg_hit && cfg_addr[5:0] == 6'h11) begin
-      limit_pending[4] <= cfg_data[7:0];
+    end else if (limit_write_low) begin
+      limit_pending[3:0] <= limit_word;
+    end else if (limit_write_high) begin
+      limit_pending[4] <= limit_word[7:0];
     end
   end
 
@@ -113,7 +127,9 @@ module rxb_queue #(
     end
   end
 
-  // Registered once more, so these settle in the same cycle as the partition's copy
+  // The queue sees the reopening a cycle late, as the fall of q_flush, so the write is
+  // registered on the way in and these settle a cycle after the partition's copy. The set
+  // here when q_flush falls is then the one the partition took at its reopening.
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       pending_base <= BASE_RESET;
@@ -126,14 +142,24 @@ module rxb_queue #(
     end
   end
 
-  // Regions in use, replaced only while the port is closed and the queue is empty
+  // Regions in use, replaced once at the reopening if the pending set fits. The partition
+  // reopens only with the queue empty and writes nothing while closed, so nothing is queued.
   logic [4:0][6:0] base;
   logic [4:0][6:0] last;
   logic [7:0]      count;
+  logic            flush_seen;
   logic            apply;
 
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      flush_seen <= 1'b0;
+    end else begin
+      flush_seen <= q_flush;
+    end
+  end
+
   assign q_empty = count == 8'd0;
-  assign apply   = q_flush && q_empty && pending_fits;
+  assign apply   = flush_seen && !q_flush && pending_fits;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -281,6 +307,17 @@ module rxb_queue #(
   logic [4:0]      posted_clear;
 
   assign posted_clear = {barrier_done, 1'b1};
+
+  // For each other class, the posted write that its latest barrier names, from that write's
+  // grant until its last beat is taken. Class 0 needs none, so its entries stay clear.
+  logic [4:1]      named_pending;
+  logic [4:1]      named_read;
+  logic [4:1][1:0] named_stream;
+  logic [4:1][3:0] named_number;
+  logic [4:1]      named_live;
+  logic [4:0]      named_unread;
+  logic [4:0][1:0] named_target;
+  logic            parked_barrier;
 
   logic [7:0]      posted_granted_next;
 
@@ -540,16 +577,18 @@ module rxb_queue #(
   endfunction
 
   function automatic logic blocking(input int c, input logic [1:0] target, input logic [4:0] record,
-                                    input logic [4:0] read, input logic [4:0][1:0] stream);
+                                    input logic [4:0] read, input logic [4:0][1:0] stream, input logic behind);
     return (record[c] && !read[c] && stream[c] != target)
-        || (c != 0 && record[0] && !read[0] && stream[0] != target);
+        || (behind && named_unread[c] && named_target[c] != target);
   endfunction
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       fresh_idle[c]  = stream_idle[fresh_target[c]];
-      fresh_clean[c] = fresh_valid[c] && !blocking(c, fresh_target[c], record_pending, record_read, record_stream);
-      after_clean[c] = after_valid[c] && !blocking(c, after_target[c], after_record, after_read, after_stream);
+      fresh_clean[c] = fresh_valid[c] && !blocking(c, fresh_target[c], record_pending, record_read, record_stream,
+                                                   head_barrier[c][0]);
+      after_clean[c] = after_valid[c] && !blocking(c, after_target[c], after_record, after_read, after_stream,
+                                                   head_barrier[c][offer.class_id == 3'(c)]);
       later_after[c] = 3'(c) > offer.class_id;
     end
   end
@@ -920,9 +959,9 @@ module rxb_queue #(
   // The header leaves with its class field back in place
   assign read_data = read_first ? {read_word[255:3], read_class} : read_word;
 
-  // Offer as the scheduler sees it. Its waits are the class's last granted message and
-  // the last granted posted write, read from the records, which drop a wait as soon as the
-  // message's last beat is accepted.
+  // Offer as the scheduler sees it. Its waits are the class's last granted message and,
+  // behind a posted write, the posted write that its class's barrier names. Both drop as
+  // soon as that message's last beat is accepted.
   offer_t     shown;
   logic [2:0] shown_class;
 
@@ -948,8 +987,78 @@ module rxb_queue #(
       end
     end
     offer_wait_valid[1]  = 1'b0;
-    offer_wait_stream[1] = record_stream[0];
-    offer_wait_number[1] = record_number[0];
+    offer_wait_stream[1] = '0;
+    offer_wait_number[1] = '0;
+    for (int c = 1; c < 5; c++) begin
+      if (shown_class == 3'(c)) begin
+        offer_wait_valid[1]  = 1'b0;
+        offer_wait_stream[1] = named_stream[c];
+        offer_wait_number[1] = named_number[c];
+      end
+    end
+  end
+
+  // Named posted writes. A message committed behind a posted write names the latest one
+  // committed, from the grant record if that write is granted already, or else at its grant.
+  // Until then the class keeps the write it named before, which an offer made in the cycle
+  // of the commit may still need.
+  logic [7:0] posted_committed_less;
+  logic [4:1] name_commit;
+  logic [4:1] name_record;
+  logic [4:1] name_grant;
+
+  assign posted_committed_less = posted_committed - 8'd1;
+
+  always_comb begin
+    named_unread = '0;
+    named_target = '0;
+    for (int c = 1; c < 5; c++) begin
+      name_commit[c]  = commit && write_class[c] && posted_since[c];
+      name_record[c]  = name_commit[c] && posted_granted == posted_committed;
+      name_grant[c]   = granted[0] && (name_commit[c] ? posted_granted == posted_committed_less
+                                                      : posted_granted_next == barrier[c] && !barrier_done[c]);
+      named_live[c]   = named_pending[c]
+                     && !(done_valid[named_stream[c]] && done_number[named_stream[c]] == named_number[c]);
+      named_unread[c] = named_pending[c] && !named_read[c];
+      named_target[c] = named_stream[c];
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      named_pending <= '0;
+      named_read    <= '0;
+    end else begin
+      for (int c = 1; c < 5; c++) begin
+        if (name_grant[c]) begin
+          named_pending[c] <= 1'b1;
+          named_read[c]    <= parked && parked_length == 2'd0;
+        end else if (name_record[c]) begin
+          named_pending[c] <= record_live[0];
+          named_read[c]    <= record_read[0] || read_done[0];
+        end else begin
+          named_pending[c] <= named_live[c];
+          named_read[c]    <= named_read[c] || read_done[0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    for (int c = 1; c < 5; c++) begin
+      if (name_grant[c]) begin
+        named_stream[c] <= granted_stream;
+        named_number[c] <= grant_number[granted_stream];
+      end else if (name_record[c]) begin
+        named_stream[c] <= record_stream[0];
+        named_number[c] <= record_number[0];
+      end
+    end
+  end
+
+  // Posted-write bit of the parked header, kept beside its other fields
+  always_ff @(posedge clk_low) begin
+    parked_barrier <= sram_data[2];
   end
 
   // Clock gate enable for the next cycle
@@ -958,7 +1067,8 @@ module rxb_queue #(
       busy <= 1'b1;
     end else begin
       busy <= q_valid || q_flush || cfg_hit || open || count != 8'd0 || reading || tag_valid || read_valid
-           || deq_valid || offer.valid || parked || latched || parked_late || header_read || record_pending != '0 || prefetched != '0;
+           || deq_valid || offer.valid || parked || latched || parked_late || header_read || record_pending != '0 || prefetched != '0
+           || named_pending != '0 || limit_write_low || limit_write_high;
     end
   end
 
@@ -983,6 +1093,7 @@ module rxb_queue #(
       assert (!(peek_read && (issue || park_read || parked || latched)));
       assert (!(move && (issue || peek_read)));
       assert (!((take_now || parked_late) && tag_valid));
+      assert (!(apply && (q_valid || count != 8'd0)));
     end
   end
 `endif
