@@ -3261,6 +3261,11 @@ module rxb_tb;
     wait_open();
     cycles(160);
     credit_pass(0, '{0});
+
+    // The streams run again only once every header of the pass has been checked, since a
+    // credit freed earlier would cover a planned overrun
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p);
     cycles(200);
     ready_all(2, 50);
     cycles(200);
