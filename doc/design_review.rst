@@ -292,7 +292,7 @@ items by their rows in the sign-off pending list.
      - The mix was stated with a throughput estimate (about 3.8 beats a
        cycle against 3.6), and the HDM-miss and skewed runs were given a
        drain bound of 2,000 cycles.
-     - Open. ``workload`` reads 81.0% against 90% on the built design
+     - Open. ``workload`` reads 79.6% against 90% on the built design
        (``rxb_top:goals:bench_stream_util_pct``). ``hdm_miss`` and
        ``skewed`` have no drain bound there.
    * - RV-F4

@@ -38,6 +38,8 @@ runs=(
   "+test=class_turns_streams +seed=26"
   "+test=parked_header +seed=27"
   "+test=ordering_two_posted +seed=29"
+  "+test=limit_refused +seed=30"
+  "+test=posted_later +seed=31"
 )
 
 # Listed misses, which fail on the current design and run only when named
@@ -52,8 +54,6 @@ misses=(
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
-  "+test=limit_refused +seed=30"
-  "+test=posted_later +seed=31"
 )
 
 if [ $# -gt 0 ]; then
