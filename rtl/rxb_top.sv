@@ -257,6 +257,7 @@ module rxb_top (
     .offer_wait_stream (offer_wait_stream),
     .offer_wait_number (offer_wait_number),
     .beat_taken        (beat_taken),
+    .stream_ready      ({mem3_ready, mem2_ready, mem1_ready, mem0_ready}),
     .grant             (grant),
     .space             (space),
     .read_before       (read_before),
