@@ -6,8 +6,9 @@
 // way out. Each class keeps descriptors for up to three messages, filled at commit or, for
 // messages held in the SRAM alone, from their headers in cycles when the read port is
 // free. When a class has none and nothing else is offered, its next header is parked and
-// offered from registered fields, so a lone backlog reads each entry once and drains a
-// message a cycle. To do that, slice 0 runs a header ahead of the other three slices.
+// offered from registered fields, and it stands aside for the other classes while its
+// stream is full. Slice 0 runs a header ahead of the other three slices, so a lone backlog
+// reads each entry once and drains a beat a cycle.
 module rxb_queue #(
   parameter logic [2:0] HOST = 3'd0
 ) (
@@ -252,6 +253,8 @@ module rxb_queue #(
   logic [1:0] granted_stream;
   logic [4:0] pop;
   logic [4:0] granted;
+  logic       shown_parked;
+  logic       give_back;
 
   logic [4:0] parked_one;
 
@@ -261,13 +264,13 @@ module rxb_queue #(
     end
   end
 
-  assign granted_class  = parked ? parked_class : offer.class_id;
-  assign granted_stream = parked ? parked_stream : offer.stream;
+  assign granted_class  = shown_parked ? parked_class : offer.class_id;
+  assign granted_stream = shown_parked ? parked_stream : offer.stream;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       granted[c] = grant && granted_class == 3'(c);
-      pop[c]     = granted[c] && !parked;
+      pop[c]     = granted[c] && !shown_parked;
     end
   end
 
@@ -324,6 +327,7 @@ module rxb_queue #(
   logic       header_fill;
   logic [2:0] header_class;
   logic [6:0] header_address;
+  logic [6:0] header_after;
   logic [6:0] header_base;
   logic [6:0] header_last;
   logic [7:0] header_end;
@@ -362,7 +366,8 @@ module rxb_queue #(
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      bypass[c] = commit && write_class[c] && stored[c] == 8'd0 && prefetched[c] != 2'd3 && !header_busy[c];
+      bypass[c] = commit && write_class[c] && stored[c] == 8'd0 && prefetched[c] != 2'd3 && !header_busy[c]
+               && !(latched && parked_one[c]);
     end
   end
 
@@ -408,7 +413,7 @@ module rxb_queue #(
         stored[c]     <= '0;
       end else begin
         prefetched[c] <= next_count;
-        stored[c]     <= park[c] || peek[c] ? stored_less : stored_more;
+        stored[c]     <= park[c] || peek[c] ? stored_less : stored_more + 8'(give_back && parked_one[c]);
       end
     end
 
@@ -426,6 +431,8 @@ module rxb_queue #(
         fetch_address[c] <= pending_base[c];
       end else if (bypass[c]) begin
         fetch_address[c] <= write_address == last[c] ? base[c] : write_address + 7'd1;
+      end else if (give_back && parked_one[c]) begin
+        fetch_address[c] <= header_address;
       end else if (header_busy[c]) begin
         fetch_address[c] <= header_next;
       end
@@ -455,7 +462,7 @@ module rxb_queue #(
       record_pending <= record_live | granted;
       for (int c = 0; c < 5; c++) begin
         if (granted[c]) begin
-          record_read[c] <= parked && parked_length == 2'd0;
+          record_read[c] <= shown_parked && parked_length == 2'd0;
         end else if (read_done[c]) begin
           record_read[c] <= 1'b1;
         end
@@ -590,12 +597,12 @@ module rxb_queue #(
       // class would need a wait on it, and so the offer can stand at the parked grant.
       // A parked posted write is the exception, because the offer's blocked bit was
       // judged against the posted write before it.
-      if (grant && parked) begin
+      if (grant && shown_parked) begin
         offer <= parked_one[0] ? '0 : fresh_offer;
       end else begin
         offer <= grant ? after_offer : fresh_offer;
       end
-      if (grant && !parked) begin
+      if (grant && !shown_parked) begin
         later <= later_after;
       end
     end
@@ -628,7 +635,7 @@ module rxb_queue #(
       reading_stream <= '0;
       reading_left   <= '0;
       reading_first  <= 1'b0;
-    end else if (grant && parked) begin
+    end else if (grant && shown_parked) begin
       reading        <= parked_length != 2'd0;
       reading_class  <= parked_class;
       reading_stream <= parked_stream;
@@ -655,13 +662,26 @@ module rxb_queue #(
   logic late;
   logic take_now;
   logic parked_late;
+  logic parked_ready;
+  logic upper_due;
+  logic upper_parked;
+  logic tag_valid;
 
-  assign take_parked = parked && grant;
+  assign take_parked = shown_parked && grant;
   assign late        = read_before[parked_stream] || parked_length != 2'd0;
   assign take_now    = take_parked && !late;
 
+  // The parked header shares the upper slices and the read register with the beats of
+  // other messages, so it is offered only while the host reads nothing. Sent on at once,
+  // it also needs its upper slices read and no beat tag in the way.
+  assign parked_ready = !reading && (late || (!upper_due && !tag_valid));
+
+  // A parked header for a stream that is not about to be free stands aside for the
+  // other classes' offer
+  assign shown_parked = parked && (!offer.valid || stream_idle[parked_stream]);
+
   // A header that has arrived in slice 0 moves up to the parked place once it is free.
-  // Slices 1 to 3 read it in that cycle, so its whole entry is there the cycle after.
+  // Slices 1 to 3 read it in that cycle, or in the next cycle without a beat read.
   assign latched = landing || staged;
   assign vacate  = !parked || take_now;
   assign move    = latched && vacate;
@@ -671,6 +691,22 @@ module rxb_queue #(
       parked_late <= 1'b0;
     end else begin
       parked_late <= take_parked && late;
+    end
+  end
+
+  // A beat read while a header is parked overwrites its upper slices, so they are read
+  // again before its grant
+  assign upper_parked = parked && upper_due && !issue;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      upper_due <= 1'b0;
+    end else if (move) begin
+      upper_due <= issue;
+    end else if (parked && issue) begin
+      upper_due <= 1'b1;
+    end else if (upper_parked) begin
+      upper_due <= 1'b0;
     end
   end
 
@@ -692,15 +728,28 @@ module rxb_queue #(
   assign park_first = park_need & ~(park_need - 5'd1);
   assign park_start = !parked && !latched && !reading && !offer.valid && park_need != '0;
 
-  // Slice 0 reads the next header of the parked class while the newest header in flight
-  // is header-only and slice 0 is free at the end of the cycle. Its length is taken from
-  // the slice 0 output, which is late but stays inside the queue.
-  logic newest_bare;
+  // Slice 0 reads the next header of the parked class ahead. Behind a header-only header
+  // in its output it reads the entry after it in the same cycle, which keeps a message a
+  // cycle. Its length comes from the slice 0 output, late but inside the queue. Behind a
+  // parked header it reads at the fetch address, which has followed the header's length.
+  // A header read there is skipped by the read head only at its grant, since the head may
+  // still have the data of the message before it to read.
+  logic ahead_landed;
+  logic ahead_parked;
+  logic landed_skip;
+  logic parked_skip;
+  logic skip_past;
 
-  assign newest_bare = latched ? sram_data[4:3] == 2'd0 : parked && parked_length == 2'd0;
-  assign park_again  = (latched ? vacate : parked) && newest_bare && (park_need & parked_one) != '0
-                    && !offer.valid && !reading;
-  assign park_read   = park_start || park_again;
+  assign ahead_landed = latched && vacate && sram_data[4:3] == 2'd0;
+  assign ahead_parked = parked && !latched && stream_idle[parked_stream];
+  assign park_again   = (ahead_landed || ahead_parked) && (park_need & parked_one) != '0
+                     && !offer.valid && !reading;
+  assign park_read    = park_start || park_again;
+  assign skip_past    = take_parked && parked_skip;
+
+  // A header read ahead for a stream that is not about to be free goes back to the SRAM,
+  // so that it does not keep the other classes' offer out of slice 0
+  assign give_back = latched && parked && !stream_idle[parked_stream];
 
   always_comb begin
     park_class = parked_class;
@@ -724,15 +773,17 @@ module rxb_queue #(
       staged       <= 1'b0;
       parked       <= 1'b0;
       parked_class <= '0;
+      landed_skip  <= 1'b0;
     end else begin
       landing <= park_read;
-      staged  <= latched && !vacate;
+      staged  <= latched && !vacate && !give_back;
       if (park_read) begin
         parked_class <= park_class;
+        landed_skip  <= ahead_parked || (ahead_landed && landed_skip);
       end
       if (move) begin
         parked <= 1'b1;
-      end else if (grant) begin
+      end else if (take_parked) begin
         parked <= 1'b0;
       end
     end
@@ -740,6 +791,7 @@ module rxb_queue #(
 
   // Fields and slice 0 of the parked header
   logic [63:0] parked_low;
+  logic [6:0]  parked_address;
   logic        clk_low;
 
   rxb_clock_gate u_low_gate (
@@ -750,9 +802,11 @@ module rxb_queue #(
   );
 
   always_ff @(posedge clk_low) begin
-    parked_low    <= sram_data[63:0];
-    parked_stream <= sram_data[1:0];
-    parked_length <= sram_data[4:3];
+    parked_low     <= sram_data[63:0];
+    parked_stream  <= sram_data[1:0];
+    parked_length  <= sram_data[4:3];
+    parked_address <= header_address;
+    parked_skip    <= landed_skip;
   end
 
   // Descriptor fill, in a cycle with no other read and no header in the SRAM output latch.
@@ -781,18 +835,19 @@ module rxb_queue #(
     end
   end
 
-  // Read address. An entry is freed when slices 1 to 3 have read it too.
+  // Read address. A parked header's entry is freed at its grant, because a beat read
+  // meanwhile can make its upper slices read it again.
   logic       dequeue;
   logic       advance;
   logic [2:0] address_class;
 
-  assign advance       = issue || park_read;
-  assign dequeue       = issue || move;
-  assign read_enable   = advance || peek_read;
+  assign advance       = issue || park_start || (ahead_landed && !landed_skip && park_again);
+  assign dequeue       = issue || take_parked;
+  assign read_enable   = issue || park_read || peek_read;
   assign address_class = issue ? reading_class : park_read ? park_class : peek_class;
 
-  // While a header is parked or waits in slice 0, only the next header of its class can be
-  // read, so the late grant reaches the read enables alone
+  // While a header is parked or waits in slice 0, slice 0 reads a beat or the next header
+  // of its class, so the late grant reaches the read enables alone
   logic [2:0] early_class;
   logic [6:0] early_address;
   logic [6:0] again_address;
@@ -804,15 +859,15 @@ module rxb_queue #(
     again_address = '0;
     for (int c = 0; c < 5; c++) begin
       early_address = early_address | ({7{early_class == 3'(c)}} & (issue || park_start ? read_head[c] : fetch_address[c]));
-      again_address = again_address | ({7{parked_class == 3'(c)}} & read_head[c]);
+      again_address = again_address | ({7{parked_class == 3'(c)}} & fetch_address[c]);
     end
   end
 
-  assign read_address = parked || latched ? again_address : early_address;
+  assign read_address = (parked || latched) && !issue ? (latched ? header_after : again_address) : early_address;
 
-  // Nothing else reads while a header waits in slice 0, so the late move only gates the enable
-  assign upper_enable  = issue || peek_read || move;
-  assign upper_address = latched ? header_address : early_address;
+  assign upper_enable  = issue || peek_read || (move && !issue) || upper_parked;
+  assign upper_address = issue || !(parked || latched) ? early_address
+                       : parked && upper_due ? parked_address : header_address;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -824,10 +879,23 @@ module rxb_queue #(
     end
   end
 
+  // Entry after the header read, for the next header behind a header-only one
+  logic [6:0] read_after;
+
+  always_comb begin
+    read_after = read_address + 7'd1;
+    for (int c = 0; c < 5; c++) begin
+      if (address_class == 3'(c) && read_address == last[c]) begin
+        read_after = base[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk_queue) begin
     if (park_read || peek_read) begin
       header_class   <= address_class;
       header_address <= read_address;
+      header_after   <= read_after;
     end
   end
 
@@ -837,7 +905,9 @@ module rxb_queue #(
         read_head[c] <= BASE_RESET[c];
       end else if (apply) begin
         read_head[c] <= pending_base[c];
-      end else if (advance && address_class == 3'(c)) begin
+      end else if (give_back && !landed_skip && parked_one[c]) begin
+        read_head[c] <= header_address;
+      end else if ((advance && address_class == 3'(c)) || (skip_past && parked_one[c])) begin
         read_head[c] <= read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
       end
     end
@@ -867,7 +937,6 @@ module rxb_queue #(
   end
 
   // Beat tag beside the SRAM read, then the read register
-  logic       tag_valid;
   logic [1:0] tag_stream;
   logic       tag_first;
   logic       tag_last;
@@ -926,12 +995,12 @@ module rxb_queue #(
   offer_t     shown;
   logic [2:0] shown_class;
 
-  assign shown       = parked ? '{blocked: 1'b0, valid: 1'b1, class_id: parked_class, stream: parked_stream,
-                                  length: parked_length} : offer;
+  assign shown       = shown_parked ? '{blocked: 1'b0, valid: 1'b1, class_id: parked_class, stream: parked_stream,
+                                        length: parked_length} : offer;
   assign shown_class = shown.class_id;
 
-  assign offer_valid   = parked || (shown.valid && host_free && !latched);
-  assign offer_parked  = parked;
+  assign offer_valid   = shown_parked ? parked_ready : shown.valid && host_free && !latched;
+  assign offer_parked  = shown_parked;
   assign offer_blocked = shown.blocked;
   assign offer_stream  = shown.stream;
   assign offer_length  = shown.length;
@@ -981,7 +1050,9 @@ module rxb_queue #(
       assert (!(read_enable && count == 8'd0));
       assert (!(issue && park_read));
       assert (!(peek_read && (issue || park_read || parked || latched)));
-      assert (!(move && (issue || peek_read)));
+      assert (!(move && peek_read));
+      assert (!(give_back && (take_parked || park_read)));
+      assert (!(take_parked && reading));
       assert (!((take_now || parked_late) && tag_valid));
     end
   end

@@ -20,8 +20,9 @@ module rxb_sched (
   input  logic [7:0][1:0][1:0] offer_wait_stream,
   input  logic [7:0][1:0][3:0] offer_wait_number,
 
-  // Beats taken at the stream outputs, in this cycle
+  // Beats taken at the stream outputs, and the memory side's ready, in this cycle
   input  logic [3:0]           beat_taken,
+  input  logic [3:0]           stream_ready,
 
   output logic [7:0]           grant,
   output logic [3:0]           space,
@@ -45,8 +46,6 @@ module rxb_sched (
     logic [1:0] beats;
     logic [2:0] free;
     logic       read;
-    logic       open;
-    logic       open_parked;
     logic       pick_parked;
     logic [7:0] request;
     logic [7:0] clean;
@@ -96,13 +95,38 @@ module rxb_sched (
       end
     end
 
-    assign open        = !busy || (beats == 2'd1 && space[s]);
-    assign open_parked = !busy && space[s];
+    // While the memory side holds its ready low, a stream grants only a message whose beats
+    // all fit in its output buffer. A host picked otherwise would wait there with its read
+    // side held. The ready is registered once, so the input pin drives a single flop.
+    logic       ready_before;
+    logic [3:0] fits;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_before <= 1'b0;
+      end else begin
+        ready_before <= stream_ready[s];
+      end
+    end
+
+    for (genvar n = 0; n < 4; n++) begin : g_fits
+      assign fits[n] = ready_before || free > 3'(n);
+    end
+
+    logic [7:0] open;
+    logic [7:0] open_parked;
+
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        open[h]        = busy ? beats == 2'd1 && space[s] && fits[offer_length[h] + 2'd1] : fits[offer_length[h]];
+        open_parked[h] = !busy && space[s] && fits[offer_length[h]];
+      end
+    end
 
     // Round-robin pick among the hosts that offer this stream
     always_comb begin
       for (int h = 0; h < 8; h++) begin
-        request[h] = offer_valid[h] && offer_stream[h] == 2'(s) && (offer_parked[h] ? open_parked : open);
+        request[h] = offer_valid[h] && offer_stream[h] == 2'(s) && (offer_parked[h] ? open_parked[h] : open[h]);
         clean[h]   = request[h] && !offer_blocked[h];
       end
     end
