@@ -260,13 +260,20 @@ target stream and the posted-write bit carried in the header's class field on
 the way in and the class put back on the way out. When such a message heads
 its class, the first of the four slices reads its header a cycle ahead of the
 other three, and its stream, length and low 64 bits are registered and offered
-from there while the other slices read the rest of the entry. The first slice
-can then read the next header, so an uncontended host with a backlog reads
-each entry once and drains a message a cycle. The SRAM's late read data never
-reaches a scheduling decision in the cycle it is read, which is what closed
-the top's placed timing. An entry is freed only once all four slices have
-read it. The second review showed that refilling descriptors by a
-second read per message would hold such a host at about 60% of its line rate.
+from there. This is the parked header. The
+other slices read the rest of the entry in the next cycle in which no beat is
+read. While a header is parked, the first slice reads the next header of the
+class, right behind a header-only message or at the address that the parked
+header's length gives. The next header moves up in the cycle in which the
+parked message's data is read, so header and data beats alternate without a
+gap and an uncontended host with a backlog reads each entry once and drains a
+beat a cycle. For example, 16 two-entry messages queued behind a stall leave
+as 32 beats in at most 34 cycles. The SRAM's late read data never reaches a
+scheduling decision in the cycle it is read, which is what closed the top's
+placed timing. A parked header's entry is freed at its grant, and every other
+entry once all four slices have read it. The second review showed that
+refilling descriptors by a second read per message would hold such a host at
+about 60% of its line rate.
 Under overload a host's read port has idle cycles, and the queue spends them
 refilling descriptors of classes that hold none, so that every class keeps a
 visible candidate. A header refilled that way is read twice, which costs
@@ -281,10 +288,14 @@ whose output buffer is full, therefore does not stand in front of a head of
 another class for an idle stream. For example, when a class 1 message waits
 for a stalled ``IO_STREAM`` and a class 3 message arrives for an empty stream,
 the class 3 head is offered at once, whichever class was granted last. A
-parked header is the exception. It is offered alone until its grant, so a
-message of another class that arrives behind it waits for the parked header's
-stream to move. The grant of a parked header does not move the round, so the
-class after it is still the one after the class granted last before it.
+parked header is offered in place of the head while its stream is about to be
+free or no other head is offered. Otherwise it stands aside, and a header that
+the first slice has read behind it is given back to the SRAM, so a class 3
+message that arrives behind a header parked for a stalled stream is offered at
+once as well. The upper slices read the parked header again if a beat of
+another message has been read in the meantime. The grant of a parked header
+does not move the round, so the class after it is still the one after the
+class granted last before it.
 
 Ordering
 ~~~~~~~~
@@ -314,8 +325,14 @@ AND-OR crossbar into a four-entry output buffer per stream that takes the late
 ``mem<S>_ready`` directly.
 
 The arbiter counts output-buffer space from grant to acceptance, so no beat is
-ever lost. The plan had a pipeline register in the crossbar, a five-stage loop
-and six entries. The register was left out to stay within the top's cell
+ever lost. While a stream's ``mem<S>_ready`` was low in the cycle before, it
+grants only a message whose beats all fit in its free entries, because the
+picked host would otherwise wait with its read side held and none of its other
+classes could be offered. With the ready high it grants as soon as it is idle
+or reading the last beat of its message.
+
+The plan had a pipeline register in the crossbar, a five-stage loop and six
+entries. The register was left out to stay within the top's cell
 ceiling, so the loop has four stages (grant, SRAM read, read register, output
 buffer) and four entries keep a stream busy every cycle, because the space
 count takes an accepted beat in the same cycle. An uncontended message is
