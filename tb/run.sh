@@ -38,17 +38,17 @@ runs=(
   "+test=class_turns_streams +seed=26"
   "+test=parked_header +seed=27"
   "+test=ordering_two_posted +seed=29"
+  "+test=parked_stall +seed=21"
+  "+test=backlog_data +seed=34"
+  "+test=parked_other_class +seed=36"
 )
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
   "+test=stream_stall +seed=19"
-  "+test=parked_stall +seed=21"
   "+test=backlog_burst +seed=22"
   "+test=follower_next +seed=33"
-  "+test=backlog_data +seed=34"
   "+test=stall_hosts +seed=35"
-  "+test=parked_other_class +seed=36"
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
