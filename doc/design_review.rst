@@ -178,7 +178,7 @@ entered into the design before the RTL was written.
      - A backlogged class offers its head from the SRAM's output latch, so
        an uncontended host reads each entry once. Under overload, idle read
        cycles refill descriptors.
-     - ``backlog``
+     - ``backlog``, ``backlog_data``
 
 Scheduler loop revision
 -----------------------
@@ -223,7 +223,7 @@ items by their rows in the sign-off pending list.
      - Both head-table entries of a class came from the first slice's
        read-ahead, with parked-header registers so that every entry is read
        once.
-     - Open. ``backlog_burst`` fails on the built design with 1 idle cycle
+     - Open. ``backlog_burst`` fails on the built design with 2 idle cycles
        against 32 consecutive grants (``bench_backlog_burst``).
    * - RV-2
      - Host 2 sends M1 (class 3, stream 1), a posted write P (stream 0) and
