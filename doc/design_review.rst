@@ -178,7 +178,7 @@ entered into the design before the RTL was written.
      - A backlogged class offers its head from the SRAM's output latch, so
        an uncontended host reads each entry once. Under overload, idle read
        cycles refill descriptors.
-     - ``backlog``
+     - ``backlog``, ``backlog_data``
 
 Scheduler loop revision
 -----------------------
@@ -223,7 +223,7 @@ items by their rows in the sign-off pending list.
      - Both head-table entries of a class came from the first slice's
        read-ahead, with parked-header registers so that every entry is read
        once.
-     - Open. ``backlog_burst`` fails on the built design with 1 idle cycle
+     - Open. ``backlog_burst`` fails on the built design with 2 idle cycles
        against 32 consecutive grants (``bench_backlog_burst``).
    * - RV-2
      - Host 2 sends M1 (class 3, stream 1), a posted write P (stream 0) and
@@ -292,7 +292,7 @@ items by their rows in the sign-off pending list.
      - The mix was stated with a throughput estimate (about 3.8 beats a
        cycle against 3.6), and the HDM-miss and skewed runs were given a
        drain bound of 2,000 cycles.
-     - Open. ``workload`` reads 81.0% against 90% on the built design
+     - Open. ``workload`` reads 79.6% against 90% on the built design
        (``rxb_top:goals:bench_stream_util_pct``). ``hdm_miss`` and
        ``skewed`` have no drain bound there.
    * - RV-F4
