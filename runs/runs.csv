@@ -60,3 +60,10 @@ port_gray_trial,2026-12-21,rxb_port,GDS,19.3,not kept,5.1,not kept,not kept,not 
 top_route_16,2026-12-21,rxb_top,GDS,35.0,0,15.0,2377 gcell edges at global route (route 13's),0 router violations,103843,127045,commit 222cbcd with partition route 11: route 13's routed database with a new routed ECO (threshold swaps to SLVT on late paths; the scan trees' slew in a session of their own; shift mode first); flow +24.6 ps at the final report; sign-off at commit 0e63895: every check that reported passes (23 in 1 h 41 min on 13 cores); the slow corner's timing audits did not end within the session; 1923 SLVT cells; 21555 hold cells
 port_gray_trial_signoff,2026-12-21,rxb_port,sign-off,31.1,0,5.3,not kept,0,not kept,29682,whole sign-off run of the Gray trial partition (branch gray commit 1453ff5): SIGNOFF PASS (28 checks) in 25 min on 8 cores; make gray-report on its extraction: 16 of 16 buses; widest spread 24.2 ps
 top_route_17_trial,2026-12-21,rxb_top,GDS,11.5,0,13.3,not kept,0 router violations,103780,123293,branch gray commit 1453ff5 on the Gray trial partition; built from synthesis; global route -115.4 ps; ECO -57.2 to +15.2 ps; final report -6.8 ps; sign-off slack and electrical pass (--only); flat setup +3.8 ps; core_clk 576.5 ps and 128.2 ps skew at SS; not in the design
+port_route_12,2026-12-22,rxb_port,global route (GRT-0116),not kept,not kept,not kept,"10,462 tracks",not routed,not kept,not kept,commit 3efc283: decoded full flag and 160 ps Gray bound; lane columns stopped at eight levels and left 210 gates a lane above their edge
+port_route_13,2026-12-22,rxb_port,sign-off,53.6,0,4.2,0,0,5176.2,not kept,commit c63f5fb: lane columns to any depth; whole sign-off run failed electrical (scan_in[2] with no port buffer) and mutants (83.3%)
+port_route_14,2026-12-22,rxb_port,GDS,54.6,0,4.6,0,0,not kept,not kept,commit cc64ee3: a buffer at each scan input pin; sign-off slew failed on scan_in[0]'s buffer resized to HB1xp67 (374.4 ps)
+port_route_15,2026-12-22,rxb_port,GDS,52.9,0,4.1,0,0,not kept,not kept,commit 79d93d3: scan input buffers do-not-touch; signoff --only slack and electrical pass
+top_route_18,2026-12-22,rxb_top,GDS,-21.3,not kept,15.7,"4,391 at global route",0 router violations,not kept,not kept,commit c63f5fb with partition route 13: read registers left to the placer; signoff --only slack and electrical
+top_route_19,2026-12-22,rxb_top,routed ECO (stopped),-202.5,not kept,not kept,"4,115 at global route",not kept,not kept,not kept,uncommitted: slice 1-3 read registers at the SRAM pins; ECO extraction stopped with RCX-0577
+top_route_20,2026-12-22,rxb_top,GDS,4.1,0,15.2,not kept,0 router violations,not kept,not kept,commit ad62146's flow on commit 79d93d3's RTL with partition route 15: read registers halfway to the stream ports; signoff --only slack and electrical
