@@ -124,11 +124,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their lockup latches are stitched by location after global placement"
 
-# The deskew and vendor runs of the testbench, beyond the twelve that the design description holds
+# The testbench's runs beyond the twelve that the design description holds
 [[extra_bench]]
 top = "rxb_tb"
 files = ["rtl/macros/fakeregfile_128x64.sv", "tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
-plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14"]
+plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14",
+            "+test=config_order +seed=37"]
 
 # Lockup latches of the scan chains
 [[allow]]

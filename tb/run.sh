@@ -38,6 +38,7 @@ runs=(
   "+test=class_turns_streams +seed=26"
   "+test=parked_header +seed=27"
   "+test=ordering_two_posted +seed=29"
+  "+test=config_order +seed=37"
 )
 
 # Listed misses, which fail on the current design and run only when named

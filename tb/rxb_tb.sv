@@ -3518,6 +3518,44 @@ module rxb_tb;
     end
   endtask
 
+  // Register order
+
+  // Each range gets its DEV_BASE before its other registers, and then a new BASE twice with
+  // nothing else written, so the translation must keep the DEV_BASE of the first write
+  task automatic run_config_order();
+    ready_all(1, 100);
+    for (int h = 0; h < PORTS; h++)
+      for (int r = 0; r < 4; r++)
+        configure(h, 4*r + 2, random.word() & 32'hFFFFFF);
+    settle_config();
+
+    for (int round = 0; round < 3; round++) begin
+      for (int h = 0; h < PORTS; h++) begin
+        for (int r = 0; r < 4; r++) begin
+          logic [23:0] base;
+          base = {2'(r), 22'(random.word())} & 24'hFFFF00;
+          configure(h, 4*r + 0, 32'(base));
+          if (round == 0) begin
+            configure(h, 4*r + 1, 32'(random.range(1, 200)));
+            configure(h, 4*r + 3, {29'b0, 2'((r + h) % 4), 1'b1});
+          end
+        end
+      end
+      settle_config();
+      ordered_requests();
+    end
+    finish();
+  endtask
+
+  // Three requests for every range of every host, one of them with data
+  task automatic ordered_requests();
+    for (int h = 0; h < PORTS; h++)
+      for (int s = 0; s < STREAMS; s++)
+        for (int i = 0; i < 3; i++)
+          hosts[h].send(hosts[h].make_header(i == 2 ? 4 : 3, i == 2 ? 1 : 0, hosts[h].address_for(s, 0)));
+    wait_drained(2000);
+  endtask
+
   initial begin
     wait (setup_done);
     crc_self_test();
@@ -3563,6 +3601,7 @@ module rxb_tb;
       "parked_header": run_parked_header();
       "stall_one": run_stall_one();
       "ordering_two_posted": run_ordering_two_posted();
+      "config_order": run_config_order();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
