@@ -39,6 +39,7 @@ runs=(
   "+test=parked_header +seed=27"
   "+test=ordering_two_posted +seed=29"
   "+test=config_order +seed=37"
+  "+test=replay_ahead +seed=38"
 )
 
 # Listed misses, which fail on the current design and run only when named

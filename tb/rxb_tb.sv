@@ -3556,6 +3556,81 @@ module rxb_tb;
     wait_drained(2000);
   endtask
 
+  // Replay starts ahead of E
+
+  // A replay start with R 1 to 127 ahead of E must only raise link_error. In the normal state the
+  // flits after it are accepted as before, and in the retry state the timer still repeats the
+  // request that the host left unanswered.
+  task automatic run_replay_ahead();
+    int distances [4] = '{1, 2, 64, 127};
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p++)
+      ahead_while_open(p, distances[p % 4]);
+    for (int p = 0; p < PORTS; p++)
+      ahead_in_retry(p, distances[(p + 1) % 4]);
+    finish();
+  endtask
+
+  task automatic ahead_while_open(int p, int distance);
+    rxb_message messages [4];
+    int errors_before;
+    wait_idle(p);
+    errors_before = hosts[p].errors_seen;
+    hosts[p].bogus_replay = distance;
+    hosts[p].bogus_time = $realtime;
+    for (int count = 0; count < 100 && hosts[p].bogus_replay > 0; count++)
+      cycles(1);
+    foreach (messages[i]) begin
+      messages[i] = request(p, 3, 0, i);
+      hosts[p].send(messages[i]);
+    end
+    foreach (messages[i]) begin
+      wait_done(messages[i], 300);
+      if (!messages[i].done) begin
+        fail($sformatf("port %0d: flits after a replay start %0d ahead of E in the normal state were not accepted",
+                       p, distance));
+        break;
+      end
+    end
+    if (hosts[p].errors_seen == errors_before)
+      fail($sformatf("port %0d: no link_error for a replay start %0d ahead of E", p, distance));
+  endtask
+
+  task automatic ahead_in_retry(int p, int distance);
+    rxb_message message;
+    int retries_before;
+    int count;
+    wait_idle(p);
+    retries_before = hosts[p].retries_seen;
+    hosts[p].check_timer = 1;
+    hosts[p].ignore_requests = 1;
+    hosts[p].corrupt_next = 1;
+    message = request(p, 3, 0, p % 4);
+    hosts[p].send(message);
+    for (count = 0; count < 200 && hosts[p].retries_seen == retries_before; count++)
+      cycles(1);
+    if (hosts[p].retries_seen == retries_before) begin
+      fail($sformatf("port %0d: no link_retry after a bad flit", p));
+      return;
+    end
+
+    // The host answers the request with a replay start ahead of E only
+    hosts[p].bogus_replay = distance;
+    hosts[p].bogus_time = $realtime;
+    for (count = 0; count < RETRY_TIMEOUT + 40 && hosts[p].retries_seen == retries_before + 1; count++)
+      cycles(1);
+    if (hosts[p].retries_seen == retries_before + 1)
+      fail($sformatf("port %0d: no repeated link_retry %0d cycles after a replay start %0d ahead of E", p, count,
+                     distance));
+    wait_done(message, 300);
+    if (!message.done)
+      fail($sformatf("port %0d: the message of the bad flit was not delivered after its replay", p));
+    hosts[p].check_timer = 0;
+  endtask
+
   initial begin
     wait (setup_done);
     crc_self_test();
@@ -3602,6 +3677,7 @@ module rxb_tb;
       "stall_one": run_stall_one();
       "ordering_two_posted": run_ordering_two_posted();
       "config_order": run_config_order();
+      "replay_ahead": run_replay_ahead();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
