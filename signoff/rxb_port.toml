@@ -129,7 +129,7 @@ reason = "scan chains and their lockup latches are stitched by location after gl
 top = "rxb_tb"
 files = ["rtl/macros/fakeregfile_128x64.sv", "tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
 plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14",
-            "+test=config_order +seed=37", "+test=replay_ahead +seed=38"]
+            "+test=config_order +seed=37", "+test=replay_ahead +seed=38", "+test=lane_pause +seed=39"]
 
 # Lockup latches of the scan chains
 [[allow]]

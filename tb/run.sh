@@ -40,6 +40,7 @@ runs=(
   "+test=ordering_two_posted +seed=29"
   "+test=config_order +seed=37"
   "+test=replay_ahead +seed=38"
+  "+test=lane_pause +seed=39"
 )
 
 # Listed misses, which fail on the current design and run only when named

@@ -3631,6 +3631,90 @@ module rxb_tb;
     hosts[p].check_timer = 0;
   endtask
 
+  // Lane pauses
+
+  // The lanes of a port send nothing for PAUSE_COLUMNS lane cycles right after the last word of
+  // a lone message's flit. Nothing after that word may be needed to deliver it, so the message
+  // must still meet the latency bound. A port is done once it has paused after the first and
+  // the third word of a data block, where every elastic buffer holds an odd count of words.
+  localparam int PAUSE_COLUMNS = 40;
+  localparam int PAUSE_ROUNDS = 24;
+
+  task automatic run_lane_pause();
+    real worst;
+    worst = 0.0;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p++) begin
+      bit [3:0] positions;
+      positions = '0;
+      for (int round = 0; round < PAUSE_ROUNDS && !(positions[0] && positions[2]); round++) begin
+        real latency;
+        int position;
+        paused_message(p, round % STREAMS, latency, position);
+        if (position >= 0)
+          positions[position] = 1'b1;
+        if (latency > worst)
+          worst = latency;
+        cycles(random.range(1, 12));
+      end
+      if (!(positions[0] && positions[2]))
+        fail($sformatf("port %0d: pauses only after block words %b", p, positions));
+    end
+    $display("FIGURE pause_latency_cycles %0.2f", worst);
+    finish();
+  endtask
+
+  // Sends one message and stops the port's lanes after the last word of its flit. The columns
+  // are made on whole nanoseconds, so the flit is looked for just after each one.
+  task automatic paused_message(int p, int stream, output real latency, output int position);
+    rxb_message message;
+    int count;
+    latency = 0.0;
+    position = -1;
+    wait_idle(p);
+    message = request(p, 3, 0, stream);
+    hosts[p].send(message);
+    #($ceil($realtime) + 0.05 - $realtime);
+    for (count = 0; count < 400; count++) begin
+      if (message.header_flit != null && message.header_flit.sent_end.size() > 0
+          && !flit_waiting(p, message.header_flit))
+        break;
+      #1.0;
+    end
+    if (count >= 400) begin
+      fail($sformatf("port %0d: the flit of a lone message was never made", p));
+      return;
+    end
+    if (hosts[p].block_kind == BLOCK_DATA)
+      position = (hosts[p].block_word + 3) % 4;
+    hosts[p].next_index += PAUSE_COLUMNS;
+
+    wait_done(message, 300);
+    if (!message.done) begin
+      fail($sformatf("port %0d: a message was not delivered while its lanes paused after block word %0d", p,
+                     position));
+      return;
+    end
+    latency = latency_of(message);
+    $display("port %0d: pause after block word %0d, latency %0.2f cycles", p, position, latency);
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("port %0d: latency %0.2f cycles with the lanes paused after block word %0d, bound %0d", p,
+                     latency, position, LATENCY_BOUND));
+  endtask
+
+  function automatic bit flit_waiting(int p, rxb_flit flit);
+    foreach (hosts[p].stream_sends[i]) begin
+      int id;
+      id = hosts[p].stream_sends[i];
+      if (id >= 0 && hosts[p].sends[id].flit == flit)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   initial begin
     wait (setup_done);
     crc_self_test();
@@ -3678,6 +3762,7 @@ module rxb_tb;
       "ordering_two_posted": run_ordering_two_posted();
       "config_order": run_config_order();
       "replay_ahead": run_replay_ahead();
+      "lane_pause": run_lane_pause();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
