@@ -1880,6 +1880,7 @@ module rxb_tb;
   endtask
 
   task automatic run_latency();
+    real pause_worst;
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     settle_config();
@@ -1902,6 +1903,8 @@ module rxb_tb;
     $display("FIGURE latency_cycles %0.2f", latency_worst);
     for (int half = 0; half < 2; half++)
       beside_held(half);
+    wait_drained(2000);
+    lane_pauses(pause_worst);
     finish();
   endtask
 
@@ -2235,6 +2238,7 @@ module rxb_tb;
     drain();
     if (hosts[5].errors_seen == 0)
       fail("port 5: no link_error at the retry limit");
+    replays_ahead();
     finish();
   endtask
 
@@ -2360,6 +2364,7 @@ module rxb_tb;
     range_edges(24'hFFFFFF);
     range_edges(24'h555555);
     range_edges(24'hAAAAAA);
+    dev_base_first();
     finish();
   endtask
 
@@ -3520,9 +3525,15 @@ module rxb_tb;
 
   // Register order
 
+  task automatic run_config_order();
+    dev_base_first();
+    finish();
+  endtask
+
   // Each range gets its DEV_BASE before its other registers, and then a new BASE twice with
   // nothing else written, so the translation must keep the DEV_BASE of the first write
-  task automatic run_config_order();
+  task automatic dev_base_first();
+    traffic(0);
     ready_all(1, 100);
     for (int h = 0; h < PORTS; h++)
       for (int r = 0; r < 4; r++)
@@ -3544,7 +3555,6 @@ module rxb_tb;
       settle_config();
       ordered_requests();
     end
-    finish();
   endtask
 
   // Three requests for every range of every host, one of them with data
@@ -3562,16 +3572,21 @@ module rxb_tb;
   // flits after it are accepted as before, and in the retry state the timer still repeats the
   // request that the host left unanswered.
   task automatic run_replay_ahead();
-    int distances [4] = '{1, 2, 64, 127};
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     settle_config();
+    replays_ahead();
+    finish();
+  endtask
+
+  task automatic replays_ahead();
+    int distances [4] = '{1, 2, 64, 127};
+    traffic(0);
     ready_all(1, 100);
     for (int p = 0; p < PORTS; p++)
       ahead_while_open(p, distances[p % 4]);
     for (int p = 0; p < PORTS; p++)
       ahead_in_retry(p, distances[(p + 1) % 4]);
-    finish();
   endtask
 
   task automatic ahead_while_open(int p, int distance);
@@ -3642,10 +3657,17 @@ module rxb_tb;
 
   task automatic run_lane_pause();
     real worst;
-    worst = 0.0;
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     settle_config();
+    lane_pauses(worst);
+    $display("FIGURE pause_latency_cycles %0.2f", worst);
+    finish();
+  endtask
+
+  task automatic lane_pauses(output real worst);
+    worst = 0.0;
+    traffic(0);
     ready_all(1, 100);
     for (int p = 0; p < PORTS; p++) begin
       bit [3:0] positions;
@@ -3663,8 +3685,6 @@ module rxb_tb;
       if (!(positions[0] && positions[2]))
         fail($sformatf("port %0d: pauses only after block words %b", p, positions));
     end
-    $display("FIGURE pause_latency_cycles %0.2f", worst);
-    finish();
   endtask
 
   // Sends one message and stops the port's lanes after the last word of its flit. The columns
