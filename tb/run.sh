@@ -43,6 +43,9 @@ runs=(
   "+test=parked_stall +seed=21"
   "+test=backlog_data +seed=34"
   "+test=parked_other_class +seed=36"
+  "+test=config_order +seed=37"
+  "+test=replay_ahead +seed=38"
+  "+test=lane_pause +seed=39"
 )
 
 # Listed misses, which fail on the current design and run only when named

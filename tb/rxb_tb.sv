@@ -1880,6 +1880,7 @@ module rxb_tb;
   endtask
 
   task automatic run_latency();
+    real pause_worst;
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     settle_config();
@@ -1902,6 +1903,8 @@ module rxb_tb;
     $display("FIGURE latency_cycles %0.2f", latency_worst);
     for (int half = 0; half < 2; half++)
       beside_held(half);
+    wait_drained(2000);
+    lane_pauses(pause_worst);
     finish();
   endtask
 
@@ -2235,6 +2238,7 @@ module rxb_tb;
     drain();
     if (hosts[5].errors_seen == 0)
       fail("port 5: no link_error at the retry limit");
+    replays_ahead();
     finish();
   endtask
 
@@ -2360,6 +2364,7 @@ module rxb_tb;
     range_edges(24'hFFFFFF);
     range_edges(24'h555555);
     range_edges(24'hAAAAAA);
+    dev_base_first();
     finish();
   endtask
 
@@ -3523,6 +3528,218 @@ module rxb_tb;
     end
   endtask
 
+  // Register order
+
+  task automatic run_config_order();
+    dev_base_first();
+    finish();
+  endtask
+
+  // Each range gets its DEV_BASE before its other registers, and then a new BASE twice with
+  // nothing else written, so the translation must keep the DEV_BASE of the first write
+  task automatic dev_base_first();
+    traffic(0);
+    ready_all(1, 100);
+    for (int h = 0; h < PORTS; h++)
+      for (int r = 0; r < 4; r++)
+        configure(h, 4*r + 2, random.word() & 32'hFFFFFF);
+    settle_config();
+
+    for (int round = 0; round < 3; round++) begin
+      for (int h = 0; h < PORTS; h++) begin
+        for (int r = 0; r < 4; r++) begin
+          logic [23:0] base;
+          base = {2'(r), 22'(random.word())} & 24'hFFFF00;
+          configure(h, 4*r + 0, 32'(base));
+          if (round == 0) begin
+            configure(h, 4*r + 1, 32'(random.range(1, 200)));
+            configure(h, 4*r + 3, {29'b0, 2'((r + h) % 4), 1'b1});
+          end
+        end
+      end
+      settle_config();
+      ordered_requests();
+    end
+  endtask
+
+  // Three requests for every range of every host, one of them with data
+  task automatic ordered_requests();
+    for (int h = 0; h < PORTS; h++)
+      for (int s = 0; s < STREAMS; s++)
+        for (int i = 0; i < 3; i++)
+          hosts[h].send(hosts[h].make_header(i == 2 ? 4 : 3, i == 2 ? 1 : 0, hosts[h].address_for(s, 0)));
+    wait_drained(2000);
+  endtask
+
+  // Replay starts ahead of E
+
+  // A replay start with R 1 to 127 ahead of E must only raise link_error. In the normal state the
+  // flits after it are accepted as before, and in the retry state the timer still repeats the
+  // request that the host left unanswered.
+  task automatic run_replay_ahead();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    replays_ahead();
+    finish();
+  endtask
+
+  task automatic replays_ahead();
+    int distances [4] = '{1, 2, 64, 127};
+    traffic(0);
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p++)
+      ahead_while_open(p, distances[p % 4]);
+    for (int p = 0; p < PORTS; p++)
+      ahead_in_retry(p, distances[(p + 1) % 4]);
+  endtask
+
+  task automatic ahead_while_open(int p, int distance);
+    rxb_message messages [4];
+    int errors_before;
+    wait_idle(p);
+    errors_before = hosts[p].errors_seen;
+    hosts[p].bogus_replay = distance;
+    hosts[p].bogus_time = $realtime;
+    for (int count = 0; count < 100 && hosts[p].bogus_replay > 0; count++)
+      cycles(1);
+    foreach (messages[i]) begin
+      messages[i] = request(p, 3, 0, i);
+      hosts[p].send(messages[i]);
+    end
+    foreach (messages[i]) begin
+      wait_done(messages[i], 300);
+      if (!messages[i].done) begin
+        fail($sformatf("port %0d: flits after a replay start %0d ahead of E in the normal state were not accepted",
+                       p, distance));
+        break;
+      end
+    end
+    if (hosts[p].errors_seen == errors_before)
+      fail($sformatf("port %0d: no link_error for a replay start %0d ahead of E", p, distance));
+  endtask
+
+  task automatic ahead_in_retry(int p, int distance);
+    rxb_message message;
+    int retries_before;
+    int count;
+    wait_idle(p);
+    retries_before = hosts[p].retries_seen;
+    hosts[p].check_timer = 1;
+    hosts[p].ignore_requests = 1;
+    hosts[p].corrupt_next = 1;
+    message = request(p, 3, 0, p % 4);
+    hosts[p].send(message);
+    for (count = 0; count < 200 && hosts[p].retries_seen == retries_before; count++)
+      cycles(1);
+    if (hosts[p].retries_seen == retries_before) begin
+      fail($sformatf("port %0d: no link_retry after a bad flit", p));
+      return;
+    end
+
+    // The host answers the request with a replay start ahead of E only
+    hosts[p].bogus_replay = distance;
+    hosts[p].bogus_time = $realtime;
+    for (count = 0; count < RETRY_TIMEOUT + 40 && hosts[p].retries_seen == retries_before + 1; count++)
+      cycles(1);
+    if (hosts[p].retries_seen == retries_before + 1)
+      fail($sformatf("port %0d: no repeated link_retry %0d cycles after a replay start %0d ahead of E", p, count,
+                     distance));
+    wait_done(message, 300);
+    if (!message.done)
+      fail($sformatf("port %0d: the message of the bad flit was not delivered after its replay", p));
+    hosts[p].check_timer = 0;
+  endtask
+
+  // Lane pauses
+
+  // The lanes of a port send nothing for PAUSE_COLUMNS lane cycles right after the last word of
+  // a lone message's flit. Nothing after that word may be needed to deliver it, so the message
+  // must still meet the latency bound. A port is done once it has paused after the first and
+  // the third word of a data block, where every elastic buffer holds an odd count of words.
+  localparam int PAUSE_COLUMNS = 40;
+  localparam int PAUSE_ROUNDS = 24;
+
+  task automatic run_lane_pause();
+    real worst;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    lane_pauses(worst);
+    $display("FIGURE pause_latency_cycles %0.2f", worst);
+    finish();
+  endtask
+
+  task automatic lane_pauses(output real worst);
+    worst = 0.0;
+    traffic(0);
+    ready_all(1, 100);
+    for (int p = 0; p < PORTS; p++) begin
+      bit [3:0] positions;
+      positions = '0;
+      for (int round = 0; round < PAUSE_ROUNDS && !(positions[0] && positions[2]); round++) begin
+        real latency;
+        int position;
+        paused_message(p, round % STREAMS, latency, position);
+        if (position >= 0)
+          positions[position] = 1'b1;
+        if (latency > worst)
+          worst = latency;
+        cycles(random.range(1, 12));
+      end
+      if (!(positions[0] && positions[2]))
+        fail($sformatf("port %0d: pauses only after block words %b", p, positions));
+    end
+  endtask
+
+  // Sends one message and stops the port's lanes after the last word of its flit. The columns
+  // are made on whole nanoseconds, so the flit is looked for just after each one.
+  task automatic paused_message(int p, int stream, output real latency, output int position);
+    rxb_message message;
+    int count;
+    latency = 0.0;
+    position = -1;
+    wait_idle(p);
+    message = request(p, 3, 0, stream);
+    hosts[p].send(message);
+    #($ceil($realtime) + 0.05 - $realtime);
+    for (count = 0; count < 400; count++) begin
+      if (message.header_flit != null && message.header_flit.sent_end.size() > 0
+          && !flit_waiting(p, message.header_flit))
+        break;
+      #1.0;
+    end
+    if (count >= 400) begin
+      fail($sformatf("port %0d: the flit of a lone message was never made", p));
+      return;
+    end
+    if (hosts[p].block_kind == BLOCK_DATA)
+      position = (hosts[p].block_word + 3) % 4;
+    hosts[p].next_index += PAUSE_COLUMNS;
+
+    wait_done(message, 300);
+    if (!message.done) begin
+      fail($sformatf("port %0d: a message was not delivered while its lanes paused after block word %0d", p,
+                     position));
+      return;
+    end
+    latency = latency_of(message);
+    $display("port %0d: pause after block word %0d, latency %0.2f cycles", p, position, latency);
+    if (latency > LATENCY_BOUND)
+      fail($sformatf("port %0d: latency %0.2f cycles with the lanes paused after block word %0d, bound %0d", p,
+                     latency, position, LATENCY_BOUND));
+  endtask
+
+  function automatic bit flit_waiting(int p, rxb_flit flit);
+    foreach (hosts[p].stream_sends[i]) begin
+      int id;
+      id = hosts[p].stream_sends[i];
+      if (id >= 0 && hosts[p].sends[id].flit == flit)
+        return 1;
+    end
+    return 0;
+  endfunction
+
   initial begin
     wait (setup_done);
     crc_self_test();
@@ -3568,6 +3785,9 @@ module rxb_tb;
       "parked_header": run_parked_header();
       "stall_one": run_stall_one();
       "ordering_two_posted": run_ordering_two_posted();
+      "config_order": run_config_order();
+      "replay_ahead": run_replay_ahead();
+      "lane_pause": run_lane_pause();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
