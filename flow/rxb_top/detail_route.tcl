@@ -11,6 +11,12 @@ set reports $::env(RESULTS_DIR)/reports
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
+# The router ends a call early where it judges the rest stuck at pins or obstructions, and a
+# second call with a time limit goes on from there. On route 21 the first call left 824
+# violations around the scheduler and the second cleared them.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 -droute_time_limit 900
+
 # Diodes where the long crossbar wires still break the antenna rule, then route them in
 if {[repair_antennas]} {
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
