@@ -57,6 +57,7 @@ misses=(
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
+  "+test=parked_aside_order +seed=40"
 )
 
 if [ $# -gt 0 ]; then

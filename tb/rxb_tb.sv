@@ -3055,6 +3055,150 @@ module rxb_tb;
     wait_drained(400);
   endtask
 
+  // Host h queues header-only messages of one CXL.mem class for stalled stream h mod 4, so that
+  // a header is parked and stands aside. Its IO_STREAM then stalls, and the host sends a posted
+  // write there and a message of the other CXL.mem class for a ready stream, which must wait for
+  // the write. In the converse case the parked header is the one behind a posted write, and the
+  // offered message has no posted write of its own before it since the one its class named.
+  // Cycles in which a host's parked header stands aside while the queue offers a message behind
+  // a posted write. Read inside the queue, since the pins do not show a parked header.
+  bit watch_aside = 0;
+  int aside_offers = 0;
+
+  for (genvar h = 0; h < PORTS; h++) begin : aside
+    always @(posedge core_clk)
+      if (watch_aside && dut.g_host[h].u_queue.parked && !dut.g_host[h].u_queue.offer_parked
+          && dut.g_host[h].u_queue.offer_valid && dut.g_host[h].u_queue.shown_class != 3'd0
+          && dut.g_host[h].u_queue.head_barrier[dut.g_host[h].u_queue.shown_class][0])
+        aside_offers++;
+  end
+
+  task automatic run_parked_aside_order();
+    int early;
+    int late;
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, (h + 2) % 4);
+    end
+    settle_config();
+    ready_all(1, 100);
+    early = 0;
+    late = 0;
+    watch_aside = 1;
+    for (int p = 0; p < PORTS; p++)
+      aside_follower(p, early);
+    for (int p = 0; p < PORTS; p++)
+      aside_parked_behind(p, late);
+    watch_aside = 0;
+    $display("FIGURE aside_offers_behind_write %0d", aside_offers);
+    $display("FIGURE aside_taken_early %0d", early);
+    $display("FIGURE aside_converse_late %0d", late);
+    finish();
+  endtask
+
+  // A full output buffer and three descriptors ahead leave the tenth and later headers to be parked
+  task automatic park_backlog(int p, int class_id, int stalled);
+    for (int i = 0; i < 12; i++)
+      hosts[p].send(request(p, class_id, 0, stalled));
+  endtask
+
+  task automatic aside_follower(int p, inout int early);
+    rxb_message posted;
+    rxb_message follower;
+    int stalled;
+    int io_stream;
+    int free_stream;
+    int parked_class;
+    stalled = p % 4;
+    io_stream = (p + 2) % 4;
+    free_stream = (p + 1) % 4;
+    parked_class = 3 + p % 2;
+
+    // Parked header for the stalled stream
+    ready_mode[stalled] = 0;
+    park_backlog(p, parked_class, stalled);
+    wait_idle(p);
+    cycles(LOADED_AFTER + 20);
+
+    // Posted write held on its stalled stream, follower for a ready one
+    ready_mode[io_stream] = 0;
+    posted = request(p, 0, 2, io_stream);
+    follower = request(p, 7 - parked_class, p % 3, free_stream);
+    hosts[p].send(posted);
+    cycles(p % 3);
+    hosts[p].send(follower);
+    wait_idle(p);
+    cycles(60);
+    $display("host %0d: %0d cycles so far with a parked header aside and a message behind a posted write offered", p,
+             aside_offers);
+    $display("host %0d: posted write on stalled stream %0d %0s, class %0d follower on stream %0d %0s", p, io_stream,
+             posted.started ? "taken" : "waiting", follower.class_id, free_stream,
+             follower.started ? "taken" : "waiting");
+    if (follower.started && !posted.done) begin
+      early++;
+      fail($sformatf("host %0d: class %0d message taken on stream %0d while its posted write waits on stalled stream %0d, beside a parked class %0d header",
+                     p, follower.class_id, free_stream, io_stream, parked_class));
+    end
+
+    ready_mode[io_stream] = 1;
+    wait_done(follower, 200);
+    if (!follower.done)
+      fail($sformatf("host %0d: class %0d message not taken after its posted write", p, follower.class_id));
+    ready_mode[stalled] = 1;
+    wait_drained(400);
+  endtask
+
+  task automatic aside_parked_behind(int p, inout int late);
+    rxb_message posted;
+    rxb_message named;
+    rxb_message follower;
+    int stalled;
+    int io_stream;
+    int free_stream;
+    int parked_class;
+    int count;
+    stalled = p % 4;
+    io_stream = (p + 2) % 4;
+    free_stream = (p + 1) % 4;
+    parked_class = 3 + p % 2;
+
+    // The parked class comes after a posted write held on its stalled stream
+    ready_mode[stalled] = 0;
+    ready_mode[io_stream] = 0;
+    posted = request(p, 0, 1, io_stream);
+    hosts[p].send(posted);
+    park_backlog(p, parked_class, stalled);
+
+    // The other class names the write from its own stream, then sends one with no write before it
+    named = request(p, 7 - parked_class, 0, io_stream);
+    follower = request(p, 7 - parked_class, 1, free_stream);
+    hosts[p].send(named);
+    hosts[p].send(follower);
+    wait_idle(p);
+    cycles(LOADED_AFTER + 20);
+    if (follower.started)
+      fail($sformatf("host %0d: class %0d message taken before the one before it in its class", p,
+                     follower.class_id));
+
+    // Its predecessor goes, and then it must follow as a message with no posted write before it
+    ready_mode[io_stream] = 1;
+    wait_done(named, 200);
+    count = 0;
+    while (!follower.started && count < LATENCY_BOUND + QUEUE_TO_STREAM) begin
+      cycles(1);
+      count++;
+    end
+    $display("host %0d: class %0d message %0s %0d cycles after the one before it", p, follower.class_id,
+             follower.started ? "taken" : "waiting", count);
+    if (!follower.started) begin
+      late++;
+      fail($sformatf("host %0d: class %0d message for ready stream %0d waiting %0d cycles after its predecessor, beside a parked class %0d header behind a posted write",
+                     p, follower.class_id, free_stream, count, parked_class));
+    end
+    ready_mode[stalled] = 1;
+    wait_drained(400);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -3766,6 +3910,7 @@ module rxb_tb;
       "backlog_data": run_backlog_data();
       "stall_hosts": run_stall_hosts();
       "parked_other_class": run_parked_other_class();
+      "parked_aside_order": run_parked_aside_order();
       "random": run_random();
       "credits": run_credits();
       "limit_refused": run_limit_refused();
