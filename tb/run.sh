@@ -46,6 +46,8 @@ runs=(
   "+test=config_order +seed=37"
   "+test=replay_ahead +seed=38"
   "+test=lane_pause +seed=39"
+  "+test=hdm_carry +seed=41"
+  "+test=granted_write +seed=42"
 )
 
 # Listed misses, which fail on the current design and run only when named

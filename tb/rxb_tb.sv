@@ -2412,6 +2412,99 @@ module rxb_tb;
       cycles(10);
   endtask
 
+  // Every range of every host gets a base and a size with no bit in common, so that their sum
+  // is all ones below some bit and a request there sits exactly on the top. Each bit of the
+  // bound's carry then decides a hit.
+  task automatic run_hdm_carry();
+    ready_all(1, 100);
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [23:0] top;
+      top = 24'hFFFFFF >> (pass == 0 ? 0 : random.range(0, 12));
+      for (int h = 0; h < PORTS; h++)
+        carry_ranges(h, top);
+      settle_config();
+      for (int h = 0; h < PORTS; h++)
+        for (int r = 0; r < 4; r++)
+          carry_requests(h, top, board.latest[h].base[r]);
+      for (int count = 0; count < 5000 && board.outstanding_all() > 0; count += 10)
+        cycles(10);
+    end
+    finish();
+  endtask
+
+  function automatic void carry_ranges(int host, logic [23:0] top);
+    for (int r = 0; r < 4; r++) begin
+      logic [23:0] base;
+      do
+        base = 24'(random.word()) & top;
+      while (base == 24'd0 || base == top);
+      configure(host, 4*r + 0, 32'(base));
+      configure(host, 4*r + 1, 32'(top & ~base));
+      configure(host, 4*r + 2, random.word() & 32'hFFFFFF);
+      configure(host, 4*r + 3, {29'b0, 2'(random.range(0, 3)), 1'b1});
+    end
+  endfunction
+
+  function automatic void carry_requests(int host, logic [23:0] top, logic [23:0] base);
+    logic [23:0] edges [$];
+    edges = '{top, top - 24'd1, base - 24'd1, base};
+    foreach (edges[i])
+      if (random.chance(70))
+        hosts[host].send(hosts[host].make_header(3, 0, {edges[i], 28'(random.word())}));
+      else
+        hosts[host].send(hosts[host].make_header(4, 1, {edges[i], 28'(random.word())}));
+  endfunction
+
+  // A request to stream 0 that commits after the posted write before it was granted to a stalled
+  // stream 1. The queue then names the write from its grant record, and the request must wait
+  // for that write's last beat. The second round comes after 70 more writes a host, so that the
+  // posted-write counts have passed 64.
+  task automatic run_granted_write();
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, 1);
+    end
+    settle_config();
+    ready_all(1, 100);
+    for (int round = 0; round < 2; round++) begin
+      for (int h = 0; h < PORTS; h++)
+        for (int c = 3; c < CLASSES; c++)
+          granted_write(h, c);
+      for (int i = 0; i < 70; i++)
+        for (int h = 0; h < PORTS; h++)
+          hosts[h].send(request(h, 0, i % 2, 1));
+      for (int count = 0; count < 3000 && !hosts_idle(); count += 10)
+        cycles(10);
+      wait_drained(1000);
+    end
+    finish();
+  endtask
+
+  function automatic bit hosts_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (!hosts[p].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic granted_write(int p, int class_id);
+    rxb_message write;
+    rxb_message follower;
+    write = request(p, 0, 1, 1);
+    follower = request(p, class_id, class_id == 4 ? 1 : 0, 0);
+    ready_mode[1] = 0;
+    hosts[p].send(write);
+    cycles(60);
+    hosts[p].send(follower);
+    cycles(80);
+    if (write.done)
+      fail($sformatf("host %0d: posted write taken while stream 1 stalled", p));
+    if (follower.started)
+      fail($sformatf("host %0d: class %0d request taken before the granted posted write", p, class_id));
+    ready_mode[1] = 1;
+    wait_drained(400);
+  endtask
+
   task automatic run_ordering();
     int start;
     int delivered;
@@ -3788,6 +3881,8 @@ module rxb_tb;
       "config_order": run_config_order();
       "replay_ahead": run_replay_ahead();
       "lane_pause": run_lane_pause();
+      "hdm_carry": run_hdm_carry();
+      "granted_write": run_granted_write();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();
