@@ -5,6 +5,59 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Partition, route 15 (layout of commit 79d93d3's flow, rebuilt at 0dc35ea)
+-------------------------------------------------------------------------
+
+``signoff run -j 3 --record signoff/rxb_port.toml -D build=FOLDER``, at commit
+0dc35ea, from a worktree of its own, 29 minutes::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  structure    7 of 7 items passed, 20 s
+    PASS  design       14 of 14 items passed, 26 s
+    PASS  lvs          7 of 7 items passed, 79 s
+    PASS  routing      6 of 6 items passed, 252 s
+    PASS  grid         7 of 7 items passed, 307 s
+    PASS  equiv        5 of 5 items passed, 358 s
+    PASS  electrical   13 of 13 items passed, 549 s
+    PASS  parasitics   3 of 3 items passed, 550 s
+    PASS  corners      11 of 11 items passed, 550 s
+    PASS  slack        33 of 33 items passed, 551 s
+    PASS  crossings    8 of 8 items passed, 571 s
+    PASS  rtl          6 of 6 items passed, 758 s
+    PASS  exceptions   3 of 3 items passed, 1215 s
+    PASS  constrained  19 of 19 items passed, 1216 s
+    PASS  clocks       34 of 34 items passed, 1216 s
+    PASS  sdc          31 of 31 items passed, 1216 s
+    PASS  coverage     3 of 3 items passed, 1264 s
+    PASS  bench        24 of 24 items passed, 1273 s
+    PASS  power        11 of 11 items passed, 1392 s
+    PASS  ir           2 of 2 items passed, 1513 s
+    PASS  drc          3 of 3 items passed, 1523 s
+    PASS  gatesim      24 of 24 items passed, 1583 s
+    PASS  mutants      2 of 2 items passed, 1737 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.052949 hold_slack_ns=0.004065 power_mw=21.218 placed_cells=29295 ...
+    SIGNOFF PASS rxb_port: 27 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults, record
+
+The run wrote its figures to ``runs/signoff.csv`` and so compared none. The
+release run on the same layout and commit (``--release``, 29 minutes) passed
+the same 27 checks and failed ``record`` alone, because it started before
+those figures were committed: the wire length (163,050 um against route 11's
+181,320) and the longest bounded delay (1.1 against 0.7 ns) differed from the
+recorded ones. It was not run again after the commit. The mutation check's
+whole draw reads 93.3% (control 90.0%) with the runs added for the survivors
+of route 13's draw.
+
 Top, route 16 (layout of commit 222cbcd, partition route 11)
 -------------------------------------------------------------
 

@@ -110,7 +110,7 @@ if [ -n "$swap" ]; then
   echo "$swap in place of $replaced"
 fi
 
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY +define+RXB_TB_QUEUE_PROBE \
     "${coverage_build[@]}" --top-module rxb_tb -Mdir "$build/obj" \
     -f "$build/files.f" rtl/macros/fakeregfile_128x64.sv "$cell_models" \
     tb/rxb_tb_pkg.sv tb/rxb_tb.sv tb/rxb_xbar_check.sv > "$build/build.log" 2>&1; then

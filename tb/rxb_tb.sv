@@ -3158,6 +3158,9 @@ module rxb_tb;
   bit watch_aside = 0;
   int aside_offers = 0;
 
+  // The sign-off command builds this testbench around flattened netlists too, which have no
+  // queue hierarchy, so the probe is built only where tb/run.sh defines RXB_TB_QUEUE_PROBE.
+`ifdef RXB_TB_QUEUE_PROBE
   for (genvar h = 0; h < PORTS; h++) begin : aside
     always @(posedge core_clk)
       if (watch_aside && dut.g_host[h].u_queue.parked && !dut.g_host[h].u_queue.offer_parked
@@ -3165,6 +3168,7 @@ module rxb_tb;
           && dut.g_host[h].u_queue.head_barrier[dut.g_host[h].u_queue.shown_class][0])
         aside_offers++;
   end
+`endif
 
   task automatic run_parked_aside_order();
     int early;
