@@ -16,6 +16,19 @@ comes from, and a few that were not measured again on these layouts still
 come from earlier routes. Figures that still miss their goal are open in
 ``signoff/pending``, and the row is named where they appear.
 
+These views and figures are of the RTL before the queue mends of issue 19.
+The present RTL is laid out as partition route 15, which passes its whole
+sign-off run, and top route 21, which misses setup at the slow corner by
+87.1 ps on the scheduler loop (``rxb_top:slack``, ``runs/top_route_21.rst``).
+Its views are not delivered until the top meets setup.
+
+Every figure that rests on the SRAM's typical-only view is an estimate: the
+top's setup at SS, flat timing's setup and the SRAM hold margins. The SRAM
+read access is timed at 239.8 ps (218 ps from the view with a late derate of
+1.10), while the kit's cells are 1.33 to 1.37 times slower at SS than at TT.
+The slowest access that top route 21 tolerates on its worst read path is
+162.5 ps (``make flat-timing``).
+
 Partition route 11 passes its whole sign-off run. The whole sign-off run of
 top route 16 passed every check that reported (timing in both modes at every
 corner, the electrical limits, DRC, LVS and the drop among them); its timing
@@ -201,14 +214,15 @@ synchronizer, without clock latency, and checks no hold on them. ``port_id``
 is tied inside the top.
 
 Hold is met in both modes at every corner, +15.0 ps at worst at FF, and
-setup at the slow corner by 35.0 ps (sign-off, top route 16), where top route
+setup at the slow corner by 35.0 ps, an estimate on the SRAM's typical view
+(sign-off, top route 16), where top route
 13 missed setup by 49.4 ps on 300 endpoints. The worst core path reads an SRAM
 of host 0 into its read word register. The next are the configuration
 broadcast into partition 7 (+36.3 ps) and partition 7's ``q_class`` into its
 queue's fetch address (+38.5 ps). The top's 700 ps bound into
 ``g_host[7].u_port/core_rst_n`` is met by 47.9 ps at SS. Timed flat across
 both levels (``make flat-timing``), the same layouts meet functional setup at
-SS by 17.1 ps and hold at FF by 7.0 ps, and the shift mode by 469.5 and 6.9
+SS by 17.1 ps (an estimate, as it reads the SRAMs) and hold at FF by 7.0 ps, and the shift mode by 469.5 and 6.9
 ps. The flat run also measures the stream outputs against the ``core_clk``
 pin rather than the mean register arrival: counted so, they are 416.8 ps late
 against their 450 ps budget (``stream_register_budget``), which is why the

@@ -67,3 +67,5 @@ port_route_15,2026-12-22,rxb_port,GDS,52.9,0,4.1,0,0,not kept,not kept,commit 79
 top_route_18,2026-12-22,rxb_top,GDS,-21.3,not kept,15.7,"4,391 at global route",0 router violations,not kept,not kept,commit c63f5fb with partition route 13: read registers left to the placer; signoff --only slack and electrical
 top_route_19,2026-12-22,rxb_top,routed ECO (stopped),-202.5,not kept,not kept,"4,115 at global route",not kept,not kept,not kept,uncommitted: slice 1-3 read registers at the SRAM pins; ECO extraction stopped with RCX-0577
 top_route_20,2026-12-22,rxb_top,GDS,4.1,0,15.2,not kept,0 router violations,not kept,not kept,commit ad62146's flow on commit 79d93d3's RTL with partition route 15: read registers halfway to the stream ports; signoff --only slack and electrical
+port_route_15_signoff,2026-12-22,rxb_port,sign-off,52.9,0,4.1,0,0,5176.3,29295,whole sign-off run at commit 0dc35ea: SIGNOFF PASS (27 checks); release run failed record only (started before the figures were committed)
+top_route_21,2026-12-22,rxb_top,GDS,-87.1,-87330,11.5,"664 at global route",0 router violations,106490,148459,commit 0dc35ea with partition route 15: queue mends of issue 19; whole sign-off run stopped in the timing audits (slack and mutants failed)

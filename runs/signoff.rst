@@ -5,6 +5,52 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Top, route 21 (layout of commit 0dc35ea, partition route 15)
+------------------------------------------------------------
+
+``signoff run -j 12 --record signoff/rxb_top.toml -D build=FOLDER``, at
+commit 0dc35ea, from a worktree of its own, stopped after 2 hours 15 minutes
+in the slow corner's timing audits, to land within the session::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 36 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 80 s
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  bench        80 of 80 items passed, 116 s
+    PASS  placement    4 of 4 items passed, 164 s
+    PASS  crossings    5 of 5 items passed, 189 s
+    PASS  coverage     3 of 3 items passed, 206 s
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  rtl          6 of 6 items passed, 346 s
+    PASS  gatesim      24 of 24 items passed, 470 s
+    PASS  grid         7 of 7 items passed, 647 s
+    PASS  electrical   13 of 13 items passed, 755 s
+    PASS  parasitics   3 of 3 items passed, 760 s
+    FAIL  slack        38 of 39 items passed, 762 s
+    PASS  corners      11 of 11 items passed, 764 s
+    PASS  macros       11 of 11 items passed, 812 s
+    PASS  power        67 of 67 items passed, 844 s
+    FAIL  mutants      1 of 2 items passed, 911 s
+    PASS  lvs          7 of 7 items passed, 1054 s
+    PASS  ir           2 of 2 items passed, 1758 s
+    PASS  drc          3 of 3 items passed, 2797 s
+    PASS  routing      5 of 5 items passed, 2925 s
+
+Setup fails at the slow corner: -87.1 ps on 2,083 of 31,053 endpoints, on the
+scheduler loop (``rxb_top:slack``, ``runs/top_route_21.rst``). Hold is met
+(+11.5 ps at FF), and so are every electrical limit, LVS, DRC (47 minutes on
+12 jobs) and the drop. The mutation check caught 25 of 30 of its whole draw
+(83.3% against 85); the runs ``hdm_carry`` and ``granted_write`` were then
+written for survivors 9 and 22, and ``signoff run --only bench,mutants`` at
+commit 8334b5e passes both checks (80 of 80 runs). The audits and the checks
+they feed (clocks, constrained, exceptions, sdc, levels, goals, faults,
+record) had not reported, so the run has no verdict and recorded no figures
+(``top_timing_audits``). With the setup failure it would end in SIGNOFF
+FAIL.
+
 Partition, route 15 (layout of commit 79d93d3's flow, rebuilt at 0dc35ea)
 -------------------------------------------------------------------------
 
