@@ -290,8 +290,11 @@ module rxb_queue #(
     end
   end
 
+  logic [3:0] granted_number;
+
   assign granted_class  = shown_parked ? parked_class : offer.class_id;
   assign granted_stream = shown_parked ? parked_stream : offer.stream;
+  assign granted_number = shown_parked ? grant_number[parked_stream] : grant_number[offer.stream];
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
@@ -322,9 +325,27 @@ module rxb_queue #(
   logic [4:0][1:0] named_target;
   logic            parked_barrier;
 
-  logic [7:0]      posted_granted_next;
+  logic            granted_zero;
+  logic [7:0]      posted_granted_more;
+  logic            committed_now;
+  logic            committed_more;
+  logic [4:1]      reached_now;
+  logic [4:1]      reached_more;
+  logic [4:1]      name_commit;
 
-  assign posted_granted_next = posted_granted + 8'(granted[0]);
+  // The counts are compared both as they stand and one further on, and a grant of
+  // class 0 picks the outcome at the register
+  assign granted_zero        = shown_parked ? parked_one[0] : offer.class_id == 3'd0;
+  assign posted_granted_more = posted_granted + 8'd1;
+  assign committed_now       = posted_granted == posted_committed;
+  assign committed_more      = posted_granted_more == posted_committed;
+
+  always_comb begin
+    for (int c = 1; c < 5; c++) begin
+      reached_now[c]  = posted_granted == barrier[c];
+      reached_more[c] = posted_granted_more == barrier[c];
+    end
+  end
 
   always_comb begin
     barrier_bit = 1'b0;
@@ -342,19 +363,18 @@ module rxb_queue #(
       barrier_done     <= '1;
     end else begin
       posted_committed <= posted_committed + 8'(commit && write_class[0]);
-      posted_granted   <= posted_granted_next;
+      posted_granted   <= granted[0] ? posted_granted_more : posted_granted;
       for (int c = 1; c < 5; c++) begin
         if (commit && write_class[0]) begin
           posted_since[c] <= 1'b1;
         end else if (commit && write_class[c]) begin
           posted_since[c] <= 1'b0;
         end
-        if (commit && write_class[c] && posted_since[c]) begin
-          barrier[c]      <= posted_committed;
-          barrier_done[c] <= posted_granted_next == posted_committed;
-        end else if (posted_granted_next == barrier[c]) begin
-          barrier_done[c] <= 1'b1;
+        if (name_commit[c]) begin
+          barrier[c] <= posted_committed;
         end
+        barrier_done[c] <= granted[0] ? (name_commit[c] ? committed_more : reached_more[c] || barrier_done[c])
+                                      : (name_commit[c] ? committed_now : reached_now[c] || barrier_done[c]);
       end
     end
   end
@@ -398,49 +418,82 @@ module rxb_queue #(
   logic [4:0][7:0]      stored;
   logic [4:0][6:0]      fetch_address;
   logic [4:0]           bypass;
-  logic [4:0]           park;
+  logic [4:0]           park_first_read;
+  logic [1:0]           again_read;
   logic [4:0]           peek;
+
+  logic [4:0]           bypass_ready;
+  logic [4:0]           bypass_barrier;
+  logic [4:0][6:0]      tail_next;
+
+  // A bypass writes at the class's own tail, so everything but the partition's class and
+  // valid is known ahead. The class's posted-write bit is the one that the header takes.
+  assign bypass_barrier = {posted_since, 1'b0};
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      bypass[c] = commit && write_class[c] && stored[c] == 8'd0 && prefetched[c] != 2'd3 && !header_busy[c]
-               && !(latched && parked_one[c]);
+      bypass_ready[c]   = stored[c] == 8'd0 && prefetched[c] != 2'd3 && !header_busy[c]
+                       && !(latched && parked_one[c]);
+      bypass[c]         = commit && write_class[c] && bypass_ready[c];
+      tail_next[c]      = write_tail[c] == last[c] ? base[c] : write_tail[c] + 7'd1;
     end
   end
 
   for (genvar c = 0; c < 5; c++) begin : g_prefetch
-    logic [2:0][1:0] next_target;
-    logic [2:0][1:0] next_length;
-    logic [2:0]      next_barrier;
-    logic [1:0]      next_count;
-    logic [7:0]      stored_more;
-    logic [7:0]      stored_less;
+    logic [1:0][1:0][2:0][1:0] next_target;
+    logic [1:0][1:0][2:0][1:0] next_length;
+    logic [1:0][1:0][2:0]      next_barrier;
+    logic [1:0][1:0][1:0]      next_count;
+    logic [7:0]                stored_less;
+    logic [7:0]                stored_more;
+    logic [7:0]                stored_more_two;
+    logic                      stored_add;
+    logic [1:0]                stored_take;
+    logic                      stored_give;
+    logic [1:0][7:0]           stored_next;
 
-    // Both counts are ready before a late grant picks one
-    assign stored_more = stored[c] + 8'(commit && write_class[c] && !bypass[c]);
-    assign stored_less = stored_more - 8'd1;
+    // Descriptors after a pop or not (first index) and after a bypass or not (second index),
+    // so the late grant and the partition's class only pick one
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        for (int b = 0; b < 2; b++) begin
+          next_target[p][b]  = p == 1 ? {2'd0, head_target[c][2:1]} : head_target[c];
+          next_length[p][b]  = p == 1 ? {2'd0, head_length[c][2:1]} : head_length[c];
+          next_barrier[p][b] = p == 1 ? {1'b0, head_barrier[c][2:1]} : head_barrier[c];
+          next_count[p][b]   = prefetched[c] - 2'(p);
+          if (b == 1) begin
+            next_target[p][b][next_count[p][b]]  = commit_target;
+            next_length[p][b][next_count[p][b]]  = commit_length;
+            next_barrier[p][b][next_count[p][b]] = bypass_barrier[c];
+            next_count[p][b]                     = next_count[p][b] + 2'd1;
+          end else if (fill[c]) begin
+            next_target[p][b][next_count[p][b]]  = sram_data[1:0];
+            next_length[p][b][next_count[p][b]]  = sram_data[4:3];
+            next_barrier[p][b][next_count[p][b]] = sram_data[2];
+            next_count[p][b]                     = next_count[p][b] + 2'd1;
+          end
+        end
+      end
+    end
+
+    // Count held in the SRAM alone, for a grant or none
+    assign stored_less     = stored[c] - 8'd1;
+    assign stored_more     = stored[c] + 8'd1;
+    assign stored_more_two = stored[c] + 8'd2;
+    assign stored_add     = commit && write_class[c] && !bypass_ready[c];
+    assign stored_take[1] = park_first_read[c] || peek[c] || (again_read[1] && parked_one[c]);
+    assign stored_take[0] = park_first_read[c] || peek[c] || (again_read[0] && parked_one[c]);
+    assign stored_give    = give_back && parked_one[c];
 
     always_comb begin
-      next_target  = head_target[c];
-      next_length  = head_length[c];
-      next_barrier = head_barrier[c];
-      next_count   = prefetched[c];
-      if (pop[c]) begin
-        next_target  = {2'd0, head_target[c][2:1]};
-        next_length  = {2'd0, head_length[c][2:1]};
-        next_barrier = {1'b0, head_barrier[c][2:1]};
-        next_count   = next_count - 2'd1;
-      end
-      if (bypass[c]) begin
-        next_target[next_count]  = commit_target;
-        next_length[next_count]  = commit_length;
-        next_barrier[next_count] = barrier_bit;
-        next_count               = next_count + 2'd1;
-      end else if (fill[c]) begin
-        next_target[next_count]  = sram_data[1:0];
-        next_length[next_count]  = sram_data[4:3];
-        next_barrier[next_count] = sram_data[2];
-        next_count               = next_count + 2'd1;
+      for (int g = 0; g < 2; g++) begin
+        if (stored_take[g]) begin
+          stored_next[g] = stored_add ? stored[c] : stored_less;
+        end else if (stored_give) begin
+          stored_next[g] = stored_add ? stored_more_two : stored_more;
+        end else begin
+          stored_next[g] = stored_add ? stored_more : stored[c];
+        end
       end
     end
 
@@ -449,25 +502,25 @@ module rxb_queue #(
         prefetched[c] <= '0;
         stored[c]     <= '0;
       end else begin
-        prefetched[c] <= next_count;
-        stored[c]     <= park[c] || peek[c] ? stored_less : stored_more + 8'(give_back && parked_one[c]);
+        prefetched[c] <= next_count[pop[c]][bypass[c]];
+        stored[c]     <= stored_next[grant];
       end
     end
 
     always_ff @(posedge clk_queue) begin
-      head_target[c]  <= next_target;
-      head_length[c]  <= next_length;
-      head_barrier[c] <= next_barrier;
+      head_target[c]  <= next_target[pop[c]][bypass[c]];
+      head_length[c]  <= next_length[pop[c]][bypass[c]];
+      head_barrier[c] <= next_barrier[pop[c]][bypass[c]];
     end
 
     // Header of the class's oldest message that has no descriptor and is not parked
     always_ff @(posedge clk_queue) begin
       if (reset) begin
         fetch_address[c] <= BASE_RESET[c];
+      end else if (bypass[c] && !apply) begin
+        fetch_address[c] <= tail_next[c];
       end else if (apply) begin
         fetch_address[c] <= pending_base[c];
-      end else if (bypass[c]) begin
-        fetch_address[c] <= write_address == last[c] ? base[c] : write_address + 7'd1;
       end else if (give_back && parked_one[c]) begin
         fetch_address[c] <= header_address;
       end else if (header_busy[c]) begin
@@ -511,7 +564,7 @@ module rxb_queue #(
     for (int c = 0; c < 5; c++) begin
       if (granted[c]) begin
         record_stream[c] <= granted_stream;
-        record_number[c] <= grant_number[granted_stream];
+        record_number[c] <= granted_number;
       end
     end
   end
@@ -636,10 +689,10 @@ module rxb_queue #(
       // class would need a wait on it, and so the offer can stand at the parked grant.
       // A parked posted write is the exception, because the offer's blocked bit was
       // judged against the posted write before it.
-      if (grant && shown_parked) begin
-        offer <= parked_one[0] ? '0 : fresh_offer;
+      if (grant) begin
+        offer <= shown_parked ? (parked_one[0] ? '0 : fresh_offer) : after_offer;
       end else begin
-        offer <= grant ? after_offer : fresh_offer;
+        offer <= fresh_offer;
       end
       if (grant && !shown_parked) begin
         later <= later_after;
@@ -721,9 +774,16 @@ module rxb_queue #(
 
   // A header that has arrived in slice 0 moves up to the parked place once it is free.
   // Slices 1 to 3 read it in that cycle, or in the next cycle without a beat read.
-  assign latched = landing || staged;
-  assign vacate  = !parked || take_now;
-  assign move    = latched && vacate;
+  // Both outcomes of the grant are formed ahead (index 1 with a grant), and the grant
+  // picks one at the registers and the read enables
+  logic [1:0] vacate_case;
+  logic [1:0] move_case;
+
+  assign latched     = landing || staged;
+  assign vacate_case = {!parked || (shown_parked && !late), !parked};
+  assign move_case   = {latched && vacate_case[1], latched && vacate_case[0]};
+  assign vacate      = vacate_case[grant];
+  assign move        = move_case[grant];
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -773,18 +833,21 @@ module rxb_queue #(
   // parked header it reads at the fetch address, which has followed the header's length.
   // A header read there is skipped by the read head only at its grant, since the head may
   // still have the data of the message before it to read.
-  logic ahead_landed;
-  logic ahead_parked;
-  logic landed_skip;
-  logic parked_skip;
-  logic skip_past;
+  logic       ahead_landed;
+  logic       ahead_parked;
+  logic       landed_skip;
+  logic       parked_skip;
+  logic [1:0] landed_case;
+  logic       again_ready;
 
-  assign ahead_landed = latched && vacate && sram_data[4:3] == 2'd0;
-  assign ahead_parked = parked && !latched && stream_idle[parked_stream];
-  assign park_again   = (ahead_landed || ahead_parked) && (park_need & parked_one) != '0
-                     && !offer.valid && !reading;
-  assign park_read    = park_start || park_again;
-  assign skip_past    = take_parked && parked_skip;
+  assign ahead_parked  = parked && !latched && stream_idle[parked_stream];
+  assign again_ready   = (park_need & parked_one) != '0 && !offer.valid && !reading;
+  assign landed_case   = {move_case[1] && sram_data[4:3] == 2'd0, move_case[0] && sram_data[4:3] == 2'd0};
+  assign again_read[1] = (landed_case[1] || ahead_parked) && again_ready;
+  assign again_read[0] = (landed_case[0] || ahead_parked) && again_ready;
+  assign ahead_landed  = landed_case[grant];
+  assign park_again    = again_read[grant];
+  assign park_read     = park_start || park_again;
 
   // A header read ahead for a stream that is not about to be free goes back to the SRAM,
   // so that it does not keep the other classes' offer out of slice 0
@@ -800,11 +863,8 @@ module rxb_queue #(
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      park[c] = park_read && park_class == 3'(c);
-    end
-  end
+  // A new park takes the first class in need, and a park again the parked class
+  assign park_first_read = park_start ? park_first : '0;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -853,6 +913,7 @@ module rxb_queue #(
   logic [4:0] peek_need;
   logic [4:0] peek_empty;
   logic [4:0] peek_pick;
+  logic       peek_ready;
   logic       peek_read;
   logic [2:0] peek_class;
 
@@ -864,7 +925,8 @@ module rxb_queue #(
   end
 
   assign peek_pick = peek_empty != '0 ? peek_empty & ~(peek_empty - 5'd1) : peek_need & ~(peek_need - 5'd1);
-  assign peek_read = !issue && !parked && !latched && !park_start && peek_need != '0;
+  assign peek_ready = !parked && !latched && !park_start && peek_need != '0;
+  assign peek_read  = !issue && peek_ready;
 
   always_comb begin
     peek_class = '0;
@@ -877,35 +939,43 @@ module rxb_queue #(
   // Read address. A parked header's entry is freed at its grant, because a beat read
   // meanwhile can make its upper slices read it again.
   logic       dequeue;
-  logic       advance;
-  logic [2:0] address_class;
+  logic [1:0] read_case;
+  logic [1:0] upper_case;
 
-  assign advance       = issue || park_start || (ahead_landed && !landed_skip && park_again);
-  assign dequeue       = issue || take_parked;
-  assign read_enable   = issue || park_read || peek_read;
-  assign address_class = issue ? reading_class : park_read ? park_class : peek_class;
+  assign dequeue = issue || take_parked;
 
   // While a header is parked or waits in slice 0, slice 0 reads a beat or the next header
-  // of its class, so the late grant reaches the read enables alone
-  logic [2:0] early_class;
-  logic [6:0] early_address;
+  // of its class, so the late grant reaches the read enables alone. A beat is issued only
+  // while no header is read, so the late space picks the beat's address last.
+  logic [2:0] header_pick;
+  logic [6:0] issue_address;
+  logic [6:0] free_address;
   logic [6:0] again_address;
+  logic [6:0] header_pick_address;
 
-  assign early_class = issue ? reading_class : park_start ? park_class : peek_class;
+  assign header_pick = parked || latched || park_start ? park_class : peek_class;
 
   always_comb begin
-    early_address = '0;
+    issue_address = '0;
+    free_address  = '0;
     again_address = '0;
     for (int c = 0; c < 5; c++) begin
-      early_address = early_address | ({7{early_class == 3'(c)}} & (issue || park_start ? read_head[c] : fetch_address[c]));
+      issue_address = issue_address | ({7{reading_class == 3'(c)}} & read_head[c]);
+      free_address  = free_address | ({7{header_pick == 3'(c)}} & (park_start ? read_head[c] : fetch_address[c]));
       again_address = again_address | ({7{parked_class == 3'(c)}} & fetch_address[c]);
     end
   end
 
-  assign read_address = (parked || latched) && !issue ? (latched ? header_after : again_address) : early_address;
+  assign header_pick_address = parked || latched ? (latched ? header_after : again_address) : free_address;
 
-  assign upper_enable  = issue || peek_read || (move && !issue) || upper_parked;
-  assign upper_address = issue || !(parked || latched) ? early_address
+  assign read_case    = {park_start || peek_ready || again_read[1], park_start || peek_ready || again_read[0]};
+  assign read_enable  = issue || read_case[grant];
+  assign read_address = issue ? issue_address : header_pick_address;
+
+  assign upper_case    = {peek_ready || move_case[1] || (parked && upper_due),
+                          peek_ready || move_case[0] || (parked && upper_due)};
+  assign upper_enable  = issue || upper_case[grant];
+  assign upper_address = issue ? issue_address : !(parked || latched) ? free_address
                        : parked && upper_due ? parked_address : header_address;
 
   always_ff @(posedge clk_queue) begin
@@ -922,9 +992,9 @@ module rxb_queue #(
   logic [6:0] read_after;
 
   always_comb begin
-    read_after = read_address + 7'd1;
+    read_after = header_pick_address + 7'd1;
     for (int c = 0; c < 5; c++) begin
-      if (address_class == 3'(c) && read_address == last[c]) begin
+      if (header_pick == 3'(c) && header_pick_address == last[c]) begin
         read_after = base[c];
       end
     end
@@ -932,36 +1002,71 @@ module rxb_queue #(
 
   always_ff @(posedge clk_queue) begin
     if (park_read || peek_read) begin
-      header_class   <= address_class;
-      header_address <= read_address;
+      header_class   <= header_pick;
+      header_address <= header_pick_address;
       header_after   <= read_after;
     end
   end
 
+  // Each read head steps for its beats, for a new park of its class, and for the parked
+  // class's header read ahead or skipped at the grant
   for (genvar c = 0; c < 5; c++) begin : g_head
+    logic            head_issue;
+    logic [1:0]      head_step;
+    logic [6:0]      head_more;
+    logic [1:0][6:0] head_next;
+
+    assign head_issue   = issue && reading_class == 3'(c);
+    assign head_step[1] = park_first_read[c]
+                       || (parked_one[c] && ((landed_case[1] && !landed_skip && again_read[1]) || (shown_parked && parked_skip)));
+    assign head_step[0] = park_first_read[c] || (parked_one[c] && landed_case[0] && !landed_skip && again_read[0]);
+    assign head_more    = read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
+
+    always_comb begin
+      for (int g = 0; g < 2; g++) begin
+        if (apply) begin
+          head_next[g] = pending_base[c];
+        end else if (give_back && !landed_skip && parked_one[c]) begin
+          head_next[g] = header_address;
+        end else if (head_issue || head_step[g]) begin
+          head_next[g] = head_more;
+        end else begin
+          head_next[g] = read_head[c];
+        end
+      end
+    end
+
     always_ff @(posedge clk_queue) begin
       if (reset) begin
         read_head[c] <= BASE_RESET[c];
-      end else if (apply) begin
-        read_head[c] <= pending_base[c];
-      end else if (give_back && !landed_skip && parked_one[c]) begin
-        read_head[c] <= header_address;
-      end else if ((advance && address_class == 3'(c)) || (skip_past && parked_one[c])) begin
-        read_head[c] <= read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
+      end else begin
+        read_head[c] <= head_next[grant];
       end
     end
   end
 
   // Entries held, freed as they are read
-  logic [7:0] count_kept;
+  // Each outcome of a write, a flush and a dequeue is summed ahead, and those late
+  // inputs only pick one
+  logic [7:0] count_less;
+  logic [7:0] count_more;
+  logic [7:0] count_flushed;
+  logic [7:0] count_flushed_less;
 
-  assign count_kept = count + 8'(write) - (q_flush && open ? 8'(open_count) : 8'd0);
+  assign count_less         = count - 8'd1;
+  assign count_more         = count + 8'd1;
+  assign count_flushed      = open ? count - 8'(open_count) : count;
+  assign count_flushed_less = count_flushed - 8'd1;
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       count <= '0;
+    end else if (q_flush) begin
+      count <= dequeue ? count_flushed_less : count_flushed;
+    end else if (q_valid) begin
+      count <= dequeue ? count : count_more;
     end else begin
-      count <= dequeue ? count_kept - 8'd1 : count_kept;
+      count <= dequeue ? count_less : count;
     end
   end
 
@@ -1072,25 +1177,40 @@ module rxb_queue #(
   // committed, from the grant record if that write is granted already, or else at its grant.
   // Until then the class keeps the write it named before, which an offer made in the cycle
   // of the commit may still need.
-  logic [7:0] posted_committed_less;
-  logic [4:1] name_commit;
-  logic [4:1] name_record;
-  logic [4:1] name_grant;
+  logic [4:1]      name_record;
+  logic [4:1]      name_due;
+  logic [4:1]      name_parked;
+  logic [4:1]      name_offered;
+  logic [4:1]      named_pending_kept;
+  logic [4:1]      named_read_kept;
+  logic [4:1][1:0] named_stream_kept;
+  logic [4:1][3:0] named_number_kept;
 
-  assign posted_committed_less = posted_committed - 8'd1;
-
+  // Names due at a grant of class 0, as the parked header or as the offer. The grant and
+  // the parked choice pick between them at the registers.
   always_comb begin
     named_unread = '0;
     named_target = '0;
     for (int c = 1; c < 5; c++) begin
       name_commit[c]  = commit && write_class[c] && posted_since[c];
-      name_record[c]  = name_commit[c] && posted_granted == posted_committed;
-      name_grant[c]   = granted[0] && (name_commit[c] ? posted_granted == posted_committed_less
-                                                      : posted_granted_next == barrier[c] && !barrier_done[c]);
+      name_record[c]  = name_commit[c] && committed_now;
+      name_due[c]     = name_commit[c] ? committed_more : reached_more[c] && !barrier_done[c];
+      name_parked[c]  = name_due[c] && parked_one[0];
+      name_offered[c] = name_due[c] && offer.class_id == 3'd0;
       named_live[c]   = named_pending[c]
                      && !(done_valid[named_stream[c]] && done_number[named_stream[c]] == named_number[c]);
       named_unread[c] = named_pending[c] && !named_read[c];
       named_target[c] = named_stream[c];
+    end
+  end
+
+  // Without a grant
+  always_comb begin
+    for (int c = 1; c < 5; c++) begin
+      named_pending_kept[c] = name_record[c] ? record_live[0] : named_live[c];
+      named_read_kept[c]    = (name_record[c] ? record_read[0] : named_read[c]) || read_done[0];
+      named_stream_kept[c]  = name_record[c] ? record_stream[0] : named_stream[c];
+      named_number_kept[c]  = name_record[c] ? record_number[0] : named_number[c];
     end
   end
 
@@ -1100,15 +1220,12 @@ module rxb_queue #(
       named_read    <= '0;
     end else begin
       for (int c = 1; c < 5; c++) begin
-        if (name_grant[c]) begin
+        if (grant && (shown_parked ? name_parked[c] : name_offered[c])) begin
           named_pending[c] <= 1'b1;
           named_read[c]    <= parked && parked_length == 2'd0;
-        end else if (name_record[c]) begin
-          named_pending[c] <= record_live[0];
-          named_read[c]    <= record_read[0] || read_done[0];
         end else begin
-          named_pending[c] <= named_live[c];
-          named_read[c]    <= named_read[c] || read_done[0];
+          named_pending[c] <= named_pending_kept[c];
+          named_read[c]    <= named_read_kept[c];
         end
       end
     end
@@ -1116,12 +1233,15 @@ module rxb_queue #(
 
   always_ff @(posedge clk_queue) begin
     for (int c = 1; c < 5; c++) begin
-      if (name_grant[c]) begin
-        named_stream[c] <= granted_stream;
-        named_number[c] <= grant_number[granted_stream];
-      end else if (name_record[c]) begin
-        named_stream[c] <= record_stream[0];
-        named_number[c] <= record_number[0];
+      if (grant && shown_parked && name_parked[c]) begin
+        named_stream[c] <= parked_stream;
+        named_number[c] <= grant_number[parked_stream];
+      end else if (grant && !shown_parked && name_offered[c]) begin
+        named_stream[c] <= offer.stream;
+        named_number[c] <= grant_number[offer.stream];
+      end else begin
+        named_stream[c] <= named_stream_kept[c];
+        named_number[c] <= named_number_kept[c];
       end
     end
   end
