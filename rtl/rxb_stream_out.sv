@@ -180,20 +180,80 @@ module rxb_stream_out (
   logic [7:0][1:0][3:0] waiting_number;
   logic [7:0][1:0]      waiting_next;
   logic [2:0]           wait_head;
+  logic [2:0]           wait_after;
   logic [2:0]           wait_tail;
   logic                 wait_pop;
 
-  assign wait_pop = take && head_tag.first;
+  assign wait_pop   = take && head_tag.first;
+  assign wait_after = wait_head + 3'd1;
 
-  // A wait ends when the stream it names reports the message number it waits for
+  // A wait ends when the stream it names reports the message number it waits for. The reports
+  // arrive late from the other streams, so each one is compared on its own and the named stream
+  // is picked after the compare.
+  function automatic logic wait_ends(logic [1:0] stream, logic [3:0] number, logic [3:0] report_valid,
+                                     logic [3:0][3:0] report_number);
+    logic [3:0] named;
+    logic [3:0] reported;
+
+    for (int s = 0; s < 4; s++) begin
+      named[s]    = stream == 2'(s);
+      reported[s] = report_valid[s] && report_number[s] == number;
+    end
+    return |(named & reported);
+  endfunction
+
   always_comb begin
     for (int w = 0; w < 8; w++) begin
       for (int j = 0; j < 2; j++) begin
         waiting_next[w][j] = waiting[w][j]
-                          && !(done_valid_all[waiting_stream[w][j]]
-                               && done_number_all[waiting_stream[w][j]] == waiting_number[w][j]);
+                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], done_valid_all, done_number_all);
       end
     end
+  end
+
+  // Waits of the head entry and the one after it
+  // Both entries are read from the registers before the reports are compared, and the pop picks
+  // between them last.
+  logic [1:0]      head_waiting;
+  logic [1:0][1:0] head_stream;
+  logic [1:0][3:0] head_number;
+  logic [1:0]      after_waiting;
+  logic [1:0][1:0] after_stream;
+  logic [1:0][3:0] after_number;
+  logic            head_clear;
+  logic            after_clear;
+
+  assign head_waiting  = waiting[wait_head];
+  assign head_stream   = waiting_stream[wait_head];
+  assign head_number   = waiting_number[wait_head];
+  assign after_waiting = waiting[wait_after];
+  assign after_stream  = waiting_stream[wait_after];
+  assign after_number  = waiting_number[wait_after];
+
+  always_comb begin
+    head_clear  = 1'b1;
+    after_clear = 1'b1;
+    for (int j = 0; j < 2; j++) begin
+      head_clear  = head_clear
+                 && (!head_waiting[j] || wait_ends(head_stream[j], head_number[j], done_valid_all, done_number_all));
+      after_clear = after_clear
+                 && (!after_waiting[j] || wait_ends(after_stream[j], after_number[j], done_valid_all, done_number_all));
+    end
+  end
+
+  // Queue with and without a push
+  // The push arrives late from the scheduler, so it only selects between the two.
+  logic [7:0][1:0]      waiting_pushed;
+  logic [7:0][1:0][1:0] stream_pushed;
+  logic [7:0][1:0][3:0] number_pushed;
+
+  always_comb begin
+    waiting_pushed            = waiting_next;
+    stream_pushed             = waiting_stream;
+    number_pushed             = waiting_number;
+    waiting_pushed[wait_tail] = wait_valid;
+    stream_pushed[wait_tail]  = wait_stream;
+    number_pushed[wait_tail]  = wait_number;
   end
 
   always_ff @(posedge clk_control) begin
@@ -202,21 +262,20 @@ module rxb_stream_out (
       wait_head <= '0;
       wait_tail <= '0;
     end else begin
-      waiting <= waiting_next;
+      waiting <= wait_push ? waiting_pushed : waiting_next;
       if (wait_push) begin
-        waiting[wait_tail] <= wait_valid;
-        wait_tail          <= wait_tail + 3'd1;
+        wait_tail <= wait_tail + 3'd1;
       end
       if (wait_pop) begin
-        wait_head <= wait_head + 3'd1;
+        wait_head <= wait_after;
       end
     end
   end
 
   always_ff @(posedge clk_control) begin
     if (wait_push) begin
-      waiting_stream[wait_tail] <= wait_stream;
-      waiting_number[wait_tail] <= wait_number;
+      waiting_stream <= stream_pushed;
+      waiting_number <= number_pushed;
     end
   end
 
@@ -225,8 +284,7 @@ module rxb_stream_out (
   logic next_first;
 
   assign next_first = head_free ? next_tag.first : head_tag.first;
-  assign released   = !next_first
-                   || (wait_pop ? waiting_next[wait_head + 3'd1] == 2'b00 : waiting_next[wait_head] == 2'b00);
+  assign released   = !next_first || (wait_pop ? after_clear : head_clear);
 
   always_ff @(posedge clk_control) begin
     if (reset) begin
