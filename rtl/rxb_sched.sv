@@ -39,6 +39,40 @@ module rxb_sched (
 
   localparam logic [2:0] ENTRIES = 3'd4;
 
+  // Offers that a stream in the given state can take, one bit per offer length. A busy stream
+  // takes a new message only while it reads its last beat, and its fit is judged from one
+  // length up, which wraps to 0 for a length of 3.
+  function automatic logic [3:0] takes(logic busy, logic [1:0] beats, logic [2:0] free, logic ready);
+    logic [3:0] fits;
+
+    for (int n = 0; n < 4; n++) begin
+      fits[n] = ready || free > 3'(n);
+    end
+    for (int n = 0; n < 4; n++) begin
+      takes[n] = busy ? beats == 2'd1 && free != 3'd0 && fits[(n + 1) % 4] : fits[n];
+    end
+  endfunction
+
+  function automatic logic [3:0] takes_parked(logic busy, logic [2:0] free, logic ready);
+    for (int n = 0; n < 4; n++) begin
+      takes_parked[n] = !busy && free != 3'd0 && (ready || free > 3'(n));
+    end
+  endfunction
+
+  // Lowest set bit
+  function automatic logic [7:0] lowest(logic [7:0] hosts);
+    for (int h = 0; h < 8; h++) begin
+      lowest[h] = hosts[h] && (hosts & ((8'd1 << h) - 8'd1)) == '0;
+    end
+  endfunction
+
+  // Hosts above the lowest set bit
+  function automatic logic [7:0] above(logic [7:0] hosts);
+    for (int h = 0; h < 8; h++) begin
+      above[h] = (hosts & ((8'd1 << h) - 8'd1)) != '0;
+    end
+  endfunction
+
   logic [3:0][7:0] stream_grant;
 
   for (genvar s = 0; s < 4; s++) begin : g_stream
@@ -46,30 +80,42 @@ module rxb_sched (
     logic [1:0] beats;
     logic [2:0] free;
     logic       read;
+    logic       offered;
     logic       pick_parked;
     logic [7:0] request;
     logic [7:0] clean;
-    logic [7:0] chosen;
     logic [7:0] later;
     logic [7:0] pick;
-    logic [7:0] pick_later;
-    logic [7:0] pick_any;
     logic [1:0] pick_length;
+
+    // Decisions of this cycle
+    // What a grant needs of the stream's own state is decided in the cycle before and held
+    // here, one bit per offer length, so a request only selects a bit by its length.
+    logic [3:0] accept;
+    logic [3:0] accept_parked;
 
     // Space in the output buffer. The flag is kept in its own register, equal to
     // free != 0, because it fans out to every queue's read logic across the die.
-    logic [2:0] free_next;
+    logic [2:0] free_kept;
+    logic [1:0][2:0] free_next;
+    logic [1:0]      space_next;
 
     assign read      = busy && space[s];
-    assign free_next = free - 3'(read) - 3'(pick_parked) + 3'(beat_taken[s]);
+    assign free_kept = free - 3'(read);
+
+    // Both outcomes of a taken beat, which comes late from the memory side's ready
+    for (genvar taken = 0; taken < 2; taken++) begin : g_taken
+      assign free_next[taken]  = (pick_parked ? free_kept - 3'd1 : free_kept) + 3'(taken);
+      assign space_next[taken] = pick_parked ? free_kept + 3'(taken) != 3'd1 : free_kept + 3'(taken) != 3'd0;
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         free     <= ENTRIES;
         space[s] <= 1'b1;
       end else begin
-        free     <= free_next;
-        space[s] <= free_next != 3'd0;
+        free     <= free_next[beat_taken[s]];
+        space[s] <= space_next[beat_taken[s]];
       end
     end
 
@@ -95,50 +141,92 @@ module rxb_sched (
       end
     end
 
-    // While the memory side holds its ready low, a stream grants only a message whose beats
-    // all fit in its output buffer. A host picked otherwise would wait there with its read
-    // side held. The ready is registered once, so the input pin drives a single flop.
-    logic       ready_before;
-    logic [3:0] fits;
+    logic [7:0] single;
+    logic [7:0] header_single;
+    logic [7:0] header_alone;
+    logic       pick_single;
+    logic       pick_header_single;
+    logic       pick_header_alone;
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        ready_before <= 1'b0;
-      end else begin
-        ready_before <= stream_ready[s];
+    // Grants after which the stream can take another message, decoded beside the pick: a
+    // message of one beat, a parked header with one data beat and a parked header alone.
+    // After any other grant the stream takes nothing in the next cycle.
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        single[h]        = !offer_parked[h] && offer_length[h] == 2'd0;
+        header_single[h] = offer_parked[h] && offer_length[h] == 2'd1;
+        header_alone[h]  = offer_parked[h] && offer_length[h] == 2'd0;
       end
     end
 
-    for (genvar n = 0; n < 4; n++) begin : g_fits
-      assign fits[n] = ready_before || free > 3'(n);
+    assign pick_single        = (pick & single) != '0;
+    assign pick_header_single = (pick & header_single) != '0;
+    assign pick_header_alone  = (pick & header_alone) != '0;
+
+    // While the memory side holds its ready low, a stream grants only a message whose beats
+    // all fit in its output buffer. A host picked otherwise would wait there with its read
+    // side held. The decisions take the ready from the pin, in their last stage.
+    logic [1:0][1:0][3:0] accept_next;
+    logic [1:0][1:0][3:0] accept_parked_next;
+
+    for (genvar taken = 0; taken < 2; taken++) begin : g_decide
+      for (genvar ready = 0; ready < 2; ready++) begin : g_ready
+        logic [2:0] free_held;
+        logic [2:0] free_parked;
+        logic       busy_held;
+        logic [1:0] beats_held;
+
+        assign free_held   = free_kept + 3'(taken);
+        assign free_parked = free_kept - 3'd1 + 3'(taken);
+        assign busy_held   = read ? beats != 2'd1 : busy;
+        assign beats_held  = read ? beats - 2'd1 : beats;
+
+        assign accept_next[taken][ready] =
+            {4{!offered}} & takes(busy_held, beats_held, free_held, 1'(ready))
+          | {4{pick_single}} & takes(1'b1, 2'd1, free_held, 1'(ready))
+          | {4{pick_header_single}} & takes(1'b1, 2'd1, free_parked, 1'(ready))
+          | {4{pick_header_alone}} & takes(1'b0, 2'd0, free_parked, 1'(ready));
+        assign accept_parked_next[taken][ready] =
+            {4{!offered}} & takes_parked(busy_held, free_held, 1'(ready))
+          | {4{pick_header_alone}} & takes_parked(1'b0, free_parked, 1'(ready));
+      end
     end
 
-    logic [7:0] open;
-    logic [7:0] open_parked;
-
-    always_comb begin
-      for (int h = 0; h < 8; h++) begin
-        open[h]        = busy ? beats == 2'd1 && space[s] && fits[offer_length[h] + 2'd1] : fits[offer_length[h]];
-        open_parked[h] = !busy && space[s] && fits[offer_length[h]];
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        accept        <= '1;
+        accept_parked <= '1;
+      end else begin
+        accept        <= accept_next[beat_taken[s]][stream_ready[s]];
+        accept_parked <= accept_parked_next[beat_taken[s]][stream_ready[s]];
       end
     end
 
     // Round-robin pick among the hosts that offer this stream
     always_comb begin
       for (int h = 0; h < 8; h++) begin
-        request[h] = offer_valid[h] && offer_stream[h] == 2'(s) && (offer_parked[h] ? open_parked[h] : open[h]);
+        request[h] = offer_valid[h] && offer_stream[h] == 2'(s)
+                     && (offer_parked[h] ? accept_parked[offer_length[h]] : accept[offer_length[h]]);
         clean[h]   = request[h] && !offer_blocked[h];
       end
     end
 
     // A message that waits for an unread message of another stream would hold this one
-    // for long, so it is picked only when no other host offers one that can go soon
-    assign chosen = clean != '0 ? clean : request;
+    // for long, so it is picked only when no other host offers one that can go soon.
+    // The four candidates are found side by side and the first group that holds a host wins.
+    always_comb begin
+      if ((clean & later) != '0) begin
+        pick = lowest(clean & later);
+      end else if (clean != '0) begin
+        pick = lowest(clean);
+      end else if ((request & later) != '0) begin
+        pick = lowest(request & later);
+      end else begin
+        pick = lowest(request);
+      end
+    end
 
-    assign pick_later = (chosen & later) & ~((chosen & later) - 8'd1);
-    assign pick_any   = chosen & ~(chosen - 8'd1);
-    assign pick       = (chosen & later) != '0 ? pick_later : pick_any;
-
+    assign offered         = request != '0;
     assign stream_grant[s] = pick;
     assign pick_parked     = (pick & offer_parked) != '0;
 
@@ -152,12 +240,12 @@ module rxb_sched (
       end else if (pick_parked) begin
         busy             <= pick_length != 2'd0;
         beats            <= pick_length;
-        later            <= ~((pick - 8'd1) | pick);
+        later            <= above(pick);
         grant_number[s]  <= grant_number[s] + 4'd1;
-      end else if (pick != '0) begin
+      end else if (offered) begin
         busy             <= 1'b1;
         beats            <= pick_length + 2'd1;
-        later            <= ~((pick - 8'd1) | pick);
+        later            <= above(pick);
         grant_number[s]  <= grant_number[s] + 4'd1;
       end else if (read) begin
         busy             <= beats != 2'd1;
@@ -187,7 +275,7 @@ module rxb_sched (
     end
 
     // Masked in the queues by this cycle's accepted messages, so a wait is never left set
-    assign wait_push[s]   = pick != '0;
+    assign wait_push[s]   = offered;
     assign wait_valid[s]  = pick_wait_valid;
     assign wait_stream[s] = pick_wait_stream;
     assign wait_number[s] = pick_wait_number;
@@ -211,6 +299,61 @@ module rxb_sched (
         assert (space[s] == (free != 3'd0));
         assert (!(read && free == 3'd0));
         assert (!(pick_parked && (busy || free == 3'd0)));
+        assert ($onehot0(pick));
+      end
+    end
+
+    // Decisions against the state that they were taken for, and the pick against its
+    // plain form
+    logic       ready_before;
+    logic [3:0] fits;
+    logic [7:0] open;
+    logic [7:0] open_parked;
+    logic [3:0] accept_plain;
+    logic [3:0] accept_parked_plain;
+    logic [7:0] request_plain;
+    logic [7:0] chosen;
+    logic [7:0] pick_later;
+    logic [7:0] pick_any;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_before <= 1'b0;
+      end else begin
+        ready_before <= stream_ready[s];
+      end
+    end
+
+    always_comb begin
+      for (int n = 0; n < 4; n++) begin
+        fits[n] = ready_before || free > 3'(n);
+      end
+      for (int h = 0; h < 8; h++) begin
+        open[h]        = busy ? beats == 2'd1 && space[s] && fits[offer_length[h] + 2'd1] : fits[offer_length[h]];
+        open_parked[h] = !busy && space[s] && fits[offer_length[h]];
+      end
+      for (int n = 0; n < 4; n++) begin
+        accept_plain[n]        = busy ? beats == 2'd1 && space[s] && fits[(n + 1) % 4] : fits[n];
+        accept_parked_plain[n] = !busy && space[s] && fits[n];
+      end
+    end
+
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        request_plain[h] = offer_valid[h] && offer_stream[h] == 2'(s) && (offer_parked[h] ? open_parked[h] : open[h]);
+      end
+    end
+
+    assign chosen     = clean != '0 ? clean : request;
+    assign pick_later = (chosen & later) & ~((chosen & later) - 8'd1);
+    assign pick_any   = chosen & ~(chosen - 8'd1);
+
+    always_ff @(posedge clk) begin
+      if (reset_seen && !reset) begin
+        assert (accept == accept_plain);
+        assert (accept_parked == accept_parked_plain);
+        assert (request == request_plain);
+        assert (pick == ((chosen & later) != '0 ? pick_later : pick_any));
       end
     end
 `endif
