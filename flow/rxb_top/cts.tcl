@@ -10,11 +10,16 @@ read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb 0
 # The root and trunk buffers are large and far apart, because the partitions, whose own trees
 # take about 210 ps, must be reached within 600 ps of the root. With the builder's own cell
 # choice the tree went 15 levels deep and the partitions' flops sat near 800 ps.
+#
+# The skew limit is tight because the scheduler loop runs from the scheduler's flops to every
+# queue's. With 60 ps the builder kept skew on purpose, the scheduler's flops came 50 to 90 ps
+# after the queues' ones, and global route read -265 ps; with 25 ps it read -119 ps on the
+# same placement (route 21's netlist).
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/sram_clocks.tcl
 sram_clocks_detach
 partition_clocks_detach
-clock_tree_synthesis -max_skew 60 -apply_ndr root_only -root_buf BUFx24_ASAP7_75t_L \
+clock_tree_synthesis -max_skew 25 -apply_ndr root_only -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -distance_between_buffers 100
 report_clock_skew
 

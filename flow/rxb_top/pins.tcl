@@ -8,16 +8,26 @@ set die_height [expr {[$die dy] / double($dbu)}]
 
 # South edge: every link port sits directly under the partition pin it feeds or is fed
 # by, on that pin's layer when the layer is vertical.
+# Synthesis may put buffers or an inverter pair between a partition output and its port, so an
+# output port's driver is followed back through single-input buffers and inverters.
+proc partition_pins {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] eq $::port_master} {
+            lappend found $iterm
+        } elseif {$depth > 0 && [$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend found {*}[partition_pins [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $found
+}
+
 set south_ports {^(rx_data|rx_valid|rx_start|rx_sync|lane_clk|lane_rst_n|pm_l1|link_)}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {![regexp $south_ports $name]} continue
-    set inner {}
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getInst] getMaster] eq $port_master} {
-            lappend inner $iterm
-        }
-    }
+    set inner [partition_pins [$bterm getNet] 4]
     if {[llength $inner] != 1} {
         error "$name reaches [llength $inner] partition pins, expected 1"
     }
