@@ -74,7 +74,9 @@ define top_step
 endef
 
 # Floorplan: outline, partitions, SRAMs, pins, taps and supply grid
-$(TOP_BUILD)/floorplan.sha256: FORCE $(TOP_PORT_LEF) $(TOP_PORT_LIB)
+# The stamp waits for the netlist as well. Without it, route 22's stamp hashed route 21's netlist
+# while synthesis was rebuilding it, and the next call laid out the unchanged top again.
+$(TOP_BUILD)/floorplan.sha256: FORCE $(TOP_NETLIST) $(TOP_PORT_LEF) $(TOP_PORT_LIB)
 	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_PORT_LEF) $(TOP_PORT_LIB) $(TOP_SRAM_LEF) \
 	  $(addprefix $(TOP_FLOW)/,views.tcl setRC.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl) flow/common/scan_swap.tcl,\
 	  $(TOP_CORE_UTILIZATION) $(TOP_CELL_GROWTH) $(TOP_SC_LEFS) $(TOP_TAP_CELL) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(PORT_DONT_USE))
