@@ -130,7 +130,8 @@ top = "rxb_tb"
 files = ["rtl/macros/fakeregfile_128x64.sv", "tb/rxb_tb_pkg.sv", "tb/rxb_tb.sv"]
 plusargs = ["+test=deskew +seed=13", "+test=vendor +seed=14",
             "+test=config_order +seed=37", "+test=replay_ahead +seed=38", "+test=lane_pause +seed=39",
-            "+test=hdm_carry +seed=41", "+test=granted_write +seed=42"]
+            "+test=hdm_carry +seed=41", "+test=granted_write +seed=42",
+            "+test=header_burst +seed=43", "+test=completion_refill +seed=44"]
 
 # Lockup latches of the scan chains
 [[allow]]

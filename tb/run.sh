@@ -48,6 +48,8 @@ runs=(
   "+test=lane_pause +seed=39"
   "+test=hdm_carry +seed=41"
   "+test=granted_write +seed=42"
+  "+test=header_burst +seed=43"
+  "+test=completion_refill +seed=44"
 )
 
 # Listed misses, which fail on the current design and run only when named

@@ -2505,6 +2505,113 @@ module rxb_tb;
     wait_drained(400);
   endtask
 
+  // Host 2 queues 32 header-only class 3 requests for stream 1 while it stalls. Past the
+  // class's descriptors they leave as parked headers alone, and the stream takes one every
+  // cycle. The bound allows the two idle cycles of the descriptor handover (RV-1).
+  task automatic run_header_burst();
+    rxb_message burst [$];
+    longint taken [$];
+    int span;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_mode[1] = 0;
+    for (int i = 0; i < 32; i++) begin
+      burst.push_back(request(2, 3, 0, 1));
+      hosts[2].send(burst[i]);
+    end
+    wait_idle(2);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[1] = 1;
+    wait_done(burst[31], 400);
+    log_beats = 0;
+    foreach (beat_log[i])
+      if (beat_log[i].host == 2 && beat_log[i].stream == 1)
+        taken.push_back(beat_log[i].cycle);
+    if (taken.size() != 32) begin
+      fail($sformatf("host 2: %0d of its 32 requests taken on stream 1", taken.size()));
+    end
+    else begin
+      span = int'(taken[31] - taken[0]);
+      $display("FIGURE header_burst_cycles %0d", span);
+      if (span > HEADER_BURST_CYCLES)
+        fail($sformatf("host 2: 32 header-only requests taken over %0d cycles, bound %0d", span,
+                       HEADER_BURST_CYCLES));
+    end
+    finish();
+  endtask
+
+  // Host 7 queues class 2 completions for stream 3 and, after its IO_STREAM moves to a stalled
+  // stream, a posted write and one more completion there. The earlier completions owe the
+  // write nothing. Stream 3 then runs beside other hosts' requests, which leaves host 7's read
+  // port idle in some cycles so that its descriptors are refilled from the SRAM while it is
+  // granted, and every earlier completion must be taken while the write still waits.
+  task automatic run_completion_refill();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    for (int round = 0; round < 6; round++)
+      completion_refill(round % 3, 1 + round % 4, round >= 3);
+    finish();
+  endtask
+
+  task automatic completion_refill(int stalled, int others, bit ready_random);
+    rxb_message early [$];
+    rxb_message posted;
+    int count;
+    int left;
+    ready_all(1, 100);
+    configure(7, 6'h12, 3);
+    settle_config();
+    ready_mode[3] = 0;
+    ready_mode[stalled] = 0;
+    for (int i = 0; i < 14; i++) begin
+      early.push_back(request(7, 2, i % 3 == 0 ? 1 : 0, 3));
+      hosts[7].send(early[i]);
+    end
+    wait_idle(7);
+    cycles(LOADED_AFTER + 20);
+
+    configure(7, 6'h12, stalled);
+    settle_config();
+    posted = request(7, 0, 1, stalled);
+    hosts[7].send(posted);
+    hosts[7].send(request(7, 2, 0, stalled));
+    for (int p = 1; p <= others; p++)
+      for (int i = 0; i < 10; i++)
+        hosts[p].send(request(p, i % 2 == 0 ? 3 : 4, i % 3 == 2 ? 1 : 0, 3));
+    wait_idle(7);
+    cycles(LOADED_AFTER + 20);
+
+    if (ready_random) begin
+      ready_percent[3] = 70;
+      ready_mode[3] = 2;
+    end
+    else begin
+      ready_mode[3] = 1;
+    end
+    for (count = 0; count < 600; count++) begin
+      left = 0;
+      foreach (early[i])
+        if (!early[i].done)
+          left++;
+      if (left == 0)
+        break;
+      cycles(1);
+    end
+    $display("host 7: %0d of 14 completions on stream 3 taken in %0d cycles beside %0d hosts, posted write on stalled stream %0d %0s",
+             14 - left, count, others, stalled, posted.started ? "taken" : "waiting");
+    if (left > 0)
+      fail($sformatf("host 7: %0d completions on stream 3 not taken in 600 cycles, held behind the later posted write on stalled stream %0d",
+                     left, stalled));
+    ready_all(1, 100);
+    wait_drained(1000);
+    cycles(50);
+  endtask
+
   task automatic run_ordering();
     int start;
     int delivered;
@@ -4032,6 +4139,8 @@ module rxb_tb;
       "lane_pause": run_lane_pause();
       "hdm_carry": run_hdm_carry();
       "granted_write": run_granted_write();
+      "header_burst": run_header_burst();
+      "completion_refill": run_completion_refill();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

@@ -42,6 +42,7 @@ package rxb_tb_pkg;
 
   // Backlogs with data and messages beside a stalled stream, in core cycles
   localparam int DATA_BURST_CYCLES = 34;
+  localparam int HEADER_BURST_CYCLES = 33;
   localparam int DATA_RECOVERY_CYCLES = 400;
   localparam int STALL_HOSTS_CYCLES = 500;
   localparam int PARKED_OTHER_WAIT = 350;
