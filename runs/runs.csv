@@ -69,3 +69,6 @@ top_route_19,2026-12-22,rxb_top,routed ECO (stopped),-202.5,not kept,not kept,"4
 top_route_20,2026-12-22,rxb_top,GDS,4.1,0,15.2,not kept,0 router violations,not kept,not kept,commit ad62146's flow on commit 79d93d3's RTL with partition route 15: read registers halfway to the stream ports; signoff --only slack and electrical
 port_route_15_signoff,2026-12-22,rxb_port,sign-off,52.9,0,4.1,0,0,5176.3,29295,whole sign-off run at commit 0dc35ea: SIGNOFF PASS (27 checks); release run failed record only (started before the figures were committed)
 top_route_21,2026-12-22,rxb_top,GDS,-87.1,-87330,11.5,"664 at global route",0 router violations,106490,148459,commit 0dc35ea with partition route 15: queue mends of issue 19; whole sign-off run stopped in the timing audits (slack and mutants failed)
+top_trial_skew,2026-12-22,rxb_top,global route,-119.0,-97872,15.7,not kept,not routed,not kept,not kept,uncommitted: route 21's placement with clock_tree_synthesis -max_skew 25 (route 21: -272.6 ps); -max_skew 12 gave the same tree; useful skew 60 ps changed nothing; tree repair with useful skew -244.7 ps
+top_trial_rtl,2026-12-22,rxb_top,global route,-151.1,-121931,22.8,not kept,not routed,not kept,not kept,uncommitted: the restructured queue and stream output (no scheduler change yet) with -max_skew 25; placement -85.4 ps; synthesis at high effort placed at -106.2 ps; 125 long nets on M5-M7 -132.9 ps with a larger TNS
+top_route_22,2026-12-22,rxb_top,GDS,10.4,0,11.2,"316 at global route, 2 after repair",0 router violations,102214,141480,flow of commit 231140a (main from c136af6) with partition route 15: scheduler loop restructured cycle for cycle and -max_skew 25; whole sign-off run at commit 9a54d2e
