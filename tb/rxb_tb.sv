@@ -1145,6 +1145,19 @@ module rxb_tb;
 
   // Runs of the two-cycle scheduler loop
 
+  // A case folded into the end of another run starts from idle hosts, ready streams, drained
+  // queues and the ranges of program_ranges
+  task automatic quiet_start();
+    traffic(0);
+    ready_all(1, 100);
+    for (int count = 0; count < 2000 && !hosts_idle(); count += 10)
+      cycles(10);
+    wait_drained(2000);
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+  endtask
+
   task automatic wait_idle(int p);
     int count;
     count = 0;
@@ -2509,12 +2522,17 @@ module rxb_tb;
   // class's descriptors they leave as parked headers alone, and the stream takes one every
   // cycle. The bound allows the two idle cycles of the descriptor handover (RV-1).
   task automatic run_header_burst();
-    rxb_message burst [$];
-    longint taken [$];
-    int span;
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     settle_config();
+    header_burst();
+    finish();
+  endtask
+
+  task automatic header_burst();
+    rxb_message burst [$];
+    longint taken [$];
+    int span;
     ready_mode[1] = 0;
     for (int i = 0; i < 32; i++) begin
       burst.push_back(request(2, 3, 0, 1));
@@ -2541,7 +2559,6 @@ module rxb_tb;
         fail($sformatf("host 2: 32 header-only requests taken over %0d cycles, bound %0d", span,
                        HEADER_BURST_CYCLES));
     end
-    finish();
   endtask
 
   // Host 7 queues class 2 completions for stream 3 and, after its IO_STREAM moves to a stalled
@@ -2553,9 +2570,13 @@ module rxb_tb;
     for (int h = 0; h < PORTS; h++)
       program_ranges(h);
     settle_config();
+    completion_refills();
+    finish();
+  endtask
+
+  task automatic completion_refills();
     for (int round = 0; round < 6; round++)
       completion_refill(round % 3, 1 + round % 4, round >= 3);
-    finish();
   endtask
 
   task automatic completion_refill(int stalled, int others, bit ready_random);
@@ -2686,6 +2707,9 @@ module rxb_tb;
     cycles(500);
     ready_all(2, 15);
     cycles(300);
+
+    quiet_start();
+    completion_refills();
     finish();
   endtask
 
@@ -2839,6 +2863,9 @@ module rxb_tb;
     $display("host 6 at line rate: %0d flits short of credit in 600 cycles", starved);
     if (starved > 0)
       fail("host 6 at line rate ran out of credits");
+
+    quiet_start();
+    header_burst();
     finish();
   endtask
 
