@@ -24,7 +24,9 @@ earlier routes. Figures that still miss their goal are open in
 Partition route 15 passes its whole sign-off run, with +52.9 ps of setup and
 +4.1 ps of hold. Top route 22 meets setup and hold in both modes in the top's
 sign-off run, by +10.4 ps of setup at SS and +11.2 ps of hold at FF.
-SIGNOFF_RESULT
+The top's whole run has no verdict yet: its mutation check read 83.3% against 85
+before two runs were added for its survivors, and its shift-mode timing audits
+did not end within the session (``top_timing_audits``).
 
 Every figure that rests on the SRAM's typical-only view is an estimate: the
 top's setup at SS, flat timing's setup and the SRAM hold margins. The SRAM

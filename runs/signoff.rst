@@ -5,6 +5,97 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Top, route 22 (flow of commit 231140a, partition route 15)
+----------------------------------------------------------
+
+``signoff run -j 12 --record signoff/rxb_top.toml``, at commit 9a54d2e::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 35 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 74 s
+    PASS  design       14 of 14 items passed, 112 s
+    PASS  bench        80 of 80 items passed, 138 s
+    PASS  crossings    5 of 5 items passed, 181 s
+    PASS  placement    4 of 4 items passed, 199 s
+    PASS  coverage     3 of 3 items passed, 238 s
+    PASS  equiv        6 of 6 items passed, 253 s
+    PASS  rtl          6 of 6 items passed, 258 s
+    PASS  gatesim      24 of 24 items passed, 571 s
+    PASS  grid         7 of 7 items passed, 651 s
+    PASS  macros       11 of 11 items passed, 695 s
+    PASS  power        67 of 67 items passed, 841 s
+    PASS  parasitics   3 of 3 items passed, 900 s
+    PASS  electrical   13 of 13 items passed, 901 s
+    PASS  slack        39 of 39 items passed, 904 s
+    PASS  corners      11 of 11 items passed, 908 s
+    PASS  ir           2 of 2 items passed, 1638 s
+    FAIL  mutants      1 of 2 items passed, 2098 s
+    PASS  routing      5 of 5 items passed, 2914 s
+    PASS  drc          3 of 3 items passed, 3103 s
+    PASS  lvs          7 of 7 items passed, 9440 s
+
+Setup and hold are met in both modes at every corner: +10.4 ps of setup at SS
+and +11.2 ps of hold at FF (``runs/top_route_22.rst``). A first start of the
+same run, at commit c136af6, failed ``slack`` on its pending row alone, which
+named the route 21 miss that is gone, and was stopped after 17 minutes so that
+the row could be removed. The mutation check caught 25 of 30 of its whole
+draw (83.3% against 85). Survivors 1 and 2 sit in the restructured queue and
+scheduler, and the runs ``completion_refill`` and ``header_burst`` were
+written for them; survivor 3 (the credit unit's clock gate held open) is
+equivalent, and 17 and 19 show at no port (testbench README).
+The slow corner's timing audits started after 16 minutes. The functional
+mode's had finished both passes over the ports after about 2 hours 25
+minutes; the shift mode's had stopped growing at 1,260 ports of its second
+pass for the last 30 minutes when the run was stopped, after 3 hours 2
+minutes, to land. The run has no verdict and recorded no figures
+(``top_timing_audits``). LVS reported after 2 hours 37 minutes, once the
+functional audits were done. ``signoff run --only bench,mutants`` at commit
+d314026 caught 27 of 30 (90.0%), and 24 of 30 by the design's own runs
+(80.0%) once backlog and ordering ended with the two new cases (commit
+d31bc8a). ``signoff run --only ir`` with feed points placed for route 22's
+outline reads 1.64% on VDD and 1.58% on VSS with the partitions' load
+(``top_partition_power``).
+
+Partition, route 15: release run
+--------------------------------
+
+``signoff run -j 4 --release signoff/rxb_port.toml`` at commit 12cc183, with
+the figures of the run below committed, 25 minutes beside the top's run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 12 s
+    PASS  size         2 of 2 items passed, 20 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  design       14 of 14 items passed, 44 s
+    PASS  lvs          7 of 7 items passed, 74 s
+    PASS  equiv        5 of 5 items passed, 86 s
+    PASS  routing      6 of 6 items passed, 221 s
+    PASS  grid         7 of 7 items passed, 231 s
+    PASS  parasitics   3 of 3 items passed, 240 s
+    PASS  electrical   13 of 13 items passed, 241 s
+    PASS  slack        33 of 33 items passed, 241 s
+    PASS  corners      11 of 11 items passed, 241 s
+    PASS  crossings    8 of 8 items passed, 264 s
+    PASS  rtl          6 of 6 items passed, 348 s
+    PASS  constrained  19 of 19 items passed, 862 s
+    PASS  clocks       34 of 34 items passed, 862 s
+    PASS  exceptions   3 of 3 items passed, 862 s
+    PASS  sdc          31 of 31 items passed, 863 s
+    PASS  bench        24 of 24 items passed, 1006 s
+    PASS  power        11 of 11 items passed, 1018 s
+    PASS  ir           2 of 2 items passed, 1073 s
+    PASS  coverage     3 of 3 items passed, 1098 s
+    PASS  drc          3 of 3 items passed, 1204 s
+    PASS  gatesim      24 of 24 items passed, 1250 s
+    PASS  mutants      2 of 2 items passed, 1415 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rxb_port: 28 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, faults
+
 Top, route 21 (layout of commit 0dc35ea, partition route 15)
 ------------------------------------------------------------
 
