@@ -62,6 +62,7 @@ misses=(
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
   "+test=parked_aside_order +seed=40"
+  "+test=parked_aside_posted +seed=45"
 )
 
 if [ $# -gt 0 ]; then

@@ -3430,6 +3430,104 @@ module rxb_tb;
     wait_drained(400);
   endtask
 
+  // Host h queues 20 to 30 header-only class 3 requests for stalled stream 3, lets the stream
+  // run for 2 to 12 cycles so that the backlog drains through parked headers, and stalls it
+  // again. A class 3 header is then parked for a full stream and stands aside. With stream 2,
+  // the host's IO_STREAM, stalled as well, the host sends a posted write P and, in the next
+  // flit, a class 4 request M for ready stream 0. M must not be taken before P.
+  // Rounds in which M was offered while a parked header stood aside, read inside the queue
+  bit watch_posted_aside = 0;
+  int posted_aside_host = 0;
+  int posted_aside_cycles = 0;
+
+`ifdef RXB_TB_QUEUE_PROBE
+  for (genvar h = 0; h < PORTS; h++) begin : posted_aside
+    always @(posedge core_clk)
+      if (watch_posted_aside && posted_aside_host == h && dut.g_host[h].u_queue.parked
+          && !dut.g_host[h].u_queue.offer_parked && dut.g_host[h].u_queue.offer_valid
+          && dut.g_host[h].u_queue.offer_stream == 2'd0)
+        posted_aside_cycles++;
+  end
+`endif
+
+  task automatic run_parked_aside_posted();
+    int reached;
+    int early;
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, 2);
+    end
+    settle_config();
+    reached = 0;
+    early = 0;
+    for (int round = 0; round < 8; round++)
+      aside_posted_round(round % 2 == 0 ? 4 : random.range(0, PORTS - 1), reached, early);
+    $display("FIGURE aside_posted_reached %0d", reached);
+    $display("FIGURE aside_posted_early %0d", early);
+`ifndef RXB_TB_QUEUE_PROBE
+    fail("the queue probe is not built, so the parked header cannot be seen");
+`endif
+    if (reached == 0)
+      fail("no round offered M while a parked header stood aside");
+    finish();
+  endtask
+
+  task automatic aside_posted_round(int h, inout int reached, inout int early);
+    rxb_message posted;
+    rxb_message follower;
+    int backlog;
+    int run_cycles;
+    int count;
+    ready_all(1, 100);
+    ready_mode[2] = 0;
+    ready_mode[3] = 0;
+    backlog = random.range(20, 30);
+    run_cycles = random.range(2, 12);
+
+    // Backlog for stream 3, drained a few cycles and stalled again
+    for (int i = 0; i < backlog; i++)
+      hosts[h].send(request(h, 3, 0, 3));
+    wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+    ready_mode[3] = 1;
+    cycles(run_cycles);
+    ready_mode[3] = 0;
+    cycles(20);
+
+    // P for stalled stream 2, then M for stream 0 in the next flit
+    posted_aside_host = h;
+    posted_aside_cycles = 0;
+    watch_posted_aside = 1;
+    posted = request(h, 0, 0, 2);
+    hosts[h].send(posted);
+    for (count = 0; count < 100 && posted.header_flit == null; count++)
+      cycles(1);
+    follower = request(h, 4, 1, 0);
+    hosts[h].send(follower);
+    wait_idle(h);
+    for (count = 0; count < 150 && !follower.started; count++)
+      cycles(1);
+    watch_posted_aside = 0;
+    if (posted_aside_cycles > 0)
+      reached++;
+    $display("host %0d, %0d requests, stream 3 ran %0d cycles: M offered %0d cycles beside a parked header aside, P %0s, M %0s",
+             h, backlog, run_cycles, posted_aside_cycles, posted.started ? "taken" : "waiting",
+             follower.started ? "taken" : "waiting");
+    if (follower.started && !posted.done) begin
+      early++;
+      fail($sformatf("host %0d: class 4 request taken on stream 0 while its posted write waits on stalled stream 2, beside a parked class 3 header for stalled stream 3",
+                     h));
+    end
+
+    ready_mode[2] = 1;
+    wait_done(follower, 200);
+    if (!follower.done)
+      fail($sformatf("host %0d: class 4 request not taken after its posted write", h));
+    ready_mode[3] = 1;
+    wait_drained(1000);
+    cycles(20);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4142,6 +4240,7 @@ module rxb_tb;
       "stall_hosts": run_stall_hosts();
       "parked_other_class": run_parked_other_class();
       "parked_aside_order": run_parked_aside_order();
+      "parked_aside_posted": run_parked_aside_posted();
       "random": run_random();
       "credits": run_credits();
       "limit_refused": run_limit_refused();
