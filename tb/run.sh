@@ -63,6 +63,7 @@ misses=(
   "+test=stall_one +seed=28"
   "+test=parked_aside_order +seed=40"
   "+test=parked_aside_posted +seed=45"
+  "+test=posted_wait_own +seed=46"
 )
 
 if [ $# -gt 0 ]; then

@@ -3528,6 +3528,103 @@ module rxb_tb;
     cycles(20);
   endtask
 
+  // Host h sends M0 for stream b and a posted write P1 for its IO_STREAM a, which are taken.
+  // With stream a stalled and the other hosts keeping stream b busy, it then sends M1, a
+  // posted write P2 and M2, one header a flit, with M0, M1 and M2 of class 4. M1 follows P1
+  // alone and must come out in stream b's round robin within POSTED_LATER_BOUND cycles of its
+  // flit. Only M2 waits for P2.
+  task automatic run_posted_wait_own();
+    real worst;
+    int missed;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    worst = 0.0;
+    missed = 0;
+    for (int round = 0; round < 8; round++) begin
+      real latency;
+      int h;
+      int stalled;
+      h = random.range(0, PORTS - 1);
+      stalled = random.range(0, STREAMS - 1);
+      posted_wait_round(h, stalled, (stalled + random.range(1, STREAMS - 1)) % STREAMS, latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency >= 600.0)
+        missed++;
+    end
+    $display("FIGURE own_wait_cycles %0.1f", worst);
+    $display("FIGURE own_wait_missed %0d", missed);
+    finish();
+  endtask
+
+  task automatic posted_wait_round(int h, int stalled, int busy, output real latency);
+    rxb_message leading;
+    rxb_message first_posted;
+    rxb_message first;
+    rxb_message posted;
+    rxb_message second;
+    realtime first_end;
+    realtime last_end;
+    int count;
+    configure(h, 6'h12, stalled);
+    settle_config();
+    ready_all(1, 100);
+
+    // M0 and P1, both taken
+    leading = request(h, 4, 1, busy);
+    first_posted = request(h, 0, 0, stalled);
+    hosts[h].send(leading);
+    hosts[h].send(first_posted);
+    wait_done(leading, 300);
+    wait_done(first_posted, 300);
+    if (!leading.done || !first_posted.done)
+      fail($sformatf("host %0d: M0 or P1 not taken with every stream ready", h));
+
+    // Twelve CXL.mem messages of every other host on the busy stream
+    ready_mode[stalled] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == h)
+        continue;
+      for (int i = 0; i < 12; i++)
+        hosts[p].send(i % 2 == 0 ? request(p, 3, 0, busy) : request(p, 4, random.range(1, 2), busy));
+    end
+    cycles(40);
+
+    // M1, P2 and M2, one header a flit
+    first = request(h, 4, 1, busy);
+    posted = request(h, 0, random.range(0, 1), stalled);
+    second = request(h, 4, 1, busy);
+    hosts[h].send(first);
+    for (count = 0; count < 100 && first.header_flit == null; count++)
+      cycles(1);
+    hosts[h].send(posted);
+    for (count = 0; count < 100 && posted.header_flit == null; count++)
+      cycles(1);
+    hosts[h].send(second);
+
+    for (count = 0; count < 600 && !first.started; count++)
+      cycles(1);
+    latency = 600.0;
+    if (first.started) begin
+      flit_times(first.header_flit, first_end, last_end);
+      latency = (first.first_valid - last_end) / period;
+    end
+    $display("host %0d: M1 on stream %0d valid %0.1f cycles after its flit, P2 on stalled stream %0d %0s, M2 %0s", h,
+             busy, latency, stalled, posted.started ? "taken" : "waiting", second.started ? "taken" : "waiting");
+    if (!first.started)
+      fail($sformatf("host %0d: M1 on stream %0d not valid 600 cycles after its flit, held for the later posted write P2 on stalled stream %0d",
+                     h, busy, stalled));
+    else if (latency > POSTED_LATER_BOUND)
+      fail($sformatf("host %0d: M1 on stream %0d valid %0.1f cycles after its flit, bound %0d", h, busy, latency,
+                     POSTED_LATER_BOUND));
+
+    ready_mode[stalled] = 1;
+    wait_drained(3000);
+    cycles(50);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4241,6 +4338,7 @@ module rxb_tb;
       "parked_other_class": run_parked_other_class();
       "parked_aside_order": run_parked_aside_order();
       "parked_aside_posted": run_parked_aside_posted();
+      "posted_wait_own": run_posted_wait_own();
       "random": run_random();
       "credits": run_credits();
       "limit_refused": run_limit_refused();
