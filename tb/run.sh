@@ -64,6 +64,7 @@ misses=(
   "+test=parked_aside_order +seed=40"
   "+test=parked_aside_posted +seed=45"
   "+test=posted_wait_own +seed=46"
+  "+test=stream_fit_offer +seed=47"
 )
 
 if [ $# -gt 0 ]; then

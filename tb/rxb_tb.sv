@@ -3625,6 +3625,83 @@ module rxb_tb;
     cycles(50);
   endtask
 
+  // Stream a stalls with one free output entry after host x's three-beat message. Host h,
+  // whose last grant was of class 3 so that its round starts at class 4, sends a two-beat
+  // class 4 message for stream a, which the stream cannot take, and then a one-beat class 3 or
+  // CXL.io message for empty, ready stream b. Nothing orders the second behind the first, so it
+  // must meet the latency bound. Every host runs once with each kind.
+  task automatic run_stream_fit_offer();
+    real worst;
+    int missed;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    worst = 0.0;
+    missed = 0;
+    for (int round = 0; round < 2 * PORTS; round++) begin
+      int stalled;
+      stalled = random.range(0, STREAMS - 1);
+      fit_offer_round(round % PORTS, stalled, (stalled + random.range(1, STREAMS - 1)) % STREAMS,
+                      round < PORTS ? 3 : random.range(0, 2), worst, missed);
+    end
+    $display("FIGURE fit_offer_latency_cycles %0.2f", worst);
+    $display("FIGURE fit_offer_missed %0d", missed);
+    finish();
+  endtask
+
+  task automatic fit_offer_round(int h, int stalled, int free_stream, int class_id, inout real worst,
+                                 inout int missed);
+    rxb_message filler;
+    rxb_message held;
+    rxb_message watched;
+    real latency;
+    int x;
+    x = (h + random.range(1, PORTS - 1)) % PORTS;
+    configure(h, 6'h12, free_stream);
+    settle_config();
+    ready_all(1, 100);
+
+    // Host h's last grant is of class 3
+    watched = request(h, 3, 0, free_stream);
+    hosts[h].send(watched);
+    wait_done(watched, 300);
+
+    // Three of the four output entries of stream a, then a message that does not fit
+    ready_mode[stalled] = 0;
+    filler = request(x, 4, 2, stalled);
+    hosts[x].send(filler);
+    wait_idle(x);
+    cycles(LOADED_AFTER + 10);
+    held = request(h, 4, 1, stalled);
+    hosts[h].send(held);
+    wait_idle(h);
+    cycles(LOADED_AFTER + 10);
+
+    watched = request(h, class_id, 0, free_stream);
+    hosts[h].send(watched);
+    wait_done(watched, PARKED_OTHER_WAIT);
+    if (!watched.done) begin
+      missed++;
+      latency = PARKED_OTHER_WAIT;
+      fail($sformatf("host %0d: class %0d message for idle stream %0d not valid %0d cycles after it was sent, beside its class 4 message that stalled stream %0d cannot take",
+                     h, class_id, free_stream, PARKED_OTHER_WAIT, stalled));
+    end
+    else begin
+      latency = latency_of(watched);
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("host %0d: class %0d message for an idle stream took %0.2f cycles beside a class 4 message that stalled stream %0d cannot take",
+                       h, class_id, latency, stalled));
+    end
+    $display("host %0d, host %0d's three beats on stalled stream %0d: class %0d message for stream %0d %0s, latency %0.2f cycles",
+             h, x, stalled, class_id, free_stream, watched.done ? "taken" : "waiting", latency);
+    if (latency > worst)
+      worst = latency;
+
+    ready_mode[stalled] = 1;
+    wait_drained(1000);
+    cycles(20);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4339,6 +4416,7 @@ module rxb_tb;
       "parked_aside_order": run_parked_aside_order();
       "parked_aside_posted": run_parked_aside_posted();
       "posted_wait_own": run_posted_wait_own();
+      "stream_fit_offer": run_stream_fit_offer();
       "random": run_random();
       "credits": run_credits();
       "limit_refused": run_limit_refused();
