@@ -65,6 +65,7 @@ misses=(
   "+test=parked_aside_posted +seed=45"
   "+test=posted_wait_own +seed=46"
   "+test=stream_fit_offer +seed=47"
+  "+test=backlog_gapless +seed=48"
 )
 
 if [ $# -gt 0 ]; then

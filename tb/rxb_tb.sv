@@ -3702,6 +3702,62 @@ module rxb_tb;
     cycles(20);
   endtask
 
+  // A host's stream stalls while 16 two-entry class 4 messages are committed, then takes
+  // every beat. The 32 beats must leave in 32 cycles. Then the same with 32 header-only class
+  // 3 messages of another host and stream.
+  task automatic run_backlog_gapless();
+    int h;
+    int s;
+    for (int p = 0; p < PORTS; p++)
+      program_ranges(p);
+    settle_config();
+    ready_all(1, 100);
+    h = random.range(0, PORTS - 1);
+    s = random.range(0, STREAMS - 1);
+    gapless_burst(h, s, 4, 1, 16, "gapless_data_cycles");
+    h = (h + random.range(1, PORTS - 1)) % PORTS;
+    s = (s + random.range(1, STREAMS - 1)) % STREAMS;
+    gapless_burst(h, s, 3, 0, 32, "gapless_header_cycles");
+    finish();
+  endtask
+
+  task automatic gapless_burst(int h, int s, int class_id, int length, int count, string figure);
+    rxb_message burst [$];
+    longint taken [$];
+    int span;
+    ready_mode[s] = 0;
+    for (int i = 0; i < count; i++) begin
+      burst.push_back(request(h, class_id, length, s));
+      hosts[h].send(burst[i]);
+    end
+    wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[s] = 1;
+    wait_done(burst[count - 1], 400);
+    log_beats = 0;
+    foreach (beat_log[i])
+      if (beat_log[i].host == h && beat_log[i].stream == s)
+        taken.push_back(beat_log[i].cycle);
+    if (taken.size() != 32) begin
+      fail($sformatf("host %0d: %0d of the 32 beats of its backlog taken on stream %0d", h, taken.size(), s));
+      return;
+    end
+    span = int'(taken[31] - taken[0]) + 1;
+    $display("host %0d: %0d class %0d messages of %0d entries on stream %0d leave as 32 beats in %0d cycles", h, count,
+             class_id, length + 1, s, span);
+    $display("FIGURE %0s %0d", figure, span);
+    for (int i = 1; i < 32; i++)
+      if (taken[i] != taken[i-1] + 1)
+        $display("host %0d: beat %0d taken %0d cycles after beat %0d", h, i, taken[i] - taken[i-1], i - 1);
+    if (span > 32)
+      fail($sformatf("host %0d: the 32 beats of %0d class %0d messages taken over %0d cycles, not 32", h, count,
+                     class_id, span));
+    wait_drained(400);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4417,6 +4473,7 @@ module rxb_tb;
       "parked_aside_posted": run_parked_aside_posted();
       "posted_wait_own": run_posted_wait_own();
       "stream_fit_offer": run_stream_fit_offer();
+      "backlog_gapless": run_backlog_gapless();
       "random": run_random();
       "credits": run_credits();
       "limit_refused": run_limit_refused();
