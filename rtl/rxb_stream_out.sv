@@ -5,7 +5,9 @@
 // every beat it reads, so the buffer never overflows and mem_ready only has to pick
 // between holding the head and loading the next beat. The first beat of a message
 // is held back until the messages of other streams that it must follow have had
-// their last beat accepted, as listed for it at grant in a small wait queue.
+// their last beat accepted, as listed for it at grant in a small wait queue. The
+// buffers see each other's heads, so a follower is valid in the cycle after the take
+// of its predecessor's last beat.
 module rxb_stream_out (
   input  logic             clk,
   input  logic             reset,
@@ -32,6 +34,14 @@ module rxb_stream_out (
   output logic             done_valid,
   output logic [3:0]       done_number,
   output logic             take,
+
+  // Heads of every stream, for a release in the cycle of the take
+  input  logic [3:0]       last_valid_all,
+  input  logic [3:0][3:0]  last_number_all,
+  input  logic [3:0]       ready_all,
+
+  output logic             last_valid,
+  output logic [3:0]       last_number,
 
   output logic             mem_valid,
   output logic [255:0]     mem_data,
@@ -220,8 +230,6 @@ module rxb_stream_out (
   logic [1:0]      after_waiting;
   logic [1:0][1:0] after_stream;
   logic [1:0][3:0] after_number;
-  logic            head_clear;
-  logic            after_clear;
 
   assign head_waiting  = waiting[wait_head];
   assign head_stream   = waiting_stream[wait_head];
@@ -230,16 +238,46 @@ module rxb_stream_out (
   assign after_stream  = waiting_stream[wait_after];
   assign after_number  = waiting_number[wait_after];
 
-  always_comb begin
-    head_clear  = 1'b1;
-    after_clear = 1'b1;
+  // Streams that must take now to release an entry
+  // A wait left open by the reports can still end in this cycle if the stream it names shows the
+  // awaited message's last beat as valid. Everything but the other streams' mem_ready is worked
+  // out from registers, so the ready only passes one OR and one AND on its way to mem_valid.
+  function automatic logic [4:0] release_terms(logic [1:0] entry_waiting, logic [1:0][1:0] entry_stream,
+                                               logic [1:0][3:0] entry_number, logic [3:0] report_valid,
+                                               logic [3:0][3:0] report_number, logic [3:0] head_valid,
+                                               logic [3:0][3:0] head_number_all);
+    logic       pending;
+    logic       showing;
+    logic       stuck;
+    logic [3:0] must_take;
+
+    stuck     = 1'b0;
+    must_take = '0;
     for (int j = 0; j < 2; j++) begin
-      head_clear  = head_clear
-                 && (!head_waiting[j] || wait_ends(head_stream[j], head_number[j], done_valid_all, done_number_all));
-      after_clear = after_clear
-                 && (!after_waiting[j] || wait_ends(after_stream[j], after_number[j], done_valid_all, done_number_all));
+      pending = entry_waiting[j] && !wait_ends(entry_stream[j], entry_number[j], report_valid, report_number);
+      showing = wait_ends(entry_stream[j], entry_number[j], head_valid, head_number_all);
+      stuck   = stuck || (pending && !showing);
+      for (int s = 0; s < 4; s++) begin
+        must_take[s] = must_take[s] || (pending && entry_stream[j] == 2'(s));
+      end
     end
-  end
+    return {stuck, must_take};
+  endfunction
+
+  logic            head_stuck;
+  logic [3:0]      head_takes;
+  logic            after_stuck;
+  logic [3:0]      after_takes;
+  logic            head_clear;
+  logic            after_clear;
+
+  assign {head_stuck, head_takes}   = release_terms(head_waiting, head_stream, head_number, done_valid_all,
+                                                    done_number_all, last_valid_all, last_number_all);
+  assign {after_stuck, after_takes} = release_terms(after_waiting, after_stream, after_number, done_valid_all,
+                                                    done_number_all, last_valid_all, last_number_all);
+
+  assign head_clear  = !head_stuck && &(~head_takes | ready_all);
+  assign after_clear = !after_stuck && &(~after_takes | ready_all);
 
   // Queue with and without a push
   // The push arrives late from the scheduler, so it only selects between the two.
@@ -296,6 +334,9 @@ module rxb_stream_out (
 
   // Accepted beats and messages
   logic [3:0] accepted;
+
+  assign last_valid  = mem_valid && head_tag.last;
+  assign last_number = accepted;
 
   always_ff @(posedge clk_control) begin
     if (reset) begin

@@ -300,6 +300,8 @@ module rxb_top (
   logic [3:0][2:0]   stream_host;
   logic [3:0][2:0]   stream_class;
   logic [3:0]        stream_ready;
+  logic [3:0]        last_valid;
+  logic [3:0][3:0]   last_number;
 
   assign stream_ready = {mem3_ready, mem2_ready, mem1_ready, mem0_ready};
 
@@ -323,6 +325,11 @@ module rxb_top (
       .done_valid      (done_valid[s]),
       .done_number     (done_number[s]),
       .take            (beat_taken[s]),
+      .last_valid_all  (last_valid),
+      .last_number_all (last_number),
+      .ready_all       (stream_ready),
+      .last_valid      (last_valid[s]),
+      .last_number     (last_number[s]),
       .mem_valid       (stream_valid[s]),
       .mem_data        (stream_data[s]),
       .mem_first       (stream_first[s]),
