@@ -306,7 +306,9 @@ module rxb_top (
   assign stream_ready = {mem3_ready, mem2_ready, mem1_ready, mem0_ready};
 
   for (genvar s = 0; s < 4; s++) begin : g_stream
-    rxb_stream_out u_stream (
+    rxb_stream_out #(
+      .STREAM (2'(s))
+    ) u_stream (
       .clk             (clk),
       .reset           (reset_stream[s]),
       .scan_en         (scan_en),

@@ -1,5 +1,7 @@
 // rxb_stream_out with head_tag left out of the reset, a bad input for the four-state reset simulation
-module rxb_stream_out (
+module rxb_stream_out #(
+  parameter logic [1:0] STREAM = 2'd0
+) (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
@@ -229,8 +231,7 @@ module rxb_stream_out (
 
   // Streams that must take now to release an entry
   // A wait left open by the reports can still end in this cycle if the stream it names shows the
-  // awaited message's last beat as valid. Everything but the other streams' mem_ready is worked
-  // out from registers, so the ready only passes one OR and one AND on its way to mem_valid.
+  // awaited message's last beat as valid. Both terms come from registers alone.
   function automatic logic [4:0] release_terms(logic [1:0] entry_waiting, logic [1:0][1:0] entry_stream,
                                                logic [1:0][3:0] entry_number, logic [3:0] report_valid,
                                                logic [3:0][3:0] report_number, logic [3:0] head_valid,
@@ -238,35 +239,30 @@ module rxb_stream_out (
     logic       pending;
     logic       showing;
     logic       stuck;
-    logic [3:0] must_take;
+    logic [3:0] takes;
 
-    stuck     = 1'b0;
-    must_take = '0;
+    stuck = 1'b0;
+    takes = '0;
     for (int j = 0; j < 2; j++) begin
       pending = entry_waiting[j] && !wait_ends(entry_stream[j], entry_number[j], report_valid, report_number);
       showing = wait_ends(entry_stream[j], entry_number[j], head_valid, head_number_all);
       stuck   = stuck || (pending && !showing);
       for (int s = 0; s < 4; s++) begin
-        must_take[s] = must_take[s] || (pending && entry_stream[j] == 2'(s));
+        takes[s] = takes[s] || (pending && entry_stream[j] == 2'(s));
       end
     end
-    return {stuck, must_take};
+    return {stuck, takes};
   endfunction
 
   logic            head_stuck;
   logic [3:0]      head_takes;
   logic            after_stuck;
   logic [3:0]      after_takes;
-  logic            head_clear;
-  logic            after_clear;
 
   assign {head_stuck, head_takes}   = release_terms(head_waiting, head_stream, head_number, done_valid_all,
                                                     done_number_all, last_valid_all, last_number_all);
   assign {after_stuck, after_takes} = release_terms(after_waiting, after_stream, after_number, done_valid_all,
                                                     done_number_all, last_valid_all, last_number_all);
-
-  assign head_clear  = !head_stuck && &(~head_takes | ready_all);
-  assign after_clear = !after_stuck && &(~after_takes | ready_all);
 
   // Queue with and without a push
   // The push arrives late from the scheduler, so it only selects between the two.
@@ -307,17 +303,39 @@ module rxb_stream_out (
   end
 
   // Stream valid
-  logic released;
-  logic next_first;
+  // The valid is worked out for both values of this stream's mem_ready, which picks between
+  // them last. The other streams' readies pass one OR and one AND before that pick. Keep both
+  // short, because the paths from mem_ready are the top's tightest. A wait never names its own
+  // stream, so this stream's bit of ready_other is held at 1 to keep its ready out of the AND.
+  logic [3:0] ready_other;
+  logic [1:0] valid_if;
 
-  assign next_first = head_free ? next_tag.first : head_tag.first;
-  assign released   = !next_first || (wait_pop ? after_clear : head_clear);
+  assign ready_other = ready_all | 4'(1 << STREAM);
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic       free_if;
+      logic       pop_if;
+      logic       full_if;
+      logic       first_if;
+      logic       stuck_if;
+      logic [3:0] takes_if;
+
+      free_if     = !head_full || (mem_valid && r == 1);
+      pop_if      = mem_valid && r == 1 && head_tag.first;
+      full_if     = free_if ? (!empty || beat_valid) : 1'b1;
+      first_if    = free_if ? next_tag.first : head_tag.first;
+      stuck_if    = pop_if ? after_stuck : head_stuck;
+      takes_if    = {4{full_if && first_if}} & (pop_if ? after_takes : head_takes);
+      valid_if[r] = full_if && (!first_if || !stuck_if) && &(~takes_if | ready_other);
+    end
+  end
 
   always_ff @(posedge clk_control) begin
     if (reset) begin
       mem_valid <= 1'b0;
     end else begin
-      mem_valid <= (head_free ? (!empty || beat_valid) : 1'b1) && released;
+      mem_valid <= mem_ready ? valid_if[1] : valid_if[0];
     end
   end
 
@@ -370,6 +388,8 @@ module rxb_stream_out (
     if (reset_seen && !reset) begin
       assert (!(to_buffer && count == 3'(DEPTH) && !from_buffer));
       assert (!(wait_push && wait_tail + 3'd1 == wait_head));
+      assert (!(wait_push && wait_valid[0] && wait_stream[0] == STREAM));
+      assert (!(wait_push && wait_valid[1] && wait_stream[1] == STREAM));
     end
   end
 `endif
