@@ -50,13 +50,13 @@ runs=(
   "+test=granted_write +seed=42"
   "+test=header_burst +seed=43"
   "+test=completion_refill +seed=44"
+  "+test=follower_next +seed=33"
 )
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
   "+test=stream_stall +seed=19"
   "+test=backlog_burst +seed=22"
-  "+test=follower_next +seed=33"
   "+test=stall_hosts +seed=35"
   "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
