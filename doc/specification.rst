@@ -309,10 +309,17 @@ A message can be granted once every earlier message of its class and every
 earlier posted write of its host has been granted. A message on the same
 stream as the one it follows needs nothing more, since each stream path keeps
 order. One on another stream is granted at once but held at the head of its
-output buffer until the earlier message's last beat is accepted. Each
-``rxb_stream_out`` reports accepted last beats to the queues. The second
-review showed that waiting for acceptance before the grant would give a host
-that alternates streams one beat in six cycles.
+output buffer until the earlier message's last beat is accepted, and it is
+valid in the cycle after that acceptance. For this, each output buffer shows
+the other three whether its head is a last beat and which message it carries,
+and a follower whose awaited message stands at the head of another stream is
+released by that stream's ``mem<S>_ready`` in the cycle of the take. For
+example, a host that queues one-beat requests alternating between streams 0
+and 1 has one of them taken in every cycle once both streams run. Each
+``rxb_stream_out`` also registers a report of every accepted last beat, which
+clears the wait and goes to the queues. The second review showed that
+waiting for acceptance before the grant would give a host that alternates
+streams one beat in six cycles.
 
 A message follows a posted write when one was committed after the previous
 message of its class, and its header keeps a bit for that. Such a message
@@ -334,7 +341,10 @@ eligible class heads for that stream. Each host serves one stream a cycle, and
 a granted message holds its stream until its last beat. The read data is
 registered beside its SRAMs and crosses to the stream through a distributed
 AND-OR crossbar into a four-entry output buffer per stream that takes the late
-``mem<S>_ready`` directly.
+``mem<S>_ready`` directly. Each buffer works out its valid for both values of
+its own ready, which picks between them at the register, and the readies of
+the other streams pass one OR and one AND before that pick, because the paths
+from the ready pins are the top's tightest.
 
 The arbiter counts output-buffer space from grant to acceptance, so no beat is
 ever lost. While a stream's ``mem<S>_ready`` was low in the cycle before, it
