@@ -282,10 +282,16 @@ nothing because the port would otherwise be idle.
 A host offers the scheduler one class head a cycle. The queue goes round the
 classes from the one after the class granted last, and it prefers a head that
 waits for no unread message on another stream and whose stream is about to be
-free. A stream is about to be free when it has a free output entry and holds
-no message with three beats still to read. A head held for a stalled stream,
-whose output buffer is full, therefore does not stand in front of a head of
-another class for an idle stream. For example, when a class 1 message waits
+free. A stream is about to be free when it has a free output entry, holds no
+message with three beats still to read, and either had its ``mem<S>_ready``
+high in the cycle before or has an empty output buffer. In such a state the
+arbiter takes a message of any length once the stream is idle, and a head that
+is not parked already while the stream reads its last beat, unless the ready
+falls first. A host therefore never keeps offering a message that its stream
+refuses for want of space, and a head held for a stalled stream does not stand
+in front of a head of another class for an idle stream, even when the stalled
+stream has room for some of the head's beats.
+For example, when a class 1 message waits
 for a stalled ``IO_STREAM`` and a class 3 message arrives for an empty stream,
 the class 3 head is offered at once, whichever class was granted last. A
 parked header is offered in place of the head while its stream is about to be

@@ -253,10 +253,20 @@ module rxb_sched (
       end
     end
 
-    // A stream with no free output entry is not about to be free either. The queues then
-    // offer heads for other streams first, so a head held for a stalled stream does not
-    // keep a head of another class from an idle stream.
-    assign stream_idle[s] = (!busy || beats != 2'd3) && space[s];
+    // A stream is about to be free only when it will take a head of any length, so that a
+    // queue never keeps offering a head that its stream refuses for want of space. The ready
+    // of the cycle before stands in for the pin's, which comes too late for the offer choice.
+    logic ready_before;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_before <= 1'b0;
+      end else begin
+        ready_before <= stream_ready[s];
+      end
+    end
+
+    assign stream_idle[s] = (!busy || beats != 2'd3) && space[s] && (ready_before || free == ENTRIES);
 
     // Waits of the new message
     logic [1:0]      pick_wait_valid;
@@ -305,7 +315,6 @@ module rxb_sched (
 
     // Decisions against the state that they were taken for, and the pick against its
     // plain form
-    logic       ready_before;
     logic [3:0] fits;
     logic [7:0] open;
     logic [7:0] open_parked;
@@ -315,14 +324,6 @@ module rxb_sched (
     logic [7:0] chosen;
     logic [7:0] pick_later;
     logic [7:0] pick_any;
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        ready_before <= 1'b0;
-      end else begin
-        ready_before <= stream_ready[s];
-      end
-    end
 
     always_comb begin
       for (int n = 0; n < 4; n++) begin
@@ -354,6 +355,8 @@ module rxb_sched (
         assert (accept_parked == accept_parked_plain);
         assert (request == request_plain);
         assert (pick == ((chosen & later) != '0 ? pick_later : pick_any));
+        assert (!(stream_idle[s] && (!busy || beats == 2'd1)) || accept == '1);
+        assert (!(stream_idle[s] && !busy) || accept_parked == '1);
       end
     end
 `endif
