@@ -59,6 +59,12 @@ module rxb_sched (
     end
   endfunction
 
+  // Free entries and ready with which a stream takes a head of any length. The count never
+  // exceeds ENTRIES, so its bit 2 marks an empty buffer.
+  function automatic logic takes_any(logic [2:0] free, logic ready);
+    return free != 3'd0 && (ready || free[2]);
+  endfunction
+
   // Lowest set bit
   function automatic logic [7:0] lowest(logic [7:0] hosts);
     for (int h = 0; h < 8; h++) begin
@@ -163,11 +169,28 @@ module rxb_sched (
     assign pick_header_single = (pick & header_single) != '0;
     assign pick_header_alone  = (pick & header_alone) != '0;
 
+    // Grants that leave the stream at most two beats to read
+    logic [7:0] short_message;
+    logic [7:0] short_parked;
+    logic       pick_short_message;
+    logic       pick_short_parked;
+
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        short_message[h] = !offer_parked[h] && offer_length[h] != 2'd2;
+        short_parked[h]  = offer_parked[h] && offer_length[h] != 2'd3;
+      end
+    end
+
+    assign pick_short_message = (pick & short_message) != '0;
+    assign pick_short_parked  = (pick & short_parked) != '0;
+
     // While the memory side holds its ready low, a stream grants only a message whose beats
     // all fit in its output buffer. A host picked otherwise would wait there with its read
     // side held. The decisions take the ready from the pin, in their last stage.
     logic [1:0][1:0][3:0] accept_next;
     logic [1:0][1:0][3:0] accept_parked_next;
+    logic [1:0][1:0]      idle_next;
 
     for (genvar taken = 0; taken < 2; taken++) begin : g_decide
       for (genvar ready = 0; ready < 2; ready++) begin : g_ready
@@ -189,6 +212,9 @@ module rxb_sched (
         assign accept_parked_next[taken][ready] =
             {4{!offered}} & takes_parked(busy_held, free_held, 1'(ready))
           | {4{pick_header_alone}} & takes_parked(1'b0, free_parked, 1'(ready));
+        assign idle_next[taken][ready] =
+            (!offered && (!busy_held || beats_held != 2'd3) || pick_short_message) && takes_any(free_held, 1'(ready))
+          || pick_short_parked && takes_any(free_parked, 1'(ready));
       end
     end
 
@@ -253,20 +279,17 @@ module rxb_sched (
       end
     end
 
-    // A stream is about to be free only when it will take a head of any length, so that a
-    // queue never keeps offering a head that its stream refuses for want of space. The ready
-    // of the cycle before stands in for the pin's, which comes too late for the offer choice.
-    logic ready_before;
-
+    // About to be free, decided in the cycle before like the grant decisions, so the queues'
+    // offer choice reads a register. The flag is set only in states where the stream will
+    // take a head of any length, because a queue keeps offering its choice until it is
+    // granted. A stall that starts in the cycle of the offer can still refuse it once.
     always_ff @(posedge clk) begin
       if (reset) begin
-        ready_before <= 1'b0;
+        stream_idle[s] <= 1'b1;
       end else begin
-        ready_before <= stream_ready[s];
+        stream_idle[s] <= idle_next[beat_taken[s]][stream_ready[s]];
       end
     end
-
-    assign stream_idle[s] = (!busy || beats != 2'd3) && space[s] && (ready_before || free == ENTRIES);
 
     // Waits of the new message
     logic [1:0]      pick_wait_valid;
@@ -315,6 +338,7 @@ module rxb_sched (
 
     // Decisions against the state that they were taken for, and the pick against its
     // plain form
+    logic       ready_before;
     logic [3:0] fits;
     logic [7:0] open;
     logic [7:0] open_parked;
@@ -324,6 +348,14 @@ module rxb_sched (
     logic [7:0] chosen;
     logic [7:0] pick_later;
     logic [7:0] pick_any;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        ready_before <= 1'b0;
+      end else begin
+        ready_before <= stream_ready[s];
+      end
+    end
 
     always_comb begin
       for (int n = 0; n < 4; n++) begin
@@ -355,6 +387,7 @@ module rxb_sched (
         assert (accept_parked == accept_parked_plain);
         assert (request == request_plain);
         assert (pick == ((chosen & later) != '0 ? pick_later : pick_any));
+        assert (stream_idle[s] == ((!busy || beats != 2'd3) && space[s] && (ready_before || free == ENTRIES)));
         assert (!(stream_idle[s] && (!busy || beats == 2'd1)) || accept == '1);
         assert (!(stream_idle[s] && !busy) || accept_parked == '1);
       end
