@@ -62,6 +62,10 @@ misses=(
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
   "+test=parked_aside_order +seed=40"
+  "+test=parked_aside_posted +seed=45"
+  "+test=posted_wait_own +seed=46"
+  "+test=stream_fit_offer +seed=47"
+  "+test=backlog_gapless +seed=48"
 )
 
 if [ $# -gt 0 ]; then
