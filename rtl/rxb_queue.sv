@@ -850,8 +850,10 @@ module rxb_queue #(
   assign park_read     = park_start || park_again;
 
   // A header read ahead for a stream that is not about to be free goes back to the SRAM,
-  // so that it does not keep the other classes' offer out of slice 0
-  assign give_back = latched && parked && !stream_idle[parked_stream];
+  // so that it does not keep the other classes' offer out of slice 0. With nothing else
+  // offered the parked header is shown, and such a stream can still grant it if it fits,
+  // so the header read ahead stays.
+  assign give_back = latched && parked && !stream_idle[parked_stream] && offer.valid;
 
   always_comb begin
     park_class = parked_class;
