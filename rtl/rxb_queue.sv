@@ -850,10 +850,14 @@ module rxb_queue #(
   assign park_read     = park_start || park_again;
 
   // A header read ahead for a stream that is not about to be free goes back to the SRAM,
-  // so that it does not keep the other classes' offer out of slice 0. With nothing else
-  // offered the parked header is shown, and such a stream can still grant it if it fits,
-  // so the header read ahead stays.
-  assign give_back = latched && parked && !stream_idle[parked_stream] && offer.valid;
+  // so that it does not keep the other classes' offer out of slice 0. A stream whose ready
+  // was low can still grant a parked header that fits, shown when nothing else is offered,
+  // and at that grant (index 1) the header read ahead stays to move up.
+  logic [1:0] give_back_case;
+
+  assign give_back_case = {latched && parked && !stream_idle[parked_stream] && !shown_parked,
+                           latched && parked && !stream_idle[parked_stream]};
+  assign give_back      = give_back_case[grant];
 
   always_comb begin
     park_class = parked_class;
