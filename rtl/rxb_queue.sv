@@ -7,8 +7,9 @@
 // messages held in the SRAM alone, from their headers in cycles when the read port is
 // free. When a class has none and nothing else is offered, its next header is parked and
 // offered from registered fields, and it stands aside for the other classes while its
-// stream is full. Slice 0 runs a header ahead of the other three slices, so a lone backlog
-// reads each entry once and drains a beat a cycle.
+// stream is full. A lone class whose head waits for a full stream is parked from its head.
+// Slice 0 runs a header ahead of the other three slices, so a lone backlog reads each
+// entry once and drains a beat a cycle.
 module rxb_queue #(
   parameter logic [2:0] HOST = 3'd0
 ) (
@@ -418,7 +419,8 @@ module rxb_queue #(
   logic [4:0][7:0]      stored;
   logic [4:0][6:0]      fetch_address;
   logic [4:0]           bypass;
-  logic [4:0]           park_first_read;
+  logic [1:0][4:0]      park_first_read;
+  logic [4:0]           park_flush;
   logic [1:0]           again_read;
   logic [4:0]           peek;
 
@@ -447,6 +449,7 @@ module rxb_queue #(
     logic [7:0]                stored_less;
     logic [7:0]                stored_more;
     logic [7:0]                stored_more_two;
+    logic [7:0]                stored_flushed;
     logic                      stored_add;
     logic [1:0]                stored_take;
     logic                      stored_give;
@@ -481,13 +484,17 @@ module rxb_queue #(
     assign stored_more     = stored[c] + 8'd1;
     assign stored_more_two = stored[c] + 8'd2;
     assign stored_add     = commit && write_class[c] && !bypass_ready[c];
-    assign stored_take[1] = park_first_read[c] || peek[c] || (again_read[1] && parked_one[c]);
-    assign stored_take[0] = park_first_read[c] || peek[c] || (again_read[0] && parked_one[c]);
+    assign stored_flushed = stored[c] + 8'(prefetched[c]);
+    assign stored_take[1] = park_first_read[1][c] || peek[c] || (again_read[1] && parked_one[c]);
+    assign stored_take[0] = park_first_read[0][c] || peek[c] || (again_read[0] && parked_one[c]);
     assign stored_give    = give_back && parked_one[c];
 
+    // A head park puts the class's descriptors back among the messages held in the SRAM alone
     always_comb begin
       for (int g = 0; g < 2; g++) begin
-        if (stored_take[g]) begin
+        if (g == 0 && park_flush[c]) begin
+          stored_next[g] = stored_add ? stored_flushed : stored_flushed - 8'd1;
+        end else if (stored_take[g]) begin
           stored_next[g] = stored_add ? stored[c] : stored_less;
         end else if (stored_give) begin
           stored_next[g] = stored_add ? stored_more_two : stored_more;
@@ -502,7 +509,7 @@ module rxb_queue #(
         prefetched[c] <= '0;
         stored[c]     <= '0;
       end else begin
-        prefetched[c] <= next_count[pop[c]][bypass[c]];
+        prefetched[c] <= grant ? next_count[pop[c]][bypass[c]] : park_flush[c] ? 2'd0 : next_count[0][bypass[c]];
         stored[c]     <= stored_next[grant];
       end
     end
@@ -811,21 +818,44 @@ module rxb_queue #(
 
   // Parking: a class whose head is in the SRAM alone, taken when nothing else is offered.
   // Behind a posted write it waits for its class's latest barrier, since its own is unknown.
+  // When the only class with messages queued has more of them in the SRAM and its offered
+  // head found its stream full, that head is parked and the class's descriptors go back to
+  // the SRAM count. The backlog then drains through parked headers alone, with no switch
+  // from descriptors to pay once the stream runs again. A head among several classes stays,
+  // because a parked grant does not move the round.
   logic [4:0] park_need;
   logic [4:0] park_first;
   logic       park_start;
   logic       park_again;
   logic       park_read;
+  logic [1:0] park_read_case;
   logic [2:0] park_class;
+  logic [3:0] full_before;
+  logic [4:0] head_stalled;
+  logic [4:0] queued;
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      full_before <= '0;
+    end else begin
+      full_before <= ~space;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      park_need[c] = stored[c] != 8'd0 && prefetched[c] == 2'd0 && posted_clear[c] && !fill[c];
+      queued[c] = stored[c] != 8'd0 || prefetched[c] != 2'd0;
+    end
+    for (int c = 0; c < 5; c++) begin
+      head_stalled[c] = offer.class_id == 3'(c) && !offer.blocked && full_before[offer.stream]
+                     && (queued & ~(5'd1 << c)) == '0;
+      park_need[c]    = stored[c] != 8'd0 && posted_clear[c] && !fill[c]
+                     && (offer.valid ? head_stalled[c] : prefetched[c] == 2'd0);
     end
   end
 
   assign park_first = park_need & ~(park_need - 5'd1);
-  assign park_start = !parked && !latched && !reading && !offer.valid && park_need != '0;
+  assign park_start = !parked && !latched && !reading && park_need != '0;
 
   // Slice 0 reads the next header of the parked class ahead. Behind a header-only header
   // in its output it reads the entry after it in the same cycle, which keeps a message a
@@ -847,7 +877,10 @@ module rxb_queue #(
   assign again_read[0] = (landed_case[0] || ahead_parked) && again_ready;
   assign ahead_landed  = landed_case[grant];
   assign park_again    = again_read[grant];
-  assign park_read     = park_start || park_again;
+
+  // A head park gives way to a grant of the offer in the same cycle
+  assign park_read_case = {again_read[1], park_start || again_read[0]};
+  assign park_read      = park_read_case[grant];
 
   // A header read ahead for a stream that is not about to be free goes back to the SRAM,
   // so that it does not keep the other classes' offer out of slice 0
@@ -864,7 +897,9 @@ module rxb_queue #(
   end
 
   // A new park takes the first class in need, and a park again the parked class
-  assign park_first_read = park_start ? park_first : '0;
+  assign park_first_read = {5'd0, park_start ? park_first : 5'd0};
+  assign park_flush      = park_first_read[0] & {prefetched[4] != 2'd0, prefetched[3] != 2'd0, prefetched[2] != 2'd0,
+                                                 prefetched[1] != 2'd0, prefetched[0] != 2'd0};
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -1017,9 +1052,9 @@ module rxb_queue #(
     logic [1:0][6:0] head_next;
 
     assign head_issue   = issue && reading_class == 3'(c);
-    assign head_step[1] = park_first_read[c]
+    assign head_step[1] = park_first_read[1][c]
                        || (parked_one[c] && ((landed_case[1] && !landed_skip && again_read[1]) || (shown_parked && parked_skip)));
-    assign head_step[0] = park_first_read[c] || (parked_one[c] && landed_case[0] && !landed_skip && again_read[0]);
+    assign head_step[0] = park_first_read[0][c] || (parked_one[c] && landed_case[0] && !landed_skip && again_read[0]);
     assign head_more    = read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
 
     always_comb begin
