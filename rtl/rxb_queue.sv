@@ -449,7 +449,6 @@ module rxb_queue #(
     logic [7:0]                stored_less;
     logic [7:0]                stored_more;
     logic [7:0]                stored_more_two;
-    logic [7:0]                stored_flushed;
     logic                      stored_add;
     logic [1:0]                stored_take;
     logic                      stored_give;
@@ -475,6 +474,10 @@ module rxb_queue #(
             next_barrier[p][b][next_count[p][b]] = sram_data[2];
             next_count[p][b]                     = next_count[p][b] + 2'd1;
           end
+          // A head park comes only without a grant, so it empties the outcome without a pop
+          if (p == 0 && park_flush[c]) begin
+            next_count[p][b] = 2'd0;
+          end
         end
       end
     end
@@ -484,7 +487,6 @@ module rxb_queue #(
     assign stored_more     = stored[c] + 8'd1;
     assign stored_more_two = stored[c] + 8'd2;
     assign stored_add     = commit && write_class[c] && !bypass_ready[c];
-    assign stored_flushed = stored[c] + 8'(prefetched[c]);
     assign stored_take[1] = park_first_read[1][c] || peek[c] || (again_read[1] && parked_one[c]);
     assign stored_take[0] = park_first_read[0][c] || peek[c] || (again_read[0] && parked_one[c]);
     assign stored_give    = give_back && parked_one[c];
@@ -492,14 +494,15 @@ module rxb_queue #(
     // A head park puts the class's descriptors back among the messages held in the SRAM alone
     always_comb begin
       for (int g = 0; g < 2; g++) begin
-        if (g == 0 && park_flush[c]) begin
-          stored_next[g] = stored_add ? stored_flushed : stored_flushed - 8'd1;
-        end else if (stored_take[g]) begin
+        if (stored_take[g]) begin
           stored_next[g] = stored_add ? stored[c] : stored_less;
         end else if (stored_give) begin
           stored_next[g] = stored_add ? stored_more_two : stored_more;
         end else begin
           stored_next[g] = stored_add ? stored_more : stored[c];
+        end
+        if (g == 0 && park_flush[c]) begin
+          stored_next[g] = stored_next[g] + 8'(prefetched[c]);
         end
       end
     end
@@ -509,7 +512,7 @@ module rxb_queue #(
         prefetched[c] <= '0;
         stored[c]     <= '0;
       end else begin
-        prefetched[c] <= grant ? next_count[pop[c]][bypass[c]] : park_flush[c] ? 2'd0 : next_count[0][bypass[c]];
+        prefetched[c] <= next_count[pop[c]][bypass[c]];
         stored[c]     <= stored_next[grant];
       end
     end
@@ -828,7 +831,8 @@ module rxb_queue #(
   logic       park_start;
   logic       park_again;
   logic       park_read;
-  logic [1:0] park_read_case;
+  logic [1:0] landing_case;
+  logic       landing_next;
   logic [2:0] park_class;
   logic [3:0] full_before;
   logic [4:0] head_stalled;
@@ -878,9 +882,12 @@ module rxb_queue #(
   assign ahead_landed  = landed_case[grant];
   assign park_again    = again_read[grant];
 
-  // A head park gives way to a grant of the offer in the same cycle
-  assign park_read_case = {again_read[1], park_start || again_read[0]};
-  assign park_read      = park_read_case[grant];
+  assign park_read     = park_start || park_again;
+
+  // A head park gives way to a grant of the offer in the same cycle. The header fields
+  // taken on the way are not used until a header lands.
+  assign landing_case = {again_read[1], park_start || again_read[0]};
+  assign landing_next = landing_case[grant];
 
   // A header read ahead for a stream that is not about to be free goes back to the SRAM,
   // so that it does not keep the other classes' offer out of slice 0
@@ -909,7 +916,7 @@ module rxb_queue #(
       parked_class <= '0;
       landed_skip  <= 1'b0;
     end else begin
-      landing <= park_read;
+      landing <= landing_next;
       staged  <= latched && !vacate && !give_back;
       if (park_read) begin
         parked_class <= park_class;
@@ -1018,7 +1025,7 @@ module rxb_queue #(
       header_read <= 1'b0;
       header_fill <= 1'b0;
     end else begin
-      header_read <= park_read || peek_read;
+      header_read <= landing_next || peek_read;
       header_fill <= peek_read;
     end
   end
