@@ -3430,6 +3430,334 @@ module rxb_tb;
     wait_drained(400);
   endtask
 
+  // Host h queues 20 to 30 header-only class 3 requests for stalled stream 3, lets the stream
+  // run for 2 to 12 cycles so that the backlog drains through parked headers, and stalls it
+  // again. A class 3 header is then parked for a full stream and stands aside. With stream 2,
+  // the host's IO_STREAM, stalled as well, the host sends a posted write P and, in the next
+  // flit, a class 4 request M for ready stream 0. M must not be taken before P.
+  // Rounds in which M was offered while a parked header stood aside, read inside the queue
+  bit watch_posted_aside = 0;
+  int posted_aside_host = 0;
+  int posted_aside_cycles = 0;
+
+`ifdef RXB_TB_QUEUE_PROBE
+  for (genvar h = 0; h < PORTS; h++) begin : posted_aside
+    always @(posedge core_clk)
+      if (watch_posted_aside && posted_aside_host == h && dut.g_host[h].u_queue.parked
+          && !dut.g_host[h].u_queue.offer_parked && dut.g_host[h].u_queue.offer_valid
+          && dut.g_host[h].u_queue.offer_stream == 2'd0)
+        posted_aside_cycles++;
+  end
+`endif
+
+  task automatic run_parked_aside_posted();
+    int reached;
+    int early;
+    for (int h = 0; h < PORTS; h++) begin
+      program_ranges(h);
+      configure(h, 6'h12, 2);
+    end
+    settle_config();
+    reached = 0;
+    early = 0;
+    for (int round = 0; round < 8; round++)
+      aside_posted_round(round % 2 == 0 ? 4 : random.range(0, PORTS - 1), reached, early);
+    $display("FIGURE aside_posted_reached %0d", reached);
+    $display("FIGURE aside_posted_early %0d", early);
+`ifndef RXB_TB_QUEUE_PROBE
+    fail("the queue probe is not built, so the parked header cannot be seen");
+`endif
+    if (reached == 0)
+      fail("no round offered M while a parked header stood aside");
+    finish();
+  endtask
+
+  task automatic aside_posted_round(int h, inout int reached, inout int early);
+    rxb_message posted;
+    rxb_message follower;
+    int backlog;
+    int run_cycles;
+    int count;
+    ready_all(1, 100);
+    ready_mode[2] = 0;
+    ready_mode[3] = 0;
+    backlog = random.range(20, 30);
+    run_cycles = random.range(2, 12);
+
+    // Backlog for stream 3, drained a few cycles and stalled again
+    for (int i = 0; i < backlog; i++)
+      hosts[h].send(request(h, 3, 0, 3));
+    wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+    ready_mode[3] = 1;
+    cycles(run_cycles);
+    ready_mode[3] = 0;
+    cycles(20);
+
+    // P for stalled stream 2, then M for stream 0 in the next flit
+    posted_aside_host = h;
+    posted_aside_cycles = 0;
+    watch_posted_aside = 1;
+    posted = request(h, 0, 0, 2);
+    hosts[h].send(posted);
+    for (count = 0; count < 100 && posted.header_flit == null; count++)
+      cycles(1);
+    follower = request(h, 4, 1, 0);
+    hosts[h].send(follower);
+    wait_idle(h);
+    for (count = 0; count < 150 && !follower.started; count++)
+      cycles(1);
+    watch_posted_aside = 0;
+    if (posted_aside_cycles > 0)
+      reached++;
+    $display("host %0d, %0d requests, stream 3 ran %0d cycles: M offered %0d cycles beside a parked header aside, P %0s, M %0s",
+             h, backlog, run_cycles, posted_aside_cycles, posted.started ? "taken" : "waiting",
+             follower.started ? "taken" : "waiting");
+    if (follower.started && !posted.done) begin
+      early++;
+      fail($sformatf("host %0d: class 4 request taken on stream 0 while its posted write waits on stalled stream 2, beside a parked class 3 header for stalled stream 3",
+                     h));
+    end
+
+    ready_mode[2] = 1;
+    wait_done(follower, 200);
+    if (!follower.done)
+      fail($sformatf("host %0d: class 4 request not taken after its posted write", h));
+    ready_mode[3] = 1;
+    wait_drained(1000);
+    cycles(20);
+  endtask
+
+  // Host h sends M0 for stream b and a posted write P1 for its IO_STREAM a, which are taken.
+  // With stream a stalled and the other hosts keeping stream b busy, it then sends M1, a
+  // posted write P2 and M2, one header a flit, with M0, M1 and M2 of class 4. M1 follows P1
+  // alone and must come out in stream b's round robin within POSTED_LATER_BOUND cycles of its
+  // flit. Only M2 waits for P2.
+  task automatic run_posted_wait_own();
+    real worst;
+    int missed;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    worst = 0.0;
+    missed = 0;
+    for (int round = 0; round < 8; round++) begin
+      real latency;
+      int h;
+      int stalled;
+      h = random.range(0, PORTS - 1);
+      stalled = random.range(0, STREAMS - 1);
+      posted_wait_round(h, stalled, (stalled + random.range(1, STREAMS - 1)) % STREAMS, latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency >= 600.0)
+        missed++;
+    end
+    $display("FIGURE own_wait_cycles %0.1f", worst);
+    $display("FIGURE own_wait_missed %0d", missed);
+    finish();
+  endtask
+
+  task automatic posted_wait_round(int h, int stalled, int busy, output real latency);
+    rxb_message leading;
+    rxb_message first_posted;
+    rxb_message first;
+    rxb_message posted;
+    rxb_message second;
+    realtime first_end;
+    realtime last_end;
+    int count;
+    configure(h, 6'h12, stalled);
+    settle_config();
+    ready_all(1, 100);
+
+    // M0 and P1, both taken
+    leading = request(h, 4, 1, busy);
+    first_posted = request(h, 0, 0, stalled);
+    hosts[h].send(leading);
+    hosts[h].send(first_posted);
+    wait_done(leading, 300);
+    wait_done(first_posted, 300);
+    if (!leading.done || !first_posted.done)
+      fail($sformatf("host %0d: M0 or P1 not taken with every stream ready", h));
+
+    // Twelve CXL.mem messages of every other host on the busy stream
+    ready_mode[stalled] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == h)
+        continue;
+      for (int i = 0; i < 12; i++)
+        hosts[p].send(i % 2 == 0 ? request(p, 3, 0, busy) : request(p, 4, random.range(1, 2), busy));
+    end
+    cycles(40);
+
+    // M1, P2 and M2, one header a flit
+    first = request(h, 4, 1, busy);
+    posted = request(h, 0, random.range(0, 1), stalled);
+    second = request(h, 4, 1, busy);
+    hosts[h].send(first);
+    for (count = 0; count < 100 && first.header_flit == null; count++)
+      cycles(1);
+    hosts[h].send(posted);
+    for (count = 0; count < 100 && posted.header_flit == null; count++)
+      cycles(1);
+    hosts[h].send(second);
+
+    for (count = 0; count < 600 && !first.started; count++)
+      cycles(1);
+    latency = 600.0;
+    if (first.started) begin
+      flit_times(first.header_flit, first_end, last_end);
+      latency = (first.first_valid - last_end) / period;
+    end
+    $display("host %0d: M1 on stream %0d valid %0.1f cycles after its flit, P2 on stalled stream %0d %0s, M2 %0s", h,
+             busy, latency, stalled, posted.started ? "taken" : "waiting", second.started ? "taken" : "waiting");
+    if (!first.started)
+      fail($sformatf("host %0d: M1 on stream %0d not valid 600 cycles after its flit, held for the later posted write P2 on stalled stream %0d",
+                     h, busy, stalled));
+    else if (latency > POSTED_LATER_BOUND)
+      fail($sformatf("host %0d: M1 on stream %0d valid %0.1f cycles after its flit, bound %0d", h, busy, latency,
+                     POSTED_LATER_BOUND));
+
+    ready_mode[stalled] = 1;
+    wait_drained(3000);
+    cycles(50);
+  endtask
+
+  // Stream a stalls with one free output entry after host x's three-beat message. Host h,
+  // whose last grant was of class 3 so that its round starts at class 4, sends a two-beat
+  // class 4 message for stream a, which the stream cannot take, and then a one-beat class 3 or
+  // CXL.io message for empty, ready stream b. Nothing orders the second behind the first, so it
+  // must meet the latency bound. Every host runs once with each kind.
+  task automatic run_stream_fit_offer();
+    real worst;
+    int missed;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    worst = 0.0;
+    missed = 0;
+    for (int round = 0; round < 2 * PORTS; round++) begin
+      int stalled;
+      stalled = random.range(0, STREAMS - 1);
+      fit_offer_round(round % PORTS, stalled, (stalled + random.range(1, STREAMS - 1)) % STREAMS,
+                      round < PORTS ? 3 : random.range(0, 2), worst, missed);
+    end
+    $display("FIGURE fit_offer_latency_cycles %0.2f", worst);
+    $display("FIGURE fit_offer_missed %0d", missed);
+    finish();
+  endtask
+
+  task automatic fit_offer_round(int h, int stalled, int free_stream, int class_id, inout real worst,
+                                 inout int missed);
+    rxb_message filler;
+    rxb_message held;
+    rxb_message watched;
+    real latency;
+    int x;
+    x = (h + random.range(1, PORTS - 1)) % PORTS;
+    configure(h, 6'h12, free_stream);
+    settle_config();
+    ready_all(1, 100);
+
+    // Host h's last grant is of class 3
+    watched = request(h, 3, 0, free_stream);
+    hosts[h].send(watched);
+    wait_done(watched, 300);
+
+    // Three of the four output entries of stream a, then a message that does not fit
+    ready_mode[stalled] = 0;
+    filler = request(x, 4, 2, stalled);
+    hosts[x].send(filler);
+    wait_idle(x);
+    cycles(LOADED_AFTER + 10);
+    held = request(h, 4, 1, stalled);
+    hosts[h].send(held);
+    wait_idle(h);
+    cycles(LOADED_AFTER + 10);
+
+    watched = request(h, class_id, 0, free_stream);
+    hosts[h].send(watched);
+    wait_done(watched, PARKED_OTHER_WAIT);
+    if (!watched.done) begin
+      missed++;
+      latency = PARKED_OTHER_WAIT;
+      fail($sformatf("host %0d: class %0d message for idle stream %0d not valid %0d cycles after it was sent, beside its class 4 message that stalled stream %0d cannot take",
+                     h, class_id, free_stream, PARKED_OTHER_WAIT, stalled));
+    end
+    else begin
+      latency = latency_of(watched);
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("host %0d: class %0d message for an idle stream took %0.2f cycles beside a class 4 message that stalled stream %0d cannot take",
+                       h, class_id, latency, stalled));
+    end
+    $display("host %0d, host %0d's three beats on stalled stream %0d: class %0d message for stream %0d %0s, latency %0.2f cycles",
+             h, x, stalled, class_id, free_stream, watched.done ? "taken" : "waiting", latency);
+    if (latency > worst)
+      worst = latency;
+
+    ready_mode[stalled] = 1;
+    wait_drained(1000);
+    cycles(20);
+  endtask
+
+  // A host's stream stalls while 16 two-entry class 4 messages are committed, then takes
+  // every beat. The 32 beats must leave in 32 cycles. Then the same with 32 header-only class
+  // 3 messages of another host and stream.
+  task automatic run_backlog_gapless();
+    int h;
+    int s;
+    for (int p = 0; p < PORTS; p++)
+      program_ranges(p);
+    settle_config();
+    ready_all(1, 100);
+    h = random.range(0, PORTS - 1);
+    s = random.range(0, STREAMS - 1);
+    gapless_burst(h, s, 4, 1, 16, "gapless_data_cycles");
+    h = (h + random.range(1, PORTS - 1)) % PORTS;
+    s = (s + random.range(1, STREAMS - 1)) % STREAMS;
+    gapless_burst(h, s, 3, 0, 32, "gapless_header_cycles");
+    finish();
+  endtask
+
+  task automatic gapless_burst(int h, int s, int class_id, int length, int count, string figure);
+    rxb_message burst [$];
+    longint taken [$];
+    int span;
+    ready_mode[s] = 0;
+    for (int i = 0; i < count; i++) begin
+      burst.push_back(request(h, class_id, length, s));
+      hosts[h].send(burst[i]);
+    end
+    wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    ready_mode[s] = 1;
+    wait_done(burst[count - 1], 400);
+    log_beats = 0;
+    foreach (beat_log[i])
+      if (beat_log[i].host == h && beat_log[i].stream == s)
+        taken.push_back(beat_log[i].cycle);
+    if (taken.size() != 32) begin
+      fail($sformatf("host %0d: %0d of the 32 beats of its backlog taken on stream %0d", h, taken.size(), s));
+      return;
+    end
+    span = int'(taken[31] - taken[0]) + 1;
+    $display("host %0d: %0d class %0d messages of %0d entries on stream %0d leave as 32 beats in %0d cycles", h, count,
+             class_id, length + 1, s, span);
+    $display("FIGURE %0s %0d", figure, span);
+    for (int i = 1; i < 32; i++)
+      if (taken[i] != taken[i-1] + 1)
+        $display("host %0d: beat %0d taken %0d cycles after beat %0d", h, i, taken[i] - taken[i-1], i - 1);
+    if (span > 32)
+      fail($sformatf("host %0d: the 32 beats of %0d class %0d messages taken over %0d cycles, not 32", h, count,
+                     class_id, span));
+    wait_drained(400);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4142,6 +4470,10 @@ module rxb_tb;
       "stall_hosts": run_stall_hosts();
       "parked_other_class": run_parked_other_class();
       "parked_aside_order": run_parked_aside_order();
+      "parked_aside_posted": run_parked_aside_posted();
+      "posted_wait_own": run_posted_wait_own();
+      "stream_fit_offer": run_stream_fit_offer();
+      "backlog_gapless": run_backlog_gapless();
       "random": run_random();
       "credits": run_credits();
       "limit_refused": run_limit_refused();
