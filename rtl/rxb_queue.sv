@@ -1165,7 +1165,7 @@ module rxb_queue #(
     offer_wait_number[1] = '0;
     for (int c = 1; c < 5; c++) begin
       if (shown_class == 3'(c)) begin
-        offer_wait_valid[1]  = (parked ? parked_barrier : head_barrier[c][0]) && named_live[c]
+        offer_wait_valid[1]  = (shown_parked ? parked_barrier : head_barrier[c][0]) && named_live[c]
                             && named_stream[c] != shown.stream;
         offer_wait_stream[1] = named_stream[c];
         offer_wait_number[1] = named_number[c];
@@ -1222,7 +1222,7 @@ module rxb_queue #(
       for (int c = 1; c < 5; c++) begin
         if (grant && (shown_parked ? name_parked[c] : name_offered[c])) begin
           named_pending[c] <= 1'b1;
-          named_read[c]    <= parked && parked_length == 2'd0;
+          named_read[c]    <= shown_parked && parked_length == 2'd0;
         end else begin
           named_pending[c] <= named_pending_kept[c];
           named_read[c]    <= named_read_kept[c];
