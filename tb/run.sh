@@ -50,12 +50,13 @@ runs=(
   "+test=granted_write +seed=42"
   "+test=header_burst +seed=43"
   "+test=completion_refill +seed=44"
+  "+test=backlog_burst +seed=22"
+  "+test=backlog_gapless +seed=48"
 )
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
   "+test=stream_stall +seed=19"
-  "+test=backlog_burst +seed=22"
   "+test=follower_next +seed=33"
   "+test=stall_hosts +seed=35"
   "+test=side_slot +seed=24"
@@ -65,7 +66,6 @@ misses=(
   "+test=parked_aside_posted +seed=45"
   "+test=posted_wait_own +seed=46"
   "+test=stream_fit_offer +seed=47"
-  "+test=backlog_gapless +seed=48"
 )
 
 if [ $# -gt 0 ]; then
