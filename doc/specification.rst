@@ -267,18 +267,17 @@ class, right behind a header-only message or at the address that the parked
 header's length gives. The next header moves up in the cycle in which the
 parked message's data is read, so header and data beats alternate without a
 gap and an uncontended host with a backlog reads each entry once and drains a
-beat a cycle. When the offered head of a class is not taken because its
-stream is full, the class is the only one of its host with messages queued
+beat a cycle. When the offered head of a class has stood for 15 cycles with
+nothing read, the class is the only one of its host with messages queued
 and more of them wait in the SRAM, the head itself is parked and the class's
 descriptors are dropped, to be read from the SRAM again. Such a backlog then
 leaves through parked headers alone. A parked header reaches the stream two
 cycles sooner after its grant than a descriptor's first beat, which covers
 the stream's restart, and there is no move from descriptors to parked headers
 to pay. For example, 16 two-entry messages queued behind a stall leave as 32
-beats in 32 cycles. A backlog of three-entry messages is not parked this way,
-because the stalled stream keeps one of its four output entries free behind
-a three-beat message, and it still idles two cycles at the restart and two at
-the move. The SRAM's late read data never reaches a
+beats in 32 cycles. A backlog of three-entry messages keeps one idle cycle at
+the restart, because the stalled stream's four output entries hold only three
+of its beats. The SRAM's late read data never reaches a
 scheduling decision in the cycle it is read, which is what closed the top's
 placed timing. A parked header's entry is freed at its grant, and every other
 entry once all four slices have read it. The second review showed that

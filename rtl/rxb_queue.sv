@@ -7,7 +7,7 @@
 // messages held in the SRAM alone, from their headers in cycles when the read port is
 // free. When a class has none and nothing else is offered, its next header is parked and
 // offered from registered fields, and it stands aside for the other classes while its
-// stream is full. A lone class whose head waits for a full stream is parked from its head.
+// stream is full. A lone class whose head has long waited is parked from its head.
 // Slice 0 runs a header ahead of the other three slices, so a lone backlog reads each
 // entry once and drains a beat a cycle.
 module rxb_queue #(
@@ -822,10 +822,10 @@ module rxb_queue #(
   // Parking: a class whose head is in the SRAM alone, taken when nothing else is offered.
   // Behind a posted write it waits for its class's latest barrier, since its own is unknown.
   // When the only class with messages queued has more of them in the SRAM and its offered
-  // head found its stream full, that head is parked and the class's descriptors go back to
-  // the SRAM count. The backlog then drains through parked headers alone, with no switch
-  // from descriptors to pay once the stream runs again. A head among several classes stays,
-  // because a parked grant does not move the round.
+  // head has stood for 15 cycles with nothing read, that head is parked and the class's
+  // descriptors go back to the SRAM count. The backlog then drains through parked headers
+  // alone, with no switch from descriptors to pay once the stream runs again. A head among
+  // several classes stays, because a parked grant does not move the round.
   logic [4:0] park_need;
   logic [4:0] park_first;
   logic       park_start;
@@ -834,15 +834,18 @@ module rxb_queue #(
   logic [1:0] landing_case;
   logic       landing_next;
   logic [2:0] park_class;
-  logic [3:0] full_before;
+  logic [3:0] stood;
   logic [4:0] head_stalled;
   logic [4:0] queued;
 
+  // Cycles the offer has stood
   always_ff @(posedge clk_queue) begin
     if (reset) begin
-      full_before <= '0;
+      stood <= '0;
+    end else if (offer.valid && !parked && !latched && !reading && !grant) begin
+      stood <= stood == 4'd15 ? stood : stood + 4'd1;
     end else begin
-      full_before <= ~space;
+      stood <= '0;
     end
   end
 
@@ -851,7 +854,7 @@ module rxb_queue #(
       queued[c] = stored[c] != 8'd0 || prefetched[c] != 2'd0;
     end
     for (int c = 0; c < 5; c++) begin
-      head_stalled[c] = offer.class_id == 3'(c) && !offer.blocked && full_before[offer.stream]
+      head_stalled[c] = offer.class_id == 3'(c) && !offer.blocked && stood == 4'd15
                      && (queued & ~(5'd1 << c)) == '0;
       park_need[c]    = stored[c] != 8'd0 && posted_clear[c] && !fill[c]
                      && (offer.valid ? head_stalled[c] : prefetched[c] == 2'd0);
