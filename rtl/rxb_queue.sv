@@ -7,8 +7,9 @@
 // messages held in the SRAM alone, from their headers in cycles when the read port is
 // free. When a class has none and nothing else is offered, its next header is parked and
 // offered from registered fields, and it stands aside for the other classes while its
-// stream is full. Slice 0 runs a header ahead of the other three slices, so a lone backlog
-// reads each entry once and drains a beat a cycle.
+// stream is full. A lone class whose head has long waited is parked from its head.
+// Slice 0 runs a header ahead of the other three slices, so a lone backlog reads each
+// entry once and drains a beat a cycle.
 module rxb_queue #(
   parameter logic [2:0] HOST = 3'd0
 ) (
@@ -418,7 +419,8 @@ module rxb_queue #(
   logic [4:0][7:0]      stored;
   logic [4:0][6:0]      fetch_address;
   logic [4:0]           bypass;
-  logic [4:0]           park_first_read;
+  logic [1:0][4:0]      park_first_read;
+  logic [4:0]           park_flush;
   logic [1:0]           again_read;
   logic [4:0]           peek;
 
@@ -472,6 +474,10 @@ module rxb_queue #(
             next_barrier[p][b][next_count[p][b]] = sram_data[2];
             next_count[p][b]                     = next_count[p][b] + 2'd1;
           end
+          // A head park comes only without a grant, so it empties the outcome without a pop
+          if (p == 0 && park_flush[c]) begin
+            next_count[p][b] = 2'd0;
+          end
         end
       end
     end
@@ -481,10 +487,11 @@ module rxb_queue #(
     assign stored_more     = stored[c] + 8'd1;
     assign stored_more_two = stored[c] + 8'd2;
     assign stored_add     = commit && write_class[c] && !bypass_ready[c];
-    assign stored_take[1] = park_first_read[c] || peek[c] || (again_read[1] && parked_one[c]);
-    assign stored_take[0] = park_first_read[c] || peek[c] || (again_read[0] && parked_one[c]);
+    assign stored_take[1] = park_first_read[1][c] || peek[c] || (again_read[1] && parked_one[c]);
+    assign stored_take[0] = park_first_read[0][c] || peek[c] || (again_read[0] && parked_one[c]);
     assign stored_give    = give_back && parked_one[c];
 
+    // A head park puts the class's descriptors back among the messages held in the SRAM alone
     always_comb begin
       for (int g = 0; g < 2; g++) begin
         if (stored_take[g]) begin
@@ -493,6 +500,9 @@ module rxb_queue #(
           stored_next[g] = stored_add ? stored_more_two : stored_more;
         end else begin
           stored_next[g] = stored_add ? stored_more : stored[c];
+        end
+        if (g == 0 && park_flush[c]) begin
+          stored_next[g] = stored_next[g] + 8'(prefetched[c]);
         end
       end
     end
@@ -811,21 +821,48 @@ module rxb_queue #(
 
   // Parking: a class whose head is in the SRAM alone, taken when nothing else is offered.
   // Behind a posted write it waits for its class's latest barrier, since its own is unknown.
+  // When the only class with messages queued has more of them in the SRAM and its offered
+  // head has stood for 15 cycles with nothing read, that head is parked and the class's
+  // descriptors go back to the SRAM count. The backlog then drains through parked headers
+  // alone, with no switch from descriptors to pay once the stream runs again. A head among
+  // several classes stays, because a parked grant does not move the round.
   logic [4:0] park_need;
   logic [4:0] park_first;
   logic       park_start;
   logic       park_again;
   logic       park_read;
+  logic [1:0] landing_case;
+  logic       landing_next;
   logic [2:0] park_class;
+  logic [3:0] stood;
+  logic [4:0] head_stalled;
+  logic [4:0] queued;
+
+  // Cycles the offer has stood
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      stood <= '0;
+    end else if (offer.valid && !parked && !latched && !reading && !grant) begin
+      stood <= stood == 4'd15 ? stood : stood + 4'd1;
+    end else begin
+      stood <= '0;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      park_need[c] = stored[c] != 8'd0 && prefetched[c] == 2'd0 && posted_clear[c] && !fill[c];
+      queued[c] = stored[c] != 8'd0 || prefetched[c] != 2'd0;
+    end
+    for (int c = 0; c < 5; c++) begin
+      head_stalled[c] = offer.class_id == 3'(c) && !offer.blocked && stood == 4'd15
+                     && (queued & ~(5'd1 << c)) == '0;
+      park_need[c]    = stored[c] != 8'd0 && posted_clear[c] && !fill[c]
+                     && (offer.valid ? head_stalled[c] : prefetched[c] == 2'd0);
     end
   end
 
   assign park_first = park_need & ~(park_need - 5'd1);
-  assign park_start = !parked && !latched && !reading && !offer.valid && park_need != '0;
+  assign park_start = !parked && !latched && !reading && park_need != '0;
 
   // Slice 0 reads the next header of the parked class ahead. Behind a header-only header
   // in its output it reads the entry after it in the same cycle, which keeps a message a
@@ -847,7 +884,13 @@ module rxb_queue #(
   assign again_read[0] = (landed_case[0] || ahead_parked) && again_ready;
   assign ahead_landed  = landed_case[grant];
   assign park_again    = again_read[grant];
+
   assign park_read     = park_start || park_again;
+
+  // A head park gives way to a grant of the offer in the same cycle. The header fields
+  // taken on the way are not used until a header lands.
+  assign landing_case = {again_read[1], park_start || again_read[0]};
+  assign landing_next = landing_case[grant];
 
   // A header read ahead for a stream that is not about to be free goes back to the SRAM,
   // so that it does not keep the other classes' offer out of slice 0. A stream whose ready
@@ -870,7 +913,9 @@ module rxb_queue #(
   end
 
   // A new park takes the first class in need, and a park again the parked class
-  assign park_first_read = park_start ? park_first : '0;
+  assign park_first_read = {5'd0, park_start ? park_first : 5'd0};
+  assign park_flush      = park_first_read[0] & {prefetched[4] != 2'd0, prefetched[3] != 2'd0, prefetched[2] != 2'd0,
+                                                 prefetched[1] != 2'd0, prefetched[0] != 2'd0};
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
@@ -880,7 +925,7 @@ module rxb_queue #(
       parked_class <= '0;
       landed_skip  <= 1'b0;
     end else begin
-      landing <= park_read;
+      landing <= landing_next;
       staged  <= latched && !vacate && !give_back;
       if (park_read) begin
         parked_class <= park_class;
@@ -989,7 +1034,7 @@ module rxb_queue #(
       header_read <= 1'b0;
       header_fill <= 1'b0;
     end else begin
-      header_read <= park_read || peek_read;
+      header_read <= landing_next || peek_read;
       header_fill <= peek_read;
     end
   end
@@ -1023,9 +1068,9 @@ module rxb_queue #(
     logic [1:0][6:0] head_next;
 
     assign head_issue   = issue && reading_class == 3'(c);
-    assign head_step[1] = park_first_read[c]
+    assign head_step[1] = park_first_read[1][c]
                        || (parked_one[c] && ((landed_case[1] && !landed_skip && again_read[1]) || (shown_parked && parked_skip)));
-    assign head_step[0] = park_first_read[c] || (parked_one[c] && landed_case[0] && !landed_skip && again_read[0]);
+    assign head_step[0] = park_first_read[0][c] || (parked_one[c] && landed_case[0] && !landed_skip && again_read[0]);
     assign head_more    = read_head[c] == last[c] ? base[c] : read_head[c] + 7'd1;
 
     always_comb begin
@@ -1171,7 +1216,7 @@ module rxb_queue #(
     offer_wait_number[1] = '0;
     for (int c = 1; c < 5; c++) begin
       if (shown_class == 3'(c)) begin
-        offer_wait_valid[1]  = (parked ? parked_barrier : head_barrier[c][0]) && named_live[c]
+        offer_wait_valid[1]  = (shown_parked ? parked_barrier : head_barrier[c][0]) && named_live[c]
                             && named_stream[c] != shown.stream;
         offer_wait_stream[1] = named_stream[c];
         offer_wait_number[1] = named_number[c];
@@ -1228,7 +1273,7 @@ module rxb_queue #(
       for (int c = 1; c < 5; c++) begin
         if (grant && (shown_parked ? name_parked[c] : name_offered[c])) begin
           named_pending[c] <= 1'b1;
-          named_read[c]    <= parked && parked_length == 2'd0;
+          named_read[c]    <= shown_parked && parked_length == 2'd0;
         end else begin
           named_pending[c] <= named_pending_kept[c];
           named_read[c]    <= named_read_kept[c];
