@@ -21,14 +21,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
 #
-# The routed partition holds 5,475 um2 of cells at EB_DEPTH 6 (route 4): 4,282 from synthesis,
-# the swap to scan flops, taps, the clock trees, port buffers, about 2,900 hold buffers on the
-# lane inputs and repair. At 58% that asks for a core of 9,440 um2. We take 1,800 sites of
-# 0.054 um by 360 rows of 0.27 um (97.2 x 97.2 um, 9,448 um2), and a margin of 1.08 um on every
-# side for the pins and end caps. The first outline (93.42 um square) was sized from the
-# placed area and ended at 62.7% once routed.
-export DIE_AREA = 0 0 99.36 99.36
-export CORE_AREA = 1.08 1.08 98.28 98.28
+# The routed partition holds 5,215 um2 of cells at EB_DEPTH 6 (route 15): synthesis, the swap to
+# scan flops, taps, the clock trees, port buffers, about 1,100 hold buffers on the lane inputs
+# and repair. At 58% that asks for a core of 8,991 um2. We take 1,755 sites of 0.054 um by 351
+# rows of 0.27 um (94.77 x 94.77 um, 8,981 um2), and a margin of 1.08 um on every side for the
+# pins and end caps. The outline before (97.2 um core) was sized for route 4's 5,475 um2 and
+# ended at 55.2% once the decoded full flag and the smaller hold repair took cells away.
+export DIE_AREA = 0 0 96.93 96.93
+export CORE_AREA = 1.08 1.08 95.85 95.85
 
 # Pins are placed by query at the floorplan, which also tells the pin step to leave them alone
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
