@@ -127,6 +127,25 @@ if {[info exists ::env(ECO_SWAP_ARGS)] && $::env(ECO_SWAP_ARGS) ne ""} {
     repair_timing -setup -sequence vt_swap {*}$::env(ECO_SWAP_ARGS)
 }
 
+# A swap repair that is taken back can keep a hold buffer that it added and leave that
+# buffer's nets without wires (GRT-1347 on top route 24), and extraction then stops on the open
+# net. The router wires such nets and keeps every sound wire where it is.
+set open_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open_nets
+    }
+}
+if {$open_nets > 0} {
+    if {![info exists ::env(ECO_ROUTING_LAYERS)]} {
+        error "eco: $open_nets nets without wires, and no ECO_ROUTING_LAYERS to route them on"
+    }
+    puts "eco: $open_nets nets without wires, routed again"
+    lassign [split $::env(ECO_ROUTING_LAYERS) -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+}
+
 eco_parasitics
 puts "eco after, $::env(ECO_SDC):"
 report_worst_slack -max
