@@ -159,7 +159,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detai
 TOP_ECO = SLOW_LIBERTY='$(TOP_ROUTED_LIBS)' FAST_LIBERTY='$(TOP_ROUTED_LIBS_FAST)' SET_RC_TCL=$(TOP_FLOW)/setRC.tcl \
 	PLATFORM_DIR=$(TOP_PLATFORM_DIR) RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules \
 	ECO_LEFS='$(TOP_SLVT_LEF)' DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
-	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)' ECO_SWAP_ARGS='$(TOP_ECO_SWAP_ARGS)'
+	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)' ECO_SWAP_ARGS='$(TOP_ECO_SWAP_ARGS)' \
+	ECO_ROUTING_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER)
 
 # Ports held by case analysis whose buffer trees a session of their own repairs for slew and load
 # (between the shift and the functional ECO): the scan enable and scan inputs
