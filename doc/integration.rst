@@ -8,40 +8,43 @@ chip takes the top's views only. The ports, formats and registers are in the
 Tourcoing-RXB interface document, and this note gives what the layout adds
 to them.
 
-The views are built from top route 22, with partition route 15 inside it, by
-``make views`` at commit e07b408 (see Hand-off views below). The manifests
-note local edits at that commit to ``README.rst`` and ``signoff/pending``
-only. Top route 22 ran the flow of commit 231140a on the RTL that main holds
-from commit c136af6 on, with the scheduler loop restructured and the clock
-tree built to a 25 ps skew limit (``runs/top_route_22.rst``). Partition
-route 15 ran the flow of commit 0dc35ea, with the elastic buffer's full flag
-decoded from the synchronized read pointer and a do-not-touch buffer at each
-scan input (``runs/port_route_15.rst``). Every figure below names the run it comes from,
+The views are built from top route 24, with partition route 16 inside it, by
+``make views`` at commit f856b3c (see Hand-off views below). The manifests
+note local edits at that commit to ``README.rst``, ``signoff/pending`` and
+these notes only, and the top's also to ``runs/signoff.rst``. Top route 24 ran
+the flow of commit 7003679 on the RTL of commit a525f9d, where a follower on
+another stream is valid in the cycle after its predecessor's take and a lone
+class's stalled backlog is parked at the head (``runs/top_route_24.rst``).
+Partition route 16 ran the flow of commit 77a24fe, which sizes the core again
+from route 15's routed area to 94.77 um square and changes nothing else
+(``runs/port_route_16.rst``). Every figure below names the run it comes from,
 and a few that were not measured again on these layouts still come from
 earlier routes. Figures that still miss their goal are open in
 ``signoff/pending``, and the row is named where they appear.
 
-Partition route 15 passes its whole sign-off run, with +52.9 ps of setup and
-+4.1 ps of hold. Top route 22 meets setup and hold in both modes in the top's
-sign-off run, by +10.4 ps of setup at SS and +11.2 ps of hold at FF.
-The top's whole run has no verdict yet: its mutation check read 83.3% against 85
-before two runs were added for its survivors, and its shift-mode timing audits
-did not end within the session (``top_timing_audits``).
+Partition route 16 passes its whole sign-off run, with +23.1 ps of setup and
++4.7 ps of hold at 58.3% utilization. Top route 24 meets setup and hold in
+both modes in the top's sign-off run, by +3.2 ps of setup at SS and +14.2 ps
+of hold at FF. The top's whole run, at commit 437b7dc, has no verdict yet.
+Its slack, electrical, power and drop checks pass, its DRC, LVS and timing
+audits had not reported when these notes were written
+(``top_timing_audits``), and its coverage and mutation checks stopped with
+an error on two testbench runs that have since left the sign-off bench.
 
 Every figure that rests on the SRAM's typical-only view is an estimate: the
 top's setup at SS, flat timing's setup and the SRAM hold margins. The SRAM
 read access is timed at 239.8 ps (218 ps from the view with a late derate of
 1.10), while the kit's cells are 1.33 to 1.37 times slower at SS than at TT.
-The slowest access that top route 22 tolerates on its worst read path is
-254.3 ps (``make flat-timing``).
+The slowest access that top route 24 tolerates on its worst read path is
+243.0 ps (``make flat-timing``).
 
 Outline and pins
 ----------------
 
-The top measures 902.02 x 227.07 um (top route 22) and each partition
-99.36 x 99.36 um (partition route 15). The top routes signals up to M7 and the
+The top measures 887.76 x 223.56 um (top route 24) and each partition
+96.93 x 96.93 um (partition route 16). The top routes signals up to M7 and the
 partitions up to M6. The supply is an M8 and M9 mesh on top of everything,
-with the block's VDD and VSS pins on M9. On top route 22 the mesh has a
+with the block's VDD and VSS pins on M9. On top route 24 the mesh has a
 1.6 um strap of each rail every 5.4 um on both layers, half the spacing of
 route 9 (see Power).
 
@@ -56,46 +59,48 @@ route 9 (see Power).
      - M5
      - ``lane_clk``, ``rx_*``, ``lane_rst_n``, ``pm_l1`` and ``link_*`` of
        port ``P`` directly under partition ``P``, port 0 at the west end
-     - x = 32.8 to 869.1 um
+     - x = 35.4 to 852.1 um
    * - north
      - M5
      - ``core_clk``
-     - x = 451.02 um
+     - x = 443.87 um
    * - north
      - M5
      - ``mem0_*``, ``mem1_*``, ``mem2_*``, ``mem3_*``, one group each
-     - x = 369.6 to 395.0, 419.6 to 449.9, 452.0 to 494.0 and 507.0 to
-       532.5 um
+     - x = 362.4 to 387.8, 397.9 to 442.8, 444.9 to 492.5 and 499.9 to
+       525.4 um
    * - west
      - M4
      - ``core_rst_n``, ``scan_clk``, ``scan_mode``
-     - y = 105.1 to 105.3 um
+     - y = 102.7 to 102.9 um
    * - west
      - M4
      - ``scan_en``
-     - y = 141.56 um
+     - y = 143.96 um
    * - west
      - M4
      - ``scan_in[31:0]``
-     - y = 102.0 to 105.0 um
+     - y = 99.6 to 102.6 um
    * - west
      - M4
-     - ``scan_in[38:32]``, ``scan_in[39]``
-     - y = 225.1 to 226.3 um, y = 0.7 um
+     - ``scan_in[33:32]``, ``scan_in[39:34]``
+     - y = 222.5 to 222.6 um, y = 0.7 to 1.2 um
    * - east
      - M4
      - ``scan_out[39:0]``
-     - y = 102.1 to 119.5 um
+     - y = 99.7 to 117.5 um
    * - top face
      - M9
      - ``VDD``, ``VSS`` (the mesh)
      - whole die
 
-The positions are pin centres in the routed DEF of top route 22, and the
-delivered LEF gives the same. Port ``P``'s south pins lie under its
-partition, whose own pins sit right above them, and the top buffers each
-signal once on the way. On route 22 one output, port 0's ``link_ack``, passes
-an inverter pair instead (``runs/top_route_22.rst``).
+The positions are pin centres in the routed DEF of top route 24, and the
+delivered LEF gives the same. Port
+``P``'s south pins lie under its partition, whose own pins sit right above
+them, and the top buffers every signal on the way without inverting it. In
+the routed netlist of top route 24, 2,296 of the 2,384 inputs pass one
+buffer and 88 ``rx_*`` bits two, while 80 of the 120 ``link_*`` outputs
+pass one buffer and the other 40 two to four, most of them hold buffers.
 
 Clocks
 ------
@@ -106,7 +111,7 @@ register of both levels through one tree. The lane clocks are eight clocks,
 pins ``lane_clk[8P+L]``, one for each port ``P``, since the ports never
 exchange lane data. Each lane clock runs only inside its own partition, from a
 buffer on the partition pin through the lane's root mux to its 261 registers
-(partition route 15). The lane's 36 input registers hang on a branch of
+(partition route 16). The lane's 36 input registers hang on a branch of
 their own behind the root mux, one level shorter than the rest of the tree
 (partition route 11).
 ``scan_clk`` is used in shift mode only.
@@ -123,39 +128,39 @@ their own behind the root mux, one level shorter than the rest of the tree
    * - ``core_clk``
      - 888.8 ps
      - SS
-     - 465.3 to 591.2, mean 518.8
-     - 125.8
-     - top route 22, partition route 15
+     - 498.7 to 637.4, mean 572.1
+     - 138.7
+     - top route 24, partition route 16
    * - ``core_clk``
      -
      - TT
-     - 341.6 to 451.5, mean 389.3
-     - 109.8
-     - top route 22, partition route 15
+     - 365.3 to 473.6, mean 426.3
+     - 108.3
+     - top route 24, partition route 16
    * - ``core_clk``
      -
      - FF
-     - 271.2 to 372.5, mean 316.1
-     - 101.3
-     - top route 22, partition route 15
+     - 290.2 to 381.2, mean 344.1
+     - 91.0
+     - top route 24, partition route 16
    * - ``lane_rx<L>``
      - 999.7 ps
      - SS
-     - 164.7 to 224.5
-     - 51.9 at most
-     - top route 22, partition route 15
+     - 164.2 to 279.8
+     - 49.9 at most
+     - top route 24, partition route 16
    * - ``lane_rx<L>``
      -
      - TT
-     - 116.7 to 163.0
-     - 39.6 at most
-     - top route 22, partition route 15
+     - 116.2 to 202.1
+     - 38.8 at most
+     - top route 24, partition route 16
    * - ``lane_rx<L>``
      -
      - FF
-     - 90.6 to 128.6
-     - 32.8 at most
-     - top route 22, partition route 15
+     - 89.7 to 158.3
+     - 32.4 at most
+     - top route 24, partition route 16
    * - ``scan_clk``
      - 10 ns
      - any
@@ -165,13 +170,13 @@ their own behind the root mux, one level shorter than the rest of the tree
 
 The core figures are from ``make clock-report`` with both levels linked flat
 and every register counted. The goals are 600 ps of insertion and 100 ps of
-skew. Insertion meets its goal at every corner, and skew misses it at all
-three, by 25.8 ps at SS, 9.8 ps at TT and 1.3 ps at FF (``core_clk_skew``).
-Each partition's registers lie within 18.2 ps of each other at SS and the
-top's own within 39.9 ps (494.2 to 534.1 ps). What is left is between the
-partitions: by mean arrival at SS the end partitions (0 and 7) are clocked at
-588.2 and 570.3 ps, against 480.5 to 501.3 ps for partitions 2 to 5. The
-chip should plan on the figures above, not on the goals.
+skew. Insertion misses its goal at SS by 37.4 ps (``core_clk_insertion``)
+and meets it at TT and FF. Skew misses it by 38.7 ps at SS and 8.3 ps at TT
+(``core_clk_skew``) and meets it at FF. Each partition's registers lie
+within 22.6 ps of each other at SS and the top's own within 70.3 ps (567.0
+to 637.4 ps). The latest registers are the top's own, and by mean arrival
+at SS the partitions are clocked between 516.7 ps (partition 5) and 604.1 ps
+(partition 0). The chip should plan on the figures above, not on the goals.
 
 The lane figures are taken from each ``lane_clk`` pin of the top to the 261
 registers of its lane, for all 64 pins, with the same report. Each lane tree
@@ -209,10 +214,10 @@ registers against data that may change 120 ps before their mean clock
 arrival, so the chip need not delay the data for hold.
 
 The core budgets count from the mean ``core_clk`` arrival at the top's own
-registers, as the sign-off constraints read them. That mean is 504.2 ps
-after the pin at SS, 374.0 ps at TT and 301.3 ps at FF on top route 22
+registers, as the sign-off constraints read them. That mean is 592.7 ps
+after the pin at SS, 442.0 ps at TT and 358.2 ps at FF on top route 24
 (``make clock-report``). Seen from the ``core_clk`` pin, a stream output is
-therefore valid up to 504.2 + 888.8 - 450 - 27 = 916.0 ps after the
+therefore valid up to 592.7 + 888.8 - 450 - 27 = 1,004.5 ps after the
 launching edge at SS, where 27 ps is the setup uncertainty. The
 chip must clock the registers that face these ports with about the same
 latency, or take the difference out of its own side of the budget. The
@@ -223,22 +228,27 @@ block bounds each of them at 700 ps from its pin to the first stage of every
 synchronizer, without clock latency, and checks no hold on them. ``port_id``
 is tied inside the top.
 
-Hold is met in both modes at every corner, +11.2 ps at worst at FF, and
-setup at the slow corner by 10.4 ps (sign-off, top route 22), where top
-route 21 missed setup by 87.1 ps on 2,083 endpoints. The worst core path runs
-from the configuration data register into host 0's queue limit word. The
-next are partition 0's ``q_valid`` into its queue's stored entries (+12.4 ps)
-and the configuration address into partition 7 (+13.5 ps). The worst SRAM
-read, into host 0's queue fetch address, is met by 15.5 ps, an estimate on
-the SRAM's typical view. The top's 700 ps bound into
-``g_host[7].u_port/core_rst_n`` is met by 63.4 ps at SS. Timed flat across
+Hold is met in both modes at every corner, +14.2 ps at worst at FF, and
+setup at the slow corner by 3.2 ps (sign-off, top route 24), where top
+route 21 missed setup by 87.1 ps on 2,083 endpoints. The worst core paths
+are SRAM reads into host 1's queue fetch address, met by 3.2 ps, an estimate
+on the SRAM's typical view. The next, from ``g_host[6].u_queue.reading`` into
+the read enable of host 7's first SRAM (+4.1 ps), is checked against the same
+view. The top's 700 ps bound into
+``g_host[7].u_port/core_rst_n`` is met by 107.9 ps at SS. Timed flat across
 both levels (``make flat-timing``), the same layouts meet functional setup at
-SS by 6.1 ps and hold at FF by 6.4 ps, and the shift mode by 373.3 and 6.3
-ps. The flat run's SRAM read paths (+14.5 ps at worst) are estimates. It also
-measures the stream outputs against the ``core_clk`` pin rather than the mean
-register arrival: counted so, they are 394.3 ps late against their 450 ps
-budget (``stream_register_budget``), which is why the chip must take the
-budgets' reference register into account as above.
+SS by 3.2 ps, on the same SRAM read, and the shift mode by 480.3 ps of setup
+and 3.8 ps of hold at FF. Functional hold is missed by 7.4 ps at FF and
+2.8 ps at SS on paths from the ``mem<S>_ready`` inputs into the scheduler's
+accept registers and the stream counters (``flat_hold``). Flat timing counts
+the input budgets from the mean arrival over the registers of both levels
+(344.1 ps at FF against the top's own 358.2 ps), so these inputs see their
+data earlier than in the top's own timing, and the chip should not clock the
+registers that drive ``mem<S>_ready`` earlier than the top's own mean. The
+flat run also measures the stream outputs against the ``core_clk`` pin
+rather than the mean register arrival: counted so, they are 454.2 ps late
+against their 450 ps budget (``stream_register_budget``), which is why the
+chip must take the budgets' reference register into account as above.
 
 Resets and the first access
 ---------------------------
@@ -300,27 +310,27 @@ data (``rx_*``) held low during shift.
      - all four
    * - top
      - 39 to 32
-     - 1,616 or 1,617
+     - 1,621
      - none
-     - 32 to 35
+     - all eight
 
 A full load takes 1,927 ``scan_clk`` cycles. The ASAP7 scan flop has only an
 inverting output, so a chain with an odd number of flops returns its data
-inverted (partition route 15, top route 22). Outside scan mode every
+inverted (partition route 16, top route 24). Outside scan mode every
 ``scan_out`` is held at 0 by an AND2 with ``scan_mode``.
 
-Every partition chain ends on a flop of the core tree (partition route 15),
+Every partition chain ends on a flop of the core tree (partition route 16),
 so the top times all 40 scan outputs in the shift mode, and
-``make constraints-check`` passes both modes on top route 22. The routed scan
+``make constraints-check`` passes both modes on top route 24. The routed scan
 shift simulation (``make scan-sim-routed``) passes 40 of 40 chains on top
-route 22 with partition route 15.
+route 24 with partition route 16.
 
 The scan enable and the scan inputs are held by case analysis in the
 constraints, so the layout's repair did not see their trees' slew, and on top
 route 13 the scan enable broke the 320 ps limit at the slow corner on 50 pins
 (at worst 343.5 ps). Since top route 16 the flow repairs those trees in a
-step of their own, and top route 22 meets every electrical limit (sign-off,
-top route 22). The scan enable reaches the top's 12,932 scan flops and the
+step of their own, and top route 24 meets every electrical limit (sign-off,
+top route 24). The scan enable reaches the top's 12,968 scan flops and the
 partitions' scan ports through that buffer tree. Its timing into the flops
 is not checked by either mode, so the chip should settle ``scan_en`` a
 ``scan_clk`` cycle before the first shift or capture edge.
@@ -332,15 +342,13 @@ The block has one supply, ``VDD`` and ``VSS``, at 0.7 V (0.63 V in the slow
 views and 0.77 V in the fast ones), with no power domain and no switch. The
 drop analysis assumes flip-chip bumps on a 50 um pitch,
 centred on the die, VDD and VSS alternating like a checkerboard (17 columns
-and 4 rows, the first column centre at x = 45.2 um and the rows at y = 37.05,
-87.05, 137.05 and 187.05 um), and one VDD and one VSS bump above the centre
+and 4 rows, the first column centre at x = 43.88 um and the rows at y = 36.78,
+86.78, 136.78 and 186.78 um), and one VDD and one VSS bump above the centre
 of each host's four SRAMs. Each bump is taken as a 16 um square pad that feeds
-every M9 strap of its rail below it. These positions come from the sign-off
-configuration of the top and ``scripts/power_sources.py``, and the chip's
-bump plan must give at least as much. The configuration was generated on the
-outline of top routes 13 and 16 and was not generated again for route 22,
-whose die is 11.67 um wider and 2.97 um taller, so the drop figures of route
-22 below use the array as given here, no longer exactly centred on the die.
+every M9 strap of its rail below it, 1,134 feed points a rail in all. These
+positions come from the sign-off configuration of the top, generated by
+``scripts/power_sources.py`` on the outline of top route 24, and the chip's
+bump plan must give at least as much.
 
 .. list-table::
    :header-rows: 1
@@ -352,42 +360,42 @@ whose die is 11.67 um wider and 2.97 um taller, so the drop figures of route
      - Run
    * - partition
      - 0.5%
-     - 0.25% (1.8 mV)
      - 0.34% (2.4 mV)
-     - sign-off, partition route 15
+     - 0.48% (3.4 mV)
+     - sign-off, partition route 16
    * - top, mesh every 5.4 um
      - 2.5%
-     - 1.46% (10.2 mV)
-     - 1.81% (12.7 mV)
-     - sign-off, top route 22
+     - 1.51% (10.6 mV)
+     - 1.80% (12.6 mV)
+     - sign-off, top route 24
    * - top, mesh every 10.8 um
      - 2.5%
      - 2.50%
      - 2.87% (20.1 mV), open
      - sign-off, top route 9
 
-The delivered views are of route 22, whose grid keeps both rails within the
+The delivered views are of route 24, whose grid keeps both rails within the
 limit in that analysis. The last row shows why the mesh was made denser. With a strap every
 10.8 um, route 9 dropped too much on VSS in the band of the SRAM rows.
 
 The SRAM power rests on the kit's model view, which is characterized at the
-typical corner only. In sign-off's power analysis of top route 22 the 32
-SRAMs draw 198.8 mW, about 6.2 mW each. The drop analysis adds the 2.0 mW a
-macro that the top's sign-off limits set, 262.8 mW in all, and places the
-SRAM current in the SRAM band. It gives the eight partition instances no
-current of their own, so the top's drop does not count the partitions' load,
-while partition route 15's own sign-off run puts one partition at 21.22 mW.
+typical corner only. In sign-off's power analysis of top route 24 the 32
+SRAMs draw 198.7 mW, about 6.2 mW each. The drop analysis adds the 2.0 mW a
+macro that the top's sign-off limits set, 262.7 mW in all, and places the
+SRAM current in the SRAM band. It counts each partition instance at the
+21.35 mW of partition route 16's own sign-off run, so the top's drop
+includes the partitions' load, and the analysis draws 482 mW in all.
 On top route 9
 the SRAMs drew 263 mW. ``make idle-power`` prices them at 199.1 mW at full
-load and 197.8 mW with every port in L1 (top route 22), because the model
+load and 197.8 mW with every port in L1 (top route 24), because the model
 charges a fixed energy per clock edge and the SRAM clocks are not gated in
 L1 (``sram_idle_clock``). Both are estimates.
 
-The standard cells draw 280.7 mW at full load and 4.42 mW with every port in
-L1 and ``core_clk`` running, 1.57% against a limit of 15% (typical corner,
-top route 22 with partition route 15, ``runs/reports/idle_power.rst``). With
-the SRAMs' estimate added the block draws 202.24 mW idle and 479.8 mW at full
-load, so it idles at 42.2% of full load.
+The standard cells draw 281.9 mW at full load and 4.58 mW with every port in
+L1 and ``core_clk`` running, 1.63% against a limit of 15% (typical corner,
+top route 24 with partition route 16, ``runs/reports/idle_power.rst``). With
+the SRAMs' estimate added the block draws 202.41 mW idle and 480.9 mW at full
+load, so it idles at 42.1% of full load.
 
 Hand-off views
 --------------
@@ -447,18 +455,19 @@ characterized apart because the root muxes' delays depend on the levels of
 ``scan_mode`` and ``scan_clk``, which one set of constraints cannot hold at
 both modes' values.
 
+The log of the build on top route 24 with partition route 16 records no times.
 On top route 22 with partition route 15 the whole target took 2 minutes 27
 seconds on four threads, beside the top's sign-off run, whose timing audits
 were still going. The partition's folder took 22 seconds, 6 to 7 seconds a
-corner with its merge, and the top's 2 minutes 5 seconds. On top route 16
-with partition route 11 the target took 5 minutes 27 seconds, beside a
-sign-off run that held 13 of the machine's 15 cores (4 minutes 33 seconds on
-four threads on route 13, whose largest session peaked at 1.2 GB). The split
-between the top's sessions was last measured on top route 9 with partition
-route 8, where each of the top's three timing models took about 1 minute 45
-seconds and most of the rest went to the partition's sessions (16 to 24
-seconds a corner) and to copying the GDS. The shift sessions read the SPEF of
-their corner instead of extracting again, so they are short. The databases
+corner with its merge, and the top's 2 minutes 5 seconds. On top route 16 with
+partition route 11 the target took 5 minutes 27 seconds, beside a sign-off run
+that held 13 of the machine's 15 cores (4 minutes 33 seconds on four threads
+on route 13, whose largest session peaked at 1.2 GB). The split between the
+top's sessions was last measured on top route 9 with partition route 8, where
+each of the top's three timing models took about 1 minute 45 seconds and most
+of the rest went to the partition's sessions (16 to 24 seconds a corner) and
+to copying the GDS. The shift sessions read the SPEF of their corner instead
+of extracting again, so they are short. The databases
 of other runs are named on the command line, for example::
 
     make views PORT_VIEW_DATABASE=build/r15/rxb_port/results/asap7/rxb_port/base/6_final.odb \

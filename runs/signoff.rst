@@ -5,6 +5,54 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Partition, route 16 (flow of commit 77a24fe)
+--------------------------------------------
+
+``signoff run -j 6 --record signoff/rxb_port.toml``, at commit 77a24fe::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   macros       the layout holds no macro
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 24 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 51 s
+    PASS  lvs          7 of 7 items passed, 158 s
+    PASS  crossings    8 of 8 items passed, 196 s
+    PASS  electrical   13 of 13 items passed, 332 s
+    PASS  parasitics   3 of 3 items passed, 332 s
+    PASS  slack        33 of 33 items passed, 334 s
+    PASS  corners      11 of 11 items passed, 334 s
+    PASS  routing      6 of 6 items passed, 349 s
+    PASS  equiv        5 of 5 items passed, 670 s
+    PASS  grid         7 of 7 items passed, 739 s
+    PASS  rtl          6 of 6 items passed, 918 s
+    PASS  bench        24 of 24 items passed, 1156 s
+    PASS  power        11 of 11 items passed, 1284 s
+    PASS  coverage     3 of 3 items passed, 1420 s
+    PASS  exceptions   3 of 3 items passed, 1596 s
+    PASS  constrained  19 of 19 items passed, 1597 s
+    PASS  clocks       34 of 34 items passed, 1597 s
+    PASS  sdc          31 of 31 items passed, 1598 s
+    PASS  ir           2 of 2 items passed, 1726 s
+    PASS  drc          3 of 3 items passed, 1818 s
+    PASS  gatesim      24 of 24 items passed, 1857 s
+    PASS  mutants      2 of 2 items passed, 2015 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rxb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +23.1 ps at SS and hold +4.7 ps at FF, 9,395 um2 of die and 21.35 mW
+in the workload (``runs/port_route_16.rst``). The run took 34 minutes on 6
+cores, beside the top's layout. A run before it on the same RTL, on route 15
+rebuilt at commit a525f9d, passed 27 checks and failed ``record`` alone,
+since it was started without ``--record`` and the stream utilisation had
+moved from the recorded 82.6% to 77.2% with the mends of issue 26.
+
 Top, route 22 (flow of commit 231140a, partition route 15)
 ----------------------------------------------------------
 
