@@ -56,6 +56,7 @@ runs=(
   "+test=parked_aside_order +seed=40"
   "+test=parked_aside_posted +seed=45"
   "+test=stream_fit_offer +seed=47"
+  "+test=descriptor_refill +seed=49"
 )
 
 # Listed misses, which fail on the current design and run only when named

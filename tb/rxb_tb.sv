@@ -2633,6 +2633,115 @@ module rxb_tb;
     cycles(50);
   endtask
 
+  // Every host queues messages of one class behind a stalled stream, so that the later ones
+  // are held in the SRAM alone and get their descriptors from their headers as the stream
+  // drains. A message of another class waits on a second stalled, full stream throughout, which
+  // keeps the backlog on descriptors instead of a head park. A posted write and one more
+  // message of the class follow on that second stream, and the backlog owes the write nothing,
+  // so all of it must be taken while the write waits. The reference model checks every beat.
+  task automatic run_descriptor_refill();
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(1, 100);
+    for (int pass = 0; pass < 2; pass++)
+      for (int c = 0; c < CLASSES; c++)
+        descriptor_refill(c, (c + pass) % STREAMS, (c + pass + 1 + pass) % STREAMS, pass == 1);
+    finish();
+  endtask
+
+  task automatic descriptor_refill(int class_id, int s, int a, bit ready_random);
+    rxb_message backlog [PORTS][$];
+    rxb_message posted [PORTS];
+    int keeper_class;
+    int filler;
+    int count;
+    int left;
+    keeper_class = class_id == 3 ? 4 : 3;
+    filler = (class_id * 3 + s) % PORTS;
+
+    // The CXL.io classes on s. A class's first message after a posted write waits for the
+    // class's latest barrier, which here would name this round's write, so one message of the
+    // class is sent and taken first to clear the previous round's write.
+    for (int h = 0; h < PORTS; h++)
+      configure(h, 6'h12, s);
+    settle_config();
+    if (class_id != 0) begin
+      for (int h = 0; h < PORTS; h++)
+        hosts[h].send(request(h, class_id, 0, s));
+      for (int h = 0; h < PORTS; h++)
+        wait_idle(h);
+      wait_drained(400);
+    end
+
+    // Stream a full and stalled, stream s stalled
+    ready_mode[s] = 0;
+    ready_mode[a] = 0;
+    for (int i = 0; i < 6; i++)
+      hosts[filler].send(request(filler, keeper_class, 0, a));
+    wait_idle(filler);
+    cycles(LOADED_AFTER + 20);
+
+    // Keeper, then the backlog
+    for (int h = 0; h < PORTS; h++) begin
+      hosts[h].send(request(h, keeper_class, 0, a));
+      for (int i = 0; i < 7; i++) begin
+        backlog[h].push_back(request(h, class_id, (h + i) % 3, s));
+        hosts[h].send(backlog[h][i]);
+      end
+    end
+    for (int h = 0; h < PORTS; h++)
+      wait_idle(h);
+
+    // Posted write and a follower of the class on stream a
+    for (int h = 0; h < PORTS; h++)
+      configure(h, 6'h12, a);
+    settle_config();
+    for (int h = 0; h < PORTS; h++) begin
+      posted[h] = request(h, 0, 0, a);
+      hosts[h].send(posted[h]);
+      if (class_id != 0)
+        hosts[h].send(request(h, class_id, 0, a));
+    end
+    for (int h = 0; h < PORTS; h++)
+      wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+
+    if (ready_random) begin
+      ready_percent[s] = 70;
+      ready_mode[s] = 2;
+    end
+    else begin
+      ready_mode[s] = 1;
+    end
+    for (count = 0; count < REFILL_BOUND; count++) begin
+      left = 0;
+      for (int h = 0; h < PORTS; h++)
+        foreach (backlog[h][i])
+          if (!backlog[h][i].done)
+            left++;
+      if (left == 0)
+        break;
+      cycles(1);
+    end
+    $display("class %0d: %0d of %0d backlog messages taken on stream %0d in %0d cycles, posted writes on stalled stream %0d",
+             class_id, PORTS * 7 - left, PORTS * 7, s, count, a);
+    for (int h = 0; h < PORTS; h++) begin
+      left = 0;
+      foreach (backlog[h][i])
+        if (!backlog[h][i].done)
+          left++;
+      if (left > 0)
+        fail($sformatf("host %0d: %0d class %0d messages on stream %0d not taken in %0d cycles, held behind the later posted write on stalled stream %0d",
+                       h, left, class_id, s, REFILL_BOUND, a));
+      if (posted[h].started)
+        fail($sformatf("host %0d: posted write taken on stalled stream %0d", h, a));
+    end
+    ready_all(1, 100);
+    wait_drained(1000);
+    cycles(50);
+  endtask
+
   task automatic run_ordering();
     int start;
     int delivered;
@@ -4500,6 +4609,7 @@ module rxb_tb;
       "granted_write": run_granted_write();
       "header_burst": run_header_burst();
       "completion_refill": run_completion_refill();
+      "descriptor_refill": run_descriptor_refill();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

@@ -47,6 +47,10 @@ package rxb_tb_pkg;
   localparam int STALL_HOSTS_CYCLES = 500;
   localparam int PARKED_OTHER_WAIT = 350;
 
+  // Eight hosts' backlogs of 7 messages (about 112 beats) on one stream that takes a beat in
+  // 70% of the cycles or more, with room to spare
+  localparam int REFILL_BOUND = 400;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
