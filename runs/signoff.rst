@@ -5,6 +5,46 @@ Whole runs of the sign-off command, both modes, every check. The figures of
 each level's last run are in ``runs/signoff.csv``, which the command writes
 with ``--record``.
 
+Top, route 24 (flow of commit 7003679, partition route 16)
+----------------------------------------------------------
+
+``signoff run -j 12 --record signoff/rxb_top.toml``, at commit 437b7dc,
+stopped after 3 hours 20 minutes to land::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 90 s
+    PASS  design       14 of 14 items passed, 100 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 153 s
+    ERROR coverage     1 of 2 items passed, 260 s
+    PASS  bench        80 of 80 items passed, 267 s
+    PASS  crossings    5 of 5 items passed, 426 s
+    PASS  equiv        6 of 6 items passed, 516 s
+    PASS  rtl          6 of 6 items passed, 530 s
+    PASS  grid         7 of 7 items passed, 554 s
+    ERROR mutants      0 of 1 items passed, 954 s
+    PASS  gatesim      24 of 24 items passed, 990 s
+    PASS  macros       11 of 11 items passed, 1250 s
+    PASS  placement    4 of 4 items passed, 1325 s
+    PASS  power        67 of 67 items passed, 1562 s
+    PASS  electrical   13 of 13 items passed, 1865 s
+    PASS  parasitics   3 of 3 items passed, 1874 s
+    PASS  slack        39 of 39 items passed, 1876 s
+    PASS  corners      11 of 11 items passed, 1879 s
+    PASS  ir           2 of 2 items passed, 2998 s
+    PASS  routing      5 of 5 items passed, 6285 s
+    PASS  drc          3 of 3 items passed, 6721 s
+
+Setup +3.2 ps at SS and hold +14.2 ps at FF (``runs/top_route_24.rst``). The
+drop analysis gave each partition its own 21.35 mW. Coverage and mutants
+stopped with an error on ``parked_aside_posted``, which reads inside the queue
+(commit cbd20be takes it and ``parked_aside_order`` out of the sign-off
+bench). ``signoff run --only coverage`` at commit f856b3c passed. LVS and the
+slow corner's timing audits had not reported, and the run recorded no
+figures (``top_timing_audits``, ``top_mutants``).
+
 Partition, route 16 (flow of commit 77a24fe)
 --------------------------------------------
 
