@@ -470,10 +470,10 @@ to copying the GDS. The shift sessions read the SPEF of their corner instead
 of extracting again, so they are short. The databases
 of other runs are named on the command line, for example::
 
-    make views PORT_VIEW_DATABASE=build/r15/rxb_port/results/asap7/rxb_port/base/6_final.odb \
-        PORT_VIEW_GDS=build/r15/rxb_port/final.gds TOP_VIEW_DATABASE=build/r22/rxb_top/5_4_fill.odb \
-        TOP_VIEW_GDS=build/r22/rxb_top/final.gds TOP_PORT_LEF=build/r15/rxb_port/views/rxb_port.lef \
-        PORT_LAYOUT='partition route 15' TOP_LAYOUT='top route 22'
+    make views PORT_VIEW_DATABASE=build/r16/rxb_port/results/asap7/rxb_port/base/6_final.odb \
+        PORT_VIEW_GDS=build/r16/rxb_port/final.gds TOP_VIEW_DATABASE=build/r24/rxb_top/5_4_fill.odb \
+        TOP_VIEW_GDS=build/r24/rxb_top/final.gds TOP_PORT_LEF=build/r16/rxb_port/views/rxb_port.lef \
+        PORT_LAYOUT='partition route 16' TOP_LAYOUT='top route 24'
 
 The delivered SDC and timing models name the nine clocks described under
 Clocks (``core_clk`` and ``lane_rx0`` to ``lane_rx7``) in the functional mode
