@@ -12,18 +12,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The core holds the eight partitions, the 32 SRAMs and the top's own cells at 52%
 # utilization, with a 4:1 aspect ratio. The areas are measured below, from the partition
 # abstract and the synthesized netlist, and the outline follows from them. With the routed
-# partition's outline of 99.36 x 99.36 um and the top's cells grown as in its first route:
+# partition's outline of 96.93 x 96.93 um and the top's cells grown as in its first route:
 #
-#   partitions     8 x 99.36 x 99.36 um                 78,980 um2
+#   partitions     8 x 96.93 x 96.93 um                 75,164 um2
 #   SRAMs         32 x 8.36 x 33.6 um                    8,989 um2
-#   top cells     7,568 um2 synthesized x 1.9           14,379 um2
-#   core          102,348 um2 / 0.52                   196,823 um2
-#   height        sqrt(196,823 / 4) = 221.8, in rows   221.9 um
-#   width         4 x 221.9, on a 0.432 um grid        887.8 um
+#   top cells     9,305 um2 synthesized x 1.9           17,680 um2
+#   core          101,832 um2 / 0.52                   195,831 um2
+#   height        sqrt(195,831 / 4) = 221.3, in rows   221.4 um
+#   width         4 x 221.4, on a 0.432 um grid        885.6 um
 #
-# The row of partitions is 8 x 99.36 + 7 x 6 = 836.9 um wide, which leaves 25 um at each
+# The row of partitions is 8 x 96.93 + 7 x 6 = 817.4 um wide, which leaves 34 um at each
 # end. Upward from the core edge come a 3.24 um band for the port buffers of the south
-# pins, the partitions (99.36 um), the queue band (12 um), the SRAMs (33.6 um) and the rest
+# pins, the partitions (96.93 um), the queue band (12 um), the SRAMs (33.6 um) and the rest
 # for the crossbar and the stream output buffers under the north pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
