@@ -57,6 +57,7 @@ runs=(
   "+test=parked_aside_posted +seed=45"
   "+test=stream_fit_offer +seed=47"
   "+test=descriptor_refill +seed=49"
+  "+test=lone_refill +seed=50"
 )
 
 # Listed misses, which fail on the current design and run only when named

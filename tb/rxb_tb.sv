@@ -2742,6 +2742,146 @@ module rxb_tb;
     cycles(50);
   endtask
 
+  // One host at a time queues a backlog of one class for stalled stream s, behind messages of
+  // another class that fill stalled stream a and leave one more waiting there. That keeper holds
+  // the backlog on descriptors instead of a head park, and it also takes the offer for the cycle
+  // after each grant of the backlog, so with s always ready the class is granted every other cycle
+  // and a fill never lands on a grant. With a random ready, a cycle without room for a beat lets
+  // a fill land on the next grant while the class holds two or three descriptors. A posted write
+  // for a and one more message of the class follow the backlog, which owes the write nothing and
+  // must all be taken while it waits.
+  bit watch_lone = 0;
+  int lone_host = 0;
+  int lone_class = 0;
+  int lone_lined_up = 0;
+
+`ifdef RXB_TB_QUEUE_PROBE
+  for (genvar h = 0; h < PORTS; h++) begin : lone
+    always @(posedge core_clk)
+      if (watch_lone && lone_host == h && dut.g_host[h].u_queue.pop[lone_class]
+          && dut.g_host[h].u_queue.fill[lone_class] && dut.g_host[h].u_queue.prefetched[lone_class] >= 2'd2)
+        lone_lined_up++;
+  end
+`endif
+
+  task automatic run_lone_refill();
+    int lined_up [PORTS][CLASSES];
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    ready_all(1, 100);
+
+    // Always ready with either kind of backlog, then a random ready with each
+    for (int pass = 0; pass < 3; pass++)
+      for (int h = 0; h < PORTS; h++)
+        for (int c = 0; c < CLASSES; c++) begin
+          int s;
+          s = (h + c + pass) % STREAMS;
+          lone_refill(h, c, s, (s + 1 + h % 3) % STREAMS, pass == 0 ? (h + c) % 2 == 1 : pass == 2, pass > 0);
+          lined_up[h][c] += lone_lined_up;
+        end
+
+`ifdef RXB_TB_QUEUE_PROBE
+    // Fills that landed on a grant with two or more descriptors held, read inside the queue
+    begin
+      int total;
+      int missed;
+      total = 0;
+      missed = 0;
+      for (int h = 0; h < PORTS; h++)
+        for (int c = 0; c < CLASSES; c++) begin
+          total += lined_up[h][c];
+          if (lined_up[h][c] == 0) begin
+            missed++;
+            fail($sformatf("host %0d: no fill of class %0d landed on a grant with two descriptors held", h, c));
+          end
+        end
+      $display("FIGURE lone_refill_lined_up %0d", total);
+      $display("FIGURE lone_refill_missed %0d", missed);
+    end
+`endif
+    finish();
+  endtask
+
+  task automatic lone_refill(int h, int class_id, int s, int a, bit mixed, bit ready_random);
+    rxb_message backlog [$];
+    rxb_message posted;
+    int keeper_class;
+    int entries;
+    int length;
+    int count;
+    int left;
+    keeper_class = class_id == 3 ? 4 : 3;
+
+    // The CXL.io classes reach s through IO_STREAM, and the posted write reaches a. The class's
+    // first message after the last round's write would wait for this round's write, because a
+    // head behind a posted write waits for the class's latest barrier, so one goes ahead.
+    configure(h, 6'h12, class_id < 3 ? s : a);
+    settle_config();
+    if (class_id != 0)
+      hosts[h].send(request(h, class_id, 0, s));
+
+    // Keeper, then as much backlog as the class's credits allow beside the two single messages
+    ready_mode[s] = 0;
+    ready_mode[a] = 0;
+    for (int i = 0; i < OUTPUT_ENTRIES + 1; i++)
+      hosts[h].send(request(h, keeper_class, 0, a));
+    entries = 0;
+    for (int i = 0; ; i++) begin
+      length = !mixed || i % 2 == 0 ? 0 : i % 4 == 1 ? 1 : 2;
+      if (entries + length + 1 > hosts[h].limit[class_id] - 2)
+        break;
+      entries += length + 1;
+      backlog.push_back(request(h, class_id, length, s));
+      hosts[h].send(backlog[i]);
+    end
+    wait_idle(h);
+
+    // Posted write and a follower of the class on stream a
+    if (class_id < 3) begin
+      configure(h, 6'h12, a);
+      settle_config();
+    end
+    posted = request(h, 0, 0, a);
+    hosts[h].send(posted);
+    if (class_id != 0)
+      hosts[h].send(request(h, class_id, 0, a));
+    wait_idle(h);
+    cycles(LOADED_AFTER + 20);
+
+    lone_host = h;
+    lone_class = class_id;
+    lone_lined_up = 0;
+    watch_lone = 1;
+    if (ready_random) begin
+      ready_percent[s] = 50;
+      ready_mode[s] = 2;
+    end
+    else begin
+      ready_mode[s] = 1;
+    end
+    for (count = 0; count < LONE_REFILL_BOUND; count++) begin
+      left = 0;
+      foreach (backlog[i])
+        if (!backlog[i].done)
+          left++;
+      if (left == 0)
+        break;
+      cycles(1);
+    end
+    watch_lone = 0;
+    $display("host %0d class %0d: %0d of %0d backlog messages taken on stream %0d in %0d cycles, posted write on stalled stream %0d",
+             h, class_id, backlog.size() - left, backlog.size(), s, count, a);
+    if (left > 0)
+      fail($sformatf("host %0d: %0d class %0d messages on stream %0d not taken in %0d cycles, held behind the later posted write on stalled stream %0d",
+                     h, left, class_id, s, LONE_REFILL_BOUND, a));
+    if (posted.started)
+      fail($sformatf("host %0d: posted write taken on stalled stream %0d", h, a));
+    ready_all(1, 100);
+    wait_drained(1000);
+    cycles(20);
+  endtask
+
   task automatic run_ordering();
     int start;
     int delivered;
@@ -4610,6 +4750,7 @@ module rxb_tb;
       "header_burst": run_header_burst();
       "completion_refill": run_completion_refill();
       "descriptor_refill": run_descriptor_refill();
+      "lone_refill": run_lone_refill();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

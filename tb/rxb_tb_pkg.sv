@@ -51,6 +51,10 @@ package rxb_tb_pkg;
   // 70% of the cycles or more, with room to spare
   localparam int REFILL_BOUND = 400;
 
+  // One host's backlog of at most 30 beats, granted every other cycle, on a stream that takes a
+  // beat in half of the cycles, with room to spare
+  localparam int LONE_REFILL_BOUND = 200;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
