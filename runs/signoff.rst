@@ -8,6 +8,59 @@ with ``--record``.
 Top, route 24 (flow of commit 7003679, partition route 16)
 ----------------------------------------------------------
 
+``signoff run -j 12 --record signoff/rxb_top.toml``, at commit b89b779 on the
+same layouts, stopped after 4 hours 12 minutes to land::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 81 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 144 s
+    PASS  structure    6 of 6 items passed, 150 s
+    PASS  bench        80 of 80 items passed, 271 s
+    PASS  placement    4 of 4 items passed, 386 s
+    PASS  crossings    5 of 5 items passed, 431 s
+    PASS  coverage     3 of 3 items passed, 439 s
+    PASS  equiv        6 of 6 items passed, 447 s
+    PASS  rtl          6 of 6 items passed, 535 s
+    PASS  gatesim      24 of 24 items passed, 1000 s
+    FAIL  mutants      1 of 2 items passed, 1536 s
+    PASS  grid         7 of 7 items passed, 1544 s
+    PASS  macros       11 of 11 items passed, 1574 s
+    PASS  parasitics   3 of 3 items passed, 1954 s
+    PASS  electrical   13 of 13 items passed, 1954 s
+    PASS  slack        39 of 39 items passed, 1958 s
+    PASS  corners      11 of 11 items passed, 1960 s
+    PASS  power        67 of 67 items passed, 2418 s
+    PASS  ir           2 of 2 items passed, 3960 s
+    PASS  drc          3 of 3 items passed, 6133 s
+    PASS  routing      5 of 5 items passed, 6186 s
+
+Every check that reported passes but the mutation check, which caught 25 of
+30 with the bench of that commit (survivors 2, 4, 17, 19 and 27). Setup,
+hold (+3.2 ps at SS, +14.2 ps at FF) and the drop (1.51% and 1.80%) equal
+the run below. DRC took 1 hour 42 minutes on 410 of the die's 2047 windows. LVS had not started, and the slow
+corner's timing audits had not ended: the functional mode's had finished
+their first pass over the 3,488 ports and 1,503 of the second, and the shift
+mode's had stood at 1,180 ports of the first (at ``mem3_valid``) for 3 hours
+6 minutes (``top_timing_audits``). The run has no
+verdict and recorded no figures.
+
+With ``lone_refill`` added to the sign-off bench (commit 50e8342),
+``signoff run --only bench,mutants`` caught 26 of 30 (86.7%), and so did
+CI's function checks at commit 12fdafc::
+
+    PASS  bench        80 of 80 items passed, 190 s
+    PASS  mutants      2 of 2 items passed, 1492 s
+            note: survivor 4 (all): rtl/rxb_credit.sv:45: '|waiting' stuck at 1, ...
+            note: survivor 17 (all): rtl/rxb_reset_sync.sv:16: ... stage_first stuck at 1
+            note: survivor 19 (all): rtl/rxb_port_pm.sv:23: g_host[1].u_port.u_pm.busy_seen stuck at 1
+            note: survivor 27 (all): rtl/rxb_queue.sv:473: g_host[3].u_queue.sram_data[3] inverted ...
+
+The earlier run on route 24:
+
+
 ``signoff run -j 12 --record signoff/rxb_top.toml``, at commit 437b7dc,
 stopped after 3 hours 20 minutes to land::
 
@@ -43,7 +96,7 @@ stopped with an error on ``parked_aside_posted``, which reads inside the queue
 (commit cbd20be takes it and ``parked_aside_order`` out of the sign-off
 bench). ``signoff run --only coverage`` at commit f856b3c passed. LVS and the
 slow corner's timing audits had not reported, and the run recorded no
-figures (``top_timing_audits``, ``top_mutants``).
+figures (``top_timing_audits``; the mutation check's row is closed above).
 
 Partition, route 16 (flow of commit 77a24fe)
 --------------------------------------------
