@@ -240,19 +240,42 @@ module rxb_sched (
     // A message that waits for an unread message of another stream would hold this one
     // for long, so it is picked only when no other host offers one that can go soon.
     // The four candidates are found side by side and the first group that holds a host wins.
+    logic [7:0] pick_round;
+
     always_comb begin
       if ((clean & later) != '0) begin
-        pick = lowest(clean & later);
+        pick_round = lowest(clean & later);
       end else if (clean != '0) begin
-        pick = lowest(clean);
+        pick_round = lowest(clean);
       end else if ((request & later) != '0) begin
-        pick = lowest(request & later);
+        pick_round = lowest(request & later);
       end else begin
-        pick = lowest(request);
+        pick_round = lowest(request);
       end
     end
 
-    assign offered         = request != '0;
+    // A parked header is taken only by an idle stream, so a stream that other hosts keep
+    // busy would pass it over at every last beat. A parked header whose turn it is in the
+    // round holds the stream instead: nothing is granted until the header can be taken,
+    // and then it is the first in turn. Its turn is found among the hosts that offer a
+    // message that can go soon, with the same round as the pick.
+    logic [7:0] parked_clean;
+    logic [7:0] turn_hosts;
+    logic [7:0] turn;
+    logic       hold_turn;
+
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        parked_clean[h] = offer_valid[h] && offer_stream[h] == 2'(s) && offer_parked[h] && !offer_blocked[h];
+      end
+    end
+
+    assign turn_hosts = clean | parked_clean;
+    assign turn       = (turn_hosts & later) != '0 ? lowest(turn_hosts & later) : lowest(turn_hosts);
+    assign hold_turn  = (turn & parked_clean & ~request) != '0;
+    assign pick       = hold_turn ? '0 : pick_round;
+
+    assign offered         = request != '0 && !hold_turn;
     assign stream_grant[s] = pick;
     assign pick_parked     = (pick & offer_parked) != '0;
 
@@ -377,6 +400,27 @@ module rxb_sched (
       end
     end
 
+    // A hold: some parked header that the stream cannot take yet offers a message that can
+    // go soon, and no such offer of the request comes before it in the round
+    logic [7:0] waiting;
+    logic [7:0] ahead;
+    logic       held;
+
+    always_comb begin
+      held = 1'b0;
+      for (int h = 0; h < 8; h++) begin
+        waiting[h] = offer_valid[h] && offer_stream[h] == 2'(s) && offer_parked[h] && !offer_blocked[h] && !request[h];
+      end
+      for (int h = 0; h < 8; h++) begin
+        // Hosts ahead of host h in the round: those of the later set below it, or, for a
+        // host outside the later set, every host of the later set and those below it
+        for (int g = 0; g < 8; g++) begin
+          ahead[g] = later[h] ? later[g] && g < h : later[g] || g < h;
+        end
+        held = held || waiting[h] && (clean & ahead) == '0 && (waiting & ahead) == '0;
+      end
+    end
+
     assign chosen     = clean != '0 ? clean : request;
     assign pick_later = (chosen & later) & ~((chosen & later) - 8'd1);
     assign pick_any   = chosen & ~(chosen - 8'd1);
@@ -386,7 +430,7 @@ module rxb_sched (
         assert (accept == accept_plain);
         assert (accept_parked == accept_parked_plain);
         assert (request == request_plain);
-        assert (pick == ((chosen & later) != '0 ? pick_later : pick_any));
+        assert (pick == (held ? '0 : (chosen & later) != '0 ? pick_later : pick_any));
         assert (stream_idle[s] == ((!busy || beats != 2'd3) && space[s] && (ready_before || free == ENTRIES)));
         assert (!(stream_idle[s] && (!busy || beats == 2'd1)) || accept == '1);
         assert (!(stream_idle[s] && !busy) || accept_parked == '1);
