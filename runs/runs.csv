@@ -68,11 +68,11 @@ top_route_18,2026-12-22,rxb_top,GDS,-21.3,not kept,15.7,"4,391 at global route",
 top_route_19,2026-12-22,rxb_top,routed ECO (stopped),-202.5,not kept,not kept,"4,115 at global route",not kept,not kept,not kept,uncommitted: slice 1-3 read registers at the SRAM pins; ECO extraction stopped with RCX-0577
 top_route_20,2026-12-22,rxb_top,GDS,4.1,0,15.2,not kept,0 router violations,not kept,not kept,commit ad62146's flow on commit 79d93d3's RTL with partition route 15: read registers halfway to the stream ports; signoff --only slack and electrical
 port_route_15_signoff,2026-12-22,rxb_port,sign-off,52.9,0,4.1,0,0,5176.3,29295,whole sign-off run at commit 0dc35ea: SIGNOFF PASS (27 checks); release run failed record only (started before the figures were committed)
-top_route_21,2026-12-22,rxb_top,GDS,-87.1,-87330,11.5,"664 at global route",0 router violations,106490,148459,commit 0dc35ea with partition route 15: queue mends of issue 19; whole sign-off run stopped in the timing audits (slack and mutants failed)
+top_route_21,2026-12-22,rxb_top,GDS,-87.1,-87330,11.5,"664 at global route",0 router violations,106490,148459,commit 0dc35ea with partition route 15: first queue mends; whole sign-off run stopped in the timing audits (slack and mutants failed)
 top_trial_skew,2026-12-22,rxb_top,global route,-119.0,-97872,15.7,not kept,not routed,not kept,not kept,uncommitted: route 21's placement with clock_tree_synthesis -max_skew 25 (route 21: -272.6 ps); -max_skew 12 gave the same tree; useful skew 60 ps changed nothing; tree repair with useful skew -244.7 ps
 top_trial_rtl,2026-12-22,rxb_top,global route,-151.1,-121931,22.8,not kept,not routed,not kept,not kept,uncommitted: the restructured queue and stream output (no scheduler change yet) with -max_skew 25; placement -85.4 ps; synthesis at high effort placed at -106.2 ps; 125 long nets on M5-M7 -132.9 ps with a larger TNS
 top_route_22,2026-12-22,rxb_top,GDS,10.4,0,11.2,"316 at global route, 2 after repair",0 router violations,102214,141480,flow of commit 231140a (main from c136af6) with partition route 15: scheduler loop restructured cycle for cycle and -max_skew 25; whole sign-off run at commit 9a54d2e
 port_route_15_rebuild,2026-12-23,rxb_port,sign-off,52.9,0,4.1,not kept,0,5176.3,not kept,commit a525f9d on a new machine: route 15 rebuilt from synthesis with the same figures; whole sign-off run failed record only (run without --record); make check-floorplan-port-routed failed at 55.2% against 58
-top_route_23,2026-12-23,rxb_top,GDS,13.0,0,16.1,"656 edges over capacity after global-route repair, all with free tracks",0 router violations,not kept,not kept,commit a525f9d with partition route 15: mends of issue 26 items 1 3 4 and issue 19 defect 6; die 904.2 x 227.6 um over the die-area goal; not signed off
+top_route_23,2026-12-23,rxb_top,GDS,13.0,0,16.1,"656 edges over capacity after global-route repair, all with free tracks",0 router violations,not kept,not kept,commit a525f9d with partition route 15: second queue and scheduler mends; die 904.2 x 227.6 um over the die-area goal; not signed off
 port_route_16,2026-12-23,rxb_port,sign-off,23.1,0,4.7,0,0,5198.2,29501,commit 77a24fe: core 94.77 um square; 58.3% routed; whole sign-off run with --record: SIGNOFF PASS (27 checks) on 6 cores
 top_route_24,2026-12-23,rxb_top,GDS,3.2,0,14.2,"4,732 edges over capacity after global-route repair, all with free tracks",0 router violations,102395,147557,flow of commit 7003679 on partition route 16: first ECO stopped on an open net left by a swap take-back; signoff --only slack and electrical pass (flow +1.2 ps setup +4.9 ps hold)

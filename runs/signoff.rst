@@ -144,7 +144,8 @@ in the workload (``runs/port_route_16.rst``). The run took 34 minutes on 6
 cores, beside the top's layout. A run before it on the same RTL, on route 15
 rebuilt at commit a525f9d, passed 27 checks and failed ``record`` alone,
 since it was started without ``--record`` and the stream utilisation had
-moved from the recorded 82.6% to 77.2% with the mends of issue 26.
+moved from the recorded 82.6% to 77.2% with the queue mends of that RTL
+(the posted-write wait beside a parked header and the head park).
 
 Top, route 22 (flow of commit 231140a, partition route 15)
 ----------------------------------------------------------

@@ -1,12 +1,11 @@
 Top route 21: the rebuild with the queue mends
 =============================================
 
-Top route 21 is the one rebuild of the top asked for with the mends of issue
-19 that are in the design: the elastic buffer's decoded full flag (defect 2,
-in partition route 15), class limits applied once at the reopening (1), a
-message waiting only for the posted write committed before it (3), a parked
-header that stands aside (5) and a backlog with data drained a beat a cycle
-(7). It runs the flow of commit 0dc35ea on partition route 15 (``make
+Top route 21 is the rebuild of the top with the first queue and port mends:
+the elastic buffer's decoded full flag (in partition route 15), class limits
+applied once at the reopening, a message waiting only for the posted write
+committed before it, a parked header that stands aside and a backlog with data
+drained a beat a cycle. It runs the flow of commit 0dc35ea on partition route 15 (``make
 final-top THREADS=8``, about 35 minutes), with the read registers of SRAM
 slices 1 to 3 started halfway to the stream ports (``runs/top_route_20.rst``).
 

@@ -1,12 +1,12 @@
-Top routes 23 and 24: the mends of issues 19 and 26 laid out
-=============================================================
+Top routes 23 and 24: the second queue and scheduler mends laid out
+===================================================================
 
 Routes 23 and 24 carry the RTL of commit a525f9d into the top: a follower on
-another stream valid in the cycle after its predecessor's take (issue 19,
-defect 6), the posted-write wait and named write read from the offer while a
-parked header stands aside, a stream counted as about to be free only while
-its ready was high or its buffer empty, and the head park of a lone class's
-stalled backlog (issue 26, items 1, 3 and 4). Each runs ``make final-top
+another stream valid in the cycle after its predecessor's take, the
+posted-write wait and named write read from the offer while a parked header
+stands aside, a stream counted as about to be free only while its ready was
+high or its buffer empty, and the head park of a lone class's stalled
+backlog. Each runs ``make final-top
 THREADS=8`` from synthesis, about 30 minutes to GDS.
 
 Route 23: met, but over the die-area goal
