@@ -120,7 +120,7 @@ early-top: $(TOP_BUILD)/3_2_detail_place.odb
 
 # Clock tree with setup and hold repair
 $(TOP_BUILD)/cts.sha256: FORCE $(TOP_PORT_LIB_FAST)
-	$(call content_stamp,$(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/sram_clocks.tcl $(TOP_PORT_LIB_FAST),)
+	$(call content_stamp,$(TOP_FLOW)/corners.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/sram_clocks.tcl $(TOP_FLOW)/clock_root.tcl $(TOP_PORT_LIB_FAST),)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_detail_place.odb $(TOP_BUILD)/cts.sha256
 	$(call top_step,4_cts,cts.tcl)

@@ -17,10 +17,13 @@ read_stage $::env(RESULTS_DIR)/3_2_detail_place.odb 0
 # same placement (route 21's netlist).
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/sram_clocks.tcl
+source $::env(FLOW_DIR)/clock_root.tcl
+clock_root_place
 sram_clocks_detach
 partition_clocks_detach
 clock_tree_synthesis -max_skew 25 -apply_ndr root_only -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -distance_between_buffers 100
+clock_root_unbuffer
 report_clock_skew
 
 # Port budgets count from the built tree, so the constraints are read again

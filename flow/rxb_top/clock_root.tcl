@@ -1,0 +1,104 @@
+# Clock root mux: placed under the core_clk pin, with nothing between the pin and it
+
+# Left to the placer, the mux that selects core_clk or scan_clk sat at the die's centre, 122 um
+# below the pin, and the tree builder drove that wire through three buffers of its own. Every
+# register of both levels then started about 186 ps after the pin at the slow corner. The mux
+# and the cells that drive only its select inputs are moved into the top row under the pin and
+# held there before the tree is built.
+proc clock_root_mux {} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set loads [lsort -unique $loads]
+    if {[llength $loads] != 1} {
+        error "clock_root: core_clk drives [llength $loads] cells, not the root mux alone"
+    }
+    return [lindex $loads 0]
+}
+
+proc clock_root_place {} {
+    set block [ord::get_db_block]
+    set mux [clock_root_mux]
+    set pin_x [[[$block findBTerm core_clk] getBBox] xMin]
+
+    # Top row of the core
+    set top_row NULL
+    foreach row [$block getRows] {
+        if {$top_row eq "NULL" || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
+            set top_row $row
+        }
+    }
+    lassign [$top_row getOrigin] row_x row_y
+    set site_width [[$top_row getSite] getWidth]
+
+    # The mux first, then each single-load driver of its other inputs beside it
+    set cells [list $mux]
+    foreach iterm [$mux getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getName] eq "core_clk"} {
+            continue
+        }
+        set loads 0
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                incr loads
+            } elseif {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$loads == 1 && $driver ne "NULL" && [lsearch $cells $driver] < 0} {
+            lappend cells $driver
+        }
+    }
+    set x [expr {$row_x + (($pin_x - $row_x) / $site_width) * $site_width}]
+    foreach cell $cells {
+        $cell setOrient [$top_row getOrient]
+        $cell setLocation $x $row_y
+        $cell setPlacementStatus FIRM
+        set x [expr {$x + [[$cell getMaster] getWidth] + $site_width}]
+    }
+    puts "clock_root: [$mux getName] and [expr {[llength $cells] - 1}] select drivers held in the top row at x = [expr {$pin_x / double([$block getDbUnitsPerMicron])}] um"
+}
+
+# The tree builder still puts buffers between the pin and the mux, whose inputs are its sinks.
+# They are taken out, and the pin drives the mux's inputs again over a few microns.
+proc clock_root_unbuffer {} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm core_clk] getNet]
+    set removed 0
+    while {1} {
+        set buffers {}
+        foreach iterm [$port_net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+                lappend buffers $inst
+            }
+        }
+        if {[llength $buffers] == 0} {
+            break
+        }
+        foreach buffer $buffers {
+            set out_net [[$buffer findITerm Y] getNet]
+            set sinks {}
+            foreach iterm [$out_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend sinks $iterm
+                }
+            }
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $port_net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out_net
+            incr removed
+        }
+    }
+    set mux [clock_root_mux]
+    puts "clock_root: $removed buffers taken out between core_clk and [$mux getName]"
+}
