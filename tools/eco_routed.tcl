@@ -113,7 +113,12 @@ if {[info exists ::env(ECO_LIMIT_ROOTS)] && $::env(ECO_LIMIT_ROOTS) ne ""} {
     set eco_args [concat $eco_args -skip_hold -repair_args [list [list -setup_margin -100000]]]
 }
 
-repair_routed_timing -rounds 3 -hold_margin $::env(ECO_HOLD_MARGIN) {*}$eco_args \
+# ECO_ROUNDS: rounds of repair and routing, 3 unless the level gives more
+set eco_rounds 3
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+    set eco_rounds $::env(ECO_ROUNDS)
+}
+repair_routed_timing -rounds $eco_rounds -hold_margin $::env(ECO_HOLD_MARGIN) {*}$eco_args \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
 foreach net $held_nets {
     $net setDoNotTouch 0
