@@ -159,7 +159,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_BUILD)/detai
 TOP_ECO = SLOW_LIBERTY='$(TOP_ROUTED_LIBS)' FAST_LIBERTY='$(TOP_ROUTED_LIBS_FAST)' SET_RC_TCL=$(TOP_FLOW)/setRC.tcl \
 	PLATFORM_DIR=$(TOP_PLATFORM_DIR) RCX_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules \
 	ECO_LEFS='$(TOP_SLVT_LEF)' DONT_USE_CELLS='$(PORT_DONT_USE)' ECO_HOLD_MARGIN=5 ECO_ARGS='$(TOP_ECO_ARGS)' \
-	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)' ECO_SWAP_ARGS='$(TOP_ECO_SWAP_ARGS)' \
+	ECO_OPT_CONFIG='$(TOP_ECO_OPT_CONFIG)' ECO_SWAP_ARGS='$(TOP_ECO_SWAP_ARGS)' ECO_ROUNDS=$(TOP_ECO_ROUNDS) \
 	ECO_ROUTING_LAYERS=$(TOP_MIN_ROUTING_LAYER)-$(TOP_MAX_ROUTING_LAYER)
 
 # Ports held by case analysis whose buffer trees a session of their own repairs for slew and load
@@ -173,7 +173,7 @@ TOP_ECO_HOLD_FLOOR ?= 5
 TOP_ECO_SETUP_FLOOR ?= 15
 
 $(TOP_BUILD)/eco.sha256: FORCE
-	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_SHIFT_ARGS) $(TOP_ECO_LIMIT_ARGS) $(TOP_ECO_LIMIT_ROOTS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_SWAP_ARGS) $(TOP_ECO_MODE_LOSS) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SETUP_FLOOR) $(ROUTED_VT))
+	$(call content_stamp,tools/eco_routed.tcl $(TOP_SDC) constraints/$(TOP)_shift.sdc,$(TOP_ECO_ARGS) $(TOP_ECO_SHIFT_ARGS) $(TOP_ECO_LIMIT_ARGS) $(TOP_ECO_LIMIT_ROOTS) $(TOP_ECO_OPT_CONFIG) $(TOP_ECO_SWAP_ARGS) $(TOP_ECO_ROUNDS) $(TOP_ECO_MODE_LOSS) $(TOP_ECO_HOLD_FLOOR) $(TOP_ECO_SETUP_FLOOR) $(ROUTED_VT))
 
 # eco_slack LOG,SECTION,KIND: the worst slack of KIND (max or min) that LOG prints after SECTION
 eco_slack = $$(grep -A2 '^eco $(2)' $(1) | sed -n 's/^worst slack $(3) //p')

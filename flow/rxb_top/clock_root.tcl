@@ -102,3 +102,84 @@ proc clock_root_unbuffer {} {
     set mux [clock_root_mux]
     puts "clock_root: $removed buffers taken out between core_clk and [$mux getName]"
 }
+
+# Mean register arrival of the top's own flops, and their range for the log
+proc clock_register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![string match *icg* [get_full_name $pin]]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+proc report_clock_latency_range {} {
+    set earliest 1e9
+    set latest 0.0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && ![string match *icg* [get_full_name $pin]]} {
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+        }
+    }
+    puts [format "clock_root: registers from %.1f to %.1f ps, mean %.1f ps" $earliest $latest [clock_register_mean]]
+}
+
+# Scheduler registers a buffer earlier
+# The scheduler loop runs both ways between the scheduler's registers and every queue's, and
+# the scheduler's side is by far the wider: at global route of top route 26, 2,610 ends from the
+# scheduler to the queues missed setup by up to 161 ps, and 55 ends from the queues to the
+# scheduler by up to 107 ps. The scheduler's leaves hang on chains of single-load buffers, so
+# each leaf is moved up its chain past the given number of buffers, about 27 ps each at the slow
+# corner, and the buffers passed over are taken out.
+proc clock_registers_advance {pattern buffers} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match clkbuf_leaf_* [[$other getInst] getName]]} {
+                dict set leaves [[$other getInst] getName] [$other getInst]
+            }
+        }
+    }
+    set removed 0
+    set short 0
+    dict for {name leaf} $leaves {
+        for {set index 0} {$index < $buffers} {incr index} {
+            set input [[$leaf findITerm A] getNet]
+            set parent NULL
+            set loads 0
+            foreach iterm [$input getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set parent [$iterm getInst]
+                } elseif {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$parent eq "NULL" || $loads != 1 || ![string match clkbuf_* [$parent getName]]
+                || [string match clkbuf_0_* [$parent getName]]} {
+                incr short
+                break
+            }
+            set feed [[$parent findITerm A] getNet]
+            [$leaf findITerm A] disconnect
+            odb::dbInst_destroy $parent
+            odb::dbNet_destroy $input
+            [$leaf findITerm A] connect $feed
+            incr removed
+        }
+    }
+    puts "clock_root: [dict size $leaves] leaves of $pattern moved up past $removed buffers, $short short of $buffers"
+}

@@ -53,3 +53,8 @@ TOP_CELL_PAD_DETAIL := 0
 TOP_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
 	DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 TOP_SC_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Routed ECO
+# Rounds of the routed repair. On top route 26 the third of three still took setup from -16.2 to
+# -11.9 ps and the total from -3.8 to -0.75 ns, and the repair ended with all its rounds made.
+TOP_ECO_ROUNDS ?= 6

@@ -24,6 +24,7 @@ partition_clocks_detach
 clock_tree_synthesis -max_skew 25 -apply_ndr root_only -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -distance_between_buffers 100
 clock_root_unbuffer
+clock_registers_advance u_sched.* 1
 report_clock_skew
 
 # Port budgets count from the built tree, so the constraints are read again
@@ -34,10 +35,14 @@ estimate_parasitics -placement
 # SRAMs at the mean register arrival: their read data (240 ps from the clock at SS) sets the
 # queues' read paths, and their inputs need 50 ps of hold at every corner
 sram_clocks_attach 0
-# The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path)
-partition_clocks_attach 210
+# The partitions' own trees take about 210 ps at the slow corner (their views' clock tree path).
+# The top's own tree gains about 30 ps on its way from placement estimates to routed wires, more
+# than the partitions' short chains do (top route 25: the partitions' flops 30 ps ahead of the
+# top's mean on average), so the pins are aimed 30 ps later.
+partition_clocks_attach 180
 scan_clock_chains
 estimate_parasitics -placement
+report_clock_latency_range
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL) -right $::env(CELL_PAD_IN_SITES_DETAIL)
 detailed_placement
@@ -51,5 +56,6 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_clock_latency_range
 write_stage 4_cts
 report_stage cts

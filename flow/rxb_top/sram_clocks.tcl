@@ -102,9 +102,11 @@ proc sram_clocks_attach {offset} {
         set best_error 1e18
         foreach tap $taps {
             set distance [expr {abs([lindex $tap 0] - $x) + abs([lindex $tap 1] - $y)}]
-            # A tap further than 80 um gets repeaters on the way: on a bare wire the end host's
-            # pair buffers saw 348 ps of slew against the limit of 320 (top route 7).
-            set repeaters [expr {max(0, int(ceil(double($distance) / $step)) - 1)}]
+            # Repeaters at most 80 um apart, the first beside the tap. On a bare wire the end
+            # host's pair buffers saw 348 ps of slew against the limit of 320 (top route 7), and
+            # a tap that drove the wire itself was slowed by it: on top route 25 the few
+            # registers behind such trunk buffers came 60 to 90 ps after the mean.
+            set repeaters [expr {max(1, int(ceil(double($distance) / $step)))}]
             set arrival [expr {[lindex $tap 3] + 35 * ($repeaters + 1)}]
             if {abs($arrival - $target) < $best_error} {
                 set best [concat $tap $repeaters]
@@ -115,7 +117,7 @@ proc sram_clocks_attach {offset} {
         lassign $best tap_x tap_y driver tap_arrival repeaters
         for {set index 1} {$index <= $repeaters} {incr index} {
             set repeater [odb::dbInst_create $block $master sram_clock_repeater_${pair}_$index]
-            set fraction [expr {double($index) / ($repeaters + 1)}]
+            set fraction [expr {double($index - 1) / $repeaters}]
             $repeater setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
                 [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
             $repeater setPlacementStatus PLACED
