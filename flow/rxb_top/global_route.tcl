@@ -14,9 +14,17 @@ pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on global-route parasitics, then route the moved cells again
+# The stream outputs' budget is meant from the core_clk pin, about 420 ps tighter than the
+# constraints, which count from the mean register arrival. Repaired to the constraints alone,
+# the paths from the head registers to the pins kept 275 ps of cells of the least drive (top
+# route 27), so the repair sees the stream outputs 100 ps later than the constraints, and the
+# stages after it keep the constraints as they are. With 60 ps the worst output gained only
+# 15 ps (route 28), since every output already had that much in hand at global route.
 estimate_parasitics -global_routing
 repair_design
+set_output_delay {*}$::core_outside -max [expr {450 + 100}] $::stream_outputs
 repair_timing -setup -setup_margin 0
+set_output_delay {*}$::core_outside -max 450 $::stream_outputs
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
