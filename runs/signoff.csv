@@ -1,7 +1,7 @@
 name,figure,value
 rxb_port,bench_header_burst_cycles,31
 rxb_port,bench_latency_cycles,12.6
-rxb_port,bench_stream_util_pct,77.2
+rxb_port,bench_stream_util_pct,80.4
 rxb_port,cell_area_um2,5198.24
 rxb_port,core_area_um2,8981.35
 rxb_port,die_area_um2,9395.42
@@ -10,7 +10,7 @@ rxb_port,exceptions,28
 rxb_port,hold_slack_ns,0.004721
 rxb_port,max_delays_ns,1.1
 rxb_port,period_ns,0.8888
-rxb_port,power_mw,21.3487
+rxb_port,power_mw,21.2566
 rxb_port,setup_slack_ns,0.023062
 rxb_port,synth_cells,25875
 rxb_port,timed_endpoints,31251
