@@ -368,6 +368,15 @@ picked host would otherwise wait with its read side held and none of its other
 classes could be offered. With the ready high it grants as soon as it is idle
 or reading the last beat of its message.
 
+A parked header can only be granted by an idle stream, because it leaves from
+the SRAM output one or two cycles after its grant. When the host whose turn
+comes next in a stream's round offers a parked header, the stream grants no
+other host at its last beat, goes idle and then takes the parked header. A
+host whose only queued class drains through parked headers therefore keeps
+its turn while the other hosts keep the stream busy, at the cost of an idle
+cycle or two for each of its messages. With no other host offering, nothing
+changes and a lone backlog still drains a beat a cycle.
+
 The plan had a pipeline register in the crossbar, a five-stage loop and six
 entries. The register was left out to stay within the top's cell
 ceiling, so the loop has four stages (grant, SRAM read, read register, output
