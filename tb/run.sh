@@ -58,6 +58,7 @@ runs=(
   "+test=stream_fit_offer +seed=47"
   "+test=descriptor_refill +seed=49"
   "+test=lone_refill +seed=50"
+  "+test=busy_stream_turn +seed=51"
 )
 
 # Listed misses, which fail on the current design and run only when named

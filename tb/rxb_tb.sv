@@ -4007,6 +4007,240 @@ module rxb_tb;
     wait_drained(400);
   endtask
 
+  // Grants of parked headers on one stream, read at the queues' ports
+  bit watch_parked = 0;
+  int parked_on = 0;
+  int parked_grants [PORTS];
+
+`ifdef RXB_TB_QUEUE_PROBE
+  for (genvar h = 0; h < PORTS; h++) begin : turn_probe
+    always @(posedge core_clk)
+      if (watch_parked && dut.g_host[h].u_queue.grant && dut.g_host[h].u_queue.offer_valid
+          && dut.g_host[h].u_queue.offer_parked && dut.g_host[h].u_queue.offer_stream == 2'(parked_on))
+        parked_grants[h]++;
+  end
+`endif
+
+  function automatic void watch_parked_grants(int s);
+    parked_on = s;
+    parked_grants = '{default: 0};
+    watch_parked = 1;
+  endfunction
+
+  // Turns of host h on stream s, read from the first beats in the beat log. From cycle from to
+  // h's first take, no other host may be taken more than first_bound times. Between two takes
+  // of h, no other host may be taken more than TURN_OTHERS_TAKEN times, and a gap in which
+  // other hosts were taken is held to gap_bound. A take of h before from opens the first gap,
+  // and the other takes before from are not counted.
+  function automatic void judge_turns(int h, int s, longint from, int first_bound, int gap_bound,
+                                      inout int worst_first, inout int worst_gap, inout int worst_taken,
+                                      output int judged);
+    longint previous;
+    int taken [PORTS];
+    string order;
+    bit started;
+    started = 0;
+    previous = from;
+    judged = 0;
+    taken = '{default: 0};
+    order = "";
+    foreach (beat_log[i]) begin
+      int most;
+      int busiest;
+      int gap;
+      if (beat_log[i].stream != s || !beat_log[i].first)
+        continue;
+      if (!started && beat_log[i].cycle < from) begin
+        if (beat_log[i].host == h) begin
+          started = 1;
+          previous = beat_log[i].cycle;
+        end
+        continue;
+      end
+      if (beat_log[i].host != h) begin
+        taken[beat_log[i].host]++;
+        if (order.len() < 64)
+          order = $sformatf("%0s %0d", order, beat_log[i].host);
+        continue;
+      end
+
+      most = 0;
+      busiest = 0;
+      for (int g = 0; g < PORTS; g++)
+        if (taken[g] > most) begin
+          most = taken[g];
+          busiest = g;
+        end
+      gap = int'(beat_log[i].cycle - previous);
+      if (!started) begin
+        judged++;
+        if (most > worst_first)
+          worst_first = most;
+        if (most > first_bound) begin
+          fail($sformatf("host %0d: host %0d had %0d messages taken on stream %0d before its first take (cycles %0d to %0d), bound %0d",
+                         h, busiest, most, s, from, beat_log[i].cycle, first_bound));
+          $display("      hosts taken before:%0s%0s", order, order.len() >= 64 ? " ..." : "");
+        end
+      end
+      else if (most > 0) begin
+        judged++;
+        if (gap > worst_gap)
+          worst_gap = gap;
+        if (most > worst_taken)
+          worst_taken = most;
+        if (most > TURN_OTHERS_TAKEN)
+          fail($sformatf("host %0d: host %0d had %0d messages taken on stream %0d between two of its own (cycles %0d and %0d), bound %0d",
+                         h, busiest, most, s, previous, beat_log[i].cycle, TURN_OTHERS_TAKEN));
+        if (gap > gap_bound)
+          fail($sformatf("host %0d: %0d cycles between two of its messages on stream %0d while other hosts were taken (cycles %0d and %0d), bound %0d",
+                         h, gap, s, previous, beat_log[i].cycle, gap_bound));
+        if (most > TURN_OTHERS_TAKEN || gap > gap_bound)
+          $display("      hosts taken in between:%0s%0s", order, order.len() >= 64 ? " ..." : "");
+      end
+      started = 1;
+      previous = beat_log[i].cycle;
+      taken = '{default: 0};
+      order = "";
+    end
+  endfunction
+
+  // First and last take of host h on stream s in the beat log, or of any host with h < 0
+  function automatic void take_span(int h, int s, output longint first, output longint last);
+    first = -1;
+    last = -1;
+    foreach (beat_log[i])
+      if (beat_log[i].stream == s && beat_log[i].first && (h < 0 || beat_log[i].host == h)) begin
+        if (first < 0)
+          first = beat_log[i].cycle;
+        last = beat_log[i].cycle;
+      end
+  endfunction
+
+  // Percent of the cycles from first to last in which stream s took a beat
+  function automatic real stream_use(int s, longint first, longint last);
+    int count;
+    count = 0;
+    if (last < first)
+      return 0.0;
+    foreach (beat_log[i])
+      if (beat_log[i].stream == s && beat_log[i].cycle >= first && beat_log[i].cycle <= last)
+        count++;
+    return 100.0 * count / real'(last - first + 1);
+  endfunction
+
+  // Seven hosts keep stream s busy with three-beat messages, and host x then sends one-beat
+  // messages of one class for s. That class is x's only one, so its head is parked once it has
+  // stood 15 cycles unread, and a stream that only takes a parked header while idle would pass
+  // it over at every last beat.
+  task automatic run_busy_stream_turn();
+    int worst_first;
+    int worst_gap;
+    int worst_taken;
+    real lowest_use;
+    int fewest_parked;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    ready_all(1, 100);
+    worst_first = 0;
+    worst_gap = 0;
+    worst_taken = 0;
+    lowest_use = 100.0;
+    fewest_parked = 1 << 30;
+    for (int round = 0; round < 12; round++) begin
+      int x;
+      int s;
+      int class_id;
+      x = random.range(0, PORTS - 1);
+      s = random.range(0, STREAMS - 1);
+      class_id = random.range(3, 4);
+      busy_turn_round(round, x, s, class_id, worst_first, worst_gap, worst_taken, lowest_use, fewest_parked);
+    end
+    $display("FIGURE busy_turn_first_taken %0d", worst_first);
+    $display("FIGURE busy_turn_gap_cycles %0d", worst_gap);
+    $display("FIGURE busy_turn_others_taken %0d", worst_taken);
+    $display("FIGURE busy_turn_use_pct %0.1f", lowest_use);
+`ifdef RXB_TB_QUEUE_PROBE
+    $display("FIGURE busy_turn_parked_grants %0d", fewest_parked);
+`endif
+    finish();
+  endtask
+
+  task automatic busy_turn_round(int round, int x, int s, int class_id, inout int worst_first, inout int worst_gap,
+                                 inout int worst_taken, inout real lowest_use, inout int fewest_parked);
+    rxb_message own [$];
+    longint queued;
+    longint first;
+    longint last;
+    int ahead;
+    int gap;
+    int taken;
+    int judged;
+    int left;
+    int count;
+    real used;
+
+    // Forty messages of each other host, classes 3 and 4 in turn
+    beat_log.delete();
+    log_beats = 1;
+    watch_parked_grants(s);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == x)
+        continue;
+      for (int i = 0; i < 40; i++)
+        hosts[p].send(request(p, 3 + (i + p) % 2, 2, s));
+    end
+    cycles(150);
+
+    for (int i = 0; i < 24; i++) begin
+      own.push_back(request(x, class_id, 0, s));
+      hosts[x].send(own[i]);
+    end
+    queued = -1;
+    for (count = 0; count < 2000; count++) begin
+      if (queued < 0 && own[0].acked)
+        queued = core_cycle + LOADED_AFTER;
+      left = 0;
+      foreach (own[i])
+        if (!own[i].done)
+          left++;
+      if (left == 0)
+        break;
+      cycles(1);
+    end
+    log_beats = 0;
+    watch_parked = 0;
+    if (left > 0)
+      fail($sformatf("host %0d: %0d of its 24 messages on stream %0d not taken in 2000 cycles", x, left, s));
+
+    // From the cycle in which x's first message counts as queued
+    ahead = 0;
+    gap = 0;
+    taken = 0;
+    judge_turns(x, s, queued, TURN_OTHERS_TAKEN, BUSY_TURN_GAP, ahead, gap, taken, judged);
+    take_span(x, s, first, last);
+    used = stream_use(s, first, last);
+    $display("round %0d, host %0d class %0d on stream %0d: up to %0d messages of one other host before its first take, 24 messages over %0d cycles, worst gap %0d cycles, up to %0d messages of one other host in a gap, %0d of 24 judged, stream use %0.1f%%, %0d parked headers granted",
+             round, x, class_id, s, ahead, last - first + 1, gap, taken, judged, used, parked_grants[x]);
+    if (ahead > worst_first)
+      worst_first = ahead;
+    if (gap > worst_gap)
+      worst_gap = gap;
+    if (taken > worst_taken)
+      worst_taken = taken;
+    if (used < lowest_use)
+      lowest_use = used;
+    if (parked_grants[x] < fewest_parked)
+      fewest_parked = parked_grants[x];
+`ifdef RXB_TB_QUEUE_PROBE
+    if (parked_grants[x] == 0)
+      fail($sformatf("host %0d: none of its parked headers granted on stream %0d, so the round missed the case", x, s));
+`endif
+    wait_drained(3000);
+    cycles(20);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4751,6 +4985,7 @@ module rxb_tb;
       "completion_refill": run_completion_refill();
       "descriptor_refill": run_descriptor_refill();
       "lone_refill": run_lone_refill();
+      "busy_stream_turn": run_busy_stream_turn();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

@@ -55,6 +55,14 @@ package rxb_tb_pkg;
   // beat in half of the cycles, with room to spare
   localparam int LONE_REFILL_BOUND = 200;
 
+  // Round robin of a stream under load, in messages and core cycles. Between two takes of one
+  // host, the stream grants every other host at most once and keeps the order of its grants.
+  // A gap holds the host's own message, one message of up to three beats from each other host
+  // and the restart of a stream held for a parked header.
+  localparam int TURN_OTHERS_TAKEN = 1;
+  localparam int TURN_RESTART_CYCLES = 2;
+  localparam int BUSY_TURN_GAP = 1 + (PORTS - 1) * 3 + TURN_RESTART_CYCLES;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
