@@ -59,6 +59,7 @@ runs=(
   "+test=descriptor_refill +seed=49"
   "+test=lone_refill +seed=50"
   "+test=busy_stream_turn +seed=51"
+  "+test=stalled_pair_turn +seed=52"
 )
 
 # Listed misses, which fail on the current design and run only when named

@@ -4241,6 +4241,95 @@ module rxb_tb;
     cycles(20);
   endtask
 
+  // Every host queues 12 messages of class 3 and then 12 of class 4 for stalled stream s, which
+  // then takes every beat. Class 3 is parked while class 4 is still on its way, and once class 3
+  // is gone, class 4 is its host's only class. Every host must keep its turn in the round robin
+  // from the release to its last take.
+  task automatic run_stalled_pair_turn();
+    int worst_first;
+    int worst_gap;
+    int worst_taken;
+    real lowest_use;
+    int fewest_parked;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    ready_all(1, 100);
+    worst_first = 0;
+    worst_gap = 0;
+    worst_taken = 0;
+    lowest_use = 100.0;
+    fewest_parked = 1 << 30;
+    for (int round = 0; round < 6; round++)
+      stalled_pair_round(round, random.range(0, STREAMS - 1), worst_first, worst_gap, worst_taken, lowest_use,
+                         fewest_parked);
+    $display("FIGURE pair_turn_first_taken %0d", worst_first);
+    $display("FIGURE pair_turn_gap_cycles %0d", worst_gap);
+    $display("FIGURE pair_turn_others_taken %0d", worst_taken);
+    $display("FIGURE pair_turn_use_pct %0.1f", lowest_use);
+`ifdef RXB_TB_QUEUE_PROBE
+    $display("FIGURE pair_turn_parked_grants %0d", fewest_parked);
+`endif
+    finish();
+  endtask
+
+  task automatic stalled_pair_round(int round, int s, inout int worst_first, inout int worst_gap,
+                                    inout int worst_taken, inout real lowest_use, inout int fewest_parked);
+    longint released;
+    longint first;
+    longint last;
+    real used;
+    int parked;
+
+    // Two- and three-entry messages in turn, 30 entries a class within its 32 credits
+    ready_mode[s] = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 24; i++)
+        hosts[p].send(request(p, i < 12 ? 3 : 4, 1 + (i + p) % 2, s));
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p);
+    cycles(LOADED_AFTER + 20);
+
+    beat_log.delete();
+    log_beats = 1;
+    watch_parked_grants(s);
+    ready_mode[s] = 1;
+    released = core_cycle;
+    wait_drained(2000);
+    log_beats = 0;
+    watch_parked = 0;
+    parked = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int ahead;
+      int gap;
+      int taken;
+      int judged;
+      ahead = 0;
+      gap = 0;
+      taken = 0;
+      judge_turns(p, s, released, TURN_FIRST_AFTER_STALL, PAIR_TURN_GAP, ahead, gap, taken, judged);
+      $display("round %0d, host %0d on stream %0d: up to %0d messages of one other host before its first take, worst gap %0d cycles, up to %0d messages of one other host in a gap, %0d of 24 judged, %0d parked headers granted",
+               round, p, s, ahead, gap, taken, judged, parked_grants[p]);
+      if (ahead > worst_first)
+        worst_first = ahead;
+      if (gap > worst_gap)
+        worst_gap = gap;
+      if (taken > worst_taken)
+        worst_taken = taken;
+      parked += parked_grants[p];
+    end
+    take_span(-1, s, first, last);
+    used = stream_use(s, first, last);
+    $display("round %0d: stream %0d takes a beat in %0.1f%% of the %0d cycles from its first message to its last", round,
+             s, used, last - first + 1);
+    if (used < lowest_use)
+      lowest_use = used;
+    if (parked < fewest_parked)
+      fewest_parked = parked;
+    cycles(20);
+  endtask
+
   task automatic run_random();
     for (int p = 0; p < PORTS; p++) begin
       hosts[p].empty_flit_percent = 5;
@@ -4986,6 +5075,7 @@ module rxb_tb;
       "descriptor_refill": run_descriptor_refill();
       "lone_refill": run_lone_refill();
       "busy_stream_turn": run_busy_stream_turn();
+      "stalled_pair_turn": run_stalled_pair_turn();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

@@ -57,11 +57,14 @@ package rxb_tb_pkg;
 
   // Round robin of a stream under load, in messages and core cycles. Between two takes of one
   // host, the stream grants every other host at most once and keeps the order of its grants.
+  // A host granted during a stall may be taken once more before another host's first take.
   // A gap holds the host's own message, one message of up to three beats from each other host
   // and the restart of a stream held for a parked header.
   localparam int TURN_OTHERS_TAKEN = 1;
+  localparam int TURN_FIRST_AFTER_STALL = TURN_OTHERS_TAKEN + 1;
   localparam int TURN_RESTART_CYCLES = 2;
   localparam int BUSY_TURN_GAP = 1 + (PORTS - 1) * 3 + TURN_RESTART_CYCLES;
+  localparam int PAIR_TURN_GAP = 3 + (PORTS - 1) * 3 + TURN_RESTART_CYCLES;
 
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
