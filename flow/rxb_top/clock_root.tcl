@@ -65,8 +65,9 @@ proc clock_root_place {} {
     puts "clock_root: [$mux getName] and [expr {[llength $cells] - 1}] select drivers held in the top row at x = [expr {$pin_x / double([$block getDbUnitsPerMicron])}] um"
 }
 
-# The tree builder still puts buffers between the pin and the mux, whose inputs are its sinks.
-# They are taken out, and the pin drives the mux's inputs again over a few microns.
+# The tree builder still puts three buffers between the pin and the mux, whose inputs are its
+# sinks. They are taken out and one buffer is put back beside the mux, since sign-off wants a
+# buffer behind every digital port.
 proc clock_root_unbuffer {} {
     set block [ord::get_db_block]
     set port_net [[$block findBTerm core_clk] getNet]
@@ -99,8 +100,37 @@ proc clock_root_unbuffer {} {
             incr removed
         }
     }
+    # One buffer at the pin, which every digital port needs, beside the mux in the top row. Both
+    # come after the tree, so they move every register alike, and the mux goes to LVT to pay
+    # for the buffer. Swapped before the tree, the mux gave the builder another tree, with the
+    # scheduler loop's skew back and -143 ps at global route (top route 30).
     set mux [clock_root_mux]
-    puts "clock_root: $removed buffers taken out between core_clk and [$mux getName]"
+    $mux swapMaster [[ord::get_db] findMaster OA222x2_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master clock_root_port_buffer]
+    lassign [$mux getLocation] mux_x mux_y
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    $buffer setOrient [$mux getOrient]
+    $buffer setLocation [expr {$mux_x - [$master getWidth] - $site_width}] $mux_y
+    $buffer setPlacementStatus FIRM
+    set net [odb::dbNet_create $block clock_root_port]
+    $net setSigType CLOCK
+    set inputs {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    foreach iterm $inputs {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setDoNotTouch 1
+    $mux setDoNotTouch 1
+    global_connect
+    puts "clock_root: $removed buffers taken out between core_clk and [$mux getName], one BUFx24 left at the pin"
 }
 
 # Mean register arrival of the top's own flops, and their range for the log
