@@ -76,3 +76,11 @@ port_route_15_rebuild,2026-12-23,rxb_port,sign-off,52.9,0,4.1,not kept,0,5176.3,
 top_route_23,2026-12-23,rxb_top,GDS,13.0,0,16.1,"656 edges over capacity after global-route repair, all with free tracks",0 router violations,not kept,not kept,commit a525f9d with partition route 15: second queue and scheduler mends; die 904.2 x 227.6 um over the die-area goal; not signed off
 port_route_16,2026-12-23,rxb_port,sign-off,23.1,0,4.7,0,0,5198.2,29501,commit 77a24fe: core 94.77 um square; 58.3% routed; whole sign-off run with --record: SIGNOFF PASS (27 checks) on 6 cores
 top_route_24,2026-12-23,rxb_top,GDS,3.2,0,14.2,"4,732 edges over capacity after global-route repair, all with free tracks",0 router violations,102395,147557,flow of commit 7003679 on partition route 16: first ECO stopped on an open net left by a swap take-back; signoff --only slack and electrical pass (flow +1.2 ps setup +4.9 ps hold)
+port_route_16_record,2026-12-24,rxb_port,sign-off,23.1,0,4.7,0,0,5198.2,29501,route 16 rebuilt on a new machine with the scheduler of commit e6178c0; whole sign-off run with --record: SIGNOFF PASS (27 checks); stream utilisation 80.4%
+top_route_25,2026-12-23,rxb_top,GDS,15.0,0,14.4,not kept,0 router violations,not kept,not kept,commit 4703560 with partition route 16: clock root mux under the core_clk pin; flow extraction: insertion 610.0 ps and skew 129.8 ps at SS
+top_route_26,2026-12-23,rxb_top,GDS,-8.9,not kept,11.8,not kept,0 router violations,not kept,not kept,SRAM taps behind a repeater and partitions aimed 30 ps later: insertion 588.1 ps and skew 61.2 ps at SS (flow extraction) but -147.0 ps at global route; not kept
+top_route_27,2026-12-23,rxb_top,GDS,15.0,0,14.6,not kept,0 router violations,not kept,not kept,commit 9cddc8c: scheduler leaves a buffer earlier and six ECO rounds; sign-off extraction: insertion 567.8 ps and skew 59.8 ps at SS; outputs 416.8 ps short from the clock pin; whole run stopped
+top_route_28,2026-12-24,rxb_top,GDS,15.0,0,15.5,not kept,0 router violations,not kept,not kept,stream outputs repaired with 60 ps of margin at global route: worst stream output 81.1 ps against 65.7 (flow extraction); not kept
+top_route_29,2026-12-24,rxb_top,GDS,15.1,0,15.5,"1,423 edges over capacity after global-route repair, all with free tracks",0 router violations,99166,152902,flow of commit b8fc8f9 on partition route 16: stream outputs repaired with 100 ps of margin; insertion 567.9 ps and skew 57.3 ps at SS; flat hold +4.2 ps at FF; outputs 393.8 ps short from the clock pin; whole sign-off run failed the port buffer of core_clk and was stopped
+top_route_30,2026-12-24,rxb_top,global route,-143.4,-218877,15.8,not kept,not run,not kept,not kept,port buffer at core_clk and the root mux in LVT before the tree: another tree and -143.4 ps at global route; stopped in the ECO
+top_route_31,2026-12-24,rxb_top,GDS,15.0,0,15.5,"1,478 edges over capacity after global-route repair, all with free tracks",0 router violations,not kept,145468,flow of commit 86aebfb on partition route 16: port buffer and LVT root mux after the tree; insertion 584.1 ps and skew 56.5 ps at SS; flat hold +4.4 ps at FF; outputs 407.1 ps short from the clock pin
