@@ -8,6 +8,11 @@ chip takes the top's views only. The ports, formats and registers are in the
 Tourcoing-RXB interface document, and this note gives what the layout adds
 to them.
 
+The current layout of the top is route 31 (``runs/top_route_31.rst``), on the
+scheduler of commit e6178c0 and with the clock root moved to the pin, and its
+hand-off views have not yet been built, so these notes still describe the
+views of route 24. The figures of route 31 are in the README.
+
 The views are built from top route 24, with partition route 16 inside it, by
 ``make views`` at commit f856b3c (see Hand-off views below). The manifests
 note local edits at that commit to ``README.rst``, ``signoff/pending`` and
