@@ -822,7 +822,8 @@ module rxb_queue #(
   // Parking: a class whose head is in the SRAM alone, taken when nothing else is offered.
   // Behind a posted write it waits for its class's latest barrier, since its own is unknown.
   // When the only class with messages queued has more of them in the SRAM and its offered
-  // head has stood for 15 cycles with nothing read, that head is parked and the class's
+  // head has stood for 15 cycles with nothing read and its stream not about to be free, that
+  // head is parked and the class's
   // descriptors go back to the SRAM count. The backlog then drains through parked headers
   // alone, with no switch from descriptors to pay once the stream runs again. A head among
   // several classes stays, because a parked grant does not move the round.
@@ -838,11 +839,13 @@ module rxb_queue #(
   logic [4:0] head_stalled;
   logic [4:0] queued;
 
-  // Cycles the offer has stood
+  // Cycles the offer has stood while its stream was not about to be free. A head that only
+  // waits its turn on a running stream sees the stream about to be free at every message
+  // boundary, so only a head held by a stall or a full output buffer is parked.
   always_ff @(posedge clk_queue) begin
     if (reset) begin
       stood <= '0;
-    end else if (offer.valid && !parked && !latched && !reading && !grant) begin
+    end else if (offer.valid && !parked && !latched && !reading && !grant && !stream_idle[offer.stream]) begin
       stood <= stood == 4'd15 ? stood : stood + 4'd1;
     end else begin
       stood <= '0;

@@ -2,10 +2,12 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic, corrected at the first synthesis: 51,576 cells
-# against a first estimate of 17,000, most of it the 256-bit crossbar, read registers and
-# output buffers. The size check allows half as much again.
-cells = 52000
+# Planned size of the top's own logic, corrected at synthesis of the RTL of top route 31:
+# 68,994 cells (51,576 at the first synthesis, against a first estimate of 17,000), most of
+# it the 256-bit crossbar, read registers, output buffers and the queues' ordering state.
+# The size check allows half as much again, which holds an exact wait of each message for
+# the posted writes committed before it (about 20,300 cells more on trial).
+cells = 69000
 
 [limits]
 # 3% per rail in all, shared out: 2.5% in the top grid, 0.5% inside each partition
@@ -71,7 +73,9 @@ max = 18
 figure = "bench_stream_util_pct"
 min = 90
 
-# Outline at RTL freeze: 52% utilization from the measured areas, 4:1, 890.35 x 224.10 um
+# Outline: 52% utilization from the measured areas, 4:1; 890.35 x 224.10 um (199,528 um2)
+# at RTL freeze, with room for the ordering mends (an exact posted-write wait, about
+# 208,500 um2 estimated, and a side slot per stream output)
 [[goal]]
 figure = "die_area_um2"
-max = 199528
+max = 213000
