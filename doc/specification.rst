@@ -268,8 +268,9 @@ header's length gives. The next header moves up in the cycle in which the
 parked message's data is read, so header and data beats alternate without a
 gap and an uncontended host with a backlog reads each entry once and drains a
 beat a cycle. When the offered head of a class has stood for 15 cycles with
-nothing read, the class is the only one of its host with messages queued
-and more of them wait in the SRAM, the head itself is parked and the class's
+nothing read and its stream not about to be free, the class is the only one
+of its host with messages queued and more of them wait in the SRAM, the head
+itself is parked and the class's
 descriptors are dropped, to be read from the SRAM again. Such a backlog then
 leaves through parked headers alone. A parked header reaches the stream two
 cycles sooner after its grant than a descriptor's first beat, which covers
@@ -372,10 +373,15 @@ A parked header can only be granted by an idle stream, because it leaves from
 the SRAM output one or two cycles after its grant. When the host whose turn
 comes next in a stream's round offers a parked header, the stream grants no
 other host at its last beat, goes idle and then takes the parked header. A
-host whose only queued class drains through parked headers therefore keeps
-its turn while the other hosts keep the stream busy, at the cost of an idle
-cycle or two for each of its messages. With no other host offering, nothing
-changes and a lone backlog still drains a beat a cycle.
+head is parked only while its stream is stalled or full, since its standing
+time restarts whenever the stream is about to be free. A host that only waits
+its turn on a stream that other hosts keep busy therefore offers its head from
+descriptors, which the stream takes at a last beat like any other, and the
+stream takes a beat every cycle. A backlog that was parked behind a stall
+keeps draining through parked headers once the stream runs, and there each of
+its headers that other hosts compete with costs the stream an idle cycle. With
+no other host offering, nothing changes and a lone backlog still drains a beat
+a cycle.
 
 The plan had a pipeline register in the crossbar, a five-stage loop and six
 entries. The register was left out to stay within the top's cell
