@@ -106,15 +106,16 @@ place-port: $(PORT_BUILD)/place.done
 
 # Clock trees with setup repair against the built trees, then hold repair in each mode at the
 # fast corner
-$(PORT_BUILD)/cts.sha256: FORCE
-	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl constraints/$(PORT)_shift.sdc,)
+$(PORT_BUILD)/cts.sha256: FORCE $$(PORT_LIBS_fast)
+	$(call content_stamp,flow/$(PORT)/route.mk flow/$(PORT)/setRC.tcl flow/$(PORT)/post_cts.tcl constraints/$(PORT)_shift.sdc \
+	  flow/$(PORT)/hold.tcl $(PORT_LIBS_fast),)
 
 PORT_HOLD_MARGIN ?= 10
 PORT_HOLD = SLOW_LIBERTY='$(PORT_LIBS)' FAST_LIBERTY='$(PORT_LIBS_fast)' \
 	SET_RC_TCL=flow/$(PORT)/setRC.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	DONT_USE_CELLS='$(PORT_DONT_USE)' HOLD_SLACK_MARGIN=$(PORT_HOLD_MARGIN)
 
-$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256 flow/$(PORT)/hold.tcl $$(PORT_LIBS_fast)
+$(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256
 	$(PORT_ORFS) do-4_1_cts
 	DATABASE=$(PORT_RESULTS)/4_1_cts.odb OUTPUT=$(PORT_RESULTS)/4_2_cts_hold.odb HOLD_SDC_FILE=$(PORT_SDC) \
 	  $(PORT_HOLD) $(PNR) -log $(PORT_BUILD)/func_hold.log flow/$(PORT)/hold.tcl > /dev/null
@@ -125,7 +126,10 @@ $(PORT_BUILD)/cts.done: $(PORT_BUILD)/place.done $(PORT_BUILD)/cts.sha256 flow/$
 	touch $@
 
 # Global route with setup repair on its parasitics (pre_global_route.tcl)
-$(PORT_BUILD)/grt.done: $(PORT_BUILD)/cts.done flow/$(PORT)/pre_global_route.tcl
+$(PORT_BUILD)/grt.sha256: FORCE
+	$(call content_stamp,flow/$(PORT)/pre_global_route.tcl,)
+
+$(PORT_BUILD)/grt.done: $(PORT_BUILD)/cts.done $(PORT_BUILD)/grt.sha256
 	$(PORT_ORFS) do-5_1_grt
 	@grep -E 'GRT-0096' -A12 $(PORT_BUILD)/logs/asap7/$(PORT)/base/5_1_grt.log | grep -E '^Total'
 	touch $@
