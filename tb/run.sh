@@ -60,6 +60,7 @@ runs=(
   "+test=lone_refill +seed=50"
   "+test=busy_stream_turn +seed=51"
   "+test=stalled_pair_turn +seed=52"
+  "+test=busy_stream_gapless +seed=53"
 )
 
 # Listed misses, which fail on the current design and run only when named

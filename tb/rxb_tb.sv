@@ -273,6 +273,18 @@ module rxb_tb;
   beat_record_t beat_log [$];
   longint core_cycle = 0;
 
+  // Cycles of one stream without a beat while committed messages of hosts other than idle_host
+  // wait for it
+  bit watch_idle = 0;
+  int idle_stream = 0;
+  int idle_host = 0;
+  rxb_message idle_watched [$];
+  int idle_cycles = 0;
+  longint idle_first = -1;
+  longint idle_last = -1;
+  int idle_fewest_waiting = 0;
+  int idle_most_waiting = 0;
+
   // The stream whose memory side stops taking beats once stall_after has been taken
   rxb_message stall_after = null;
   int stall_after_stream = 0;
@@ -552,6 +564,8 @@ module rxb_tb;
       check_streams();
       if (watch_stall)
         sample_stall();
+      if (watch_idle)
+        sample_idle();
       if (stall_after != null && stall_after.done) begin
         ready_mode[stall_after_stream] = 0;
         stall_after = null;
@@ -4128,6 +4142,34 @@ module rxb_tb;
     return 100.0 * count / real'(last - first + 1);
   endfunction
 
+  // The watched messages are CXL.mem requests with no posted write among them, so the oldest
+  // waiting message of each class of a host may always go.
+  function automatic void sample_idle();
+    realtime acked_by;
+    int waiting;
+    acked_by = $realtime - cycles_to_ns(LOADED_AFTER);
+    waiting = 0;
+    foreach (idle_watched[i])
+      if (idle_watched[i].host != idle_host && idle_watched[i].acked && idle_watched[i].ack_time <= acked_by
+          && !idle_watched[i].done)
+        waiting++;
+    if (waiting == 0)
+      return;
+    if (taken_now[idle_stream] && !(inject == "idle" && injected < 1))
+      return;
+    if (inject == "idle")
+      injected++;
+
+    idle_cycles++;
+    if (idle_first < 0)
+      idle_first = core_cycle;
+    idle_last = core_cycle;
+    if (waiting < idle_fewest_waiting)
+      idle_fewest_waiting = waiting;
+    if (waiting > idle_most_waiting)
+      idle_most_waiting = waiting;
+  endfunction
+
   // Seven hosts keep stream s busy with three-beat messages, and host x then sends one-beat
   // messages of one class for s. That class is x's only one, so its head is parked once it has
   // stood 15 cycles unread, and a stream that only takes a parked header while idle would pass
@@ -4237,6 +4279,125 @@ module rxb_tb;
     if (parked_grants[x] == 0)
       fail($sformatf("host %0d: none of its parked headers granted on stream %0d, so the round missed the case", x, s));
 `endif
+    wait_drained(3000);
+    cycles(20);
+  endtask
+
+  // The case of busy_stream_turn, judged from the cycle in which x's last message counts as
+  // committed to x's last take. Stream s must take a beat in every cycle while other hosts'
+  // committed messages wait, and x must keep its turn with no restart cycles allowed.
+  task automatic run_busy_stream_gapless();
+    int worst_idle;
+    int worst_gap;
+    int worst_taken;
+    for (int h = 0; h < PORTS; h++)
+      program_ranges(h);
+    settle_config();
+    traffic(0);
+    ready_all(1, 100);
+    worst_idle = 0;
+    worst_gap = 0;
+    worst_taken = 0;
+    for (int round = 0; round < 8; round++) begin
+      int x;
+      int s;
+      int class_id;
+      x = random.range(0, PORTS - 1);
+      s = random.range(0, STREAMS - 1);
+      class_id = random.range(3, 4);
+      busy_gapless_round(round, x, s, class_id, worst_idle, worst_gap, worst_taken);
+    end
+    $display("FIGURE busy_gapless_idle_cycles %0d", worst_idle);
+    $display("FIGURE busy_gapless_gap_cycles %0d", worst_gap);
+    $display("FIGURE busy_gapless_others_taken %0d", worst_taken);
+    finish();
+  endtask
+
+  task automatic busy_gapless_round(int round, int x, int s, int class_id, inout int worst_idle,
+                                    inout int worst_gap, inout int worst_taken);
+    rxb_message own [$];
+    longint committed;
+    longint first;
+    longint last;
+    int ahead;
+    int gap;
+    int taken;
+    int judged;
+    int left;
+    int uncommitted;
+    int count;
+
+    // Forty three-beat messages of each other host
+    beat_log.delete();
+    log_beats = 1;
+    idle_watched.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == x)
+        continue;
+      for (int i = 0; i < 40; i++) begin
+        rxb_message message;
+        message = request(p, 3 + (i + p) % 2, 2, s);
+        idle_watched.push_back(message);
+        hosts[p].send(message);
+      end
+    end
+    cycles(150);
+
+    for (int i = 0; i < 24; i++) begin
+      own.push_back(request(x, class_id, 0, s));
+      hosts[x].send(own[i]);
+    end
+
+    // Watch s from the cycle in which x's last message counts as committed
+    idle_stream = s;
+    idle_host = x;
+    idle_cycles = 0;
+    idle_first = -1;
+    idle_last = -1;
+    idle_fewest_waiting = 1 << 30;
+    idle_most_waiting = 0;
+    committed = -1;
+    for (count = 0; count < 2000; count++) begin
+      left = 0;
+      uncommitted = 0;
+      foreach (own[i]) begin
+        if (!own[i].done)
+          left++;
+        if (!own[i].acked || own[i].ack_time > $realtime - cycles_to_ns(LOADED_AFTER))
+          uncommitted++;
+      end
+      if (committed < 0 && uncommitted == 0) begin
+        committed = core_cycle;
+        watch_idle = 1;
+      end
+      if (left == 0)
+        break;
+      cycles(1);
+    end
+    watch_idle = 0;
+    log_beats = 0;
+    if (left > 0)
+      fail($sformatf("host %0d: %0d of its 24 messages on stream %0d not taken in 2000 cycles", x, left, s));
+
+    ahead = 0;
+    gap = 0;
+    taken = 0;
+    judge_turns(x, s, committed, TURN_OTHERS_TAKEN, GAPLESS_TURN_GAP, ahead, gap, taken, judged);
+    take_span(x, s, first, last);
+    $display("round %0d, host %0d class %0d on stream %0d: committed at cycle %0d, last take at %0d, %0d idle cycles, worst gap %0d cycles, up to %0d messages of one other host in a gap, %0d of 24 judged",
+             round, x, class_id, s, committed, last, idle_cycles, gap, taken, judged);
+    if (idle_cycles > 0)
+      fail($sformatf("host %0d: stream %0d took no beat in %0d cycles from cycle %0d to %0d while %0d to %0d committed messages of other hosts waited, bound 0",
+                     x, s, idle_cycles, idle_first, idle_last, idle_fewest_waiting, idle_most_waiting));
+    if (judged == 0)
+      fail($sformatf("host %0d: none of its takes on stream %0d came after its messages were committed and other hosts were taken, so the round missed the case",
+                     x, s));
+    if (idle_cycles > worst_idle)
+      worst_idle = idle_cycles;
+    if (gap > worst_gap)
+      worst_gap = gap;
+    if (taken > worst_taken)
+      worst_taken = taken;
     wait_drained(3000);
     cycles(20);
   endtask
@@ -5076,6 +5237,7 @@ module rxb_tb;
       "lone_refill": run_lone_refill();
       "busy_stream_turn": run_busy_stream_turn();
       "stalled_pair_turn": run_stalled_pair_turn();
+      "busy_stream_gapless": run_busy_stream_gapless();
       default: begin
         fail($sformatf("no run named %0s", test_name));
         verdict();

@@ -66,6 +66,10 @@ package rxb_tb_pkg;
   localparam int BUSY_TURN_GAP = 1 + (PORTS - 1) * 3 + TURN_RESTART_CYCLES;
   localparam int PAIR_TURN_GAP = 3 + (PORTS - 1) * 3 + TURN_RESTART_CYCLES;
 
+  // A stream that takes a beat every cycle while other hosts' messages wait has no restart to
+  // allow for
+  localparam int GAPLESS_TURN_GAP = 1 + (PORTS - 1) * 3;
+
   localparam int KIND_DATA = 0;
   localparam int KIND_CONFIG = 1;
   localparam int KIND_VENDOR = 2;
