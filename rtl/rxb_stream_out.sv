@@ -199,9 +199,24 @@ module rxb_stream_out #(
   assign wait_pop   = take && head_tag.first;
   assign wait_after = wait_head + 3'd1;
 
-  // A wait ends when the stream it names reports the message number it waits for. The reports
-  // arrive late from the other streams, so each one is compared on its own and the named stream
-  // is picked after the compare.
+  // Reports of accepted last beats, taken here from the other streams' heads and readies. They
+  // equal those streams' own done registers, and being registered beside the waits they keep
+  // the wire across the die ahead of the register rather than ahead of the compares. The
+  // control clock may be off while another stream takes, so they run on the free clock.
+  logic [3:0]      seen_valid;
+  logic [3:0][3:0] seen_number;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen_valid <= '0;
+    end else begin
+      seen_valid <= last_valid_all & ready_all;
+    end
+    seen_number <= last_number_all;
+  end
+
+  // A wait ends when the stream it names reports the message number it waits for. Each report is
+  // compared on its own and the named stream is picked after the compare.
   function automatic logic wait_ends(logic [1:0] stream, logic [3:0] number, logic [3:0] report_valid,
                                      logic [3:0][3:0] report_number);
     logic [3:0] named;
@@ -218,7 +233,7 @@ module rxb_stream_out #(
     for (int w = 0; w < 8; w++) begin
       for (int j = 0; j < 2; j++) begin
         waiting_next[w][j] = waiting[w][j]
-                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], done_valid_all, done_number_all);
+                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], seen_valid, seen_number);
       end
     end
   end
@@ -270,10 +285,10 @@ module rxb_stream_out #(
   logic            after_stuck;
   logic [3:0]      after_takes;
 
-  assign {head_stuck, head_takes}   = release_terms(head_waiting, head_stream, head_number, done_valid_all,
-                                                    done_number_all, last_valid_all, last_number_all);
-  assign {after_stuck, after_takes} = release_terms(after_waiting, after_stream, after_number, done_valid_all,
-                                                    done_number_all, last_valid_all, last_number_all);
+  assign {head_stuck, head_takes}   = release_terms(head_waiting, head_stream, head_number, seen_valid,
+                                                    seen_number, last_valid_all, last_number_all);
+  assign {after_stuck, after_takes} = release_terms(after_waiting, after_stream, after_number, seen_valid,
+                                                    seen_number, last_valid_all, last_number_all);
 
   // Queue with and without a push
   // The push arrives late from the scheduler, so it only selects between the two.
@@ -401,6 +416,10 @@ module rxb_stream_out #(
       assert (!(wait_push && wait_tail + 3'd1 == wait_head));
       assert (!(wait_push && wait_valid[0] && wait_stream[0] == STREAM));
       assert (!(wait_push && wait_valid[1] && wait_stream[1] == STREAM));
+      assert (seen_valid == done_valid_all);
+      for (int s = 0; s < 4; s++) begin
+        assert (!seen_valid[s] || seen_number[s] == done_number_all[s]);
+      end
     end
   end
 `endif
