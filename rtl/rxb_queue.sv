@@ -307,26 +307,29 @@ module rxb_queue #(
   // Posted writes, numbered in commit order. A message of another class committed after a
   // posted write starts a segment of its class, its header carries the posted-write bit, and
   // it waits for the newest write at its commit. Each segment is counted where its write
-  // stands: in the write's row while the write is not granted, in the write's slot until its
-  // last beat is accepted, and in a count of the class after that. Writes are granted and
-  // accepted in order, so the oldest segment of a class is always the one furthest on.
+  // stands: in the class mask of a marked write while the write is not granted, in the
+  // write's slot until its last beat is accepted, and in a count of the class after that.
+  // Writes are granted and accepted in order, so the oldest segment of a class is always
+  // the one furthest on.
   localparam int SLOTS = 16;
 
   logic [7:0]             posted_committed;
   logic [7:0]             posted_granted;
   logic [7:0]             posted_accepted;
   logic [4:1]             posted_since;
-  logic [127:0][4:1]      segment_rows;
+  logic [127:0]           write_marked;
+  logic [63:0][4:1]       marks;
+  logic [5:0]             mark_in;
+  logic [5:0]             mark_out;
   logic [4:1][6:0]        segment_waiting;
   logic [4:1][SLOTS-1:0]  segment_held;
   logic [4:1][7:0]        segment_free;
   logic [SLOTS-1:0][1:0]  slot_stream;
   logic [SLOTS-1:0][3:0]  slot_number;
 
-  // Segments of each class with their write granted: at least one, two or three
+  // Segments of each class with their write granted: at least one or two
   logic [4:0]             segment_one;
   logic [4:0]             segment_two;
-  logic [4:0]             segment_three;
   logic [4:0]             head_clear;
   logic [4:0]             class_clear;
   logic [4:0]             posted_wait_fresh;
@@ -1231,6 +1234,9 @@ module rxb_queue #(
   logic                  newest_waiting;
   logic                  newest_held;
   logic [4:1]            grant_rows;
+  logic                  grant_marked;
+  logic                  commit_waiting;
+  logic                  commit_marked;
   logic [4:1]            segment_commit;
   logic                  pop_segment;
   logic [4:1]            transfer;
@@ -1248,7 +1254,10 @@ module rxb_queue #(
   assign granting_newest = granted[0] && posted_granted_more == posted_committed;
   assign newest_waiting  = posted_committed != posted_granted && !granting_newest;
   assign newest_held     = posted_committed != posted_accepted && !(accepted && posted_accepted_more == posted_committed);
-  assign grant_rows      = granted[0] ? segment_rows[posted_granted_more[6:0]] : '0;
+  assign grant_marked    = granted[0] && write_marked[posted_granted_more[6:0]];
+  assign grant_rows      = grant_marked ? marks[mark_out] : '0;
+  assign commit_waiting  = segment_commit != '0 && newest_waiting;
+  assign commit_marked   = write_marked[posted_committed[6:0]];
   assign pop_segment     = grant && shown_behind;
 
   always_comb begin
@@ -1294,16 +1303,29 @@ module rxb_queue #(
     end
   end
 
-  // A write's row is cleared at its commit, since it still holds the bits of the write 128
-  // before it
+  // A write is marked by the first segment that waits for its grant, which takes a new mask
+  // at the FIFO's tail. Later segments of the same write add their class to that mask. The
+  // mark is cleared at the write's commit, since it may still be set from the write 128 before.
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      mark_in  <= '0;
+      mark_out <= '0;
+    end else begin
+      mark_in  <= mark_in + 6'(commit_waiting && !commit_marked);
+      mark_out <= mark_out + 6'(grant_marked);
+    end
+  end
+
   always_ff @(posedge clk_queue) begin
     if (commit && write_class[0]) begin
-      segment_rows[posted_committed_more[6:0]] <= '0;
+      write_marked[posted_committed_more[6:0]] <= 1'b0;
+    end else if (commit_waiting) begin
+      write_marked[posted_committed[6:0]] <= 1'b1;
     end
-    for (int c = 1; c < 5; c++) begin
-      if (segment_commit[c] && newest_waiting) begin
-        segment_rows[posted_committed[6:0]][c] <= 1'b1;
-      end
+    if (commit_waiting && commit_marked) begin
+      marks[mark_in - 6'd1] <= marks[mark_in - 6'd1] | segment_commit;
+    end else if (commit_waiting) begin
+      marks[mark_in] <= segment_commit;
     end
   end
 
@@ -1317,7 +1339,6 @@ module rxb_queue #(
   // Readiness for the offer and for parking. The write of the newest grant may still be
   // unread, which makes its followers prefer to wait.
   logic [4:1][SLOTS-1:0] held_two;
-  logic [4:1][SLOTS-1:0] held_three;
   logic                  newest_unread;
 
   assign newest_unread = record_pending[0] && !record_read[0];
@@ -1325,27 +1346,25 @@ module rxb_queue #(
   always_comb begin
     segment_one[0]       = 1'b1;
     segment_two[0]       = 1'b1;
-    segment_three[0]     = 1'b1;
     head_clear[0]        = 1'b1;
     class_clear[0]       = 1'b1;
     posted_wait_fresh[0] = 1'b0;
     posted_wait_after[0] = 1'b0;
     for (int c = 1; c < 5; c++) begin
       held_two[c]      = segment_held[c] & (segment_held[c] - SLOTS'(1));
-      held_three[c]    = held_two[c] & (held_two[c] - SLOTS'(1));
       segment_one[c]   = segment_free[c] != 8'd0 || segment_held[c] != '0;
       segment_two[c]   = segment_free[c] > 8'd1 || (segment_free[c] == 8'd1 && segment_held[c] != '0) || held_two[c] != '0;
-      segment_three[c] = segment_free[c] > 8'd2 || (segment_free[c] == 8'd2 && segment_held[c] != '0)
-                      || (segment_free[c] == 8'd1 && held_two[c] != '0) || held_three[c] != '0;
       head_clear[c]    = segment_waiting[c] == 7'd0 || segment_one[c];
       class_clear[c]   = segment_waiting[c] == 7'd0;
 
-      // The head's segment is the newest write's when it is the last of the class's granted ones
+      // The head's segment is the newest write's when it is the only one granted. Behind a
+      // granted head with the bit, any segment of the newest write counts, which at worst
+      // marks the next head as waiting when it is not.
       posted_wait_fresh[c] = head_barrier[c][0] && segment_one[c] && !segment_two[c]
                           && segment_held[c][posted_granted[3:0]] && newest_unread;
       if (offer.class_id == 3'(c)) begin
         posted_wait_after[c] = head_barrier[c][1] && segment_held[c][posted_granted[3:0]] && newest_unread
-                            && (head_barrier[c][0] ? segment_two[c] && !segment_three[c] : segment_one[c] && !segment_two[c]);
+                            && (head_barrier[c][0] || !segment_two[c]);
       end else begin
         posted_wait_after[c] = posted_wait_fresh[c];
       end
