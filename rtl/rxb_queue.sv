@@ -1179,7 +1179,7 @@ module rxb_queue #(
         offer_wait_number[0] = record_number[c];
       end
     end
-    offer_wait_valid[1]  = shown_behind && !shown_free && shown_held != '0 && front_stream != shown.stream
+    offer_wait_valid[1]  = shown_behind && !shown_free && shown_some && front_stream != shown.stream
                         && !(done_valid[front_stream] && done_number[front_stream] == front_number);
     offer_wait_stream[1] = front_stream;
     offer_wait_number[1] = front_number;
@@ -1187,55 +1187,72 @@ module rxb_queue #(
 
   // Segment of the shown message. With no segment of its class past its write, the oldest
   // write still held is the first bit of the class's slots from the oldest write not accepted.
+  // It is found for the offer's class and for the parked class alike, and the late choice of
+  // the parked header picks one at the end.
   logic             shown_behind;
   logic             shown_free;
-  logic [SLOTS-1:0] shown_held;
-  logic [SLOTS-1:0] held_upper;
+  logic             shown_some;
   logic [SLOTS-1:0] shown_front;
   logic [1:0]       front_stream;
   logic [3:0]       front_number;
   logic [7:0]       posted_accepted_more;
   logic [3:0]       accept_slot;
+  logic [1:0]       side_free;
+  logic [1:0][SLOTS-1:0] side_held;
+  logic [1:0][SLOTS-1:0] side_front;
+  logic [1:0][1:0]  side_stream;
+  logic [1:0][3:0]  side_number;
 
   assign posted_accepted_more = posted_accepted + 8'd1;
   assign accept_slot          = posted_accepted_more[3:0];
 
+  function automatic logic [SLOTS-1:0] first_held(input logic [SLOTS-1:0] held, input logic [3:0] start);
+    logic [SLOTS-1:0] upper;
+    upper = held & ~((SLOTS'(1) << start) - SLOTS'(1));
+    return upper != '0 ? upper & ~(upper - SLOTS'(1)) : held & ~(held - SLOTS'(1));
+  endfunction
+
   always_comb begin
-    shown_behind = 1'b0;
-    shown_free   = 1'b0;
-    shown_held   = '0;
+    side_free = '0;
+    side_held = '0;
     for (int c = 1; c < 5; c++) begin
-      if (shown_class == 3'(c)) begin
-        shown_behind = shown_parked ? parked_barrier : head_barrier[c][0];
-        shown_free   = segment_free[c] != 8'd0;
-        shown_held   = segment_held[c];
+      if (offer.class_id == 3'(c)) begin
+        side_free[0] = segment_free[c] != 8'd0;
+        side_held[0] = segment_held[c];
+      end
+      if (parked_class == 3'(c)) begin
+        side_free[1] = segment_free[c] != 8'd0;
+        side_held[1] = segment_held[c];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      side_front[k]  = first_held(side_held[k], accept_slot);
+      side_stream[k] = '0;
+      side_number[k] = '0;
+      for (int t = 0; t < SLOTS; t++) begin
+        side_stream[k] = side_stream[k] | ({2{side_front[k][t]}} & slot_stream[t]);
+        side_number[k] = side_number[k] | ({4{side_front[k][t]}} & slot_number[t]);
       end
     end
   end
 
-  assign held_upper  = shown_held & ~((SLOTS'(1) << accept_slot) - SLOTS'(1));
-  assign shown_front = held_upper != '0 ? held_upper & ~(held_upper - SLOTS'(1)) : shown_held & ~(shown_held - SLOTS'(1));
-
-  always_comb begin
-    front_stream = '0;
-    front_number = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      front_stream = front_stream | ({2{shown_front[s]}} & slot_stream[s]);
-      front_number = front_number | ({4{shown_front[s]}} & slot_number[s]);
-    end
-  end
+  assign shown_behind = shown_class != 3'd0 && (shown_parked ? parked_barrier : head_barrier[offer.class_id][0]);
+  assign shown_free   = side_free[shown_parked];
+  assign shown_some   = side_held[shown_parked] != '0;
+  assign shown_front  = side_front[shown_parked];
+  assign front_stream = side_stream[shown_parked];
+  assign front_number = side_number[shown_parked];
 
   // Posted-write events of the cycle
   logic [7:0]            posted_granted_more;
   logic [7:0]            posted_committed_more;
   logic                  accept_live;
   logic                  accepted;
-  logic                  granting_newest;
-  logic                  newest_waiting;
   logic                  newest_held;
-  logic [4:1]            grant_rows;
+  logic [4:1]            grant_mask;
   logic                  grant_marked;
   logic                  commit_waiting;
+  logic                  commit_granted;
   logic                  commit_marked;
   logic [4:1]            segment_commit;
   logic                  pop_segment;
@@ -1251,28 +1268,32 @@ module rxb_queue #(
                               && done_number[slot_stream[accept_slot]] == slot_number[accept_slot];
 
   // A segment committed now waits on the newest write, wherever that write stands
-  assign granting_newest = granted[0] && posted_granted_more == posted_committed;
-  assign newest_waiting  = posted_committed != posted_granted && !granting_newest;
   assign newest_held     = posted_committed != posted_accepted && !(accepted && posted_accepted_more == posted_committed);
-  assign grant_marked    = granted[0] && write_marked[posted_granted_more[6:0]];
-  assign grant_rows      = grant_marked ? marks[mark_out] : '0;
-  assign commit_waiting  = segment_commit != '0 && newest_waiting;
   assign commit_marked   = write_marked[posted_committed[6:0]];
+
+  // The FIFO takes a segment of a write not granted before this cycle whatever the late grant
+  // does. A grant of that very write in the same cycle takes the segment's class on to the
+  // write's slot and its new mask, if the FIFO held none before, out again.
+  assign commit_waiting  = segment_commit != '0 && posted_committed != posted_granted;
+  assign commit_granted  = commit_waiting && posted_granted_more == posted_committed;
+  assign grant_marked    = granted[0] && (write_marked[posted_granted_more[6:0]] || commit_granted);
+  assign grant_mask      = granted[0] ? (write_marked[posted_granted_more[6:0]] ? marks[mark_out] : '0)
+                                        | (commit_granted ? segment_commit : '0) : '0;
   assign pop_segment     = grant && shown_behind;
+  assign segment_commit  = {4{commit}} & write_class[4:1] & posted_since;
 
   always_comb begin
     for (int c = 1; c < 5; c++) begin
-      segment_commit[c] = commit && write_class[c] && posted_since[c];
       held_kept[c]      = segment_held[c] & ~(pop_segment && !shown_free && shown_class == 3'(c) ? shown_front : '0);
       transfer[c]       = accepted && held_kept[c][accept_slot];
       held_next[c]      = held_kept[c] & ~(accepted ? SLOTS'(1) << accept_slot : '0);
-      if (grant_rows[c]) begin
+      if (grant_mask[c]) begin
         held_next[c][posted_granted_more[3:0]] = 1'b1;
       end
-      if (segment_commit[c] && !newest_waiting && newest_held) begin
+      if (segment_commit[c] && !commit_waiting && newest_held) begin
         held_next[c][posted_committed[3:0]] = 1'b1;
       end
-      free_next[c] = segment_free[c] + 8'(transfer[c]) + 8'(segment_commit[c] && !newest_waiting && !newest_held)
+      free_next[c] = segment_free[c] + 8'(transfer[c]) + 8'(segment_commit[c] && !commit_waiting && !newest_held)
                    - 8'(pop_segment && shown_free && shown_class == 3'(c));
     end
   end
@@ -1296,7 +1317,7 @@ module rxb_queue #(
         end else if (commit && write_class[c]) begin
           posted_since[c] <= 1'b0;
         end
-        segment_waiting[c] <= segment_waiting[c] + 7'(segment_commit[c] && newest_waiting) - 7'(grant_rows[c]);
+        segment_waiting[c] <= segment_waiting[c] + 7'(segment_commit[c] && commit_waiting) - 7'(grant_mask[c]);
         segment_held[c]    <= held_next[c];
         segment_free[c]    <= free_next[c];
       end
@@ -1329,8 +1350,11 @@ module rxb_queue #(
     end
   end
 
+  // The next write's slot takes the shown write's stream and number in every cycle, so the
+  // late grant stays off its enable. That slot is only in use once the write is granted,
+  // except with all slots held, when it is the oldest and is rewritten only as it is accepted.
   always_ff @(posedge clk_queue) begin
-    if (granted[0]) begin
+    if (shown_class == 3'd0 && (8'(posted_granted - posted_accepted) != 8'(SLOTS) || accepted)) begin
       slot_stream[posted_granted_more[3:0]] <= granted_stream;
       slot_number[posted_granted_more[3:0]] <= granted_number;
     end
@@ -1414,6 +1438,7 @@ module rxb_queue #(
       assert (8'(posted_committed - posted_granted) <= 8'd128);
       assert (8'(posted_granted - posted_accepted) <= 8'(SLOTS));
       assert (!(pop_segment && !segment_one[shown_class]));
+      assert (!(grant_marked && grant_mask == '0));
       for (int c = 1; c < 5; c++) begin
         assert (!(segment_waiting[c] != 7'd0 && posted_committed == posted_granted));
       end
