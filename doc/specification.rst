@@ -332,8 +332,10 @@ and a follower whose awaited message stands at the head of another stream is
 released by that stream's ``mem<S>_ready`` in the cycle of the take. For
 example, a host that queues one-beat requests alternating between streams 0
 and 1 has one of them taken in every cycle once both streams run. Each
-``rxb_stream_out`` also registers a report of every accepted last beat, which
-clears the wait and goes to the queues. The second review showed that
+``rxb_stream_out`` also registers a report of every accepted last beat for
+the queues, and registers the other three streams' reports beside its own
+waits from their heads and readies, so that the wires across the die end at a
+register and the compares that clear a wait are local. The second review showed that
 waiting for acceptance before the grant would give a host that alternates
 streams one beat in six cycles.
 
