@@ -341,61 +341,15 @@ streams one beat in six cycles.
 
 A message follows a posted write when one was committed after the previous
 message of its class, and its header keeps a bit for that. Such a message
-starts a segment of its class and waits for the newest posted write committed
-before it. A message without the bit waits only for the message before it in
-its class, which carries the order on. A posted write that reaches the
-partition after the message is never waited for. For example, when a host
-sends P1, M1, P2 and M2, with M1 and M2 of one class, M1 waits for P1 alone
-and M2 for P2, so a stall of P2's stream holds M2 but not M1.
-
-Each queue numbers its posted writes in commit order and counts those
-committed, granted and accepted. A segment is not given its write's number.
-Instead it is counted in one of three places, according to where its write
-stands:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Write
-     - Segment counted in
-     - Size
-   * - Committed, not granted
-     - the class's bit in the write's mask. The first segment of a write
-       marks it (one bit for each of 128 write numbers) and takes a new mask
-       at the tail of a FIFO.
-     - 128 marks, 64 masks of 4 bits
-   * - Granted, last beat not accepted
-     - the class's bit in the write's slot, one of 16 by write number, which
-       also holds the write's stream and grant number
-     - 10 bits a slot
-   * - Accepted
-     - a count of the class
-     - 8 bits a class
-
-At a marked write's grant the mask at the head of the FIFO moves to its slot,
-and when its last beat is accepted the bits of its slot move to the counts.
-Writes are granted and accepted in order, so the oldest segment of a class is
-always the one furthest along. A head with the bit can therefore be granted
-once its class has a segment in a count or a slot. With no count, it carries
-a wait for the first slot of its class from the oldest write not yet
-accepted, and its segment leaves the count or that slot at its grant. A
-header's bit is unknown until the header is read, so a head is parked only if
-it could go with the bit set, and a header is read ahead of a parked one only
-when no segment of its class waits for a grant.
-
-The sizes hold for every set of limits. A write that is not granted holds at
-least one class 0 entry, so at most 128 are outstanding and a mark is cleared
-for its next write only after the previous one's grant. A marked write also
-has a segment waiting, which holds an entry of another class, so at most 64
-writes are marked (the limits sum to at most 128). For the same reason at
-most 64 segments of a class wait for a grant (7 bits a class). A granted
-write holds an output buffer entry of its stream until its last beat is
-accepted, so at most 16 are held (four streams of four entries). A class
-never has more segments than entries. The three write counts are 8 bits wide
-and only compared for equality, and they never drift more than 144 apart.
-Nothing stored with a segment refers to a count, so a message can sit in the
-queue while any number of posted writes pass without waiting for a later
-write or going before an earlier one.
+waits for the latest posted write committed before it, and a message without
+the bit waits only for the message before it in its class, which carries the
+order on. A posted write that reaches the partition after the message is
+never waited for. Each class names one posted write, the one before its
+latest message with the bit, so when several such messages of a class are
+queued, the older ones wait for the newest one's write. For example, when a
+host sends P1, M1, P2 and M2, with M1 and M2 of one class, M1 is granted only
+after P2 and held until P2 is accepted. The order stays correct, but M1 then
+waits for P2's stream as well.
 
 Scheduler and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~

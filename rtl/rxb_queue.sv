@@ -304,42 +304,79 @@ module rxb_queue #(
     end
   end
 
-  // Posted writes, numbered in commit order. A message of another class committed after a
-  // posted write starts a segment of its class, its header carries the posted-write bit, and
-  // it waits for the newest write at its commit. Each segment is counted where its write
-  // stands: in the class mask of a marked write while the write is not granted, in the
-  // write's slot until its last beat is accepted, and in a count of the class after that.
-  // Writes are granted and accepted in order, so the oldest segment of a class is always
-  // the one furthest on.
-  localparam int SLOTS = 16;
+  // Posted writes: committed and granted counts, and for each other class the count that
+  // its latest message behind a posted write waits for
+  logic [7:0]      posted_committed;
+  logic [7:0]      posted_granted;
+  logic [4:1]      posted_since;
+  logic [4:1][7:0] barrier;
+  logic [4:1]      barrier_done;
+  logic [4:0]      posted_clear;
 
-  logic [7:0]             posted_committed;
-  logic [7:0]             posted_granted;
-  logic [7:0]             posted_accepted;
-  logic [4:1]             posted_since;
-  logic [127:0]           write_marked;
-  logic [63:0][4:1]       marks;
-  logic [5:0]             mark_in;
-  logic [5:0]             mark_out;
-  logic [4:1][6:0]        segment_waiting;
-  logic [4:1][SLOTS-1:0]  segment_held;
-  logic [4:1][7:0]        segment_free;
-  logic [SLOTS-1:0][1:0]  slot_stream;
-  logic [SLOTS-1:0][3:0]  slot_number;
+  assign posted_clear = {barrier_done, 1'b1};
 
-  // Segments of each class with their write granted: at least one or two
-  logic [4:0]             segment_one;
-  logic [4:0]             segment_two;
-  logic [4:0]             head_clear;
-  logic [4:0]             class_clear;
-  logic [4:0]             posted_wait_fresh;
-  logic [4:0]             posted_wait_after;
-  logic                   parked_barrier;
+  // For each other class, the posted write that its latest barrier names, from that write's
+  // grant until its last beat is taken. Class 0 needs none, so its entries stay clear.
+  logic [4:1]      named_pending;
+  logic [4:1]      named_read;
+  logic [4:1][1:0] named_stream;
+  logic [4:1][3:0] named_number;
+  logic [4:1]      named_live;
+  logic [4:0]      named_unread;
+  logic [4:0][1:0] named_target;
+  logic            parked_barrier;
+
+  logic            granted_zero;
+  logic [7:0]      posted_granted_more;
+  logic            committed_now;
+  logic            committed_more;
+  logic [4:1]      reached_now;
+  logic [4:1]      reached_more;
+  logic [4:1]      name_commit;
+
+  // The counts are compared both as they stand and one further on, and a grant of
+  // class 0 picks the outcome at the register
+  assign granted_zero        = shown_parked ? parked_one[0] : offer.class_id == 3'd0;
+  assign posted_granted_more = posted_granted + 8'd1;
+  assign committed_now       = posted_granted == posted_committed;
+  assign committed_more      = posted_granted_more == posted_committed;
+
+  always_comb begin
+    for (int c = 1; c < 5; c++) begin
+      reached_now[c]  = posted_granted == barrier[c];
+      reached_more[c] = posted_granted_more == barrier[c];
+    end
+  end
 
   always_comb begin
     barrier_bit = 1'b0;
     for (int c = 1; c < 5; c++) begin
       barrier_bit = barrier_bit | (write_class[c] & posted_since[c]);
+    end
+  end
+
+  always_ff @(posedge clk_queue) begin
+    if (reset) begin
+      posted_committed <= '0;
+      posted_granted   <= '0;
+      posted_since     <= '0;
+      barrier          <= '0;
+      barrier_done     <= '1;
+    end else begin
+      posted_committed <= posted_committed + 8'(commit && write_class[0]);
+      posted_granted   <= granted[0] ? posted_granted_more : posted_granted;
+      for (int c = 1; c < 5; c++) begin
+        if (commit && write_class[0]) begin
+          posted_since[c] <= 1'b1;
+        end else if (commit && write_class[c]) begin
+          posted_since[c] <= 1'b0;
+        end
+        if (name_commit[c]) begin
+          barrier[c] <= posted_committed;
+        end
+        barrier_done[c] <= granted[0] ? (name_commit[c] ? committed_more : reached_more[c] || barrier_done[c])
+                                      : (name_commit[c] ? committed_now : reached_now[c] || barrier_done[c]);
+      end
     end
   end
 
@@ -555,12 +592,12 @@ module rxb_queue #(
   logic [4:0]      head_ready;
   logic [4:0]      next_ready;
 
-  // A head with the posted-write bit starts its class's oldest segment, so it goes once one
-  // segment has its write granted. The head after it, with the bit too, needs two.
+  // A head behind a posted write goes once the posted writes before its class's latest
+  // such message have been granted, which can only hold it longer than needed
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      head_ready[c] = !head_barrier[c][0] || segment_one[c];
-      next_ready[c] = !head_barrier[c][1] || (head_barrier[c][0] ? segment_two[c] : segment_one[c]);
+      head_ready[c] = !head_barrier[c][0] || posted_clear[c];
+      next_ready[c] = !head_barrier[c][1] || posted_clear[c];
     end
   end
 
@@ -610,18 +647,18 @@ module rxb_queue #(
   endfunction
 
   function automatic logic blocking(input int c, input logic [1:0] target, input logic [4:0] record,
-                                    input logic [4:0] read, input logic [4:0][1:0] stream, input logic posted,
-                                    input logic [1:0] posted_target);
-    return (record[c] && !read[c] && stream[c] != target) || (posted && posted_target != target);
+                                    input logic [4:0] read, input logic [4:0][1:0] stream, input logic behind);
+    return (record[c] && !read[c] && stream[c] != target)
+        || (behind && named_unread[c] && named_target[c] != target);
   endfunction
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       fresh_idle[c]  = stream_idle[fresh_target[c]];
       fresh_clean[c] = fresh_valid[c] && !blocking(c, fresh_target[c], record_pending, record_read, record_stream,
-                                                   posted_wait_fresh[c], record_stream[0]);
+                                                   head_barrier[c][0]);
       after_clean[c] = after_valid[c] && !blocking(c, after_target[c], after_record, after_read, after_stream,
-                                                   posted_wait_after[c], record_stream[0]);
+                                                   head_barrier[c][offer.class_id == 3'(c)]);
       later_after[c] = 3'(c) > offer.class_id;
     end
   end
@@ -783,9 +820,7 @@ module rxb_queue #(
   end
 
   // Parking: a class whose head is in the SRAM alone, taken when nothing else is offered.
-  // The header's posted-write bit is not known before the read, so the head is parked only
-  // when it could go with the bit set, and a header read ahead of it only when every segment
-  // of the class has its write granted.
+  // Behind a posted write it waits for its class's latest barrier, since its own is unknown.
   // When the only class with messages queued has more of them in the SRAM and its offered
   // head has stood for 15 cycles with nothing read and its stream not about to be free, that
   // head is parked and the class's
@@ -824,7 +859,7 @@ module rxb_queue #(
     for (int c = 0; c < 5; c++) begin
       head_stalled[c] = offer.class_id == 3'(c) && !offer.blocked && stood == 4'd15
                      && (queued & ~(5'd1 << c)) == '0;
-      park_need[c]    = stored[c] != 8'd0 && head_clear[c] && !fill[c]
+      park_need[c]    = stored[c] != 8'd0 && posted_clear[c] && !fill[c]
                      && (offer.valid ? head_stalled[c] : prefetched[c] == 2'd0);
     end
   end
@@ -846,7 +881,7 @@ module rxb_queue #(
   logic       again_ready;
 
   assign ahead_parked  = parked && !latched && stream_idle[parked_stream];
-  assign again_ready   = (park_need & parked_one & class_clear) != '0 && !offer.valid && !reading;
+  assign again_ready   = (park_need & parked_one) != '0 && !offer.valid && !reading;
   assign landed_case   = {move_case[1] && sram_data[4:3] == 2'd0, move_case[0] && sram_data[4:3] == 2'd0};
   assign again_read[1] = (landed_case[1] || ahead_parked) && again_ready;
   assign again_read[0] = (landed_case[0] || ahead_parked) && again_ready;
@@ -1152,9 +1187,9 @@ module rxb_queue #(
   // The header leaves with its class field back in place
   assign read_data = read_first ? {read_word[255:3], read_class} : read_word;
 
-  // Offer as the scheduler sees it. Its waits are the class's last granted message and, for
-  // a message with the posted-write bit, the write of its segment. Both drop as soon as that
-  // message's last beat is accepted.
+  // Offer as the scheduler sees it. Its waits are the class's last granted message and,
+  // behind a posted write, the posted write that its class's barrier names. Both drop as
+  // soon as that message's last beat is accepted.
   offer_t     shown;
   logic [2:0] shown_class;
 
@@ -1179,218 +1214,88 @@ module rxb_queue #(
         offer_wait_number[0] = record_number[c];
       end
     end
-    offer_wait_valid[1]  = shown_behind && !shown_free && shown_some && front_stream != shown.stream
-                        && !(done_valid[front_stream] && done_number[front_stream] == front_number);
-    offer_wait_stream[1] = front_stream;
-    offer_wait_number[1] = front_number;
-  end
-
-  // Segment of the shown message. With no segment of its class past its write, the oldest
-  // write still held is the first bit of the class's slots from the oldest write not accepted.
-  // It is found for the offer's class and for the parked class alike, and the late choice of
-  // the parked header picks one at the end.
-  logic             shown_behind;
-  logic             shown_free;
-  logic             shown_some;
-  logic [SLOTS-1:0] shown_front;
-  logic [1:0]       front_stream;
-  logic [3:0]       front_number;
-  logic [7:0]       posted_accepted_more;
-  logic [3:0]       accept_slot;
-  logic [1:0]       side_free;
-  logic [1:0][SLOTS-1:0] side_held;
-  logic [1:0][SLOTS-1:0] side_front;
-  logic [1:0][1:0]  side_stream;
-  logic [1:0][3:0]  side_number;
-
-  assign posted_accepted_more = posted_accepted + 8'd1;
-  assign accept_slot          = posted_accepted_more[3:0];
-
-  function automatic logic [SLOTS-1:0] first_held(input logic [SLOTS-1:0] held, input logic [3:0] start);
-    logic [SLOTS-1:0] upper;
-    upper = held & ~((SLOTS'(1) << start) - SLOTS'(1));
-    return upper != '0 ? upper & ~(upper - SLOTS'(1)) : held & ~(held - SLOTS'(1));
-  endfunction
-
-  always_comb begin
-    side_free = '0;
-    side_held = '0;
+    offer_wait_valid[1]  = 1'b0;
+    offer_wait_stream[1] = '0;
+    offer_wait_number[1] = '0;
     for (int c = 1; c < 5; c++) begin
-      if (offer.class_id == 3'(c)) begin
-        side_free[0] = segment_free[c] != 8'd0;
-        side_held[0] = segment_held[c];
-      end
-      if (parked_class == 3'(c)) begin
-        side_free[1] = segment_free[c] != 8'd0;
-        side_held[1] = segment_held[c];
-      end
-    end
-    for (int k = 0; k < 2; k++) begin
-      side_front[k]  = first_held(side_held[k], accept_slot);
-      side_stream[k] = '0;
-      side_number[k] = '0;
-      for (int t = 0; t < SLOTS; t++) begin
-        side_stream[k] = side_stream[k] | ({2{side_front[k][t]}} & slot_stream[t]);
-        side_number[k] = side_number[k] | ({4{side_front[k][t]}} & slot_number[t]);
+      if (shown_class == 3'(c)) begin
+        offer_wait_valid[1]  = (shown_parked ? parked_barrier : head_barrier[c][0]) && named_live[c]
+                            && named_stream[c] != shown.stream;
+        offer_wait_stream[1] = named_stream[c];
+        offer_wait_number[1] = named_number[c];
       end
     end
   end
 
-  assign shown_behind = shown_class != 3'd0 && (shown_parked ? parked_barrier : head_barrier[offer.class_id][0]);
-  assign shown_free   = side_free[shown_parked];
-  assign shown_some   = side_held[shown_parked] != '0;
-  assign shown_front  = side_front[shown_parked];
-  assign front_stream = side_stream[shown_parked];
-  assign front_number = side_number[shown_parked];
+  // Named posted writes. A message committed behind a posted write names the latest one
+  // committed, from the grant record if that write is granted already, or else at its grant.
+  // Until then the class keeps the write it named before, which an offer made in the cycle
+  // of the commit may still need.
+  logic [4:1]      name_record;
+  logic [4:1]      name_due;
+  logic [4:1]      name_parked;
+  logic [4:1]      name_offered;
+  logic [4:1]      named_pending_kept;
+  logic [4:1]      named_read_kept;
+  logic [4:1][1:0] named_stream_kept;
+  logic [4:1][3:0] named_number_kept;
 
-  // Posted-write events of the cycle
-  logic [7:0]            posted_granted_more;
-  logic [7:0]            posted_committed_more;
-  logic                  accept_live;
-  logic                  accepted;
-  logic                  newest_held;
-  logic [4:1]            grant_mask;
-  logic                  grant_marked;
-  logic                  commit_waiting;
-  logic                  commit_granted;
-  logic                  commit_marked;
-  logic [4:1]            segment_commit;
-  logic                  pop_segment;
-  logic [4:1]            transfer;
-  logic [4:1][SLOTS-1:0] held_kept;
-  logic [4:1][SLOTS-1:0] held_next;
-  logic [4:1][7:0]       free_next;
+  // Names due at a grant of class 0, as the parked header or as the offer. The grant and
+  // the parked choice pick between them at the registers.
+  always_comb begin
+    named_unread = '0;
+    named_target = '0;
+    for (int c = 1; c < 5; c++) begin
+      name_commit[c]  = commit && write_class[c] && posted_since[c];
+      name_record[c]  = name_commit[c] && committed_now;
+      name_due[c]     = name_commit[c] ? committed_more : reached_more[c] && !barrier_done[c];
+      name_parked[c]  = name_due[c] && parked_one[0];
+      name_offered[c] = name_due[c] && offer.class_id == 3'd0;
+      named_live[c]   = named_pending[c]
+                     && !(done_valid[named_stream[c]] && done_number[named_stream[c]] == named_number[c]);
+      named_unread[c] = named_pending[c] && !named_read[c];
+      named_target[c] = named_stream[c];
+    end
+  end
 
-  assign posted_granted_more   = posted_granted + 8'd1;
-  assign posted_committed_more = posted_committed + 8'd1;
-  assign accept_live           = posted_accepted != posted_granted;
-  assign accepted              = accept_live && done_valid[slot_stream[accept_slot]]
-                              && done_number[slot_stream[accept_slot]] == slot_number[accept_slot];
-
-  // A segment committed now waits on the newest write, wherever that write stands
-  assign newest_held     = posted_committed != posted_accepted && !(accepted && posted_accepted_more == posted_committed);
-  assign commit_marked   = write_marked[posted_committed[6:0]];
-
-  // The FIFO takes a segment of a write not granted before this cycle whatever the late grant
-  // does. A grant of that very write in the same cycle takes the segment's class on to the
-  // write's slot and its new mask, if the FIFO held none before, out again.
-  assign commit_waiting  = segment_commit != '0 && posted_committed != posted_granted;
-  assign commit_granted  = commit_waiting && posted_granted_more == posted_committed;
-  assign grant_marked    = granted[0] && (write_marked[posted_granted_more[6:0]] || commit_granted);
-  assign grant_mask      = granted[0] ? (write_marked[posted_granted_more[6:0]] ? marks[mark_out] : '0)
-                                        | (commit_granted ? segment_commit : '0) : '0;
-  assign pop_segment     = grant && shown_behind;
-  assign segment_commit  = {4{commit}} & write_class[4:1] & posted_since;
-
+  // Without a grant
   always_comb begin
     for (int c = 1; c < 5; c++) begin
-      held_kept[c]      = segment_held[c] & ~(pop_segment && !shown_free && shown_class == 3'(c) ? shown_front : '0);
-      transfer[c]       = accepted && held_kept[c][accept_slot];
-      held_next[c]      = held_kept[c] & ~(accepted ? SLOTS'(1) << accept_slot : '0);
-      if (grant_mask[c]) begin
-        held_next[c][posted_granted_more[3:0]] = 1'b1;
-      end
-      if (segment_commit[c] && !commit_waiting && newest_held) begin
-        held_next[c][posted_committed[3:0]] = 1'b1;
-      end
-      free_next[c] = segment_free[c] + 8'(transfer[c]) + 8'(segment_commit[c] && !commit_waiting && !newest_held)
-                   - 8'(pop_segment && shown_free && shown_class == 3'(c));
+      named_pending_kept[c] = name_record[c] ? record_live[0] : named_live[c];
+      named_read_kept[c]    = (name_record[c] ? record_read[0] : named_read[c]) || read_done[0];
+      named_stream_kept[c]  = name_record[c] ? record_stream[0] : named_stream[c];
+      named_number_kept[c]  = name_record[c] ? record_number[0] : named_number[c];
     end
   end
 
   always_ff @(posedge clk_queue) begin
     if (reset) begin
-      posted_committed <= '0;
-      posted_granted   <= '0;
-      posted_accepted  <= '0;
-      posted_since     <= '0;
-      segment_waiting  <= '0;
-      segment_held     <= '0;
-      segment_free     <= '0;
+      named_pending <= '0;
+      named_read    <= '0;
     end else begin
-      posted_committed <= commit && write_class[0] ? posted_committed_more : posted_committed;
-      posted_granted   <= granted[0] ? posted_granted_more : posted_granted;
-      posted_accepted  <= accepted ? posted_accepted_more : posted_accepted;
       for (int c = 1; c < 5; c++) begin
-        if (commit && write_class[0]) begin
-          posted_since[c] <= 1'b1;
-        end else if (commit && write_class[c]) begin
-          posted_since[c] <= 1'b0;
+        if (grant && (shown_parked ? name_parked[c] : name_offered[c])) begin
+          named_pending[c] <= 1'b1;
+          named_read[c]    <= shown_parked && parked_length == 2'd0;
+        end else begin
+          named_pending[c] <= named_pending_kept[c];
+          named_read[c]    <= named_read_kept[c];
         end
-        segment_waiting[c] <= segment_waiting[c] + 7'(segment_commit[c] && commit_waiting) - 7'(grant_mask[c]);
-        segment_held[c]    <= held_next[c];
-        segment_free[c]    <= free_next[c];
       end
     end
   end
 
-  // A write is marked by the first segment that waits for its grant, which takes a new mask
-  // at the FIFO's tail. Later segments of the same write add their class to that mask. The
-  // mark is cleared at the write's commit, since it may still be set from the write 128 before.
   always_ff @(posedge clk_queue) begin
-    if (reset) begin
-      mark_in  <= '0;
-      mark_out <= '0;
-    end else begin
-      mark_in  <= mark_in + 6'(commit_waiting && !commit_marked);
-      mark_out <= mark_out + 6'(grant_marked);
-    end
-  end
-
-  always_ff @(posedge clk_queue) begin
-    if (commit && write_class[0]) begin
-      write_marked[posted_committed_more[6:0]] <= 1'b0;
-    end else if (commit_waiting) begin
-      write_marked[posted_committed[6:0]] <= 1'b1;
-    end
-    if (commit_waiting && commit_marked) begin
-      marks[mark_in - 6'd1] <= marks[mark_in - 6'd1] | segment_commit;
-    end else if (commit_waiting) begin
-      marks[mark_in] <= segment_commit;
-    end
-  end
-
-  // The next write's slot takes the shown write's stream and number in every cycle, so the
-  // late grant stays off its enable. That slot is only in use once the write is granted,
-  // except with all slots held, when it is the oldest and is rewritten only as it is accepted.
-  always_ff @(posedge clk_queue) begin
-    if (shown_class == 3'd0 && (8'(posted_granted - posted_accepted) != 8'(SLOTS) || accepted)) begin
-      slot_stream[posted_granted_more[3:0]] <= granted_stream;
-      slot_number[posted_granted_more[3:0]] <= granted_number;
-    end
-  end
-
-  // Readiness for the offer and for parking. The write of the newest grant may still be
-  // unread, which makes its followers prefer to wait.
-  logic [4:1][SLOTS-1:0] held_two;
-  logic                  newest_unread;
-
-  assign newest_unread = record_pending[0] && !record_read[0];
-
-  always_comb begin
-    segment_one[0]       = 1'b1;
-    segment_two[0]       = 1'b1;
-    head_clear[0]        = 1'b1;
-    class_clear[0]       = 1'b1;
-    posted_wait_fresh[0] = 1'b0;
-    posted_wait_after[0] = 1'b0;
     for (int c = 1; c < 5; c++) begin
-      held_two[c]      = segment_held[c] & (segment_held[c] - SLOTS'(1));
-      segment_one[c]   = segment_free[c] != 8'd0 || segment_held[c] != '0;
-      segment_two[c]   = segment_free[c] > 8'd1 || (segment_free[c] == 8'd1 && segment_held[c] != '0) || held_two[c] != '0;
-      head_clear[c]    = segment_waiting[c] == 7'd0 || segment_one[c];
-      class_clear[c]   = segment_waiting[c] == 7'd0;
-
-      // The head's segment is the newest write's when it is the only one granted. Behind a
-      // granted head with the bit, any segment of the newest write counts, which at worst
-      // marks the next head as waiting when it is not.
-      posted_wait_fresh[c] = head_barrier[c][0] && segment_one[c] && !segment_two[c]
-                          && segment_held[c][posted_granted[3:0]] && newest_unread;
-      if (offer.class_id == 3'(c)) begin
-        posted_wait_after[c] = head_barrier[c][1] && segment_held[c][posted_granted[3:0]] && newest_unread
-                            && (head_barrier[c][0] || !segment_two[c]);
+      if (grant && shown_parked && name_parked[c]) begin
+        named_stream[c] <= parked_stream;
+        named_number[c] <= grant_number[parked_stream];
+      end else if (grant && !shown_parked && name_offered[c]) begin
+        named_stream[c] <= offer.stream;
+        named_number[c] <= grant_number[offer.stream];
       end else begin
-        posted_wait_after[c] = posted_wait_fresh[c];
+        named_stream[c] <= named_stream_kept[c];
+        named_number[c] <= named_number_kept[c];
       end
     end
   end
@@ -1407,7 +1312,7 @@ module rxb_queue #(
     end else begin
       busy <= q_valid || q_flush || cfg_hit || open || count != 8'd0 || reading || tag_valid || read_valid
            || deq_valid || offer.valid || parked || latched || parked_late || header_read || record_pending != '0 || prefetched != '0
-           || accept_live || limit_write_low || limit_write_high;
+           || named_pending != '0 || limit_write_low || limit_write_high;
     end
   end
 
@@ -1435,24 +1340,6 @@ module rxb_queue #(
       assert (!(take_parked && reading));
       assert (!((take_now || parked_late) && tag_valid));
       assert (!(apply && (q_valid || count != 8'd0)));
-      assert (8'(posted_committed - posted_granted) <= 8'd128);
-      assert (8'(posted_granted - posted_accepted) <= 8'(SLOTS));
-      assert (!(pop_segment && !segment_one[shown_class]));
-      assert (!(grant_marked && grant_mask == '0));
-      for (int c = 1; c < 5; c++) begin
-        assert (!(segment_waiting[c] != 7'd0 && posted_committed == posted_granted));
-      end
-    end
-  end
-
-  // Writes are accepted in order, so no held write but the oldest may report its last beat
-  always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (4'(s) != accept_slot && 8'(4'(s) - accept_slot) < 8'(posted_granted - posted_accepted)) begin
-          assert (!(done_valid[slot_stream[s]] && done_number[slot_stream[s]] == slot_number[s]));
-        end
-      end
     end
   end
 `endif
