@@ -47,6 +47,7 @@ module rxb_queue #(
   output logic                 offer_blocked,
   output logic [1:0]           offer_stream,
   output logic [1:0]           offer_length,
+  output logic [2:0]           offer_class,
   output logic [1:0]           offer_wait_valid,
   output logic [1:0][1:0]      offer_wait_stream,
   output logic [1:0][3:0]      offer_wait_number,
@@ -1202,6 +1203,7 @@ module rxb_queue #(
   assign offer_blocked = shown.blocked;
   assign offer_stream  = shown.stream;
   assign offer_length  = shown.length;
+  assign offer_class   = shown_class;
 
   always_comb begin
     offer_wait_valid[0]  = 1'b0;
