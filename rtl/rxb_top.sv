@@ -118,12 +118,14 @@ module rxb_top (
   logic [3:0]           done_valid;
   logic [3:0][3:0]      done_number;
   logic [3:0]           beat_taken;
+  logic [3:0]           side_taken;
 
   logic [7:0]           offer_valid;
   logic [7:0]           offer_blocked;
   logic [7:0]           offer_parked;
   logic [7:0][1:0]      offer_stream;
   logic [7:0][1:0]      offer_length;
+  logic [7:0][2:0]      offer_class;
   logic [7:0][1:0]      offer_wait_valid;
   logic [7:0][1:0][1:0] offer_wait_stream;
   logic [7:0][1:0][3:0] offer_wait_number;
@@ -222,6 +224,7 @@ module rxb_top (
       .offer_parked      (offer_parked[p]),
       .offer_stream      (offer_stream[p]),
       .offer_length      (offer_length[p]),
+      .offer_class       (offer_class[p]),
       .offer_wait_valid  (offer_wait_valid[p]),
       .offer_wait_stream (offer_wait_stream[p]),
       .offer_wait_number (offer_wait_number[p]),
@@ -241,6 +244,7 @@ module rxb_top (
 
   // Scheduler
   logic [3:0]           wait_push;
+  logic [3:0]           wait_side;
   logic [3:0][1:0]      wait_valid;
   logic [3:0][1:0][1:0] wait_stream;
   logic [3:0][1:0][3:0] wait_number;
@@ -253,10 +257,14 @@ module rxb_top (
     .offer_parked      (offer_parked),
     .offer_stream      (offer_stream),
     .offer_length      (offer_length),
+    .offer_class       (offer_class),
     .offer_wait_valid  (offer_wait_valid),
     .offer_wait_stream (offer_wait_stream),
     .offer_wait_number (offer_wait_number),
     .beat_taken        (beat_taken),
+    .side_taken        (side_taken),
+    .done_valid        (done_valid),
+    .done_number       (done_number),
     .stream_ready      ({mem3_ready, mem2_ready, mem1_ready, mem0_ready}),
     .grant             (grant),
     .space             (space),
@@ -264,6 +272,7 @@ module rxb_top (
     .stream_idle       (stream_idle),
     .grant_number      (grant_number),
     .wait_push         (wait_push),
+    .wait_side         (wait_side),
     .wait_valid        (wait_valid),
     .wait_stream       (wait_stream),
     .wait_number       (wait_number)
@@ -319,6 +328,8 @@ module rxb_top (
       .beat_class      (beat_class[s]),
       .beat_data       (beat_data[s]),
       .wait_push       (wait_push[s]),
+      .wait_side       (wait_side[s]),
+      .wait_id         (grant_number[s]),
       .wait_valid      (wait_valid[s]),
       .wait_stream     (wait_stream[s]),
       .wait_number     (wait_number[s]),
@@ -326,7 +337,8 @@ module rxb_top (
       .done_number_all (done_number),
       .done_valid      (done_valid[s]),
       .done_number     (done_number[s]),
-      .take            (beat_taken[s]),
+      .main_take       (beat_taken[s]),
+      .side_take       (side_taken[s]),
       .last_valid_all  (last_valid),
       .last_number_all (last_number),
       .ready_all       (stream_ready),
