@@ -60,13 +60,13 @@ runs=(
   "+test=lone_refill +seed=50"
   "+test=busy_stream_turn +seed=51"
   "+test=stalled_pair_turn +seed=52"
+  "+test=stall_hosts +seed=35"
+  "+test=side_slot +seed=24"
 )
 
 # Listed misses, which fail on the current design and run only when named
 misses=(
   "+test=stream_stall +seed=19"
-  "+test=stall_hosts +seed=35"
-  "+test=side_slot +seed=24"
   "+test=class_accept +seed=25"
   "+test=stall_one +seed=28"
   "+test=posted_wait_own +seed=46"
