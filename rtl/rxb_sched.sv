@@ -143,7 +143,7 @@ module rxb_sched (
     logic [2:0] side_free;
     logic [3:0] side_accept;
     logic [7:0] side_owner;
-    logic [4:0] side_classes;
+    logic [7:0] side_classes;   // one bit for each value of the class field
     logic       side_reading;
     logic [7:0] aside;
     logic [7:0] side_open;
@@ -200,7 +200,7 @@ module rxb_sched (
     logic [1:0][2:0]      side_free_next;
     logic [1:0][3:0]      side_accept_next;
     logic [2:0]           pick_class;
-    logic [4:0]           pick_classes;
+    logic [7:0]           pick_classes;
 
     always_comb begin
       reserve    = '0;
@@ -212,7 +212,7 @@ module rxb_sched (
         end
         pick_class = pick_class | ({3{pick[h]}} & offer_class[h]);
       end
-      pick_classes = 5'(1) << pick_class;
+      pick_classes = 8'(1) << pick_class;
     end
 
     for (genvar taken = 0; taken < 2; taken++) begin : g_side_taken
