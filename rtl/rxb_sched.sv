@@ -45,7 +45,7 @@ module rxb_sched (
 );
 
   localparam logic [2:0] ENTRIES    = 3'd4;
-  localparam logic [2:0] SIDE_BEATS = 3'd4;
+  localparam logic [2:0] SIDE_BEATS = 3'd3;
 
   // Offers that a stream in the given state can take, one bit per offer length. A busy stream
   // takes a new message only while it reads its last beat, and its fit is judged from one
@@ -89,11 +89,12 @@ module rxb_sched (
 
   logic [3:0][7:0] stream_grant;
 
-  // Waits that can last: on a stream whose ready was low in the cycle before, or on a message
-  // in a side slot, which itself waits on such a stream or on another side slot
+  // Waits that can last: on a stream whose ready was low in the cycle before, or on a stream
+  // whose side slot holds messages of the same host. The awaited message may then be aside,
+  // where it can itself wait on a stall.
   logic [3:0]       ready_last;
   logic [3:0][15:0] side_numbers;
-  logic [3:0][15:0] lasting;
+  logic [3:0][7:0]  side_owners;
   logic [7:0]       wait_lasting;
 
   always_ff @(posedge clk) begin
@@ -101,14 +102,11 @@ module rxb_sched (
   end
 
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      lasting[w] = side_numbers[w] | {16{!ready_last[w]}};
-    end
     for (int h = 0; h < 8; h++) begin
       wait_lasting[h] = 1'b0;
       for (int j = 0; j < 2; j++) begin
-        wait_lasting[h] = wait_lasting[h]
-                       || offer_wait_valid[h][j] && lasting[offer_wait_stream[h][j]][offer_wait_number[h][j]];
+        wait_lasting[h] = wait_lasting[h] || offer_wait_valid[h][j] && (!ready_last[offer_wait_stream[h][j]]
+                                                                        || side_owners[offer_wait_stream[h][j]][h]);
       end
     end
   end
@@ -236,10 +234,12 @@ module rxb_sched (
       assign side_accept_next[taken] = accept_after;
     end
 
+    assign side_owners[s] = side_owner;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         side_free    <= SIDE_BEATS;
-        side_accept  <= '1;
+        side_accept  <= 4'((1 << SIDE_BEATS) - 1);
         side_owner   <= '0;
         side_classes <= '0;
       end else begin

@@ -58,7 +58,7 @@ module rxb_stream_out #(
   // The main path has one entry more than the scheduler counts, because a side beat can hold
   // the head while the main path fills.
   localparam int MAIN_DEPTH = 4;
-  localparam int SIDE_DEPTH = 4;
+  localparam int SIDE_DEPTH = 3;
 
   typedef struct packed {
     logic       first;
@@ -517,10 +517,10 @@ module rxb_stream_out #(
         main_read <= main_read + 2'd1;
       end
       if (to_side) begin
-        side_write <= side_write + 2'd1;
+        side_write <= side_write == 2'(SIDE_DEPTH - 1) ? '0 : side_write + 2'd1;
       end
       if (from_side) begin
-        side_read <= side_read + 2'd1;
+        side_read <= side_read == 2'(SIDE_DEPTH - 1) ? '0 : side_read + 2'd1;
       end
       if (load) begin
         open_main <= !next_tag.last && (from_main || from_beat_main);
