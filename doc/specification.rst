@@ -322,19 +322,57 @@ a later message out on another stream first.
 
 A message can be granted once every earlier message of its class and every
 earlier posted write of its host has been granted. A message on the same
-stream as the one it follows needs nothing more, since each stream path keeps
-order. One on another stream is granted at once but held at the head of its
-output buffer until the earlier message's last beat is accepted, and it is
-valid in the cycle after that acceptance. For this, each output buffer shows
-the other three whether its head is a last beat and which message it carries,
-and a follower whose awaited message stands at the head of another stream is
-released by that stream's ``mem<S>_ready`` in the cycle of the take. For
-example, a host that queues one-beat requests alternating between streams 0
-and 1 has one of them taken in every cycle once both streams run. Each
-``rxb_stream_out`` also registers a report of every accepted last beat, which
-clears the wait and goes to the queues. The second review showed that
+stream as the one it follows needs nothing more, since each path of a stream
+keeps order. A message is held when one of those earlier messages lies on
+another stream and has not yet had its last beat accepted. A held message is
+granted at once and is valid in the cycle after the last acceptance that it
+waits for. For this, each output buffer shows the other three whether its
+head is a last beat and which message it carries, and a held message whose
+awaited message stands at the head of another stream is released by that
+stream's ``mem<S>_ready`` in the cycle of the take. For example, a host that
+queues one-beat requests alternating between streams 0 and 1 has one of them
+taken in every cycle once both streams run. The second review showed that
 waiting for acceptance before the grant would give a host that alternates
 streams one beat in six cycles.
+
+Where a held message waits depends on how long its wait can last. A wait can
+last when it names a stream whose ``mem<S>_ready`` was low in the cycle
+before, or a stream whose side slot holds messages of the same host, since
+the awaited message may then be aside and wait there on a stall. A held
+message with such
+a wait, on a stream whose ready was high in the cycle before, goes to the
+side slot of its stream, and the beats of other hosts pass it on the main
+path. Any other held message waits at the head of the main path, where a
+short wait costs the stream a cycle or two and a stalled stream holds up
+nobody. A stall on one stream therefore holds up only the hosts whose
+messages follow a message on it.
+
+The scheduler numbers the messages of each stream at grant, and the number
+goes with the message's route to the output buffer, which carries it with
+every beat. Each ``rxb_stream_out`` registers a report of every accepted last
+beat with its number, which clears the waits on it and goes to the queues.
+Numbers have four bits. The number of a message aside stays in use until its
+report, and the scheduler skips it, so a message that waits aside while
+sixteen others pass is never taken for a later one.
+
+Within a stream, the order of one host's messages is kept as follows:
+
+* The side slot takes the held messages of one host at a time and sends them
+  in grant order.
+* While the side slot holds messages of a host, or has room reserved for
+  them, every later message of that host for the stream that must follow
+  them goes aside as well: one of their classes, or any class once a posted
+  write is among them. Its own waits cannot show this, because a wait never
+  names its own stream.
+* A message leaves the side slot only after every main-path message granted
+  before it on the stream has had its last beat taken, since some of them
+  may be of its host.
+
+A later message of the host that no rule orders after the held ones takes the
+main path and may pass them. For example, when host 0 sends a request to
+stalled stream 2, a request of the same class to stream 1 and then a posted
+write to stream 1, the second request waits in stream 1's side slot and the
+posted write passes it.
 
 A message follows a posted write when one was committed after the previous
 message of its class, and its header keeps a bit for that. Such a message
@@ -355,23 +393,80 @@ Each of the four streams has a round-robin arbiter over the eight hosts'
 eligible class heads for that stream. Each host serves one stream a cycle, and
 a granted message holds its stream until its last beat. The read data is
 registered beside its SRAMs and crosses to the stream through a distributed
-AND-OR crossbar into a four-entry output buffer per stream that takes the late
-``mem<S>_ready`` directly. Each buffer works out its valid for both values of
-its own ready, which picks between them at the register, and the readies of
-the other streams pass one OR and one AND before that pick, because the paths
-from the ready pins are the top's tightest.
+AND-OR crossbar into the stream's output buffer, which takes the late
+``mem<S>_ready`` directly. The buffer has two in-order paths into one head
+register that drives the pins:
 
-The arbiter counts output-buffer space from grant to acceptance, so no beat is
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Entries
+     - Holds
+   * - Main
+     - 4 behind the head
+     - every message that does not go aside
+   * - Side slot
+     - 3 beats
+     - one host's held messages whose wait can last, and those that must
+       follow them
+
+The scheduler tells the buffer the path of every message at its grant, and
+the buffer keeps these in grant order until each message's first beat
+arrives. The head is loaded from the side slot when the side slot's next
+message can be released in this cycle, and from the main path otherwise. A
+message is sent whole, so after a beat that is not the last the head stays on
+its path. A first beat of the main path is valid at the head once its own
+waits have ended, released in the same way. The source is picked from
+registers alone, and the readies only decide whether it is loaded. A release that waits for the take of a stream
+whose ready was low in the cycle before gives way to beats on the main path,
+so that a long stall on that stream does not stop this one. Each buffer works
+out its valid for both values of its own ready, which picks between them at
+the register, and the readies of the other streams pass one OR and one AND
+before that pick, because the paths from the ready pins are the top's
+tightest.
+
+The arbiter counts main-path space from read to acceptance, so no beat is
 ever lost. While a stream's ``mem<S>_ready`` was low in the cycle before, it
 grants only a message whose beats all fit in its free entries, because the
 picked host would otherwise wait with its read side held and none of its other
 classes could be offered. With the ready high it grants as soon as it is idle
-or reading the last beat of its message.
+or reading the last beat of its message. The main path has one entry more
+than the count uses, because a side beat can stand at the head while four main
+beats arrive.
+
+An offer that goes aside is granted only when the side slot is empty or
+already belongs to its host, and has room for all of the message's beats. The room is reserved at
+the grant and freed as each beat is taken, and the slot belongs to no host
+again once all of its room is free. Such an offer of another host stays in its
+queue, where it holds up only its own host. The beats of a message that goes
+aside are not counted in the main space, and they are read whatever the main
+count says. The side room for each length, and which hosts may use the slot,
+are decided in the cycle before, like the other grant decisions. Three beats
+hold the longest message. A host that alternates one-beat requests between
+two streams rarely uses the side slot, because its waits are short and stay
+on the main path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheduler register (per stream)
+     - Meaning
+   * - ``side_free``
+     - side beats not reserved, 0 to 3
+   * - ``side_owner``
+     - host of the side slot, one-hot, none while ``side_free`` is 3
+   * - ``side_classes``
+     - classes that the host has sent aside
+   * - ``side_reading``
+     - the message being read goes aside
 
 A parked header can only be granted by an idle stream, because it leaves from
 the SRAM output one or two cycles after its grant. When the host whose turn
 comes next in a stream's round offers a parked header, the stream grants no
 other host at its last beat, goes idle and then takes the parked header. A
+held parked header that the side slot cannot take has no such turn, or it
+would stop the stream for every host. A
 host whose only queued class drains through parked headers therefore keeps
 its turn while the other hosts keep the stream busy, at the cost of an idle
 cycle or two for each of its messages. With no other host offering, nothing
@@ -380,8 +475,8 @@ changes and a lone backlog still drains a beat a cycle.
 The plan had a pipeline register in the crossbar, a five-stage loop and six
 entries. The register was left out to stay within the top's cell
 ceiling, so the loop has four stages (grant, SRAM read, read register, output
-buffer) and four entries keep a stream busy every cycle, because the space
-count takes an accepted beat in the same cycle. An uncontended message is
+buffer) and four counted entries keep a stream busy every cycle, because the
+space count takes an accepted beat in the same cycle. An uncontended message is
 valid on its stream five cycles after its last entry is written.
 
 Throughput
@@ -490,6 +585,11 @@ the read registers and the output buffers. Routing then adds the crossbar's
 repeaters and the hold cells, so the measured total is 363,654 cells
 (8 x 29,589 + 126,942) rather than 233,000. Without hold cells it would be
 about 333,000.
+
+The side slots of the output buffers bring the top's own logic to 84,561
+cells at synthesis, against 68,994 without them. Most of the difference is
+their 256-bit entries, the main path's fifth entry and the selects in front
+of the head registers.
 
 Floorplan
 ---------
