@@ -411,20 +411,20 @@ register that drives the pins:
      - one host's held messages whose wait can last, and those that must
        follow them
 
-The scheduler tells the buffer the path of every message at its grant, and
-the buffer keeps these in grant order until each message's first beat
-arrives. The head is loaded from the side slot when the side slot's next
-message can be released in this cycle, and from the main path otherwise. A
-message is sent whole, so after a beat that is not the last the head stays on
-its path. A first beat of the main path is valid at the head once its own
-waits have ended, released in the same way. The source is picked from
-registers alone, and the readies only decide whether it is loaded. A release that waits for the take of a stream
-whose ready was low in the cycle before gives way to beats on the main path,
-so that a long stall on that stream does not stop this one. Each buffer works
-out its valid for both values of its own ready, which picks between them at
-the register, and the readies of the other streams pass one OR and one AND
-before that pick, because the paths from the ready pins are the top's
-tightest.
+The scheduler tells the buffer the path of every message at its grant, and the
+buffer keeps these in grant order until each message's first beat arrives. The
+head is loaded from the side slot when the side slot's next message can be
+released in this cycle, and from the main path otherwise. A message is sent
+whole, so after a beat that is not the last the head stays on its path. A
+first beat of the main path is valid at the head once its own waits have
+ended, released in the same way. The source is picked from registers alone,
+and the readies only decide whether it is loaded. A release that waits for the
+take of a stream whose ready was low in the cycle before gives way to beats on
+the main path, so that a long stall on that stream does not stop this one.
+Each buffer works out its valid for both values of its own ready, which picks
+between them at the register, and the readies of the other streams pass one OR
+and one AND before that pick, because the paths from the ready pins are the
+top's tightest.
 
 The arbiter counts main-path space from read to acceptance, so no beat is
 ever lost. While a stream's ``mem<S>_ready`` was low in the cycle before, it
@@ -436,16 +436,16 @@ than the count uses, because a side beat can stand at the head while four main
 beats arrive.
 
 An offer that goes aside is granted only when the side slot is empty or
-already belongs to its host, and has room for all of the message's beats. The room is reserved at
-the grant and freed as each beat is taken, and the slot belongs to no host
-again once all of its room is free. Such an offer of another host stays in its
-queue, where it holds up only its own host. The beats of a message that goes
-aside are not counted in the main space, and they are read whatever the main
-count says. The side room for each length, and which hosts may use the slot,
-are decided in the cycle before, like the other grant decisions. Three beats
-hold the longest message. A host that alternates one-beat requests between
-two streams rarely uses the side slot, because its waits are short and stay
-on the main path.
+already belongs to its host, and has room for all of the message's beats. The
+room is reserved at the grant and freed as each beat is taken, and the slot
+belongs to no host again once all of its room is free. Such an offer of
+another host stays in its queue, where it holds up only its own host. The
+beats of a message that goes aside are not counted in the main space, and they
+are read whatever the main count says. The side room for each length, and
+which hosts may use the slot, are decided in the cycle before, like the other
+grant decisions. Three beats hold the longest message. A host that alternates
+one-beat requests between two streams rarely uses the side slot, because its
+waits are short and stay on the main path.
 
 .. list-table::
    :header-rows: 1
@@ -465,12 +465,12 @@ A parked header can only be granted by an idle stream, because it leaves from
 the SRAM output one or two cycles after its grant. When the host whose turn
 comes next in a stream's round offers a parked header, the stream grants no
 other host at its last beat, goes idle and then takes the parked header. A
-held parked header that the side slot cannot take has no such turn, or it
-would stop the stream for every host. A
-host whose only queued class drains through parked headers therefore keeps
-its turn while the other hosts keep the stream busy, at the cost of an idle
-cycle or two for each of its messages. With no other host offering, nothing
-changes and a lone backlog still drains a beat a cycle.
+host whose only queued class drains through parked headers therefore keeps its
+turn while the other hosts keep the stream busy, at the cost of an idle cycle
+or two for each of its messages. With no other host offering, nothing changes
+and a lone backlog still drains a beat a cycle. A parked header that goes
+aside but that the side slot cannot take has no such turn, or it would stop
+the stream for every host.
 
 The plan had a pipeline register in the crossbar, a five-stage loop and six
 entries. The register was left out to stay within the top's cell
