@@ -217,9 +217,24 @@ module rxb_stream_out #(
   logic [2:0]           main_open;
   logic                 main_done;
 
-  // A wait ends when the stream it names reports the message number it waits for. The reports
-  // arrive late from the other streams, so each one is compared on its own and the named stream
-  // is picked after the compare.
+  // Reports of accepted last beats, taken here from the other streams' heads and readies. They
+  // equal those streams' own done registers, and being registered beside the waits they keep
+  // the wire across the die ahead of the register rather than ahead of the compares. The
+  // control clock may be off while another stream takes, so they run on the free clock.
+  logic [3:0]      seen_valid;
+  logic [3:0][3:0] seen_number;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen_valid <= '0;
+    end else begin
+      seen_valid <= last_valid_all & ready_all;
+    end
+    seen_number <= last_number_all;
+  end
+
+  // A wait ends when the stream it names reports the message number it waits for. Each report is
+  // compared on its own and the named stream is picked after the compare.
   function automatic logic wait_ends(logic [1:0] stream, logic [3:0] number, logic [3:0] report_valid,
                                      logic [3:0][3:0] report_number);
     logic [3:0] named;
@@ -236,14 +251,14 @@ module rxb_stream_out #(
     for (int w = 0; w < 8; w++) begin
       for (int j = 0; j < 2; j++) begin
         main_waiting_next[w][j] = main_waiting[w][j]
-                               && !wait_ends(main_waiting_stream[w][j], main_waiting_number[w][j], done_valid_all,
-                                             done_number_all);
+                               && !wait_ends(main_waiting_stream[w][j], main_waiting_number[w][j], seen_valid,
+                                             seen_number);
       end
     end
     for (int w = 0; w < 4; w++) begin
       for (int j = 0; j < 2; j++) begin
         waiting_next[w][j] = waiting[w][j]
-                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], done_valid_all, done_number_all);
+                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], seen_valid, seen_number);
       end
     end
   end
@@ -345,11 +360,11 @@ module rxb_stream_out #(
   assign main_first_held = head_full && !head_side && head_tag.first;
 
   assign {head_stuck, head_takes}   = release_terms(main_waiting[main_wait_head], main_waiting_stream[main_wait_head],
-                                                    main_waiting_number[main_wait_head], done_valid_all,
-                                                    done_number_all, last_valid_all, last_number_all);
+                                                    main_waiting_number[main_wait_head], seen_valid,
+                                                    seen_number, last_valid_all, last_number_all);
   assign {after_stuck, after_takes} = release_terms(main_waiting[main_wait_after], main_waiting_stream[main_wait_after],
-                                                    main_waiting_number[main_wait_after], done_valid_all,
-                                                    done_number_all, last_valid_all, last_number_all);
+                                                    main_waiting_number[main_wait_after], seen_valid,
+                                                    seen_number, last_valid_all, last_number_all);
   assign next_stuck = main_first_held ? after_stuck : head_stuck;
   assign next_takes = main_first_held ? after_takes : head_takes;
 
@@ -361,8 +376,8 @@ module rxb_stream_out #(
 
   assign candidate = head_full && head_side && head_tag.first ? wait_after : wait_head;
   assign {candidate_stuck, candidate_takes} = release_terms(waiting[candidate], waiting_stream[candidate],
-                                                            waiting_number[candidate], done_valid_all,
-                                                            done_number_all, last_valid_all, last_number_all);
+                                                            waiting_number[candidate], seen_valid,
+                                                            seen_number, last_valid_all, last_number_all);
 
   // Main messages granted before it must be taken first, since some of them may be of its own
   // host. The one whose last beat stands at the head is taken before the head is free.
@@ -585,6 +600,10 @@ module rxb_stream_out #(
       assert (!(head_full && head_side && !mem_valid));
       assert (!(wait_push && wait_valid[0] && wait_stream[0] == STREAM));
       assert (!(wait_push && wait_valid[1] && wait_stream[1] == STREAM));
+      assert (seen_valid == done_valid_all);
+      for (int s = 0; s < 4; s++) begin
+        assert (!seen_valid[s] || seen_number[s] == done_number_all[s]);
+      end
       assert (!(from_side && !open_side && !side_oldest_tag.first));
       assert (!(from_main && !open_main && !main_oldest_tag.first));
       assert (!(open_main && (from_side || from_beat_side)));
