@@ -1189,8 +1189,10 @@ module rxb_queue #(
   assign read_data = read_first ? {read_word[255:3], read_class} : read_word;
 
   // Offer as the scheduler sees it. Its waits are the class's last granted message and,
-  // behind a posted write, the posted write that its class's barrier names. Both drop as
-  // soon as that message's last beat is accepted.
+  // behind a posted write, the posted write that its class's barrier names. Each drops in
+  // the cycle after the report of that message's last beat, from registers alone, so the
+  // reports that cross the die stay out of the grant; a wait shown in the cycle of its
+  // report is ended at the output buffer.
   offer_t     shown;
   logic [2:0] shown_class;
 
@@ -1211,7 +1213,7 @@ module rxb_queue #(
     offer_wait_number[0] = '0;
     for (int c = 0; c < 5; c++) begin
       if (shown_class == 3'(c)) begin
-        offer_wait_valid[0]  = record_live[c] && record_stream[c] != shown.stream;
+        offer_wait_valid[0]  = record_pending[c] && record_stream[c] != shown.stream;
         offer_wait_stream[0] = record_stream[c];
         offer_wait_number[0] = record_number[c];
       end
@@ -1221,7 +1223,7 @@ module rxb_queue #(
     offer_wait_number[1] = '0;
     for (int c = 1; c < 5; c++) begin
       if (shown_class == 3'(c)) begin
-        offer_wait_valid[1]  = (shown_parked ? parked_barrier : head_barrier[c][0]) && named_live[c]
+        offer_wait_valid[1]  = (shown_parked ? parked_barrier : head_barrier[c][0]) && named_pending[c]
                             && named_stream[c] != shown.stream;
         offer_wait_stream[1] = named_stream[c];
         offer_wait_number[1] = named_number[c];

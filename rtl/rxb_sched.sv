@@ -491,7 +491,7 @@ module rxb_sched (
       end
     end
 
-    // Masked in the queues by this cycle's accepted messages, so a wait is never left set
+    // A wait whose message is reported taken in this cycle is ended by the output buffer
     assign wait_push[s]   = offered;
     assign wait_side[s]   = pick_aside;
     assign wait_valid[s]  = pick_wait_valid;

@@ -233,6 +233,31 @@ module rxb_stream_out #(
     seen_number <= last_number_all;
   end
 
+  // A wait pushed at a grant is taken as the queue showed it, which may name a message whose
+  // last beat was reported in that very cycle. That report is kept a cycle longer and ends
+  // such a wait in the cycle after its push, before its message can reach the head.
+  logic [3:0]      seen_before_valid;
+  logic [3:0][3:0] seen_before_number;
+  logic            pushed_main;
+  logic            pushed_side;
+  logic [2:0]      pushed_main_slot;
+  logic [1:0]      pushed_side_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seen_before_valid <= '0;
+      pushed_main       <= 1'b0;
+      pushed_side       <= 1'b0;
+    end else begin
+      seen_before_valid <= seen_valid;
+      pushed_main       <= wait_push && !wait_side;
+      pushed_side       <= wait_push && wait_side;
+    end
+    seen_before_number <= seen_number;
+    pushed_main_slot   <= main_wait_tail;
+    pushed_side_slot   <= wait_tail;
+  end
+
   // A wait ends when the stream it names reports the message number it waits for. Each report is
   // compared on its own and the named stream is picked after the compare.
   function automatic logic wait_ends(logic [1:0] stream, logic [3:0] number, logic [3:0] report_valid,
@@ -252,13 +277,19 @@ module rxb_stream_out #(
       for (int j = 0; j < 2; j++) begin
         main_waiting_next[w][j] = main_waiting[w][j]
                                && !wait_ends(main_waiting_stream[w][j], main_waiting_number[w][j], seen_valid,
-                                             seen_number);
+                                             seen_number)
+                               && !(pushed_main && pushed_main_slot == 3'(w)
+                                    && wait_ends(main_waiting_stream[w][j], main_waiting_number[w][j],
+                                                 seen_before_valid, seen_before_number));
       end
     end
     for (int w = 0; w < 4; w++) begin
       for (int j = 0; j < 2; j++) begin
         waiting_next[w][j] = waiting[w][j]
-                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], seen_valid, seen_number);
+                          && !wait_ends(waiting_stream[w][j], waiting_number[w][j], seen_valid, seen_number)
+                          && !(pushed_side && pushed_side_slot == 2'(w)
+                               && wait_ends(waiting_stream[w][j], waiting_number[w][j], seen_before_valid,
+                                            seen_before_number));
       end
     end
   end
