@@ -84,3 +84,7 @@ top_route_28,2026-12-24,rxb_top,GDS,15.0,0,15.5,not kept,0 router violations,not
 top_route_29,2026-12-24,rxb_top,GDS,15.1,0,15.5,"1,423 edges over capacity after global-route repair, all with free tracks",0 router violations,99166,152902,flow of commit b8fc8f9 on partition route 16: stream outputs repaired with 100 ps of margin; insertion 567.9 ps and skew 57.3 ps at SS; flat hold +4.2 ps at FF; outputs 393.8 ps short from the clock pin; whole sign-off run failed the port buffer of core_clk and was stopped
 top_route_30,2026-12-24,rxb_top,global route,-143.4,-218877,15.8,not kept,not run,not kept,not kept,port buffer at core_clk and the root mux in LVT before the tree: another tree and -143.4 ps at global route; stopped in the ECO
 top_route_31,2026-12-24,rxb_top,GDS,15.0,0,15.5,"1,478 edges over capacity after global-route repair, all with free tracks",0 router violations,not kept,145468,flow of commit 86aebfb on partition route 16: port buffer and LVT root mux after the tree; insertion 584.1 ps and skew 56.5 ps at SS; flat hold +4.4 ps at FF; outputs 407.1 ps short from the clock pin
+top_route_32,2026-12-25,rxb_top,GDS,-35.7,not kept,10.1,not kept,not checked,198998,not kept,RTL of commit b98e1c0 (head park only while the stream is not about to be free) with the flow of 86aebfb: -243.5 ps at global route; worst paths from one stream's accepted-beat reports to another stream's waits across the die; logs only
+top_route_34,2026-12-25,rxb_top,detailed placement,-675.8,not kept,not kept,not routed,not routed,not kept,not kept,side slot of each stream output (84612 synthesized cells): the side-slot decision in every request of the grant loop; stopped after placement; taken out of the design
+top_route_35,2026-12-25,rxb_top,detailed placement,-583.7,not kept,35.3,not routed,not routed,not kept,not kept,side slot with the waits shown from the grant records (commit 38ba8db); stopped after placement; taken out of the design
+top_route_36,2026-12-25,rxb_top,GDS,-72.5,-81688,15.6,not kept,not checked,213713,not kept,exact posted-write wait of commit 23d5cc7 (100166 synthesized cells): -277.3 ps at global route and -72.5 ps after six ECO rounds; die over the goal of 213000 um2; logs only; taken out of the design
