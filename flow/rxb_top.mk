@@ -212,11 +212,20 @@ $(TOP_BUILD)/fill.sha256: FORCE
 $(TOP_BUILD)/5_4_fill.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/fill.sha256
 	$(call top_step,5_4_fill,fill.tcl,$(TOP_ROUTED_ENV))
 
+# Threshold swaps of single cells on the routed database, for the last few ends that the ECO
+# leaves (TOP_SWAPS in the top's config.mk)
+$(TOP_BUILD)/swap.sha256: FORCE
+	$(call content_stamp,$(TOP_FLOW)/swap.tcl,$(TOP_SWAPS))
+
+$(TOP_BUILD)/5_5_swap.odb: $(TOP_BUILD)/5_4_fill.odb $(TOP_BUILD)/swap.sha256
+	$(call top_step,5_5_swap,swap.tcl,$(TOP_ROUTED_ENV) TOP_SWAPS='$(TOP_SWAPS)')
+	@grep -h '^swap:' $(TOP_BUILD)/logs/5_5_swap.log
+
 # Extraction, final timing, netlist and DEF
 $(TOP_BUILD)/final.sha256: FORCE
 	$(call content_stamp,$(TOP_FLOW)/final.tcl,)
 
-$(TOP_BUILD)/final.def: $(TOP_BUILD)/5_4_fill.odb $(TOP_BUILD)/final.sha256
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/5_5_swap.odb $(TOP_BUILD)/final.sha256
 	$(call top_step,final,final.tcl,$(TOP_ROUTED_ENV))
 	@grep -E '^(worst slack|tns)' $(TOP_BUILD)/logs/final.log
 

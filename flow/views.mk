@@ -9,7 +9,7 @@ VIEW_RCX_RULES := $(VIEW_PLATFORM)/rcx_patterns.rules
 
 PORT_VIEW_DATABASE ?= $(PORT_RESULTS)/6_final.odb
 PORT_VIEW_GDS ?= $(PORT_BUILD)/final.gds
-TOP_VIEW_DATABASE ?= $(TOP_BUILD)/5_4_fill.odb
+TOP_VIEW_DATABASE ?= $(TOP_BUILD)/5_5_swap.odb
 TOP_VIEW_GDS ?= $(TOP_BUILD)/final.gds
 
 PORT_HANDOFF := $(VIEWS_OUT)/$(PORT)

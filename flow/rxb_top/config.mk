@@ -58,3 +58,9 @@ TOP_SC_GDS := $(foreach vt,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 # Rounds of the routed repair. On top route 26 the third of three still took setup from -16.2 to
 # -11.9 ps and the total from -3.8 to -0.75 ns, and the repair ended with all its rounds made.
 TOP_ECO_ROUNDS ?= 6
+
+# Threshold swaps after fill, INSTANCE:MASTER. Route 33 left one end in flat timing: mem3_ready
+# to the enable of stream 3's head clock gate, -8.4 ps at SS, since that gate's clock comes
+# 183 ps ahead of the mean insertion that the input budget counts from. The LVT gate's enable
+# setup is 16 ps shorter than the RVT one's.
+TOP_SWAPS ?= g_stream[3].u_stream.u_head_gate.u_icg:ICGx1_ASAP7_75t_L

@@ -1,7 +1,7 @@
 # rxb_top final timing on extracted parasitics, netlist and DEF for the GDS merge
 
 source $::env(FLOW_DIR)/corners.tcl
-read_stage $::env(RESULTS_DIR)/5_4_fill.odb
+read_stage $::env(RESULTS_DIR)/5_5_swap.odb
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
