@@ -88,3 +88,5 @@ top_route_32,2026-12-25,rxb_top,GDS,-35.7,not kept,10.1,not kept,not checked,198
 top_route_34,2026-12-25,rxb_top,detailed placement,-675.8,not kept,not kept,not routed,not routed,not kept,not kept,side slot of each stream output (84612 synthesized cells): the side-slot decision in every request of the grant loop; stopped after placement; taken out of the design
 top_route_35,2026-12-25,rxb_top,detailed placement,-583.7,not kept,35.3,not routed,not routed,not kept,not kept,side slot with the waits shown from the grant records (commit 38ba8db); stopped after placement; taken out of the design
 top_route_36,2026-12-25,rxb_top,GDS,-72.5,-81688,15.6,not kept,not checked,213713,not kept,exact posted-write wait of commit 23d5cc7 (100166 synthesized cells): -277.3 ps at global route and -72.5 ps after six ECO rounds; die over the goal of 213000 um2; logs only; taken out of the design
+top_route_33,2026-12-25,rxb_top,GDS,-1.0,0,15.5,not kept,0 router violations,198998,153424,RTL of commit 5c34cf2 (accepted-beat reports registered at each stream) with the flow of 86aebfb: -151.5 ps at global route and +0.7 ps after three ECO rounds; flat setup -8.4 ps on mem3_ready to stream 3's head clock gate; whole sign-off run stopped after 28 minutes (every check to slack and corners passed)
+top_route_37,2026-12-25,rxb_top,GDS,9.3,0,15.5,not kept,0 router violations,198998,153424,route 33 with stream 3's head clock gate swapped to LVT after fill (flow of commit f459154); insertion 532.9 ps and skew 98.2 ps at SS; flat setup +4.7 ps and hold +4.0 ps at FF; outputs 361.3 ps short from the clock pin

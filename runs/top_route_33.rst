@@ -1,12 +1,13 @@
-Top routes 32 to 36: the head park, the local release reports and two ordering mends
+Top routes 32 to 37: the head park, the local release reports and two ordering mends
 =====================================================================================
 
 Routes 32 to 36 were laid out on partition route 16 with the top flow of
-route 31, each by ``make final-top THREADS=8`` from synthesis. Route 33 is the
-layout of the design: the RTL of commit 5c34cf2 (unchanged since, up to the
-records and documents), 69,383 synthesized cells of the top's own and an
-outline of 889.1 x 223.8 um (198,998 um2). Routes 34 to 36 carried two mends
-that were taken out of the design again; their commits stay in the history.
+route 31, each by ``make final-top THREADS=8`` from synthesis. Route 37, the
+layout of the design, is route 33 with one threshold swap after fill: the RTL
+of commit 5c34cf2 (unchanged since, up to the records and documents), 69,383
+synthesized cells of the top's own and an outline of 889.1 x 223.8 um
+(198,998 um2). Routes 34 to 36 carried two mends that were taken out of the
+design again; their commits stay in the history.
 
 Route 32: the head park
 -----------------------
@@ -48,7 +49,40 @@ ECO rounds kept                6          3
 
 Route 33's ECO met setup (+0.7 ps) in its third round, and the final report
 reads -1.0 ps on one input path, from ``mem3_ready`` to the enable of stream
-3's head clock gate. Its sign-off figures are in ``runs/signoff.rst``.
+3's head clock gate. Its whole sign-off run passed every check up to slack
+and corners (setup +3.7 ps at SS, hold +15.5 ps at FF) and was stopped after
+28 minutes for route 37. Flat timing on its extraction read -8.4 ps on that
+same path, its only failing end (``runs/reports`` under ``top_route_33``): the
+gate's clock arrives 183 ps before the mean insertion from which the input
+budget counts, and the RVT gate wants 53.3 ps of enable setup.
+
+Route 37: a threshold swap after fill
+-------------------------------------
+
+The flow's last stage before extraction now swaps named cells between
+flavours of one footprint (``flow/rxb_top/swap.tcl``, ``TOP_SWAPS`` in the
+top's ``config.mk``), which leaves the routing as it is. Route 37 swaps stream
+3's head clock gate to LVT, whose enable setup is 16 ps shorter. The flow's
+final report went from -1.0 to +9.3 ps, and flat timing from -8.4 to +4.7 ps.
+
+=======================================  ==============  ==============
+Figure (sign-off extraction, SS)         Route 31        Route 37
+=======================================  ==============  ==============
+core_clk insertion (ps)                  584.1           532.9
+core_clk skew (ps)                       56.5            98.2
+Top's own registers, mean (ps)           555.4           479.0
+Flat setup, functional (ps)              +11.4           +4.7
+Flat hold, FF / SS (ps)                  +4.4 / +21.7    +4.0 / +21.0
+Outputs from the clock pin (ps)          -407.1          -361.3
+Hold cells at the top                    20,245          21,266
+Placed cells at the top                  145,468         153,384
+=======================================  ==============  ==============
+
+The partitions' mean arrivals spread from 452.0 ps (``g_host[5]``) to 529.0
+ps (``g_host[0]``) at SS, which sets the skew of 98.2 ps, close to its limit
+of 100. At TT and FF the insertion reads 405.2 and 332.3 ps and the skew 82.3
+and 72.1 ps. The worst lane clock reads 279.9 ps of insertion and 49.9 ps of
+skew. The reports are in ``runs/reports`` under the suffix ``top_route_37``.
 
 Routes 34 and 35: a side slot for each stream output
 -----------------------------------------------------
