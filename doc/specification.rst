@@ -488,16 +488,18 @@ sizes are corrected to the measured ones:
      - 26,175
      - 29,589 routed (partition route 11), 1,139 of them hold cells
    * - ``rxb_top``, own logic
-     - 17,000
-     - 51,576
-     - 126,942 routed (top route 13), 21,555 of them hold cells
+     - 69,000
+     - 69,383
+     - 153,424 routed (top route 37), 21,266 of them hold cells
 
-The top's own logic is about three times its first estimate. Most of it is
-the 256-bit datapath: the crossbar's AND-OR over eight hosts for four streams,
-the read registers and the output buffers. Routing then adds the crossbar's
-repeaters and the hold cells, so the measured total is 363,654 cells
-(8 x 29,589 + 126,942) rather than 233,000. Without hold cells it would be
-about 333,000.
+The top's own logic was first estimated at 17,000 cells and synthesized to
+51,576 at first. Most of it is the 256-bit datapath: the crossbar's AND-OR
+over eight hosts for four streams, the read registers and the output buffers,
+and the queues' ordering state grew it further. Its planned size is now the
+measured 69,000, and the size check allows half as much again. Routing then
+adds the crossbar's repeaters and the hold cells, so the measured total is
+389,392 cells (8 x 29,501 + 153,384, without taps, fillers and decaps) rather
+than 233,000.
 
 Floorplan
 ---------
