@@ -485,8 +485,8 @@ sizes are corrected to the measured ones:
      - Placed
    * - ``rxb_port`` (``EB_DEPTH`` 6)
      - 27,000
-     - 26,175
-     - 29,589 routed (partition route 11), 1,139 of them hold cells
+     - 25,875
+     - 29,501 routed (partition route 16), 1,132 of them hold cells
    * - ``rxb_top``, own logic
      - 69,000
      - 69,383
