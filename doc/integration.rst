@@ -8,10 +8,12 @@ chip takes the top's views only. The ports, formats and registers are in the
 Tourcoing-RXB interface document, and this note gives what the layout adds
 to them.
 
-The current layout of the top is route 31 (``runs/top_route_31.rst``), on the
-scheduler of commit e6178c0 and with the clock root moved to the pin, and its
-hand-off views have not yet been built, so these notes still describe the
-views of route 24. The figures of route 31 are in the README.
+The current layout of the top is route 37 (``runs/top_route_33.rst``), on the
+RTL of commit 5c34cf2 and the flow of commit f459154, and its hand-off views
+have not yet been built, so these notes still describe the views of route 24.
+The pins, the outline and the supply grid have not changed since (889.06 x
+223.83 um from route 25 on), but the timing views and the SRAM margins have.
+The figures of route 37 are in the README.
 
 The views are built from top route 24, with partition route 16 inside it, by
 ``make views`` at commit f856b3c (see Hand-off views below). The manifests
