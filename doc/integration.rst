@@ -11,8 +11,8 @@ to them.
 The current layout of the top is route 37 (``runs/top_route_33.rst``), on the
 RTL of commit 5c34cf2 and the flow of commit f459154, and its hand-off views
 have not yet been built, so these notes still describe the views of route 24.
-The pins, the outline and the supply grid have not changed since (889.06 x
-223.83 um from route 25 on), but the timing views and the SRAM margins have.
+The outline has been 889.06 x 223.83 um since route 25, against route 24's
+887.76 x 223.56 um below, and the timing views and SRAM margins differ too.
 The figures of route 37 are in the README.
 
 The views are built from top route 24, with partition route 16 inside it, by
